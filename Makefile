@@ -1,0 +1,18 @@
+# ----------------------------------------------------------------------------
+# Makefile   Atemoya-PCR build, test and implementation
+# ----------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+PYTHON       ?= python3
+BUILD        := build
+
+include tools/tools.mk
+
+# Targets that fragments extend
+TESTS        :=
+
+include $(sort $(wildcard mk/*.mk))
+
+.PHONY: test
+test: $(TESTS)
+	@echo "make test: $(words $(TESTS)) test targets passed"

@@ -1,0 +1,185 @@
+=================================
+Atemoya-PCR Specification
+=================================
+
+.. sectnum::
+
+Design
+======
+
+Atemoya-PCR registers a part model to a scene for a 3D bin-picking camera
+processor. Matched point pairs from the feature matcher are stored on chip,
+random triples are drawn from them, each triple that passes an edge-length
+check is solved in closed form for a rigid pose, and the poses are scored
+against every stored match by four scoring lanes. Each lane rejects a bad
+hypothesis early by a sequential probability ratio test (SPRT). The search
+stops once enough hypotheses have been scored for the best inlier ratio seen,
+and the best pose leaves for the pose-fusion block with its inlier count.
+
+The block is built in the sky130 PDK (sky130_fd_sc_hd) for a core clock of
+83.33 MHz. The top level ``pcr_top`` holds the interfaces, eight SRAM macros,
+the sampler, edge check, solver, hypothesis queue, termination controller and
+register file. The scoring partition ``pcr_lane`` is hardened once and placed
+four times as ``u_lane0`` to ``u_lane3``. Ports, registers and data formats are
+given in the Atemoya-PCR Interface Description.
+
+Frame operation
+===============
+
+Phases
+------
+
+A frame runs in four phases, reported in ``STATUS.PHASE``.
+
+1. Load. Matches are accepted on the match port and written to the match store
+   until the match flagged last. N is the number of stored matches, at most
+   512.
+2. Run. The match store is read as a circular stream of addresses 0 to N - 1
+   that is broadcast to the four lanes. The sampler, edge check and solver fill
+   the hypothesis queue, and the queue loads every idle lane. The termination
+   controller counts lane results and keeps the best hypothesis.
+3. Drain. Drawing has stopped. The stream keeps circulating until every lane
+   is idle, and the sampler, edge check, solver and queue are emptied.
+4. Output. The best rotation is converted to a quaternion and the pose is
+   offered on the pose port. After the transfer the block returns to the load
+   phase.
+
+A frame with N below 3 skips the run and drain phases and leaves with the
+identity pose.
+
+Stopping
+--------
+
+The termination controller ends drawing at the first of the following events
+and records it in ``STATUS.STOP``.
+
+* Bound. The number of lane results k in the frame satisfies
+  (1 - e^3)^k <= 1 - p, where e is the best inlier ratio (best count / N) and
+  1 - p is the ``CONFIDENCE`` register. This is the bound k_max of RANSAC for
+  confidence p. The controller evaluates the left side in fixed point as given
+  in section 4.8, and the stop may come up to 1% of k_max (at least 1 result)
+  early or late against the exact real-valued bound.
+* Hypothesis limit. k reaches ``HYP_LIMIT``.
+* Triple limit. The number of triple attempts reaches ``TRIPLE_LIMIT``. A
+  triple attempt is a triple that completes the edge check, or one that is
+  abandoned after 8 consecutive edge failures (section 4.4).
+
+At the bound or the hypothesis limit, results reported after the stop are
+discarded. At the triple limit the hypotheses already drawn are still solved
+and scored, and their results count and can change the best, until the queue
+is empty and every lane is idle. Only results of hypotheses that completed
+scoring against all N matches can become the best hypothesis.
+
+Scoring
+=======
+
+Residual
+--------
+
+For a match (p, q) and a hypothesis (R, t), with R in Q1.10 and all other
+values in point LSB, each lane computes for each axis i
+
+    s_i = r_i0 * p_x + r_i1 * p_y + r_i2 * p_z
+
+    d_i = ((s_i + 512) >>> 10) + t_i - q_i
+
+where >>> is an arithmetic right shift, so R p is rounded half up to whole
+LSB. The residual is e = d_x^2 + d_y^2 + d_z^2 in LSB^2, saturated to
+2^32 - 1. The match is an inlier when e does not exceed ``RESIDUAL_LIMIT``
+(unsigned compare). No other rounding or saturation takes place, so every
+value is exact.
+
+Sequential test
+---------------
+
+At load, each lane takes three signed 16-bit values from the controller: the
+inlier step, the outlier step and the limit, all in units of 1/256 bit of
+log-likelihood ratio. The lane holds a signed accumulator that starts at 0 and
+adds the inlier step for each inlier and the outlier step for each outlier.
+The accumulator is wide enough that 512 steps cannot overflow it. The
+hypothesis is rejected after the first match at which the accumulator exceeds
+the limit. The add and the compare take place in one cycle.
+
+A lane completes when it has tested exactly N matches without a rejection. It
+then reports its inlier count and N tested matches. A rejected hypothesis
+reports the inliers and matches tested up to and including the rejecting one.
+
+Lane behaviour
+--------------
+
+A lane is idle after reset and after it reports a result. A hypothesis load
+(``hyp_load`` high) makes it active. The lane tests the broadcast matches that
+reach its input register after the hypothesis has reached its hypothesis
+register, one match per broadcast, starting wherever the stream stands. Since
+the stream visits the N addresses in turn, the lane tests every match exactly
+once. A load to an active lane replaces its hypothesis, and no result is
+reported for the replaced one.
+
+The stream advances one match every ceil(9 / LANE_MULTS) cycles, so that a
+lane with LANE_MULTS multipliers (3 to 9) finishes each match before the next
+arrives.
+
+Units
+=====
+
+.. include:: spec/units.rst
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+The clocks are given in the following table.
+
+=========  =========  ===================  ===================  ====================
+Clock      Port       Period, functional   Period, scan shift   Domain
+=========  =========  ===================  ===================  ====================
+clk        clk        12.0 ns              40.0 ns              Core, lanes, macros
+reg_clk    reg_clk    20.0 ns              40.0 ns              Register port
+=========  =========  ===================  ===================  ====================
+
+The two clocks are asynchronous. The only paths between them are the register
+bridge's request and acknowledge, each through a two-flop synchronizer, and
+the held address, data and read-data registers that are sampled only after a
+synchronized edge.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously through a
+two-flop reset synchronizer in its own domain. The minimum lengths and the
+effect of each reset alone are given in the following table.
+
+==============  ===================  ======================================================
+Reset           Minimum low time     Effect of this reset alone
+==============  ===================  ======================================================
+``rst_n``       4 ``clk`` cycles     Core and lanes return to their reset state. A frame in
+                                     any phase is abandoned, ``match_ready`` and
+                                     ``pose_valid`` go low, and configuration registers
+                                     return to their reset values. A register request in
+                                     flight stays pending and is served after the reset
+                                     ends. ``match_ready`` rises no earlier than 3 cycles
+                                     after ``rst_n`` rises.
+``reg_rst_n``   4 ``reg_clk`` cycles The register bridge's control side returns to idle and
+                                     ``reg_ack`` goes low. A write that has crossed to the
+                                     core may still take effect. Core registers keep their
+                                     values, and frames in progress are not affected.
+==============  ===================  ======================================================
+
+Both resets together return the whole block to its reset state. The minimum
+lengths cover the two synchronizer stages of each domain and the four-phase
+handshake between them.
+
+Modes
+-----
+
+=========  ==========  ============  ==============================================
+Mode       ``scan_en``  ``test_mode``  Use
+=========  ==========  ============  ==============================================
+func       0           0             Normal operation
+shift      1           1             Scan shift at 25 MHz on both clocks
+=========  ==========  ============  ==============================================
+
+Clock gates of the type ``sky130_fd_sc_hd__sdlclkp`` switch off lanes and
+idle units, and open while ``scan_en`` is high.

@@ -1,0 +1,31 @@
+// ----------------------------------------------------------------------------
+// pcr_sram_512x32.v   512x32 two-port SRAM wrapper
+// ----------------------------------------------------------------------------
+module pcr_sram_512x32 (
+    input  wire        clk,
+    input  wire        p0_enable,
+    input  wire        p0_write,
+    input  wire [8:0]  p0_addr,
+    input  wire [31:0] p0_wdata,
+    output wire [31:0] p0_rdata,
+    input  wire        p1_enable,
+    input  wire [8:0]  p1_addr,
+    output wire [31:0] p1_rdata
+);
+
+    // Read data changes after the falling edge that follows the address edge.
+    sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+        .clk0   (clk),
+        .csb0   (~p0_enable),
+        .web0   (~p0_write),
+        .wmask0 (4'hf),
+        .addr0  (p0_addr),
+        .din0   (p0_wdata),
+        .dout0  (p0_rdata),
+        .clk1   (clk),
+        .csb1   (~p1_enable),
+        .addr1  (p1_addr),
+        .dout1  (p1_rdata)
+    );
+
+endmodule
