@@ -1,0 +1,13 @@
+# ----------------------------------------------------------------------------
+# tools.mk   commands and options of the tools in use
+# ----------------------------------------------------------------------------
+
+# Simulator
+SIM          := poppy
+SIM_RUN       = $(SIM) sim --timescale 1ns/1ps
+SIM_SEED     ?= 1
+
+# Synthesis, place and route, equivalence
+SYNTH        := gatesyn
+PNR          := laypnr
+EQUIV        := eqcheck
