@@ -1,0 +1,131 @@
+==========================
+Atemoya-PCR Design Review
+==========================
+
+.. sectnum::
+
+Findings
+========
+
+The plan was reviewed before design work by working concrete cases through
+it: ordinary operation, limits, errors and mode changes, and the budgets.
+Each finding is given in the following table with its failing case, its
+severity, the fix taken into the specification and the test or run that covers
+it. Findings R1 to R11 come from the first review of the plan and S1 to S5 from
+a second reading of the plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An empty bin, N = 2, or every triple failing the edge check leaves the
+       best count at 0, so k_max has no bound and the frame never ends.
+     - Serious
+     - Stop at the first of k_max, the hypothesis limit and the triple limit.
+       N below 3 skips the run. Below the minimum inlier count the pose is the
+       identity with count 0. STATUS.STOP records the stop taken.
+     - TBD
+   * - R2
+     - A flat part upside down gives opposite plane normals, so the half-angle
+       quaternion [1 + u.v, u x v] is zero.
+     - Serious
+     - For u.v < 0, align u to -v and follow with a half turn about the first
+       scene edge. The in-plane step has the same guard.
+     - TBD
+   * - R3
+     - At LANE_MULTS = 5 the stream advances every cycle while a lane needs two,
+       so half the matches are tested twice.
+     - Serious
+     - The stream advances one match every ceil(9 / LANE_MULTS) cycles.
+     - TBD
+   * - R4
+     - The Q1.14 quaternion cannot reproduce the Q1.10 rotation bit for bit, so
+       the inlier count cannot be rechecked from the pose.
+     - Serious
+     - The best hypothesis word is readable at BEST_HYP0 to BEST_HYP4. The
+       testbench recounts against it and holds the quaternion to a stated
+       tolerance.
+     - TBD
+   * - R5
+     - One LFSR step per index correlates consecutive indices, so some index
+       ranges never form a triple.
+     - Serious
+     - The LFSR advances 32 steps per index.
+     - TBD
+   * - R6
+     - A frame of more than 512 matches without the last flag either splits into
+       two frames or overwrites match 0.
+     - Serious
+     - After the 512th match, matches are accepted and dropped up to the last
+       flag. N stays 512 and FLAGS.OVERFLOW is set.
+     - TBD
+   * - R7
+     - Collinear triples pass the edge check and give a zero plane normal in the
+       solver.
+     - Serious
+     - An area test on both triangles, with its factor in AREA_MIN.
+     - TBD
+   * - R8
+     - At an inlier ratio of 0.2 three reads per triple starve the lanes.
+     - Serious
+     - Each edge is checked as soon as both points are read, and only the
+       failing point is redrawn.
+     - TBD
+   * - R9
+     - A translation of 2,050 mm overflows 16 bits at 1/16 mm.
+     - Minor
+     - Points and translation use 1/8 mm. A saturated translation sets
+       FLAGS.TRANSLATION_SATURATED.
+     - TBD
+   * - R10
+     - The logic budget per stage was overstated by scan flop overheads.
+     - Minor
+     - The design is pipelined for 9.7 ns of logic per stage and 4.2 ns after
+       SRAM read data.
+     - TBD
+   * - R11
+     - HQ0's port 0 pins land on the die edge and about 120 nets crowd a 60 um gap.
+     - Minor
+     - The north row starts east of the west channel and the gap above MS2 is
+       about 100 um.
+     - TBD
+   * - S1
+     - At N = 10 with one outlier drawn first, redrawing only its partner never
+       completes a triple and the frame hangs.
+     - Serious
+     - After 8 consecutive edge failures the attempt is abandoned and counted,
+       and a new first point is drawn.
+     - TBD
+   * - S2
+     - Hypotheses still in the lanes and queue at a stop carry their counts into
+       the next frame.
+     - Serious
+     - After a stop, results are discarded and the stream runs until every lane
+       is idle (drain phase). The solver and queue are emptied before the next
+       load.
+     - TBD
+   * - S3
+     - A triple limit that ends the run discards hypotheses already solved.
+     - Serious
+     - The triple limit ends drawing only. The run ends once the solver, queue
+       and lanes are empty. The hypothesis limit counts lane results.
+     - TBD
+   * - S4
+     - The match_ready output budget leaves about 2.7 ns for clock insertion
+       delay, which a tree balanced with the lanes' flops can exceed.
+     - Serious
+     - TBD
+     - TBD
+   * - S5
+     - A reset of one domain alone clears the register address and data while
+       the other domain samples them.
+     - Serious
+     - Address, write data and read data are held in registers without reset,
+       loaded only when a transfer starts.
+     - TBD

@@ -1,0 +1,33 @@
+# ----------------------------------------------------------------------------
+# pcr_lane.toml   sign-off configuration of the scoring partition
+# ----------------------------------------------------------------------------
+include = "signoff/pcr_lane.limits.toml"
+design  = "designs/pcr_lane.json"
+
+[files]
+synth = "build/pcr_lane/synth/netlist.v"
+def   = "build/pcr_lane/final.def"
+gds   = "build/pcr_lane/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/pcr_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pcr_lane.shift.sdc"]
+
+# Scan inserted by the flow
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the top's core reset synchronizer drives the lane reset"

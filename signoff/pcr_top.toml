@@ -1,0 +1,49 @@
+# ----------------------------------------------------------------------------
+# pcr_top.toml   sign-off configuration of the registration engine
+# ----------------------------------------------------------------------------
+include  = "signoff/pcr_top.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/pcr_top/synth/netlist.v"
+def   = "build/pcr_top/final.def"
+gds   = "build/pcr_top/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/pcr_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pcr_top.shift.sdc"]
+
+# Macros
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[macro]]
+name = "pcr_lane"
+lef  = "build/pcr_lane/views/pcr_lane.lef"
+gds  = "build/pcr_lane/final.gds"
+lib  = { slow = "build/pcr_lane/views/pcr_lane_slow.lib", typical = "build/pcr_lane/views/pcr_lane_typical.lib", fast = "build/pcr_lane/views/pcr_lane_fast.lib" }
+
+# Scan inserted by the flow
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "each reset has its own two-flop reset synchronizer"
