@@ -190,15 +190,15 @@ Offset   Name             Type  Reset       Function
 
 The fields of STATUS are given in the following table.
 
-=========  ======  ========================================================
-Field      Bits    Values
-=========  ======  ========================================================
-PHASE      1:0     0 load or idle, 1 run, 2 drain, 3 output
-STOP       4:2     Stop taken by the last run: 0 none yet, 1 bound k_max
-                   reached, 2 hypothesis limit, 3 triple limit, 4 fewer
-                   than 3 matches
-BEST_VALID 5       1 once a hypothesis has completed scoring in the frame
-=========  ======  ========================================================
+==========  ======  ========================================================
+Field       Bits    Values
+==========  ======  ========================================================
+PHASE       1:0     0 load or idle, 1 run, 2 drain, 3 output
+STOP        4:2     Stop taken by the last run: 0 none yet, 1 bound k_max
+                    reached, 2 hypothesis limit, 3 triple limit, 4 fewer
+                    than 3 matches
+BEST_VALID  5       1 once a hypothesis has completed scoring in the frame
+==========  ======  ========================================================
 
 The counters and the best hypothesis registers are cleared when a run phase
 starts and hold their values until the next run phase starts. MATCH_COUNT is

@@ -151,21 +151,25 @@ Each reset is asserted asynchronously and released synchronously through a
 two-flop reset synchronizer in its own domain. The minimum lengths and the
 effect of each reset alone are given in the following table.
 
-==============  ===================  ======================================================
-Reset           Minimum low time     Effect of this reset alone
-==============  ===================  ======================================================
-``rst_n``       4 ``clk`` cycles     Core and lanes return to their reset state. A frame in
-                                     any phase is abandoned, ``match_ready`` and
-                                     ``pose_valid`` go low, and configuration registers
-                                     return to their reset values. A register request in
-                                     flight stays pending and is served after the reset
-                                     ends. ``match_ready`` rises no earlier than 3 cycles
-                                     after ``rst_n`` rises.
-``reg_rst_n``   4 ``reg_clk`` cycles The register bridge's control side returns to idle and
-                                     ``reg_ack`` goes low. A write that has crossed to the
-                                     core may still take effect. Core registers keep their
-                                     values, and frames in progress are not affected.
-==============  ===================  ======================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Reset
+     - Minimum low time
+     - Effect of this reset alone
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - Core and lanes return to their reset state. A frame in any phase is
+       abandoned, ``match_ready`` and ``pose_valid`` go low, and configuration
+       registers return to their reset values. A register request in flight
+       stays pending and is served after the reset ends. ``match_ready`` rises
+       no earlier than 3 cycles after ``rst_n`` rises.
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles
+     - The register bridge's control side returns to idle and ``reg_ack`` goes
+       low. A write that has crossed to the core may still take effect. Core
+       registers keep their values, and frames in progress are not affected.
 
 Both resets together return the whole block to its reset state. The minimum
 lengths cover the two synchronizer stages of each domain and the four-phase
@@ -174,12 +178,12 @@ handshake between them.
 Modes
 -----
 
-=========  ==========  ============  ==============================================
+=========  ===========  =============  ==========================================
 Mode       ``scan_en``  ``test_mode``  Use
-=========  ==========  ============  ==============================================
-func       0           0             Normal operation
-shift      1           1             Scan shift at 25 MHz on both clocks
-=========  ==========  ============  ==============================================
+=========  ===========  =============  ==========================================
+func       0            0              Normal operation
+shift      1            1              Scan shift at 25 MHz on both clocks
+=========  ===========  =============  ==========================================
 
 Clock gates of the type ``sky130_fd_sc_hd__sdlclkp`` switch off lanes and
 idle units, and open while ``scan_en`` is high.
