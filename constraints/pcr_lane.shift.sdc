@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------------
+# pcr_lane.shift.sdc   scoring lane, scan shift mode
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+create_clock -name clk -period 40.0 [get_ports clk]
+
+set_clock_uncertainty -setup 0.36 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Scan shift: every scan flop takes its scan input and every clock gate is
+# held open, so only the chain is timed.
+set_case_analysis 1 [get_ports scan_en]
+# test_mode is high for the whole scan session, as the top holds it.
+set_case_analysis 1 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 [all_inputs]
+set_load 0.020 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Port budgets, from the mean clock arrival at the lane's registers
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+
+set lane_inputs [all_inputs -no_clocks]
+set_input_delay {*}$core_edge -max 12.0 $lane_inputs
+set_input_delay {*}$core_edge -min 0.0  $lane_inputs
+
+set lane_outputs [all_outputs]
+set_output_delay {*}$core_edge -max 12.0 $lane_outputs
+set_output_delay {*}$core_edge -min 0.0  $lane_outputs

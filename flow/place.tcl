@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------------
+# place.tcl   placement stage of one level, with scan stitching
+# ----------------------------------------------------------------------------
+
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+source flow/$::env(FLOW_DESIGN)/setup.tcl
+
+load_stage floorplan
+
+# ----------------------------------------------------------------------------
+# First placement and scan chains
+# ----------------------------------------------------------------------------
+
+global_placement -density $::place_density -skip_routability
+
+file mkdir $::build_dir/reports
+set chains [dict create]
+dict for {clock ports} $::scan_chains {
+    set flops [scan_flops_of_clock $clock]
+    set count [expr {[llength $ports] / 2}]
+    set ordered [order_by_location $flops [ord::microns_to_dbu $::scan_band]]
+    for {set index 0} {$index < $count} {incr index} {
+        lassign [lrange $ports [expr {2 * $index}] [expr {2 * $index + 1}]] scan_in scan_out
+        set first [expr {$index * [llength $ordered] / $count}]
+        set last  [expr {($index + 1) * [llength $ordered] / $count - 1}]
+        set part [keep_off_chain_end [lrange $ordered $first $last] $::sync_first_stage]
+        stitch_chain $part $scan_in $scan_out
+        dict set chains $scan_in $part
+    }
+}
+write_chain_list $::build_dir/reports/scan_chains.txt $chains
+
+# ----------------------------------------------------------------------------
+# Placement with timing
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -density $::place_density -incremental
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+source flow/$::design/eco.tcl
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# An illegal cell or macro, an open supply or a gap in the constraints stops
+# the stage.
+check_placement -verbose
+foreach net {VPWR VGND} {
+    check_power_grid -net $net
+}
+set setup_report $::build_dir/reports/place.check_setup.rpt
+check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks > $setup_report
+if {[file size $setup_report] > 0} {
+    error "place: constraint gaps, see $setup_report"
+}
+
+# Only the asynchronous inputs, which a delay bound covers, may lack an input
+# delay.
+set input_report $::build_dir/reports/place.check_inputs.rpt
+check_setup -verbose -no_input_delay > $input_report
+foreach line [lrange [split [string trim [read [open $input_report]]] \n] 1 end] {
+    if {[string trim $line] ni $::async_inputs} {
+        error "place: input [string trim $line] has no delay"
+    }
+}
+
+save_stage place
+report_stage place
+
+# Routability of the placement, judged on a copy
+set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
+set routable [check_routability -report_file $::build_dir/reports/place.congestion.rpt]
+puts "routable     $routable"
