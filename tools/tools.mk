@@ -11,3 +11,6 @@ SIM_SEED     ?= 1
 SYNTH        := gatesyn
 PNR          := laypnr
 EQUIV        := eqcheck
+
+# Layout stages and views, run as scripts that end the session
+PNR_RUN       = $(PNR) -no_init -no_splash -threads $(FLOW_THREADS) -exit
