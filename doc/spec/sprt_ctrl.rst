@@ -1,0 +1,261 @@
+pcr_sprt_ctrl
+-------------
+
+The termination controller runs the frame phases, drives the enables of the
+front end, the stream, the solver and the queue, and applies the lane results.
+It counts the results k, keeps the best count and the best hypothesis word,
+estimates the bad-model inlier ratio from the rejected hypotheses, and
+computes the lanes' SPRT steps and the RANSAC stopping bound. The arithmetic
+sits in two sub-units behind their own clock gates: ``u_steps``
+(``pcr_sprt_ctrl_steps``) for the steps and ``u_bound``
+(``pcr_sprt_ctrl_bound``) for the bound.
+
+Ports
+~~~~~
+
+The ports are given in the following table. The configuration inputs are the
+copies that the register file takes at the start of the run.
+
+======================  ===  =====  ===================================================
+Port                    Dir  Width  Function
+======================  ===  =====  ===================================================
+``clk``                 in   1      Core clock
+``rst_n``               in   1      Core reset, active low, asynchronous assert
+``scan_en``             in   1      Opens the clock gates during scan shift
+``control_enable``      in   1      ``CONTROL.ENABLE``, live
+``cfg_copy``            out  1      Configuration copy, with ``load_done``
+``cfg_hyp_limit``       in   16     ``HYP_LIMIT`` copy
+``cfg_triple_limit``    in   16     ``TRIPLE_LIMIT`` copy
+``cfg_confidence``      in   24     ``CONFIDENCE`` copy
+``cfg_sprt_delta``      in   16     ``SPRT_DELTA`` copy
+``cfg_sprt_epsilon``    in   16     ``SPRT_EPSILON`` copy
+``cfg_sprt_limit``      in   16     ``SPRT_LIMIT`` copy
+``phase``               out  2      ``STATUS.PHASE``
+``stop_code``           out  3      ``STATUS.STOP``
+``best_valid``          out  1      ``STATUS.BEST_VALID``
+``best_count``          out  10     ``BEST_INLIERS``
+``best_word``           out  156    ``BEST_HYP0`` to ``BEST_HYP4``
+``match_count``         out  10     N, ``MATCH_COUNT``, and the lanes' match count
+``hyp_count``           out  16     ``HYP_COUNT``
+``triple_count``        out  16     ``TRIPLE_COUNT``
+``edge_fails``          out  20     ``EDGE_FAILS``
+``solved_count``        out  16     ``SOLVED_COUNT``
+``run_cycles``          out  32     ``RUN_CYCLES``
+``frame_count``         out  32     ``FRAME_COUNT``
+``load_enable``         out  1      Load phase enable of the match input
+``load_start``          in   1      First match of a frame accepted
+``load_done``           in   1      Last match of a frame accepted
+``load_count``          in   10     N from the match input
+``stream_enable``       out  1      Stream runs, in the run and drain phases
+``draw_enable``         out  1      Sampler may draw
+``run_start``           out  1      Sampler and edge check start a run
+``attempt``             in   1      One triple attempt
+``edge_fail``           in   1      One failed edge check
+``front_idle``          in   1      Nothing in flight in the front end
+``solver_flush``        out  1      Solver drops all work
+``solver_idle``         in   1      Solver holds no work
+``queue_clear``         out  1      Queue empties
+``load_allow``          out  1      Queue may load lanes
+``lane_free``           out  4      Lane i may take a load
+``grant``               in   4      Lane loaded by the queue
+``queue_empty``         in   1      Queue holds no word
+``sol_accept``          in   1      A hypothesis entered the queue
+``shadow_select``       out  2      Lane whose result is being applied
+``shadow_word``         in   156    That lane's hypothesis word
+``llr_inlier``          out  16     Inlier step for the next loads
+``llr_outlier``         out  16     Outlier step for the next loads
+``llr_limit``           out  16     Rejection limit, ``SPRT_LIMIT``
+``res_valid``           in   4      Lane result pulses
+``res_rejected``        in   4      Lane results are rejections
+``res_inliers``         in   40     Lane i's inliers in bits 10i + 9 to 10i
+``res_tested``          in   40     Lane i's tested matches in bits 10i + 9 to 10i
+``res_idle``            in   4      Lanes idle
+``pose_start``          out  1      Pose conversion starts
+``skipped``             out  1      The frame skipped its run
+``pose_done``           in   1      The pose has been transferred
+======================  ===  =====  ===================================================
+
+Phase sequence
+~~~~~~~~~~~~~~
+
+The controller's states are given in the following table, in the order in
+which a frame passes through them.
+
+================  =====  ========================================================
+State             PHASE  Action and exit
+================  =====  ========================================================
+``LOAD``          0      ``load_enable`` is high while ``CONTROL.ENABLE`` is 1 or
+                         a frame has started loading, from the third cycle after
+                         the core reset. ``load_done`` takes N, starts the run
+                         phase and goes to ``START``.
+``START``         1      One cycle. N below 3 sets STOP to 4 and goes to
+                         ``OUTPUT``. Otherwise both arithmetic units start.
+``SETUP``         1      Waits for the first steps (at most 160 cycles) and the
+                         limit of the bound, then pulses ``run_start`` and goes
+                         to ``RUN``.
+``RUN``           1      Stream, drawing and lane loads run and results are
+                         applied. A stop by bound or hypothesis limit, or the
+                         end of a run at the triple limit, goes to
+                         ``DRAIN_FRONT``.
+``DRAIN_FRONT``   2      Drawing and loads are off. Once ``front_idle`` is high,
+                         pulses ``solver_flush`` and ``queue_clear`` and goes
+                         to ``DRAIN_SETTLE``.
+``DRAIN_SETTLE``  2      Waits until the solver is idle, the queue empty, the
+                         front end idle, every lane idle with no result held,
+                         and both arithmetic units free, then pulses
+                         ``pose_start`` and goes to ``OUTPUT``.
+``OUTPUT``        3      ``pose_done`` counts the frame and returns to ``LOAD``.
+================  =====  ========================================================
+
+At ``load_done`` the configuration copy is taken, and the counters, the best
+count, the best word, ``BEST_VALID``, STOP and the sums of the rejected results
+are cleared. ``MATCH_COUNT`` is cleared by ``load_start`` and set by
+``load_done``. ``stream_enable`` is high in ``RUN`` and in both drain states,
+so that a lane still scoring after a stop sees the stream until it reports.
+``run_start`` is high in the last cycle of ``SETUP``, one cycle before
+``draw_enable`` can rise.
+
+``draw_enable`` is high in ``RUN`` while no stop has been taken and
+``TRIPLE_COUNT`` is below ``TRIPLE_LIMIT``, all from registers, so
+``TRIPLE_COUNT`` never passes ``TRIPLE_LIMIT``. ``load_allow`` is high in
+``RUN`` until a stop by bound or hypothesis limit.
+
+A run at the triple limit ends, with no flush, once the front end, the solver
+and the queue are empty, no lane holds a hypothesis or a result, and the
+bound unit is free. It then passes through both drain states in two cycles.
+
+Lane results
+~~~~~~~~~~~~
+
+Each lane's result is captured at the edge after its ``res_valid`` and held
+until it is applied. A lane with a held result is not loaded. Results are
+applied one per cycle, the oldest first, and results captured at the same edge
+in ascending lane order. While results are counted, a result waits while the
+bound unit is busy, so that each counted result sees the bound of the results
+before it.
+
+A result is counted in ``RUN`` while no stop by bound or hypothesis limit has
+been taken. A counted result increments ``HYP_COUNT``. A rejected one adds its
+inliers and tested matches to the sums that give the bad-model ratio. A
+completed one sets ``BEST_VALID`` and, if no best exists yet or its count is
+higher than the best count, replaces the best count and takes the lane's
+shadow copy as the best word. Every other result, in ``RUN`` after a stop and
+in both drain states, is discarded.
+
+``lane_free`` of lane i is high when the lane holds no hypothesis and no
+result, or when its result is being applied in this cycle. A lane holds a
+hypothesis from its grant until its next ``res_valid``.
+
+Stops
+~~~~~
+
+Three stops end drawing, and ``STATUS.STOP`` records the first one seen in
+``RUN``, the bound before the hypothesis limit before the triple limit.
+
+* Hypothesis limit (2). Set by the counted result that brings ``HYP_COUNT`` to
+  ``HYP_LIMIT``, and at once when ``HYP_LIMIT`` is 0.
+* Bound (1). Set when the bound unit reports that (1 - e^3)^k is at most
+  ``CONFIDENCE``, for the best ratio e and the counted results k.
+* Triple limit (3). Set by the attempt that brings ``TRIPLE_COUNT`` to
+  ``TRIPLE_LIMIT``, and at once when ``TRIPLE_LIMIT`` is 0. Results are still
+  counted after it, and the bound and the hypothesis limit still end counting.
+
+Sequential test steps
+~~~~~~~~~~~~~~~~~~~~~
+
+The lanes take an inlier step, an outlier step and a limit in Q8.8 with each
+load. The limit is ``SPRT_LIMIT``. The steps come from a bad-model ratio
+delta and a good-model ratio epsilon, both Q0.16 integers, computed as
+follows, where a quotient of 65536 is taken as 65535.
+
+1. delta is floor(65536 * I / T), where I and T are the sums of inliers and
+   tested matches of the rejected results counted in the run, or
+   ``SPRT_DELTA`` while T is 0.
+2. epsilon is ``SPRT_EPSILON``, or, once ``BEST_VALID`` is set, the larger of
+   ``SPRT_EPSILON`` and floor(65536 * b / N) for the best count b.
+3. epsilon is raised to 2 if it is lower. delta is lowered to epsilon - 1 if
+   it is higher and raised to 1 if it is 0.
+
+The logarithm L(v) of an integer v from 1 to 65535 is taken in units of 2^-12
+as follows. Let e be the position of the leading one of v and
+y = v * 2^(15 - e), so that 2^15 <= y < 2^16. Then for i from 1 to 12, let
+z = floor(y^2 / 2^15). Bit i of the fraction is 1 when z >= 2^16, and y
+becomes floor(z / 2), else it is 0 and y becomes z. L(v) is e * 4096 plus
+the fraction bits, bit 1 weighing 2048.
+
+The steps are, with >> an arithmetic shift,
+
+    inlier step = (L(delta) - L(epsilon) + 8) >> 4
+
+    outlier step = (L(65536 - delta) - L(65536 - epsilon) + 8) >> 4
+
+and differ from round(256 log2(delta / epsilon)) and
+round(256 log2((1 - delta) / (1 - epsilon))) by at most 1.
+
+The steps are computed in ``START`` and ``SETUP`` before drawing begins, and
+again in ``RUN`` whenever a rejection has been counted or the best has
+changed since the last computation began. The sums and counts are read when a
+computation begins, which takes at most 160 cycles. A load takes the steps
+held at its grant.
+
+Stopping bound
+~~~~~~~~~~~~~~
+
+The bound unit evaluates P = (1 - e^3)^k in a floating format. A value is
+M / 2^25 * 2^-E, with the mantissa M from 2^25 to 2^26 - 1 and the exponent E
+from 0 to 63. A product of two values a and b is formed as follows, with
+p = M_a * M_b.
+
+* If p >= 2^51, then M = floor(p / 2^26) and E = E_a + E_b - 1.
+* Otherwise M = floor(p / 2^25) and E = E_a + E_b.
+* E is limited to 63.
+
+The limit C is taken from ``CONFIDENCE`` c at the start of the run. For c = 0
+there is no bound, and the unit does no work for the results of the run.
+Otherwise, with h the position of the leading one of c,
+M_C = c * 2^(25 - h) and E_C = 24 - h.
+
+The ratio m = 1 - (b / N)^3 is formed when the best count b changes. For
+b = N, m and P are zero. Otherwise q = floor((N^3 - b^3) * 2^26 / N^3), and
+M_m = q * 2^s and E_m = s + 1 for the shift s that brings the leading one of q
+to bit 25.
+
+At the counted result that changes the best, with k counted results including
+that one, P becomes m^k. P starts at 1 (M = 2^25, E = 0), and the 16 bits of k
+are taken from bit 15 down. For each bit P becomes P * P, and then P * m if
+the bit is 1. Squares of P = 1 are skipped, since they leave it unchanged. At
+every other counted result once a best exists, P becomes P * m. The bound is
+met when P is zero, or E_P > E_C, or E_P = E_C and M_P <= M_C.
+
+Against the real-valued bound k_max, the smallest k with
+(1 - e^3)^k <= c / 2^24, the stop comes within 1% of k_max or 1 result,
+whichever is larger, for every ``CONFIDENCE`` up to 0xE00000 (p of 0.125 or
+more) and every k_max up to 65535. Above 0xE00000 the truncation of P can
+stop a run with a best ratio below about 0.01 more than 1% early.
+
+Timing
+~~~~~~
+
+The cycle counts of the arithmetic are given in the following table.
+
+================================  ============  ======================================
+Work                              Cycles        Effect on results
+================================  ============  ======================================
+Counted result, no best yet       1             One result per cycle
+Counted result with a best        3             Next result applied 3 cycles later
+New best, P = m^k                 at most 140   Results wait until it ends
+Steps                             at most 160   None, the old steps stay in use
+Limit at the start of the run     at most 35    Within ``SETUP``
+================================  ============  ======================================
+
+The multiplier of the bound unit is 26 by 13 bits and takes the two halves of
+one operand in consecutive cycles, so that each product costs two cycles and
+is normalized in the third. The step unit squares 16-bit mantissas in one
+cycle and divides by a restoring divider, one quotient bit per cycle.
+
+Clock gates
+~~~~~~~~~~~
+
+``u_steps`` and ``u_bound`` each have a ``pcr_clock_gate`` that is open while
+the unit works or is started. The best word loads through a third gate,
+enabled by the result that changes the best and by the clear at ``load_done``.
