@@ -20,11 +20,11 @@ Port              Dir  Width      Clock     Function
 ``reg_rst_n``     in   1          --        Control reset, active low, asynchronous assert
 ``match_valid``   in   1          clk       Match transfer request
 ``match_ready``   out  1          clk       Match transfer accept
-``match_data``    in   96         clk       Match word, format in section 2.1
+``match_data``    in   96         clk       Match word, format in section 1.1
 ``match_last``    in   1          clk       Last match of a frame
 ``pose_valid``    out  1          clk       Pose transfer request
 ``pose_ready``    in   1          clk       Pose transfer accept
-``pose_data``     out  112        clk       Quaternion and translation, section 2.1
+``pose_data``     out  112        clk       Quaternion and translation, section 1.1
 ``pose_inliers``  out  10         clk       Inlier count of the pose
 ``reg_req``       in   1          reg_clk   Register request, four-phase
 ``reg_ack``       out  1          reg_clk   Register acknowledge, four-phase
@@ -34,8 +34,8 @@ Port              Dir  Width      Clock     Function
 ``reg_rdata``     out  32         reg_clk   Read data, valid while ``reg_ack`` is high
 ``scan_en``       in   1          --        Scan shift enable
 ``test_mode``     in   1          --        Scan test mode
-``scan_in``       in   7          --        Scan chain inputs, section 1.4
-``scan_out``      out  7          --        Scan chain outputs, section 1.4
+``scan_in``       in   7          --        Scan chain inputs, section 1.5
+``scan_out``      out  7          --        Scan chain outputs, section 1.5
 ================  ===  =========  ========  ===================================================
 
 Data formats

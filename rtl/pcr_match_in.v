@@ -72,6 +72,11 @@ module pcr_match_in (
     wire        skid_next    = skid_valid ? ~take : (in_accepted & ~take);
     wire        waiting_next = (take & head_last) | (waiting & load_enable_q);
 
+    // Ready falls in the cycle after a last match is taken at the pins, so
+    // that no match of the next frame enters before the pose has left. This
+    // is the only gate between the pins and a flop.
+    wire        last_taken   = match_valid & match_ready & match_last;
+
     // Ready is the next cycle's permission to load, which is known exactly,
     // so a full skid entry is always emptied before the input register is
     // needed again and never has to hold ready low.
@@ -87,7 +92,7 @@ module pcr_match_in (
             skid_valid    <= skid_next;
             load_enable_q <= load_enable;
             waiting       <= waiting_next;
-            match_ready   <= load_enable & ~waiting_next;
+            match_ready   <= load_enable & ~waiting_next & ~last_taken;
             if (!skid_valid && in_accepted && !take) begin
                 skid_last <= in_last;
             end

@@ -138,16 +138,12 @@ module pcr_sampler (
     wire       granted_any   = slot_free & (wants != 2'b00);
     wire       granted       = wants[turn] ? turn : ~turn;
 
-    function [1:0] phase_is;
-        input [1:0] value;
-        begin
-            phase_is = {phase[3:2] == value, phase[1:0] == value};
-        end
-    endfunction
+    wire [1:0] phase_first    = {phase[3:2] == PHASE_FIRST, phase[1:0] == PHASE_FIRST};
+    wire [1:0] phase_handover = {phase[3:2] == PHASE_HANDOVER, phase[1:0] == PHASE_HANDOVER};
 
     wire [1:0] grant      = granted_any ? (granted ? 2'b10 : 2'b01) : 2'b00;
-    wire [1:0] start      = abandon | (grant & phase_is(PHASE_FIRST));
-    wire [1:0] handover   = (close3 & {2{free}}) | (grant & phase_is(PHASE_HANDOVER));
+    wire [1:0] start      = abandon | (grant & phase_first);
+    wire [1:0] handover   = (close3 & {2{free}}) | (grant & phase_handover);
     wire [1:0] draw_grant = grant & filling;
     wire [1:0] candidate  = draw_grant & ~duplicate;
     wire       draw_taken = (start != 2'b00) | (draw_grant != 2'b00);
