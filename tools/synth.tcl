@@ -82,6 +82,11 @@ set rtl_options [list -top $top -include rtl]
 if {[dict get $settings blackbox] ne ""} {
     lappend rtl_options -blackbox [dict get $settings blackbox]
 }
+if {[dict exists $settings defines]} {
+    foreach define [dict get $settings defines] {
+        lappend rtl_options -define $define
+    }
+}
 read_rtl {*}$rtl_options {*}[dict get $settings files]
 
 read_sdc -read_dir /opt/signoff [dict get $settings sdc]
