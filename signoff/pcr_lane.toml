@@ -9,6 +9,30 @@ synth = "build/pcr_lane/synth/netlist.v"
 def   = "build/pcr_lane/final.def"
 gds   = "build/pcr_lane/final.gds"
 
+# Port budgets from the top floorplan
+[[timing.port]]
+name      = ["rst_n", "bc_*", "hyp_*", "cfg_*", "res_*"]
+modes     = ["func"]
+input_ns  = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name      = ["scan_*", "test_mode"]
+modes     = ["func"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "sky130_fd_sc_hd__buf_2"
+load_ff = 20.0
+
 # Modes
 [[mode]]
 name = "func"

@@ -34,6 +34,15 @@ lef  = "build/pcr_lane/views/pcr_lane.lef"
 gds  = "build/pcr_lane/final.gds"
 lib  = { slow = "build/pcr_lane/views/pcr_lane_slow.lib", typical = "build/pcr_lane/views/pcr_lane_typical.lib", fast = "build/pcr_lane/views/pcr_lane_fast.lib" }
 
+# The SRAMs ask for 0.04 ns on these pins, which no cell of the library can
+# drive. Their setup and hold tables are flat in slew, and the SDC holds them
+# to the design's 0.75 ns.
+[[timing.macro_pin]]
+name   = ["u_match_store.u_bank*.u_macro/addr0", "u_match_store.u_bank*.u_macro/addr1",
+          "u_match_store.u_bank*.u_macro/wmask0", "u_hyp_queue.u_bank*.u_macro/addr0",
+          "u_hyp_queue.u_bank*.u_macro/addr1", "u_hyp_queue.u_bank*.u_macro/wmask0"]
+reason = "a slew limit of 0.04 ns that no cell of the library meets"
+
 # Scan inserted by the flow
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
