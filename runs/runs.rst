@@ -1,0 +1,53 @@
+=======================
+Atemoya-PCR Run Table
+=======================
+
+Each run of the implementation flow that decided something is listed in the
+following table, with its record under records/. Slacks are in ns at the slow
+corner (ss_100C_1v60) with 5% OCV and the specification's uncertainty, hold at
+the stage's own corner, and area is the standard-cell area with utilization of
+the core. A dash means the stage does not give the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - size-1
+     - lane
+     - synthesis at LANE_MULTS 9, 5, 3
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 76,349 at 9
+     - records/size-1.rst
+   * - pcr_lane-place-1
+     - lane
+     - detailed placement
+     - +0.629
+     - 0
+     - -0.257 (ideal clock)
+     - 0 (estimate)
+     - --
+     - 87,575, 53%
+     - records/pcr_lane-place-1.rst
+   * - pcr_lane-cts-1
+     - lane
+     - clock tree
+     - +0.490
+     - 0
+     - +0.086
+     - --
+     - --
+     - 90,462, 54%
+     - records/pcr_lane-place-1.rst
