@@ -5,7 +5,7 @@
 source flow/lib/common.tcl
 source flow/$::env(FLOW_DESIGN)/setup.tcl
 
-load_stage place
+load_stage place $::repair_corners
 source flow/$::design/clock.tcl
 
 # Port budgets follow the tree, so the constraints are read again once it
@@ -14,8 +14,14 @@ set ::clock_tree_built 1
 read_sdc $::sdc_file
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin 0.05 -copy_registers off
-repair_timing -hold -hold_margin 0.05
+# ----------------------------------------------------------------------------
+# Repair at both corners
+# ----------------------------------------------------------------------------
+
+set_placement_padding -masters $::padded_masters -left 1 -right 1
+
+repair_timing -setup -setup_margin $::setup_margin -copy_registers off
+repair_timing -hold -hold_margin $::hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -31,6 +31,11 @@ dict for {clock ports} $::scan_chains {
 }
 write_chain_list $::build_dir/reports/scan_chains.txt $chains
 
+# Every output gets a buffer of its own, since a register's Q that also feeds
+# logic inside fails sign-off's port check. This follows the stitching,
+# which moves scan_out onto the last flop of its chain.
+buffer_ports -outputs
+
 # ----------------------------------------------------------------------------
 # Placement with timing
 # ----------------------------------------------------------------------------
@@ -38,6 +43,8 @@ write_chain_list $::build_dir/reports/scan_chains.txt $chains
 global_placement -timing_driven -density $::place_density -incremental
 estimate_parasitics -placement
 repair_design -case_ports
+
+set_placement_padding -masters $::padded_masters -left 1 -right 1
 detailed_placement
 source flow/$::design/eco.tcl
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# flow.mk   floorplan, placement, pictures and checks of both levels
+# flow.mk   floorplan to GDS, views, pictures and checks of both levels
 # ----------------------------------------------------------------------------
 
 FLOW_THREADS ?= 8
@@ -21,7 +21,8 @@ run_stage     = mkdir -p $(2)/logs && $(FLOW_ENV) FLOW_DESIGN=$(1) FLOW_BUILD=$(
 LANE_VIEW_LIB := $(LANE_DIR)/views/pcr_lane_slow.lib
 LANE_VIEW_LEF := $(LANE_DIR)/views/pcr_lane.lef
 
-.PHONY: FORCE views floorplan-lane place-lane cts-lane lane-views floorplan-top place-top cts-top pictures
+.PHONY: FORCE views floorplan-lane place-lane cts-lane route-lane final-lane gds-lane views-lane lane-views \
+        floorplan-top place-top cts-top pictures
 
 FORCE:
 
@@ -66,11 +67,59 @@ $(LANE_DIR)/cts.stamp: $(LANE_DIR)/place.odb FORCE
 $(LANE_DIR)/cts.odb: $(LANE_DIR)/cts.stamp
 	$(call run_stage,pcr_lane,$(LANE_DIR),cts)
 
-# Abstract and timing views of the placed lane, one corner a session
-lane-views: $(LANE_VIEW_LEF)
+# ----------------------------------------------------------------------------
+# Lane routing, fill and final database
+# ----------------------------------------------------------------------------
 
-$(LANE_DIR)/views.stamp: $(LANE_DIR)/place.odb FORCE
-	@$(STAMP) $@ $(LANE_DIR)/place.odb flow/views.tcl $(LANE_FLOW)
+$(LANE_DIR)/grt.stamp: $(LANE_DIR)/cts.odb FORCE
+	@$(STAMP) $@ $(LANE_DIR)/cts.odb flow/grt.tcl $(LANE_FLOW)
+
+$(LANE_DIR)/grt.odb: $(LANE_DIR)/grt.stamp
+	$(call run_stage,pcr_lane,$(LANE_DIR),grt)
+
+# The router starts only on a global route without overflow and with
+# timing near closure; route.tcl checks both.
+route-lane: $(LANE_DIR)/route.odb
+
+$(LANE_DIR)/route.stamp: $(LANE_DIR)/grt.odb FORCE
+	@$(STAMP) $@ $(LANE_DIR)/grt.odb flow/route.tcl $(LANE_FLOW)
+
+$(LANE_DIR)/route.odb: $(LANE_DIR)/route.stamp
+	$(call run_stage,pcr_lane,$(LANE_DIR),route)
+
+$(LANE_DIR)/fill.stamp: $(LANE_DIR)/route.odb FORCE
+	@$(STAMP) $@ $(LANE_DIR)/route.odb flow/fill.tcl $(LANE_FLOW)
+
+$(LANE_DIR)/fill.odb: $(LANE_DIR)/fill.stamp
+	$(call run_stage,pcr_lane,$(LANE_DIR),fill)
+
+final-lane: $(LANE_DIR)/final.odb
+
+$(LANE_DIR)/final.stamp: $(LANE_DIR)/fill.odb FORCE
+	@$(STAMP) $@ $(LANE_DIR)/fill.odb flow/final.tcl $(LANE_FLOW)
+
+$(LANE_DIR)/final.odb: $(LANE_DIR)/final.stamp
+	$(call run_stage,pcr_lane,$(LANE_DIR),final)
+
+# ----------------------------------------------------------------------------
+# Lane GDS and views
+# ----------------------------------------------------------------------------
+
+# The DEF is streamed with the kit's cells. Pin shapes gain a drawing copy,
+# and fill goes to the metal fill layers.
+GDS_RUN = klayout -zz -r flow/stream_gds.py
+
+gds-lane: $(LANE_DIR)/final.gds
+
+$(LANE_DIR)/final.gds: $(LANE_DIR)/final.odb flow/stream_gds.py
+	$(GDS_RUN) -rd def_file=$(LANE_DIR)/final.def -rd gds=$@ 2>&1 | tee $(LANE_DIR)/logs/gds.log; \
+	    exit $${PIPESTATUS[0]}
+
+# Abstract and timing views of the final lane, one corner a session
+views-lane lane-views: $(LANE_VIEW_LEF)
+
+$(LANE_DIR)/views.stamp: $(LANE_DIR)/final.odb FORCE
+	@$(STAMP) $@ $(LANE_DIR)/final.odb flow/views.tcl $(LANE_FLOW)
 
 $(LANE_VIEW_LEF): $(LANE_DIR)/views.stamp
 	$(call run_stage,pcr_lane,$(LANE_DIR),views)
@@ -112,11 +161,17 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_image.tcl
 
-pictures: runs/images/pcr_lane_place.png runs/images/pcr_top_place.png
+pictures: runs/images/pcr_lane_place.png runs/images/pcr_lane_route.png runs/images/pcr_top_place.png
 
 runs/images/pcr_lane_place.png: $(LANE_DIR)/place.def scripts/layout_image.tcl
 	@mkdir -p runs/images $(LANE_DIR)/logs
 	IMAGE_LEFS="" IMAGE_DEF=$< IMAGE_OUT=$@ $(IMAGE_RUN) > $(LANE_DIR)/logs/image.log 2>&1
+
+ROUTE_IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/route_image.tcl
+
+runs/images/pcr_lane_route.png: $(LANE_DIR)/route.def flow/route_image.tcl
+	@mkdir -p runs/images $(LANE_DIR)/logs
+	IMAGE_LEFS="" IMAGE_DEF=$< IMAGE_OUT=$@ $(ROUTE_IMAGE_RUN) > $(LANE_DIR)/logs/route_image.log 2>&1
 
 runs/images/pcr_top_place.png: $(TOP_DIR)/place.def $(LANE_VIEW_LEF) scripts/layout_image.tcl
 	@mkdir -p runs/images $(TOP_DIR)/logs
@@ -130,8 +185,11 @@ runs/images/pcr_top_place.png: $(TOP_DIR)/place.def $(LANE_VIEW_LEF) scripts/lay
 .PHONY: equiv-lane
 TESTS += equiv-lane check-floorplan-lane
 
+# The check takes the scan outputs off both sides. Repair may leave a cell
+# that drives one, so its pin is cut loose in a copy of the netlist first.
 equiv-lane: $(LANE_DIR)/place.odb
-	FLOW_THREADS=$(FLOW_THREADS) tools/equiv.sh pcr_lane $(LANE_DIR)/place.v $(LANE_DIR)/synth/stages \
+	sed -e 's/(scan_out\[[0-9]*\])/()/' $(LANE_DIR)/place.v > $(LANE_DIR)/place.equiv.v
+	FLOW_THREADS=$(FLOW_THREADS) tools/equiv.sh pcr_lane $(LANE_DIR)/place.equiv.v $(LANE_DIR)/synth/stages \
 	    $(LANE_DIR)/equiv $(LANE_RTL)
 
 # ----------------------------------------------------------------------------

@@ -16,16 +16,25 @@ set ::corner_libraries {
 }
 set ::corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
 
+# Of the kit's cells only conb_1 and and2_0 break npc.2 beside some
+# neighbours (all 174 such pairs of the library hold one of the two), so every
+# legalisation keeps a site free on either side of them.
+set ::padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+
 set_thread_count $::env(FLOW_THREADS)
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
-# Technology, cells and macros at one corner. The SRAM Liberty is the
-# flow's run-time copy without the 0.04 ns pin limit, which stops repair;
-# the SDC holds those pins to a limit that cells can meet.
-proc read_views {} {
+# Technology, cells and macros at one corner, or at several for the
+# stages that repair both. The SRAM Liberty is the flow's run-time copy
+# without the 0.04 ns pin limit, which stops repair; the SDC holds those pins
+# to a limit that cells can meet.
+proc read_views {{corners ""}} {
+    if {$corners eq ""} { set corners [list $::corner] }
+    set ::session_corners $corners
+
     read_lef $::platform_dir/lef/sky130_fd_sc_hd.tlef
     read_lef $::platform_dir/lef/sky130_fd_sc_hd_merged.lef
     foreach name $::sram_names {
@@ -35,18 +44,47 @@ proc read_views {} {
         read_lef $lef
     }
 
-    read_liberty $::pdk_ref/sky130_fd_sc_hd/lib/[dict get $::corner_libraries $::corner].lib
-    foreach name $::sram_names {
-        read_liberty $::views_dir/${name}_TT_1p8V_25C.lib
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
     }
-    foreach lib $::block_libs {
-        read_liberty [string map [list _slow.lib _$::corner.lib] $lib]
+    foreach corner $corners {
+        set scope [corner_option $corner]
+        read_liberty {*}$scope $::pdk_ref/sky130_fd_sc_hd/lib/[dict get $::corner_libraries $corner].lib
+        foreach name $::sram_names {
+            read_liberty {*}$scope $::views_dir/${name}_TT_1p8V_25C.lib
+        }
+        foreach lib $::block_libs {
+            read_liberty {*}$scope [string map [list _slow.lib _$corner.lib] $lib]
+        }
     }
+}
+
+# Commands name a corner only where the session holds several
+proc corner_option {corner} {
+    expr {[llength $::session_corners] > 1 ? [list -corner $corner] : {}}
 }
 
 proc read_constraints {} {
     read_sdc $::sdc_file
     source $::platform_dir/setRC.tcl
+}
+
+# Extraction rules of each corner, from the kit's calibrated sets
+set ::extraction_rules {
+    slow    max
+    typical nom
+    fast    min
+}
+
+# Each corner of the session gets its own extraction, which is kept as SPEF
+# beside the stage.
+proc extract_corners {spef_stem} {
+    foreach corner $::session_corners {
+        set rules [dict get $::extraction_rules $corner]
+        extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+        write_spef $spef_stem.$corner.spef
+        read_spef {*}[corner_option $corner] $spef_stem.$corner.spef
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -60,8 +98,8 @@ proc load_netlist {} {
     read_constraints
 }
 
-proc load_stage {stage} {
-    read_views
+proc load_stage {stage {corners ""}} {
+    read_views $corners
     read_db $::build_dir/$stage.odb
     read_constraints
 }
@@ -74,22 +112,62 @@ proc save_stage {stage} {
     write_verilog $::build_dir/$stage.v
 }
 
-proc report_stage {stage} {
+# The global router writes no report when it ends clean, and otherwise
+# repeats the markers kept in the database from earlier routes, so both are
+# removed before the route that counts.
+proc clear_congestion {report} {
+    file delete $report
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
+}
+
+# Markers in a report of the global or detailed router, one for each gcell
+# edge over capacity or each rule broken
+proc marker_count {report} {
+    if {![file exists $report]} { return 0 }
+    set channel [open $report]
+    set count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
+# Parasitics come from the placement, the global routes or an extraction
+# that the stage has already read.
+proc report_stage {stage {parasitics placement} {extra_figures {}}} {
     set report $::build_dir/reports/$stage
     file mkdir $::build_dir/reports
 
-    estimate_parasitics -placement
+    if {$parasitics ne "extracted"} {
+        estimate_parasitics -$parasitics
+    }
     report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $report.setup.rpt
     report_checks -path_delay min -group_path_count 5  -digits 3 > $report.hold.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.rpt
     report_design_area > $report.area.rpt
+    report_cell_usage  > $report.cells.rpt
+
+    set figures [list stage $stage]
+    foreach corner $::session_corners {
+        set scope [corner_option $corner]
+        lappend figures setup_wns_$corner [format %.3f [sta::worst_slack -max {*}$scope]]
+        lappend figures setup_tns_$corner [format %.3f [sta::total_negative_slack -max {*}$scope]]
+        lappend figures hold_wns_$corner  [format %.3f [sta::worst_slack -min {*}$scope]]
+        lappend figures hold_tns_$corner  [format %.3f [sta::total_negative_slack -min {*}$scope]]
+    }
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_SPACER"} { incr cells }
+    }
+    lappend figures cells $cells
+    lappend figures area  [string trim [exec cat $report.area.rpt]]
+    lappend figures {*}$extra_figures
 
     set summary [open $report.summary w]
-    puts $summary "stage        $stage"
-    puts $summary "setup_wns_ns [format %.3f [sta::worst_slack -max]]"
-    puts $summary "setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"
-    puts $summary "hold_wns_ns  [format %.3f [sta::worst_slack -min]]"
-    puts $summary "area         [string trim [exec cat $report.area.rpt]]"
+    foreach {name value} $figures {
+        puts $summary [format "%-20s %s" $name $value]
+    }
     close $summary
     puts [exec cat $report.summary]
 }

@@ -24,5 +24,35 @@ set ::scan_chains      {clk {scan_in[0] scan_out[0]}}
 set ::scan_band        20.0
 set ::sync_first_stage {}
 
-# Placement
-set ::place_density 0.60
+# Placement. The cells are spread over the whole core, because at a target
+# of 0.60 they left the south corners empty and the multiplier area
+# overflowed the global route by 300 tracks.
+set ::place_density uniform
+
+# Clock tree and repair, both corners in one session
+set ::repair_corners {slow fast}
+set ::setup_margin   0.05
+set ::hold_margin    0.10
+set ::slew_margin    20
+
+# Global and detailed routing. With no met5 the lane has only met1 and met3
+# for horizontal wires. The tile adjustments of 0.60, 0.45, 0.20 and 0.15 left
+# 1 to 24 gcell edges over capacity in three placements, so the lane takes
+# the lighter set of 0.45, 0.35 and 0.10, which routed all three clean.
+set ::layer_adjustments {
+    met1 0.45
+    met2 0.35
+    met3 0.10
+    met4 0.10
+}
+set ::diode_cell       sky130_fd_sc_hd__diode_2
+set ::antenna_margin   30
+set ::route_gate_wns   -0.10
+
+# Fill
+set ::filler_cells {
+    sky130_fd_sc_hd__fill_8
+    sky130_fd_sc_hd__fill_4
+    sky130_fd_sc_hd__fill_2
+    sky130_fd_sc_hd__fill_1
+}

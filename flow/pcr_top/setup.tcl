@@ -36,3 +36,8 @@ set ::sync_first_stage *stage1*
 
 # Placement
 set ::place_density 0.60
+
+# Clock tree and repair, both corners in one session
+set ::repair_corners {slow fast}
+set ::setup_margin   0.05
+set ::hold_margin    0.10
