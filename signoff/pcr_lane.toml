@@ -49,9 +49,18 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
-# Resets
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-modes  = ["func"]
-reason = "the top's core reset synchronizer drives the lane reset"
+# The top's testbench drives the lane where it stands, with the SRAMs around it
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+# The lane has a test_mode port so that its pin plan matches the top's scan
+# ports, but no reset or clock of its own needs it.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "scan port kept for the common pin plan; the lane has no reset bypass"
