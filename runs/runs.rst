@@ -51,3 +51,23 @@ the core. A dash means the stage does not give the figure.
      - --
      - 90,462, 54%
      - records/pcr_lane-place-1.rst
+   * - pcr_lane-route-1
+     - lane
+     - final database, GDS, views
+     - +0.221 (sign-off +0.480)
+     - 0
+     - +0.095 (ff)
+     - 0
+     - 0
+     - 11,078 cells, 56%
+     - records/pcr_lane-route-1.rst
+   * - pcr_top-place-1
+     - top
+     - detailed placement
+     - +0.552
+     - 0
+     - +0.147 (ideal clock)
+     - 0 (estimate, 115% peak)
+     - --
+     - 66,457 cells, 53% with macros
+     - records/pcr_top-place-1.rst
