@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------------
+# bench.mk   top-level testbench, its frames and the latency testbench
+# ----------------------------------------------------------------------------
+
+BENCH_RTL     := $(sort $(wildcard rtl/*.v))
+BENCH_MODELS  := $(sort $(wildcard tb/models/*.v))
+BENCH_FILES   := tb/pcr_tb_monitor.sv tb/pcr_top_tb.sv
+BENCH_TESTS   := workload throughput solver reset_core reset_reg reset_both registers \
+                 backpressure small counts geometry
+BENCH_PERIOD  := 12
+BENCH_OUT     := $(BUILD)/bench
+FRAMES_DIR    := tests/cases/frames
+
+# Every run of the top-level testbench; $(1) names the set, $(2) adds options
+define bench_runs
+	@mkdir -p $(BENCH_OUT)/$(1)
+	@failed=0; \
+	for test in $(BENCH_TESTS); do \
+	    log=$(BENCH_OUT)/$(1)/$$test.log; \
+	    $(SIM_RUN) $(2) -I rtl $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) --top pcr_top_tb \
+	        +test=$$test +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    grep -h '^FIGURE' $$log | sed "s/^/    /"; \
+	    if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	        echo "pass  $(1) $$test"; \
+	    else \
+	        echo "FAIL  $(1) $$test ($$log)"; \
+	        failed=1; \
+	    fi; \
+	done; \
+	[ $$failed -eq 0 ]
+endef
+
+.PHONY: bench bench-lm5 bench-lm3 latency frames frames-check
+bench:
+	$(call bench_runs,lm9,)
+
+bench-lm5:
+	$(call bench_runs,lm5,+define+PCR_LANE_MULTS=5)
+
+bench-lm3:
+	$(call bench_runs,lm3,+define+PCR_LANE_MULTS=3)
+
+latency:
+	@mkdir -p $(BENCH_OUT)
+	@$(SIM_RUN) -I rtl $(BENCH_RTL) $(BENCH_MODELS) tests/latency/pcr_latency_tb.sv \
+	    --top pcr_latency_tb +period_ns=$(BENCH_PERIOD) > $(BENCH_OUT)/latency.log 2>&1; \
+	grep -h '^FIGURE' $(BENCH_OUT)/latency.log | sed "s/^/    /"; \
+	if [ "$$(tail -n 1 $(BENCH_OUT)/latency.log)" = "BENCH PASS" ]; then \
+	    echo "pass  latency"; \
+	else \
+	    echo "FAIL  latency ($(BENCH_OUT)/latency.log)"; \
+	    exit 1; \
+	fi
+
+# Frames are committed; regenerate them only after changing the generator
+frames:
+	$(PYTHON) tests/gen/gen_frames.py $(FRAMES_DIR)
+
+frames-check:
+	@rm -rf $(BENCH_OUT)/frames
+	@$(PYTHON) tests/gen/gen_frames.py $(BENCH_OUT)/frames > /dev/null
+	@diff -r -q $(FRAMES_DIR) $(BENCH_OUT)/frames && echo "pass  frames-check"
+
+TESTS += frames-check bench bench-lm5 bench-lm3 latency
