@@ -41,13 +41,13 @@ module pcr_sampler (
     reg  [31:0]  lfsr;
     reg  [8:0]   draw_index;
     reg          turn;
-    reg  [3:0]   phase;
-    reg  [17:0]  index1;
-    reg  [17:0]  index2;
-    reg  [17:0]  index3;
-    reg  [7:0]   issued;
-    reg  [5:0]   failed;
-    reg  [143:0] candidates;
+    wire [3:0]   phase;
+    wire [17:0]  index1;
+    wire [17:0]  index2;
+    wire [17:0]  index3;
+    wire [7:0]   issued;
+    wire [5:0]   failed;
+    wire [143:0] candidates;
 
     // ------------------------------------------------------------------------
     // Clock gate
@@ -188,44 +188,62 @@ module pcr_sampler (
         end
     end
 
+    // Each context keeps its own registers, so that no vector is driven
+    // from two processes.
     generate
         for (k = 0; k < 2; k = k + 1) begin : g_state
+            reg [1:0]  phase_q;
+            reg [3:0]  issued_q;
+            reg [2:0]  failed_q;
+            reg [8:0]  index1_q;
+            reg [8:0]  index2_q;
+            reg [8:0]  index3_q;
+            reg [71:0] candidates_q;
+
+            assign phase[2 * k +: 2]       = phase_q;
+            assign issued[4 * k +: 4]      = issued_q;
+            assign failed[3 * k +: 3]      = failed_q;
+            assign index1[9 * k +: 9]      = index1_q;
+            assign index2[9 * k +: 9]      = index2_q;
+            assign index3[9 * k +: 9]      = index3_q;
+            assign candidates[72 * k +: 72] = candidates_q;
+
             always @(posedge gated_clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    phase[2 * k +: 2]  <= PHASE_FIRST;
-                    issued[4 * k +: 4] <= 4'd0;
-                    failed[3 * k +: 3] <= 3'd0;
+                    phase_q  <= PHASE_FIRST;
+                    issued_q <= 4'd0;
+                    failed_q <= 3'd0;
                 end else if (run_start || !go || handover[k]) begin
-                    phase[2 * k +: 2]  <= PHASE_FIRST;
-                    issued[4 * k +: 4] <= 4'd0;
-                    failed[3 * k +: 3] <= 3'd0;
+                    phase_q  <= PHASE_FIRST;
+                    issued_q <= 4'd0;
+                    failed_q <= 3'd0;
                 end else if (start[k] || close2[k] || close3[k]) begin
-                    phase[2 * k +: 2]  <= start[k] ? PHASE_SECOND
-                                              : close2[k] ? PHASE_THIRD : PHASE_HANDOVER;
-                    issued[4 * k +: 4] <= 4'd0;
-                    failed[3 * k +: 3] <= 3'd0;
+                    phase_q  <= start[k] ? PHASE_SECOND
+                              : close2[k] ? PHASE_THIRD : PHASE_HANDOVER;
+                    issued_q <= 4'd0;
+                    failed_q <= 3'd0;
                 end else begin
                     if (candidate[k]) begin
-                        issued[4 * k +: 4] <= issued[4 * k +: 4] + 4'd1;
+                        issued_q <= issued_q + 4'd1;
                     end
                     if (seen_fail[k]) begin
-                        failed[3 * k +: 3] <= failed[3 * k +: 3] + 3'd1;
+                        failed_q <= failed_q + 3'd1;
                     end
                 end
             end
 
             always @(posedge gated_clk) begin
                 if (start[k]) begin
-                    index1[9 * k +: 9] <= draw_index;
+                    index1_q <= draw_index;
                 end
                 if (close2[k]) begin
-                    index2[9 * k +: 9] <= passed_index;
+                    index2_q <= passed_index;
                 end
                 if (close3[k]) begin
-                    index3[9 * k +: 9] <= passed_index;
+                    index3_q <= passed_index;
                 end
                 if (candidate[k]) begin
-                    candidates[72 * k + 9 * issued[4 * k +: 3] +: 9] <= draw_index;
+                    candidates_q[9 * issued_q[2:0] +: 9] <= draw_index;
                 end
             end
         end
