@@ -14,3 +14,6 @@ EQUIV        := eqcheck
 
 # Layout stages and views, run as scripts that end the session
 PNR_RUN       = $(PNR) -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+# Stage logs are read for constraints that match nothing
+CONSTRAINTS_LOG_CHECK := tools/check_constraints_log.sh
