@@ -8,6 +8,9 @@ BUILD        := build
 
 include tools/tools.mk
 
+# A recipe that fails leaves no target behind
+.DELETE_ON_ERROR:
+
 # Targets that fragments extend
 TESTS        :=
 

@@ -15,7 +15,9 @@ SRAM_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 # Every stage runs the router from the project's root with these settings
 FLOW_ENV      = FLOW_VIEWS=$(VIEWS_DIR) FLOW_LANE_VIEWS=$(LANE_DIR)/views FLOW_THREADS=$(FLOW_THREADS)
 run_stage     = mkdir -p $(2)/logs && $(FLOW_ENV) FLOW_DESIGN=$(1) FLOW_BUILD=$(2) FLOW_CORNER=$(or $(4),slow) \
-                $(PNR_RUN) flow/$(3).tcl 2>&1 | tee $(2)/logs/$(3)$(if $(4),-$(4)).log; exit $${PIPESTATUS[0]}
+                $(PNR_RUN) flow/$(3).tcl 2>&1 | tee $(2)/logs/$(3)$(if $(4),-$(4)).log; \
+                status=$${PIPESTATUS[0]}; [ $$status -eq 0 ] || exit $$status; \
+                $(CONSTRAINTS_LOG_CHECK) $(2)/logs/$(3)$(if $(4),-$(4)).log
 
 # The lane's placed abstract and timing view stand in for it at the top
 LANE_VIEW_LIB := $(LANE_DIR)/views/pcr_lane_slow.lib
