@@ -30,20 +30,20 @@ a second reading of the plan and the requirements.
      - Stop at the first of k_max, the hypothesis limit and the triple limit.
        N below 3 skips the run. Below the minimum inlier count the pose is the
        identity with count 0. STATUS.STOP records the stop taken.
-     - TBD
+     - Top testbench run ``small`` (N = 1, 2, 3, all outliers, every edge failing); unit test ``test-sprt-ctrl-flow``
    * - R2
      - A flat part upside down gives opposite plane normals, so the half-angle
        quaternion [1 + u.v, u x v] is zero.
      - Serious
      - For u.v < 0, align u to -v and follow with a half turn about the first
        scene edge. The in-plane step has the same guard.
-     - TBD
+     - Unit test ``test-solver`` (exactly and near 180 degrees about x, y, z and oblique axes); top testbench run ``geometry`` (``flip_x``, ``flip_z``, ``flip_diagonal``)
    * - R3
      - At LANE_MULTS = 5 the stream advances every cycle while a lane needs two,
        so half the matches are tested twice.
      - Serious
      - The stream advances one match every ceil(9 / LANE_MULTS) cycles.
-     - TBD
+     - Unit tests ``lane`` and ``test-stream`` at LANE_MULTS 9, 5 and 3 with odd and even N; ``make bench-lm5 bench-lm3``
    * - R4
      - The Q1.14 quaternion cannot reproduce the Q1.10 rotation bit for bit, so
        the inlier count cannot be rechecked from the pose.
@@ -51,57 +51,57 @@ a second reading of the plan and the requirements.
      - The best hypothesis word is readable at BEST_HYP0 to BEST_HYP4. The
        testbench recounts against it and holds the quaternion to a stated
        tolerance.
-     - TBD
+     - Every run of the top testbench recounts the inliers against BEST_HYP0 to BEST_HYP4 and checks the quaternion tolerance
    * - R5
      - One LFSR step per index correlates consecutive indices, so some index
        ranges never form a triple.
      - Serious
      - The LFSR advances 32 steps per index.
-     - TBD
+     - Unit test ``test-sampler`` (``uniform`` pair statistics, ``cluster``); top testbench run ``geometry`` (``clustered``)
    * - R6
      - A frame of more than 512 matches without the last flag either splits into
        two frames or overwrites match 0.
      - Serious
      - After the 512th match, matches are accepted and dropped up to the last
        flag. N stays 512 and FLAGS.OVERFLOW is set.
-     - TBD
+     - Unit test ``test-match-in`` (600 matches, then a normal frame); top testbench run ``counts`` (``over_600``, ``exact_512``)
    * - R7
      - Collinear triples pass the edge check and give a zero plane normal in the
        solver.
      - Serious
      - An area test on both triangles, with its factor in AREA_MIN.
-     - TBD
+     - Unit test ``test-edge-check`` (collinear and nearly collinear triples); top testbench runs ``small`` (``collinear``) and ``geometry`` (``line_mixed``)
    * - R8
      - At an inlier ratio of 0.2 three reads per triple starve the lanes.
      - Serious
      - Each edge is checked as soon as both points are read, and only the
        failing point is redrawn.
-     - TBD
+     - Top testbench run ``workload`` (prints the inlier ratio and edge pass rate) and run ``solver`` (``FIGURE solver_cycles``)
    * - R9
      - A translation of 2,050 mm overflows 16 bits at 1/16 mm.
      - Minor
      - Points and translation use 1/8 mm. A saturated translation sets
        FLAGS.TRANSLATION_SATURATED.
-     - TBD
+     - Unit test ``test-solver`` (saturating translations); top testbench run ``geometry`` (``range_near``, ``range_over``)
    * - R10
      - The logic budget per stage was overstated by scan flop overheads.
      - Minor
      - The design is pipelined for 9.7 ns of logic per stage and 4.2 ns after
        SRAM read data.
-     - TBD
+     - Runs pcr_lane-place-1 and pcr_top-place-1 (placed timing at ss_100C_1v60)
    * - R11
      - HQ0's port 0 pins land on the die edge and about 120 nets crowd a 60 um gap.
      - Minor
      - The north row starts east of the west channel and the gap above MS2 is
        about 100 um.
-     - TBD
+     - Run pcr_top-place-1 (congestion map of the placed top)
    * - S1
      - At N = 10 with one outlier drawn first, redrawing only its partner never
        completes a triple and the frame hangs.
      - Serious
      - After 8 consecutive edge failures the attempt is abandoned and counted,
        and a new first point is drawn.
-     - TBD
+     - Unit test ``test-sampler`` (``outlier_one``, ``outlier_pair``); top testbench run ``geometry`` (``nine_one``)
    * - S2
      - Hypotheses still in the lanes and queue at a stop carry their counts into
        the next frame.
@@ -109,23 +109,25 @@ a second reading of the plan and the requirements.
      - After a stop, results are discarded and the stream runs until every lane
        is idle (drain phase). The solver and queue are emptied before the next
        load.
-     - TBD
+     - Unit test ``test-sprt-ctrl-flow`` (drain after a stop); every top testbench run with frames back to back
    * - S3
      - A triple limit that ends the run discards hypotheses already solved.
      - Serious
      - The triple limit ends drawing only. The run ends once the solver, queue
        and lanes are empty. The hypothesis limit counts lane results.
-     - TBD
+     - Unit test ``test-sprt-ctrl-flow`` (triple limit ends drawing only)
    * - S4
      - The match_ready output budget leaves about 2.7 ns for clock insertion
        delay, which a tree balanced with the lanes' flops can exceed.
      - Serious
-     - TBD
-     - TBD
+     - Port budgets count from the mean clock arrival at the block's registers,
+       so the insertion delay is the parent's. The match_ready flop must lie
+       within 300 ps of that mean, which the top's clock tree must meet.
+     - Not built yet: the top has no clock tree. Sign-off check ``clocks`` (port registers within 300 ps of the mean arrival) after the top clock tree
    * - S5
      - A reset of one domain alone clears the register address and data while
        the other domain samples them.
      - Serious
      - Address, write data and read data are held in registers without reset,
        loaded only when a transfer starts.
-     - TBD
+     - Unit test ``test-reg-bridge`` (each reset alone and both, swept over a transfer); top testbench runs ``reset_reg`` and ``reset_both``

@@ -6,17 +6,30 @@ SIGNOFF      := signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT  := $(BUILD)/signoff
 
-# Function checks on the sources
-.PHONY: signoff-function-top signoff-function-lane
+.PHONY: signoff-function-top signoff-function-lane early-lane early-top ci
+
+# Function checks on the sources, each level in a folder of its own
 signoff-function-top:
-	$(SIGNOFF) run signoff/pcr_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-top-function
+	$(SIGNOFF) run signoff/pcr_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	    --out $(SIGNOFF_OUT)/ci-top-function
 
 signoff-function-lane:
-	$(SIGNOFF) run signoff/pcr_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-lane-function
+	$(SIGNOFF) run signoff/pcr_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	    --out $(SIGNOFF_OUT)/ci-lane-function
+
+# Constraints and taps before routing: the lane on its placed DEF, the top on
+# its placed DEF
+early-lane: $(BUILD)/pcr_lane/place.odb
+	$(SIGNOFF) run signoff/pcr_lane.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/pcr_lane/place.def \
+	    --out $(SIGNOFF_OUT)/ci-lane-early
+
+early-top: $(BUILD)/pcr_top/place.odb
+	$(SIGNOFF) run signoff/pcr_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/pcr_top/place.def \
+	    --out $(SIGNOFF_OUT)/ci-top-early
 
 # Steps of one landing
-CI_STEPS ?= test signoff-function-top signoff-function-lane
+CI_STEPS ?= test signoff-function-top signoff-function-lane place-top check-floorplan-top \
+            early-lane early-top
 
-.PHONY: ci
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
