@@ -171,6 +171,8 @@ module pcr_top_tb;
     int          frame_planted;
     bit          frame_known;
     bit          frame_exact;
+    bit          frame_expected;
+    logic [95:0] frame_result [0:3];
     real         true_quaternion [0:3];
     real         true_translation [0:2];
 
@@ -536,6 +538,7 @@ module pcr_top_tb;
         frame_planted = int'(header[31:16]);
         frame_known = header[32];
         frame_exact = header[33];
+        frame_expected = header[34];
         frame_stored = frame_matches > 512 ? 512 : frame_matches;
         if (frame_matches == 0)
             fail($sformatf("frame %s could not be read from %s", name, path));
@@ -543,6 +546,8 @@ module pcr_top_tb;
             true_quaternion[axis] = q14(frame_words[1][16 * axis +: 16]);
         for (int axis = 0; axis < 3; axis++)
             true_translation[axis] = real'($signed(frame_words[2][32 * axis +: 32]));
+        for (int part = 0; part < 4; part++)
+            frame_result[part] = frame_expected ? frame_words[3 + frame_matches + part] : '0;
     endtask
 
     // Sends the current frame. The first match is offered at once, later
@@ -1006,6 +1011,21 @@ module pcr_top_tb;
 
         if (expect_stop >= 0 && stop != expect_stop)
             fail($sformatf("%s: STATUS.STOP %0d, expected %0d", tag, stop, expect_stop));
+
+        // Exact result of the reference model
+        if (frame_expected) begin
+            if (hyp !== {frame_result[3][59:0], frame_result[2]})
+                fail($sformatf("%s: BEST_HYP %039x, expected %039x", tag, hyp,
+                               {frame_result[3][59:0], frame_result[2]}));
+            if (best_inliers !== {22'h0, frame_result[3][69:60]})
+                fail($sformatf("%s: BEST_INLIERS %0d, expected %0d", tag, best_inliers, frame_result[3][69:60]));
+            if (hyps !== {16'h0, frame_result[3][85:70]})
+                fail($sformatf("%s: HYP_COUNT %0d, expected %0d", tag, hyps, frame_result[3][85:70]));
+            if (stop != int'(frame_result[3][88:86]))
+                fail($sformatf("%s: STATUS.STOP %0d, expected %0d", tag, stop, frame_result[3][88:86]));
+            if (best_valid !== frame_result[3][89])
+                fail($sformatf("%s: STATUS.BEST_VALID %0d, expected %0d", tag, best_valid, frame_result[3][89]));
+        end
         if (expect_no_hypotheses && (solved != 0 || hyps != 0 || best_valid))
             fail($sformatf("%s: expected no hypothesis, SOLVED_COUNT %0d, HYP_COUNT %0d", tag, solved, hyps));
         expect_stop = -1;
@@ -1105,6 +1125,29 @@ module pcr_top_tb;
             release_pose(frame_request_ready, frame_request_stall);
         frame_request = 1'b0;
     end
+
+    // Runs a frame with the registers its expected result was made for
+    task automatic run_expected_frame(input string name);
+        load_frame(name);
+        if (!frame_expected) begin
+            fail($sformatf("frame %s has no expected result", name));
+            return;
+        end
+        reg_write_word(ADDR_SEED, frame_result[0][31:0]);
+        reg_write_word(ADDR_RESIDUAL_LIMIT, frame_result[0][63:32]);
+        reg_write_word(ADDR_HYP_LIMIT, {16'h0, frame_result[0][79:64]});
+        reg_write_word(ADDR_EDGE_TOLERANCE, {24'h0, frame_result[0][87:80]});
+        reg_write_word(ADDR_CONFIDENCE, {8'h0, frame_result[1][23:0]});
+        reg_write_word(ADDR_SPRT_DELTA, {16'h0, frame_result[1][39:24]});
+        reg_write_word(ADDR_SPRT_EPSILON, {16'h0, frame_result[1][55:40]});
+        reg_write_word(ADDR_SPRT_LIMIT, {16'h0, frame_result[1][71:56]});
+        reg_write_word(ADDR_MIN_INLIERS, 3);
+        reg_write_word(ADDR_TRIPLE_LIMIT, 400);
+        run_frame(name, EXPECT_ANY, 1'b0, 100, 0);
+        for (int word = 0; word < 16; word++)
+            if (register_kind(8'(word * 4)) == KIND_RW && word != ADDR_CONTROL[7:2])
+                reg_write_word(8'(word * 4), reset_value(8'(word * 4)));
+    endtask
 
     // ------------------------------------------------------------------------
     // Run: sustained workload
@@ -1366,6 +1409,38 @@ module pcr_top_tb;
         join
         if (monitor_poses != number)
             fail($sformatf("%0d poses for %0d frames", monitor_poses, number));
+        reset_reg_test_mode();
+    endtask
+
+    // In test mode reg_rst_n reaches the bridge straight from its pin, so
+    // reg_ack falls at once even while the request is still held.
+    task automatic reset_reg_test_mode();
+        logic [31:0] value;
+        longint start_cycle;
+        reg_lock_take();
+        test_mode = 1'b1;
+        @(negedge reg_clk);
+        reg_write = 1'b0;
+        reg_addr = ADDR_ID;
+        reg_req = 1'b1;
+        start_cycle = reg_cycle;
+        while (!reg_ack && reg_cycle - start_cycle < 100)
+            @(negedge reg_clk);
+        if (!reg_ack)
+            fail("no reg_ack for a read in test mode");
+        #(reg_clk_period_ns / 4.0);
+        reg_rst_n = 1'b0;
+        #1.0;
+        if (reg_ack)
+            fail("reg_ack stayed high after reg_rst_n was asserted in test mode");
+        reg_req = 1'b0;
+        wait_reg(4);
+        reg_rst_n = 1'b1;
+        wait_reg(2);
+        reg_lock_give();
+        expect_register(ADDR_ID, ID_VALUE, "first read after reg_rst_n in test mode");
+        test_mode = 1'b0;
+        expect_register(ADDR_SEED, shadow[ADDR_SEED[7:2]], "after reg_rst_n in test mode");
     endtask
 
     // ------------------------------------------------------------------------
@@ -1545,6 +1620,36 @@ module pcr_top_tb;
         if (ok)
             release_pose(100, 0);
 
+        // ENABLE cleared in the cycles around the first transfer of a frame.
+        // A match taken at the pins as loading stops waits in the skid buffer
+        // and must be stored unchanged once the frame goes on.
+        reg_write_word(ADDR_MIN_INLIERS, 3);
+        reg_write_word(ADDR_TRIPLE_LIMIT, 100);
+        for (int offset = 0; offset < 12; offset++) begin
+            bit done;
+            logic [31:0] unused;
+            reg_lock_take();
+            @(negedge reg_clk);
+            fork
+                reg_transfer(1'b1, ADDR_CONTROL, 32'h0, unused, done);
+                begin
+                    wait_core(offset);
+                    start_frame("count_3", 0);
+                end
+            join
+            reg_lock_give();
+            if (!done)
+                fail("write of CONTROL did not complete");
+            shadow[ADDR_CONTROL[7:2]] = 32'h0;
+            wait_core(20);
+            reg_write_word(ADDR_CONTROL, 32'h1);
+            finish_run(EXPECT_POSE, 1'b0, ok);
+            if (ok)
+                release_pose(100, 0);
+        end
+        reg_write_word(ADDR_MIN_INLIERS, reset_value(ADDR_MIN_INLIERS));
+        reg_write_word(ADDR_TRIPLE_LIMIT, reset_value(ADDR_TRIPLE_LIMIT));
+
         // A seed of 0 runs as 1, and a bad-model ratio above the good-model
         // ratio is clamped below it
         reg_write_word(ADDR_SEED, 32'h0);
@@ -1689,6 +1794,16 @@ module pcr_top_tb;
         expect_stop = 3;
         expect_no_hypotheses = 1'b1;
         run_frame("collinear", EXPECT_IDENTITY, 1'b0, 100, 0);
+        reg_write_word(ADDR_TRIPLE_LIMIT, reset_value(ADDR_TRIPLE_LIMIT));
+        reg_write_word(ADDR_HYP_LIMIT, reset_value(ADDR_HYP_LIMIT));
+
+        // Three matches with the first hypothesis known bit for bit, an
+        // exact quarter turn at EDGE_TOLERANCE 0, and a frame whose every
+        // hypothesis is rejected at its third match
+        for (int number = 0; number < 8; number++)
+            run_expected_frame($sformatf("exact_triangle_%0d", number));
+        run_expected_frame("exact_rigid");
+        run_expected_frame("exact_rejects");
     endtask
 
     // ------------------------------------------------------------------------
@@ -1705,6 +1820,11 @@ module pcr_top_tb;
         flags_expected[0] = 1'b0;
         expect_register(ADDR_FLAGS, 32'h0, "FLAGS after clearing OVERFLOW");
         run_frame("exact_512", EXPECT_POSE, 1'b1, 100, 0);
+
+        // The best of the first four hypotheses lands in lane 0, 1, 2 and 3
+        // in turn, with most matches at exactly the residual limit
+        for (int number = 0; number < 4; number++)
+            run_expected_frame($sformatf("exact_lane_%0d", number));
     endtask
 
     // ------------------------------------------------------------------------
