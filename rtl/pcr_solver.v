@@ -17,33 +17,44 @@ module pcr_solver (
 );
 
     localparam [5:0] STEP_LAST   = 6'd39;
-    localparam [5:0] STEP_OUTPUT = 6'd21;
-    localparam [5:0] STEP_DONE   = 6'd33;
+    localparam [5:0] STEP_OUTPUT = 6'd15;
+    localparam [5:0] STEP_DONE   = 6'd26;
 
     // ------------------------------------------------------------------------
     // Frames
     // ------------------------------------------------------------------------
-    // A triple is taken at the last step of a frame and spends three frames
+    // A triple is taken at the last step of a frame and spends four frames
     // in the datapath. With nothing in flight a triple is taken at once and
     // starts a new frame.
     reg [5:0] step;
-    reg [2:0] frame_valid;
+    reg [3:0] frame_valid;
 
     wire running = |frame_valid;
     wire boundary = (step == STEP_LAST) | !running;
 
-    assign tri_ready = boundary & !flush;
+    // Low in reset and in the first cycle after it
+    reg started;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            started <= 1'b0;
+        end else begin
+            started <= 1'b1;
+        end
+    end
+
+    assign tri_ready = boundary & started & !flush;
 
     wire accept = tri_valid & tri_ready;
 
     // The first rotation entry of a result is written at STEP_OUTPUT of the
     // last frame, so the datapath waits there while the previous result has
     // not been taken.
-    wire stall = frame_valid[2] & (step == STEP_OUTPUT) & sol_valid;
+    wire stall = frame_valid[3] & (step == STEP_OUTPUT) & sol_valid;
     wire advance = (running | accept) & !stall;
     wire gate_enable = advance | flush;
 
-    wire result_enable = frame_valid[2] & !flush;
+    wire result_enable = frame_valid[3] & !flush;
     wire result_done = advance & result_enable & (step == STEP_DONE);
 
     assign idle = !running & !sol_valid;
@@ -60,16 +71,16 @@ module pcr_solver (
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             step        <= STEP_LAST;
-            frame_valid <= 3'd0;
+            frame_valid <= 4'd0;
         end else if (flush) begin
             step        <= STEP_LAST;
-            frame_valid <= 3'd0;
+            frame_valid <= 4'd0;
         end else if (boundary) begin
             step        <= 6'd0;
-            frame_valid <= {frame_valid[1:0], accept};
+            frame_valid <= {frame_valid[2:0], accept};
         end else begin
             step           <= step + 6'd1;
-            frame_valid[2] <= frame_valid[2] & !result_done;
+            frame_valid[3] <= frame_valid[3] & !result_done;
         end
     end
 
@@ -93,6 +104,7 @@ module pcr_solver (
     // ------------------------------------------------------------------------
     pcr_solver_datapath u_datapath (
         .clk           (gated_clk),
+        .scan_en       (scan_en),
         .step          (step),
         .accept        (accept),
         .tri_data      (tri_data),

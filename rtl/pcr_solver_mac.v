@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// pcr_solver_mac.v   solver multiplier with registered product and accumulator
+// pcr_solver_mac.v   solver multiplier, registered operands and accumulator
 // ----------------------------------------------------------------------------
 module pcr_solver_mac (
     input  wire               clk,
@@ -11,8 +11,13 @@ module pcr_solver_mac (
     output wire signed [37:0] sum
 );
 
-    // first and negate are given with the operands and travel with the
-    // product; init is given one cycle later, with the product registered.
+    // Operands are registered, then the product, and the sum follows in the
+    // cycle after that. first and negate travel with the operands; init is
+    // given in the cycle of the sum.
+    reg signed [17:0] held_a;
+    reg signed [17:0] held_b;
+    reg               held_first;
+    reg               held_negate;
     reg signed [35:0] product;
     reg               product_first;
     reg               product_negate;
@@ -24,9 +29,13 @@ module pcr_solver_mac (
     assign sum = (product_first ? init : total) + term + {37'd0, product_negate};
 
     always @(posedge clk) begin
-        product        <= operand_a * operand_b;
-        product_first  <= first;
-        product_negate <= negate;
+        held_a         <= operand_a;
+        held_b         <= operand_b;
+        held_first     <= first;
+        held_negate    <= negate;
+        product        <= held_a * held_b;
+        product_first  <= held_first;
+        product_negate <= held_negate;
         total          <= sum;
     end
 

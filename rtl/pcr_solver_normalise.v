@@ -29,7 +29,7 @@ module pcr_solver_normalise (
         length = 6'd0;
         for (bit_index = 0; bit_index < 37; bit_index = bit_index + 1) begin
             if (group[bit_index]) begin
-                length = bit_index + 1;
+                length = bit_index[5:0] + 6'd1;
             end
         end
     end
@@ -44,6 +44,7 @@ module pcr_solver_normalise (
     wire signed [54:0] shifted2 = wide2 >>> length;
     wire signed [54:0] shifted3 = wide3 >>> length;
 
+    // The top bits of each shifted value repeat the sign
     assign mantissa0 = shifted0[17:0];
     assign mantissa1 = shifted1[17:0];
     assign mantissa2 = shifted2[17:0];

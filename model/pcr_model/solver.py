@@ -125,7 +125,7 @@ def rotation(m1, m2, m3):
     u = cross(a1, a2)
     v = cross(b1, b2)
     if not any(u) or not any(v):
-        return IDENTITY, 1
+        return [row[:] for row in IDENTITY], 1
     u_n = normalise(u, 34)
     v_n = normalise(v, 34)
 
