@@ -17,3 +17,8 @@ PNR_RUN       = $(PNR) -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 # Stage logs are read for constraints that match nothing
 CONSTRAINTS_LOG_CHECK := tools/check_constraints_log.sh
+
+# Gate-level runs take the kit's cell models without delays
+SIM_CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+                   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SIM_GATE_FLAGS  := -DFUNCTIONAL -DUNIT_DELAY=\#0.01 -nospecify
