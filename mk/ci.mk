@@ -29,7 +29,19 @@ early-top: $(BUILD)/pcr_top/place.odb
 
 # Steps of one landing
 CI_STEPS ?= test signoff-function-top signoff-function-lane place-top check-floorplan-top \
-            early-lane early-top
+            xprop-netlist early-lane early-top
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
+
+# Every level from its sources to GDS, then the sign-off command on each
+# level, lane first, and the project's own checks
+.PHONY: signoff signoff-lane signoff-top
+signoff-lane: gds-lane views-lane
+	$(SIGNOFF) run signoff/pcr_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pcr_lane
+
+signoff-top: signoff-lane gds-top
+	$(SIGNOFF) run signoff/pcr_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pcr_top
+
+signoff:
+	scripts/run_steps.sh signoff-lane signoff-top test xprop-netlist check-floorplan
