@@ -124,6 +124,81 @@ Units
 
 .. include:: spec/units.rst
 
+Floorplan and budgets
+=====================
+
+Floorplan
+---------
+
+The data flow runs from the matcher pins on the west edge through the match
+store, south into the lanes and east to the pose and register pins. The
+floorplan follows it, and every macro and pin is placed by the layout scripts
+from a query of the netlist. The regions are given in the following table.
+
+================  ==============================================================
+Region            Contents
+================  ==============================================================
+West channel      70 um wide, the full height: match input stage and the matcher
+                  pins
+West column       The three 512x32 match macros, R0, 60 um apart
+North row         The five 256x32 queue macros, R0, 60 um apart, starting at the
+                  west column's x, 20 um from the north edge
+South row         The four lanes, R0, with 30 um channels, 40 um from the south
+                  edge, pins on their north edges
+Band              Between the lanes and the north row: stream registers, sampler,
+                  edge check, solver, queue controller, termination controller,
+                  pose output and register bridge
+================  ==============================================================
+
+The height is set by the west column and the north row: 40 um of south margin,
+three 416.54 um macros with two 60 um gaps, a gap of about 100 um for the
+port 0 pins of the first queue macro, one 397.5 um macro and 20 um of north
+margin give about 1,927 um, which snaps to whole rows as 1,928.5 um. The width
+is 1.6 times the height, 3,085.7 um.
+
+The lane holds 7,898 cells after synthesis (76,349 um2). Scan flops, repair
+buffers and the clock tree add about 18% of cell area, and at the
+specification's 50% starting utilization the lane is 367.5 um by 478.7 um. This is smaller than the
+plan's first estimate, so the south row is centred in the width east of the
+west column and the outline is still set by the macros.
+
+Timing budgets
+--------------
+
+The core period of 12.0 ns leaves the logic of one stage about 9.7 ns: a scan
+flop with reset at ss_100C_1v60 takes up to 0.74 ns from clock to output and
+0.65 ns of setup, the setup uncertainty is 0.36 ns, and 5% of on-chip
+variation takes the rest. SRAM read data is valid after the falling edge, so a
+capture register beside the macros has about 4.2 ns.
+
+The budgets of the ports are given in the following table. Each counts from
+the mean clock arrival at the block's registers, so the clock insertion delay
+belongs to the parent.
+
+==================  ==============  =========================================
+Interface           External delay  Left inside the block (after uncertainty)
+==================  ==============  =========================================
+Matcher inputs      7.8 ns          3.84 ns, pin to the first flop only
+match_ready         7.8 ns          3.84 ns, from a flop beside the pins
+Pose outputs        5.4 ns          6.24 ns, from flops beside the pins
+Register port       10.0 ns         9.64 ns of the 20.0 ns control period
+Lane inputs         8.0 ns          3.64 ns inside the lane, pin to flop
+Lane outputs        8.0 ns          3.64 ns inside the lane, flop to pin
+==================  ==============  =========================================
+
+The lane budget leaves the top 8.0 ns to bring the broadcast and hypothesis
+buses from their repeater registers at the centre of the band to the farthest
+lane pin, about 1.2 mm away, and to take the results back. Every lane input
+goes straight into a flop and every output leaves from one, so the lane needs
+only a short pin-to-flop path. All four instances see the same budget.
+
+Power
+-----
+
+The static IR-drop limit of 3% per rail is shared as 2% for the top level and
+1% for each lane, because the drops of the two levels add. Each SRAM macro is
+counted at 6 mW.
+
 Clocks, resets and modes
 ========================
 

@@ -1,0 +1,72 @@
+# Atemoya-PCR
+
+Atemoya-PCR is a RANSAC point-cloud registration engine for the processor of
+a 3D bin-picking camera. It stores up to 512 matched point pairs from the
+feature matcher, draws random triples, solves each triple that passes an
+edge-length check for a rigid pose in closed form, scores the poses in four
+scoring lanes with a sequential probability ratio test, and sends the best
+pose with its inlier count to the pose-fusion block. It is built in the sky130
+PDK (sky130_fd_sc_hd) for an 83.33 MHz core clock, as one top level
+(`pcr_top`) with eight SRAM macros and four copies of one hardened scoring
+partition (`pcr_lane`).
+
+![Placed top level](runs/images/pcr_top_place.png)
+
+## Status
+
+The design is **not signed off**. No level has reached SIGNOFF PASS yet, and
+the open items are listed in `signoff/pending` and below. The RTL is not yet
+frozen. The targets of the specification against the measured results are
+given in the following table; each figure names the run that made it.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at ss_100C_1v60 | 12.0 ns, slack >= 0 | lane +0.480 ns (sign-off, routed); top +0.552 ns (placed) | pcr_lane-route-1, pcr_top-place-1 |
+| Hold at ff_n40C_1v95 | slack >= 0 | lane +0.105 ns (sign-off, routed); top not routed | pcr_lane-route-1 |
+| Scoring, four hypotheses against 512 matches | <= 544 cycles | 520 cycles | bench run `throughput` |
+| Solver rate | <= 40 cycles per hypothesis | 40 cycles | bench run `solver` |
+| SRAM read address to lane input register | <= 5 cycles | 4 cycles | `make latency` |
+| Lane reject flag to next hypothesis in the lane, no contention | <= 7 cycles | 3 cycles | `make latency` |
+| Lane size | about 16,000 cells (limit 32,000) | 7,898 cells after synthesis | size-1 |
+| Top's own size | about 17,000 cells (synthesis limit 51,000) | 50,317 cells after synthesis | pcr_top-place-1 |
+| Placed cells, whole block | about 81,000 | about 110,800 (top 66,457 and 4 x 11,078), taps excluded | pcr_top-place-1, pcr_lane-route-1 |
+| Partition starting utilization | 50% | 50% start; 53% placed, 56% routed | pcr_lane-route-1 |
+| Plain channels between partitions | <= 30 um | 30 um | `make check-floorplan` |
+| Lane routing layers | met1 to met4 | met1 to met4, DRC and LVS clean | pcr_lane-route-1 |
+| Static IR drop per rail | lane 1%, top 2% | not measured yet | -- |
+| Mutants caught, top | 85% of 30, 70% of 20 | 57% of 30, 75% of 20 | sign-off `mutants`, open |
+| Mutants caught, lane | 85% of 30, 70% of 20 | pass | sign-off `mutants` |
+| RTL coverage, lines and branches | 90% | 99.1% and 96.6% | sign-off `coverage` |
+
+The lane has been routed to GDS with no DRC, LVS, antenna or timing fault in
+sign-off. The top has been placed at the real clock and is being taken
+through its clock tree and routing. Flat timing across both levels, the scan
+shift simulation, the four-state reset simulation and the IR-drop figures are
+not yet run.
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| [doc/spec.rst](doc/spec.rst) | Specification: frame operation, scoring, units, clocks, resets, floorplan and budgets |
+| [doc/interface.rst](doc/interface.rst) | Ports, data formats, registers and concurrent requests |
+| [doc/integration.rst](doc/integration.rst) | Integration notes for the parent chip |
+| [doc/design_review.rst](doc/design_review.rst) | Review findings with their fixes and covering tests |
+| [runs/runs.rst](runs/runs.rst) | Table of implementation runs, with a record of each |
+
+## Building and testing
+
+The tools that the project needs are the synthesis, place-and-route,
+simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
+OpenROAD and KLayout for pictures and the GDS merge, the sky130A PDK under
+`$PDK_ROOT`, and the sign-off command `signoff`, which makes every sign-off
+check. Only its verdict SIGNOFF PASS counts as signed off.
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command: the project's regression, the sign-off function checks of both levels, the lane flow through placement with its checks and equivalence, and the early sign-off of both levels |
+| `make test` | The project's own regression: unit testbenches against the model, the top testbench at LANE_MULTS 9, 5 and 3, and the latency testbench |
+| `make place-lane place-top` | Synthesis, floorplan and placement of each level |
+| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
+
+Build results go to `build/`, which can be a link to a scratch disk.
