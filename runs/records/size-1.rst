@@ -47,4 +47,6 @@ pcr_reg_bridge         170
 The edge check holds six squarers, two multiply-accumulate units for the area
 test and the triple register, which puts the top above its planned 17,000
 cells before the solver is counted. The figure for the whole top is in the
-placement record.
+placement record. After the solver was reworked onto four shared
+multipliers, the whole top synthesized to 42,188 cells with 7,728 registers,
+against the size limit of 51,000.
