@@ -1,0 +1,122 @@
+# ----------------------------------------------------------------------------
+# flat_timing.tcl   flat timing of the top with its four lanes
+# ----------------------------------------------------------------------------
+
+set corner    $::env(FLAT_CORNER)
+set build     $::env(FLAT_BUILD)
+set out       $::env(FLAT_OUT)
+set lib_dir   $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_dir  $::env(FLAT_VIEWS)
+set lanes     {u_lane0 u_lane1 u_lane2 u_lane3}
+file mkdir $out
+
+# ----------------------------------------------------------------------------
+# Views of one corner
+# ----------------------------------------------------------------------------
+
+set corner_lib [dict get {slow ss_100C_1v60 fast ff_n40C_1v95} $corner]
+read_liberty $lib_dir/sky130_fd_sc_hd__${corner_lib}.lib
+foreach lib [glob $sram_dir/sky130_sram_*_TT_1p8V_25C.lib] {
+    read_liberty $lib
+}
+
+read_verilog $build/pcr_lane/final.v
+read_verilog $build/pcr_top/final.v
+link_design pcr_top
+
+set ::clock_tree_built 1
+read_sdc constraints/pcr_top.func.sdc
+
+# ----------------------------------------------------------------------------
+# Parasitics of both levels
+# ----------------------------------------------------------------------------
+
+read_spef $build/pcr_top/final.$corner.spef
+foreach lane $lanes {
+    read_spef -path $lane $build/pcr_lane/final.$corner.spef
+}
+
+# ----------------------------------------------------------------------------
+# Paths
+# ----------------------------------------------------------------------------
+
+# The timer gives slack in seconds
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold_slack  [expr {[sta::worst_slack_cmd min] * 1e9}]
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $out/setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded > $out/hold.rpt
+report_checks -path_delay max -through [get_pins u_lane*/bc_data*] -group_path_count 2 > $out/setup_into_lanes.rpt
+report_checks -path_delay max -from [get_pins u_lane*/res_*] -group_path_count 2 > $out/setup_out_of_lanes.rpt
+report_checks -path_delay min -through [get_pins u_lane*/hyp_data*] -group_path_count 2 > $out/hold_into_lanes.rpt
+
+# ----------------------------------------------------------------------------
+# Lane port budgets
+# ----------------------------------------------------------------------------
+
+# The lane was closed with 8.0 ns of input and output delay against the mean
+# clock arrival at its own registers. Each instance must see its inputs no
+# later than that and deliver its outputs within the 4.0 ns left.
+set budget_ns   [expr {[info exists ::env(FLAT_BUDGET_NS)] ? $::env(FLAT_BUDGET_NS) : 8.0}]
+set period_ns   12.0
+# Mean clock arrival at the registers of one lane instance
+proc mean_clock_arrival_of {prefix} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[string first $prefix [get_full_name $pin]] != 0} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival ne "INF"} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "flat_timing: no register clock pins under $prefix"
+    }
+    return [expr {$total / $count}]
+}
+
+proc worst_arrival {pins} {
+    set worst -1e9
+    foreach pin $pins {
+        foreach property {arrival_max_rise arrival_max_fall} {
+            set value [get_property $pin $property]
+            if {$value ne "" && $value ne "INF" && $value > $worst} {
+                set worst $value
+            }
+        }
+    }
+    return $worst
+}
+
+set failures 0
+set report [open $out/lane_budgets.txt w]
+puts $report [format "%-10s %-6s %10s %10s %8s" instance side used_ns limit_ns verdict]
+foreach lane $lanes {
+    set lane_mean    [mean_clock_arrival_of $lane/]
+    set input_used   [expr {[worst_arrival [get_pins "$lane/bc_* $lane/hyp_* $lane/cfg_*"]] - $lane_mean}]
+    set output_used  [expr {[worst_arrival [get_pins $lane/res_*]] - $lane_mean}]
+    foreach {side used limit} [list input $input_used $budget_ns output $output_used [expr {$period_ns - $budget_ns}]] {
+        set verdict [expr {$used <= $limit ? "pass" : "FAIL"}]
+        if {$verdict eq "FAIL"} {
+            incr failures
+        }
+        puts $report [format "%-10s %-6s %10.3f %10.3f %8s" $lane $side $used $limit $verdict]
+    }
+}
+close $report
+
+set summary [open $out/summary.txt w]
+puts $summary "corner        $corner"
+puts $summary "setup_wns_ns  [format %.3f $setup_slack]"
+puts $summary "hold_wns_ns   [format %.3f $hold_slack]"
+puts $summary "lane_budget_failures $failures"
+close $summary
+
+if {$setup_slack < 0 || $hold_slack < 0 || $failures > 0} {
+    puts [format "FLAT TIMING FAIL: setup %.3f ns, hold %.3f ns, %d lane budgets missed" $setup_slack $hold_slack $failures]
+    exit 1
+}
+puts [format "FLAT TIMING PASS: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
