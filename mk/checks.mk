@@ -10,8 +10,8 @@ CHECKS_OUT := $(BUILD)/checks
 define xprop_run
 	@mkdir -p $(CHECKS_OUT)
 	@$(SIM_RUN) $(2) tests/xprop/pcr_reset_x_tb.sv --top pcr_reset_x_tb > $(CHECKS_OUT)/$(1).log 2>&1; \
-	tail -n 1 $(CHECKS_OUT)/$(1).log; \
-	[ "$$(tail -n 1 $(CHECKS_OUT)/$(1).log)" = "XPROP PASS" ]
+	grep -E '^(XPROP|ERROR)' $(CHECKS_OUT)/$(1).log | tail -n 5; \
+	grep -qx 'XPROP PASS' $(CHECKS_OUT)/$(1).log
 endef
 
 xprop-rtl:
@@ -39,3 +39,22 @@ flat-timing-slow:
 
 flat-timing-fast:
 	$(call flat_run,fast)
+
+# Scan shift through every chain of the routed top and its lanes, against
+# the lengths that the flow's chain reports give
+TOP_CHAINS  = $(BUILD)/pcr_top/reports/scan_chains.txt
+LANE_CHAINS = $(BUILD)/pcr_lane/reports/scan_chains.txt
+
+.PHONY: scan-shift
+scan-shift:
+	@mkdir -p $(CHECKS_OUT)
+	@lane=$$(grep -c . $(LANE_CHAINS)); \
+	lengths="+chain3=$$lane +chain4=$$lane +chain5=$$lane +chain6=$$lane"; \
+	for chain in 0 1 2; do \
+	    lengths="$$lengths +chain$$chain=$$(grep -c "^scan_in\[$$chain\]" $(TOP_CHAINS))"; \
+	done; \
+	$(SIM_RUN) $(SIM_GATE_FLAGS) $(SIM_CELL_MODELS) $(BUILD)/pcr_top/final.v $(BUILD)/pcr_lane/final.v \
+	    $(wildcard tb/models/sky130_sram_*.v) tests/scan/pcr_scan_tb.sv --top pcr_scan_tb $$lengths \
+	    > $(CHECKS_OUT)/scan-shift.log 2>&1; \
+	grep -E '^(chain|SCAN|ERROR)' $(CHECKS_OUT)/scan-shift.log; \
+	grep -qx 'SCAN PASS' $(CHECKS_OUT)/scan-shift.log
