@@ -14,35 +14,37 @@ partition (`pcr_lane`).
 
 ## Status
 
-The design is **not signed off**. No level has reached SIGNOFF PASS yet, and
-the open items are listed in `signoff/pending` and below. The RTL is not yet
-frozen. The targets of the specification against the measured results are
+The scoring partition `pcr_lane` is **signed off**: its whole sign-off run
+gives SIGNOFF PASS (`runs/reports/pcr_lane/signoff-pass.txt`). The top level
+`pcr_top` is **not signed off**, and its open items stand in
+`signoff/pending` and in the last section of `runs/runs.rst`. The RTL is not
+yet frozen. The targets of the specification against the measured results are
 given in the following table; each figure names the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60 | 12.0 ns, slack >= 0 | lane +0.480 ns (sign-off, routed); top +0.552 ns (placed) | pcr_lane-route-1, pcr_top-place-1 |
-| Hold at ff_n40C_1v95 | slack >= 0 | lane +0.105 ns (sign-off, routed); top not routed | pcr_lane-route-1 |
+| Core clock, setup at ss_100C_1v60 | 12.0 ns, slack >= 0 | lane +0.480 ns (sign-off); flat top with lanes +0.221 ns | lane sign-off, flat-1 |
+| Hold, fast corner | slack >= 0 | lane +0.105 ns (sign-off); flat top with lanes +0.105 ns | lane sign-off, flat-1 |
+| Lane port budgets at all four instances | 8.0 ns in, 4.0 ns out | inputs 4.00 to 4.83 ns, outputs 1.49 to 1.56 ns | flat-1 |
 | Scoring, four hypotheses against 512 matches | <= 544 cycles | 520 cycles | bench run `throughput` |
 | Solver rate | <= 40 cycles per hypothesis | 40 cycles | bench run `solver` |
 | SRAM read address to lane input register | <= 5 cycles | 4 cycles | `make latency` |
 | Lane reject flag to next hypothesis in the lane, no contention | <= 7 cycles | 3 cycles | `make latency` |
 | Lane size | about 16,000 cells (limit 32,000) | 7,898 cells after synthesis | size-1 |
-| Top's own size | about 17,000 cells (synthesis limit 51,000) | 50,317 cells after synthesis | pcr_top-place-1 |
-| Placed cells, whole block | about 81,000 | about 110,800 (top 66,457 and 4 x 11,078), taps excluded | pcr_top-place-1, pcr_lane-route-1 |
-| Partition starting utilization | 50% | 50% start; 53% placed, 56% routed | pcr_lane-route-1 |
+| Top's own size | about 17,000 cells (synthesis limit 51,000) | 42,188 cells after synthesis | size-1 |
+| Placed cells, whole block | about 81,000 | about 110,000, taps excluded | pcr_top-place-1, pcr_lane-route-1 |
+| Partition starting utilization | 50% | 50% start; 56% routed | pcr_lane-route-1 |
 | Plain channels between partitions | <= 30 um | 30 um | `make check-floorplan` |
-| Lane routing layers | met1 to met4 | met1 to met4, DRC and LVS clean | pcr_lane-route-1 |
-| Static IR drop per rail | lane 1%, top 2% | not measured yet | -- |
-| Mutants caught, top | 85% of 30, 70% of 20 | 57% of 30, 75% of 20 | sign-off `mutants`, open |
-| Mutants caught, lane | 85% of 30, 70% of 20 | pass | sign-off `mutants` |
-| RTL coverage, lines and branches | 90% | 99.1% and 96.6% | sign-off `coverage` |
+| Lane routing layers | met1 to met4 | met1 to met4 | lane sign-off |
+| Static IR drop, lane | 1% | pass | lane sign-off |
+| Mutants caught, lane | 85% of 30, 70% of 20 | pass | lane sign-off |
+| Mutants caught, top | 85% of 30, 70% of 20 | 57% of 30, 75% of 20 before the bit-exact frames; cannot run with them | mutants-1, open |
+| RTL coverage, lines and branches | 90% | pass | lane sign-off |
+| Scan shift through every chain | all 7 chains | pass, 3,822, 3,823, 83 and 4 x 1,087 flops | `make scan-shift` |
+| No unknown control output after reset | four-state run | pass on RTL and placed netlist | `make xprop-rtl xprop-netlist` |
 
-The lane has been routed to GDS with no DRC, LVS, antenna or timing fault in
-sign-off. The top has been placed at the real clock and is being taken
-through its clock tree and routing. Flat timing across both levels, the scan
-shift simulation, the four-state reset simulation and the IR-drop figures are
-not yet run.
+The top has been placed, clock-tree built and routed; its sign-off run and
+record are in progress in this revision of the table.
 
 ## Documents
 
