@@ -10,11 +10,11 @@ SIGNOFF_OUT  := $(BUILD)/signoff
 
 # Function checks on the sources, each level in a folder of its own
 signoff-function-top:
-	$(SIGNOFF) run signoff/pcr_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/pcr_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	    --out $(SIGNOFF_OUT)/ci-top-function
 
 signoff-function-lane:
-	$(SIGNOFF) run signoff/pcr_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/pcr_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	    --out $(SIGNOFF_OUT)/ci-lane-function
 
 # Constraints and taps before routing: the lane on its placed DEF, the top on
