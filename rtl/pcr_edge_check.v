@@ -99,6 +99,12 @@ module pcr_edge_check (
     reg [191:0] point1;
     reg [191:0] point2;
 
+    // Context halves are selected by multiplexers rather than variable part
+    // selects, which some simulators read with the wrong width.
+    wire [95:0] capture_point1 = capture_context ? point1[191:96] : point1[95:0];
+    wire [95:0] capture_point2 = capture_context ? point2[191:96] : point2[95:0];
+    wire [95:0] second_point2  = second_context ? point2[191:96] : point2[95:0];
+
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_valid      <= 1'b0;
@@ -124,14 +130,20 @@ module pcr_edge_check (
     end
 
     always @(posedge gated_clk) begin
-        if (capture_valid && capture_kind == KIND_FIRST) begin
-            point1[96 * capture_context +: 96] <= capture_data;
+        if (capture_valid && capture_kind == KIND_FIRST && !capture_context) begin
+            point1[95:0] <= capture_data;
         end
-        if (capture_valid && capture_kind == KIND_SECOND) begin
-            point2[96 * capture_context +: 96] <= capture_data;
+        if (capture_valid && capture_kind == KIND_FIRST && capture_context) begin
+            point1[191:96] <= capture_data;
+        end
+        if (capture_valid && capture_kind == KIND_SECOND && !capture_context) begin
+            point2[95:0] <= capture_data;
+        end
+        if (capture_valid && capture_kind == KIND_SECOND && capture_context) begin
+            point2[191:96] <= capture_data;
         end
         if (capture_valid && capture_kind == KIND_TRIPLE) begin
-            triple <= {capture_data, point2[96 * capture_context +: 96], point1[96 * capture_context +: 96]};
+            triple <= {capture_data, capture_point2, capture_point1};
         end
         if (capture_valid && capture_kind == KIND_CANDIDATE3) begin
             second_data <= capture_data;
@@ -150,7 +162,7 @@ module pcr_edge_check (
     wire        next_edge    = start_edge | later_edge;
     wire        edge_context = second_pending ? second_context : capture_context;
     wire [95:0] end_point    = second_pending ? second_data : capture_data;
-    wire [95:0] base_point   = second_pending ? point2[96 * second_context +: 96] : point1[96 * capture_context +: 96];
+    wire [95:0] base_point   = second_pending ? second_point2 : capture_point1;
 
     reg  [95:0] vector;
     wire [95:0] vector_next;

@@ -149,12 +149,28 @@ module pcr_sampler (
     wire       draw_taken = (start != 2'b00) | (draw_grant != 2'b00);
 
     // A passing candidate is the oldest one of its context still unresolved.
-    wire [2:0] result_fails  = failed[3 * result_context +: 3];
-    wire [8:0] passed_index  = candidates[72 * result_context + 9 * result_fails +: 9];
+    // Context slices are selected by multiplexers rather than variable part
+    // selects, which some simulators read with the wrong width.
+    wire [2:0]  result_fails      = result_context ? failed[5:3] : failed[2:0];
+    wire [71:0] result_candidates = result_context ? candidates[143:72] : candidates[71:0];
+    reg  [8:0]  passed_index;
+
+    always @(*) begin
+        case (result_fails)
+            3'd0:    passed_index = result_candidates[8:0];
+            3'd1:    passed_index = result_candidates[17:9];
+            3'd2:    passed_index = result_candidates[26:18];
+            3'd3:    passed_index = result_candidates[35:27];
+            3'd4:    passed_index = result_candidates[44:36];
+            3'd5:    passed_index = result_candidates[53:45];
+            3'd6:    passed_index = result_candidates[62:54];
+            default: passed_index = result_candidates[71:63];
+        endcase
+    end
 
     // Context of the read issued at the next edge
     wire       read_context  = (decision_read != 2'b00) ? decision_read[1] : granted;
-    wire [8:0] waiting_index = index3[9 * read_context +: 9];
+    wire [8:0] waiting_index = read_context ? index3[17:9] : index3[8:0];
 
     assign attempt   = (handover != 2'b00) | (abandon != 2'b00);
     assign edge_fail = seen_fail != 2'b00;
@@ -199,6 +215,7 @@ module pcr_sampler (
             reg [8:0]  index2_q;
             reg [8:0]  index3_q;
             reg [71:0] candidates_q;
+            integer    slot;
 
             assign phase[2 * k +: 2]       = phase_q;
             assign issued[4 * k +: 4]      = issued_q;
@@ -242,8 +259,10 @@ module pcr_sampler (
                 if (close3[k]) begin
                     index3_q <= passed_index;
                 end
-                if (candidate[k]) begin
-                    candidates_q[9 * issued_q[2:0] +: 9] <= draw_index;
+                for (slot = 0; slot < 8; slot = slot + 1) begin
+                    if (candidate[k] && issued_q[2:0] == slot) begin
+                        candidates_q[9 * slot +: 9] <= draw_index;
+                    end
                 end
             end
         end
@@ -270,7 +289,7 @@ module pcr_sampler (
             rd_kind <= KIND_FIRST;
         end else if (candidate != 2'b00) begin
             rd_addr <= draw_index;
-            rd_kind <= (phase[2 * read_context +: 2] == PHASE_SECOND) ? KIND_CANDIDATE2 : KIND_CANDIDATE3;
+            rd_kind <= ((read_context ? phase[3:2] : phase[1:0]) == PHASE_SECOND) ? KIND_CANDIDATE2 : KIND_CANDIDATE3;
         end else if (close2 != 2'b00) begin
             rd_addr <= passed_index;
             rd_kind <= KIND_SECOND;
