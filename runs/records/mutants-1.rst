@@ -43,13 +43,32 @@ place the best hypothesis in each lane with matches exactly at the residual
 limit. Applied by hand to a copy of the RTL in the project's simulator, these
 catch 13 of the 18 survivors.
 
-With these frames the mutants check can no longer start: with no mutant on,
-run ``small`` fails on the RTL as read for mutants and built in Verilator
-(frame ``count_3`` and the bit-exact frames). The same read netlist passes in
-the project's simulator, and the RTL passes in both simulators and from
-random starts. Reading only ``pcr_sampler`` or only ``pcr_edge_check`` this way,
-with every other unit as RTL, is enough to change the first triple drawn in
-Verilator. Each of the two units passes its own cycle-exact unit test in
-Verilator after the same read. The cause is not found, and the check stays
-open in ``signoff/pending``. Because the same may show in gate-level runs in
-Verilator, the gate-level check is the next to run.
+With these frames the mutants check at first could no longer start: with no
+mutant on, run ``small`` failed on the RTL as read for mutants and built in
+Verilator, while the same read netlist passed in the project's simulator.
+Comparing waveforms of the read edge check against its RTL showed the first
+difference at the write of the second context's half of ``point1``: the read
+turns the variable part-select ``point1[96 * capture_context +: 96]`` into a
+shifted 96-bit mask inside a 192-bit expression, which Verilator sized to 96
+bits, so the upper half was never written. The sampler had the same
+construct. Both units now select context slices with multiplexers and write
+each half under its own condition, which changes no function, and the read
+design passes every run in Verilator.
+
+Fourth attempt
+==============
+
+The result is given in the following table.
+
+=================  =======  ======  ================  =========
+Draw               Caught   Drawn   Share             Bar
+=================  =======  ======  ================  =========
+All modules        24       30      80%               85%
+Control logic      passed   20      at least 70%      70%
+=================  =======  ======  ================  =========
+
+The survivors are in the solver's normaliser and a constant of its schedule,
+the SPRT delta division, the solver's output stall (seen only with a full
+queue), ``u_edge_check.check_context`` and ``u_sprt_ctrl.queue_clear`` without
+reset (each is reloaded before any use, so no port shows it), and the register
+bridge's request tag when idle. The check stays open in ``signoff/pending``.
