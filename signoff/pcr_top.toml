@@ -56,3 +56,25 @@ scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "each reset has its own two-flop reset synchronizer"
+
+# Register bridge between reg_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_bridge.cross_req", "u_regs.cross_ack", "u_regs.served_tag"]
+reason = "request, acknowledge and served tag of the four-phase handshake, each through pcr_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_bridge.held_addr", "u_reg_bridge.held_wdata", "u_reg_bridge.held_write", "u_reg_bridge.held_tag"]
+reason = "held in reg_clk registers from before the request rises until the acknowledge is seen, and taken in the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.served_rdata"]
+reason = "held in a core register from before the acknowledge rises, and taken in reg_clk only after the synchronized acknowledge with the matching tag"
+
+# Word addresses: the register map ignores bits 1:0 of the byte address
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32 bits wide at word addresses, and bits 1:0 of reg_addr are ignored as the interface description states"
