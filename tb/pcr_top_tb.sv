@@ -55,6 +55,8 @@ module pcr_top_tb;
     // Scoring is 512 matches plus 32 cycles of fill at one match per cycle;
     // at fewer multipliers the stream step stretches the 512.
     localparam int  SCORE_CYCLES_LIMIT   = 512 * STREAM_STEP + 32;
+    localparam int  QUEUE_DEPTH          = 256;
+    localparam int  QUEUE_TRIPLES        = 300 + 120 / STREAM_STEP;
     localparam int  SOLVER_CYCLES_LIMIT  = 40;
     localparam int  ACCESS_CYCLES_LIMIT  = 12;
     localparam real UNIT_TOLERANCE       = 1.0 / 512.0;
@@ -172,7 +174,8 @@ module pcr_top_tb;
     bit          frame_known;
     bit          frame_exact;
     bit          frame_expected;
-    logic [95:0] frame_result [0:3];
+    logic [95:0] frame_result [0:4];
+    bit          frame_edge_registers;
     real         true_quaternion [0:3];
     real         true_translation [0:2];
 
@@ -201,6 +204,8 @@ module pcr_top_tb;
     int          poll_count;
     int          poll_best [0:4095];
     int          poll_hyps [0:4095];
+    bit          watch_queue = 1'b0;
+    int          queue_backlog;
 
     // Extra expectations for the next frame
     int          expect_stop = -1;
@@ -539,6 +544,7 @@ module pcr_top_tb;
         frame_known = header[32];
         frame_exact = header[33];
         frame_expected = header[34];
+        frame_edge_registers = header[34] && header[35];
         frame_stored = frame_matches > 512 ? 512 : frame_matches;
         if (frame_matches == 0)
             fail($sformatf("frame %s could not be read from %s", name, path));
@@ -546,8 +552,10 @@ module pcr_top_tb;
             true_quaternion[axis] = q14(frame_words[1][16 * axis +: 16]);
         for (int axis = 0; axis < 3; axis++)
             true_translation[axis] = real'($signed(frame_words[2][32 * axis +: 32]));
-        for (int part = 0; part < 4; part++)
+        for (int part = 0; part < 5; part++)
             frame_result[part] = frame_expected ? frame_words[3 + frame_matches + part] : '0;
+        if (!frame_edge_registers)
+            frame_result[4] = {48'h0, 16'(reset_value(ADDR_AREA_MIN)), reset_value(ADDR_EDGE_MIN)};
     endtask
 
     // Sends the current frame. The first match is offered at once, later
@@ -683,6 +691,7 @@ module pcr_top_tb;
         logic [31:0] status;
         logic [31:0] best;
         logic [31:0] hyps;
+        logic [31:0] solved;
         int previous_phase;
         int previous_best;
         int previous_hyps;
@@ -705,6 +714,11 @@ module pcr_top_tb;
                     fail($sformatf("frame %s: BEST_INLIERS or HYP_COUNT fell during the run", frame_name));
                 previous_best = int'(best);
                 previous_hyps = int'(hyps);
+                if (watch_queue) begin
+                    reg_read(ADDR_SOLVED_COUNT, solved);
+                    if (int'(solved) - int'(hyps) > queue_backlog)
+                        queue_backlog = int'(solved) - int'(hyps);
+                end
                 if (poll_count < 4096) begin
                     poll_best[poll_count] = int'(best);
                     poll_hyps[poll_count] = int'(hyps);
@@ -960,6 +974,10 @@ module pcr_top_tb;
                 fail($sformatf("%s: RUN_CYCLES is 0 after a run", tag));
         end
 
+        // At the triple limit every hypothesis already solved is scored
+        if (frame_stored >= 3 && stop == 3 && hyps != solved)
+            fail($sformatf("%s: triple limit stop with HYP_COUNT %0d, SOLVED_COUNT %0d", tag, hyps, solved));
+
         // Stop taken
         bound = bound_real(best_valid ? int'(best_inliers) : 0, frame_stored, run_confidence);
         if (frame_stored < 3) begin
@@ -1141,6 +1159,8 @@ module pcr_top_tb;
         reg_write_word(ADDR_SPRT_DELTA, {16'h0, frame_result[1][39:24]});
         reg_write_word(ADDR_SPRT_EPSILON, {16'h0, frame_result[1][55:40]});
         reg_write_word(ADDR_SPRT_LIMIT, {16'h0, frame_result[1][71:56]});
+        reg_write_word(ADDR_EDGE_MIN, frame_result[4][31:0]);
+        reg_write_word(ADDR_AREA_MIN, {16'h0, frame_result[4][47:32]});
         reg_write_word(ADDR_MIN_INLIERS, 3);
         reg_write_word(ADDR_TRIPLE_LIMIT, 400);
         run_frame(name, EXPECT_ANY, 1'b0, 100, 0);
@@ -1217,6 +1237,29 @@ module pcr_top_tb;
         $display("FIGURE score_cycles %0d", int'($ceil(score)));
         if (score > real'(SCORE_CYCLES_LIMIT))
             fail($sformatf("score_cycles %0.1f above the limit of %0d", score, SCORE_CYCLES_LIMIT));
+
+        // Full queue. With the edge and area tests opened up every triple of
+        // this frame is solved, and the solver must hold each result until
+        // the queue has room. The triple limit fills the queue at every
+        // LANE_MULTS.
+        reg_write_word(ADDR_CONFIDENCE, 32'h0);
+        reg_write_word(ADDR_HYP_LIMIT, 32'hFFFF);
+        reg_write_word(ADDR_TRIPLE_LIMIT, QUEUE_TRIPLES);
+        reg_write_word(ADDR_EDGE_TOLERANCE, 32'hFF);
+        reg_write_word(ADDR_EDGE_MIN, 32'h0);
+        reg_write_word(ADDR_AREA_MIN, 32'h0);
+        watch_queue = 1'b1;
+        queue_backlog = 0;
+        expect_stop = 3;
+        run_frame("queue_fill", EXPECT_POSE, 1'b1, 100, 0);
+        watch_queue = 1'b0;
+        $display("queue: %0d hypotheses solved and not yet scored at most", queue_backlog);
+        if (last_edge_fails != 0)
+            fail($sformatf("frame queue_fill: %0d edge failures with the edge check opened up", last_edge_fails));
+        if (last_solved != last_triples)
+            fail($sformatf("frame queue_fill: SOLVED_COUNT %0d, TRIPLE_COUNT %0d", last_solved, last_triples));
+        if (queue_backlog < QUEUE_DEPTH)
+            fail($sformatf("frame queue_fill: the queue never filled, backlog %0d", queue_backlog));
     endtask
 
     // ------------------------------------------------------------------------
@@ -1797,13 +1840,20 @@ module pcr_top_tb;
         reg_write_word(ADDR_TRIPLE_LIMIT, reset_value(ADDR_TRIPLE_LIMIT));
         reg_write_word(ADDR_HYP_LIMIT, reset_value(ADDR_HYP_LIMIT));
 
-        // Three matches with the first hypothesis known bit for bit, an
-        // exact quarter turn at EDGE_TOLERANCE 0, and a frame whose every
-        // hypothesis is rejected at its third match
+        // Three matches with the first hypothesis known bit for bit, among
+        // them triangles of a few LSB and triples near a rounding step of
+        // the solver, then an exact quarter turn at EDGE_TOLERANCE 0, a
+        // frame whose every hypothesis is rejected at its third match, and
+        // one whose rejections set the bad-model ratio well above 0
         for (int number = 0; number < 8; number++)
             run_expected_frame($sformatf("exact_triangle_%0d", number));
+        for (int number = 0; number < 2; number++)
+            run_expected_frame($sformatf("exact_small_%0d", number));
+        for (int number = 0; number < 2; number++)
+            run_expected_frame($sformatf("exact_rounding_%0d", number));
         run_expected_frame("exact_rigid");
         run_expected_frame("exact_rejects");
+        run_expected_frame("exact_rejects_mixed");
     endtask
 
     // ------------------------------------------------------------------------
