@@ -72,3 +72,27 @@ the SPRT delta division, the solver's output stall (seen only with a full
 queue), ``u_edge_check.check_context`` and ``u_sprt_ctrl.queue_clear`` without
 reset (each is reloaded before any use, so no port shows it), and the register
 bridge's request tag when idle. The check stays open in ``signoff/pending``.
+
+Fifth attempt
+=============
+
+Five further frames went into the testbench: two three-match frames of very
+small triangles that drive the solver's normaliser to its lowest groups, two
+whose scalar sums lie within 64 LSB of a rounding step, and one whose mixed
+inliers and outliers make every hypothesis a rejection unless the bad-model
+ratio is estimated correctly. The throughput run gained a frame that fills
+the queue, with the checks that every drawn triple is solved and every solved
+hypothesis is scored. The result (``top-mutants-6``) is given in the
+following table.
+
+=================  =======  ======  ======  =========
+Draw               Caught   Drawn   Share   Bar
+=================  =======  ======  ======  =========
+All modules        28       30      93%     85%
+Control logic      18       20      90%     70%
+=================  =======  ======  ======  =========
+
+The survivors left are ``check_context`` and ``queue_clear`` without reset,
+the bridge's idle request tag, and ``root_run`` of the solver, which is
+reloaded before every read. None of them changes what the ports show in any
+sequence found so far, and none was proved equivalent in the check's time.

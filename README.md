@@ -38,7 +38,7 @@ given in the following table; each figure names the run that made it.
 | Lane routing layers | met1 to met4 | met1 to met4 | lane sign-off |
 | Static IR drop, lane | 1% | pass | lane sign-off |
 | Mutants caught, lane | 85% of 30, 70% of 20 | pass | lane sign-off |
-| Mutants caught, top | 85% of 30, 70% of 20 | 57% of 30, 75% of 20 before the bit-exact frames; cannot run with them | mutants-1, open |
+| Mutants caught, top | 85% of 30, 70% of 20 | 93% of 30, 90% of 20 | mutants-1 |
 | RTL coverage of the top, lines and branches | 90% | 99.2% and 97.5% | sign-off `coverage` of pcr_top |
 | Scan shift through every chain | all 7 chains | pass, 3,822, 3,823, 83 and 4 x 1,087 flops | `make scan-shift` |
 | No unknown control output after reset | four-state run | pass on RTL and placed netlist | `make xprop-rtl xprop-netlist` |
