@@ -134,11 +134,28 @@ $(LANE_VIEW_LEF): $(LANE_DIR)/views.stamp
 
 TOP_FLOW := flow/pcr_top/setup.tcl flow/pcr_top/floorplan.tcl constraints/pcr_top.func.sdc $(FLOW_LIB)
 
+# The kit's SRAM LEFs give their inputs no antenna gate area, so the top reads
+# copies that give each input pin 0.06 um2 and let the flow repair.
+SRAM_LEF_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
+SRAM_LEFS    := $(foreach name,$(SRAM_NAMES),$(TOP_DIR)/lef/$(name).lef)
+
+$(TOP_DIR)/lef/%.lef: $(SRAM_LEF_DIR)/%.lef
+	@mkdir -p $(TOP_DIR)/lef
+	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
+# The lane's gate areas lose their layer, as sign-off's antenna check reads
+# them.
+TOP_LANE_LEF := $(TOP_DIR)/lef/pcr_lane.lef
+
+$(TOP_LANE_LEF): $(LANE_VIEW_LEF)
+	@mkdir -p $(TOP_DIR)/lef
+	sed -e 's/^\( *ANTENNAGATEAREA [0-9.]*\) LAYER [a-z0-9]* ;/\1 ;/' $< > $@
+
 floorplan-top: $(TOP_DIR)/floorplan.odb
 place-top: $(TOP_DIR)/place.odb
 
-$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth/netlist.v $(LANE_VIEW_LEF) $(SRAM_LIBS) FORCE
-	@$(STAMP) $@ $(TOP_DIR)/synth/netlist.v $(LANE_VIEW_LEF) $(LANE_VIEW_LIB) flow/floorplan.tcl $(TOP_FLOW)
+$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth/netlist.v $(LANE_VIEW_LEF) $(SRAM_LIBS) $(SRAM_LEFS) $(TOP_LANE_LEF) FORCE
+	@$(STAMP) $@ $(TOP_DIR)/synth/netlist.v $(LANE_VIEW_LEF) $(LANE_VIEW_LIB) $(SRAM_LEFS) $(TOP_LANE_LEF) flow/floorplan.tcl $(TOP_FLOW)
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
 	$(call run_stage,pcr_top,$(TOP_DIR),floorplan)
@@ -157,13 +174,70 @@ $(TOP_DIR)/cts.stamp: $(TOP_DIR)/place.odb FORCE
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 	$(call run_stage,pcr_top,$(TOP_DIR),cts)
 
+# Clock arrivals at the registers, SRAMs, lane pins and port registers
+.PHONY: clock-report-top
+
+clock-report-top: $(TOP_DIR)/cts.odb
+	$(FLOW_ENV) FLOW_DESIGN=pcr_top FLOW_BUILD=$(TOP_DIR) FLOW_STAGE=$(or $(STAGE),cts) \
+	    $(PNR_RUN) flow/pcr_top/clock_report.tcl > $(TOP_DIR)/logs/clock_report.log 2>&1; \
+	    status=$$?; tail -n 60 $(TOP_DIR)/logs/clock_report.log | grep -E '^(corner|  )'; exit $$status
+
+# ----------------------------------------------------------------------------
+# Top routing, fill and final database
+# ----------------------------------------------------------------------------
+
+.PHONY: route-top final-top gds-top
+
+$(TOP_DIR)/grt.stamp: $(TOP_DIR)/cts.odb FORCE
+	@$(STAMP) $@ $(TOP_DIR)/cts.odb flow/grt.tcl $(TOP_FLOW)
+
+$(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.stamp
+	$(call run_stage,pcr_top,$(TOP_DIR),grt)
+
+route-top: $(TOP_DIR)/route.odb
+
+$(TOP_DIR)/route.stamp: $(TOP_DIR)/grt.odb FORCE
+	@$(STAMP) $@ $(TOP_DIR)/grt.odb flow/route.tcl $(TOP_FLOW)
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
+	$(call run_stage,pcr_top,$(TOP_DIR),route)
+
+$(TOP_DIR)/fill.stamp: $(TOP_DIR)/route.odb FORCE
+	@$(STAMP) $@ $(TOP_DIR)/route.odb flow/fill.tcl $(TOP_FLOW)
+
+$(TOP_DIR)/fill.odb: $(TOP_DIR)/fill.stamp
+	$(call run_stage,pcr_top,$(TOP_DIR),fill)
+
+final-top: $(TOP_DIR)/final.odb
+
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/fill.odb FORCE
+	@$(STAMP) $@ $(TOP_DIR)/fill.odb flow/final.tcl $(TOP_FLOW)
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
+	$(call run_stage,pcr_top,$(TOP_DIR),final)
+
+# The top's GDS takes the SRAMs' and the lane's layouts into their cells,
+# which are then read once more over the streamed copy.
+SRAM_GDS  := $(foreach name,$(SRAM_NAMES),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(name).gds)
+MACRO_GDS := $(SRAM_GDS) $(LANE_DIR)/final.gds
+
+gds-top: $(TOP_DIR)/final.gds
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(LANE_DIR)/final.gds flow/stream_gds.py flow/pcr_top/merge_gds.py
+	$(GDS_RUN) -rd def_file=$(TOP_DIR)/final.def -rd gds=$(TOP_DIR)/stream.gds \
+	    -rd "lefs=$(SRAM_LEFS) $(TOP_LANE_LEF)" -rd "cells=$(MACRO_GDS)" \
+	    2>&1 | tee $(TOP_DIR)/logs/gds.log; exit $${PIPESTATUS[0]}
+	klayout -zz -r flow/pcr_top/merge_gds.py -rd top_gds=$(TOP_DIR)/stream.gds -rd gds=$@ \
+	    -rd "cells=$(MACRO_GDS)" 2>&1 | tee -a $(TOP_DIR)/logs/gds.log; exit $${PIPESTATUS[0]}
+
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_image.tcl
 
-pictures: runs/images/pcr_lane_place.png runs/images/pcr_lane_route.png runs/images/pcr_top_place.png
+pictures: runs/images/pcr_lane_place.png runs/images/pcr_lane_route.png runs/images/pcr_top_place.png \
+          runs/images/pcr_top_route.png
 
 runs/images/pcr_lane_place.png: $(LANE_DIR)/place.def scripts/layout_image.tcl
 	@mkdir -p runs/images $(LANE_DIR)/logs
@@ -179,6 +253,10 @@ runs/images/pcr_top_place.png: $(TOP_DIR)/place.def $(LANE_VIEW_LEF) scripts/lay
 	@mkdir -p runs/images $(TOP_DIR)/logs
 	IMAGE_LEFS="$(LANE_VIEW_LEF)" IMAGE_DEF=$< IMAGE_OUT=$@ \
 	    IMAGE_CONGESTION=runs/images/pcr_top_congestion.png $(IMAGE_RUN) > $(TOP_DIR)/logs/image.log 2>&1
+
+runs/images/pcr_top_route.png: $(TOP_DIR)/route.def $(TOP_LANE_LEF) $(SRAM_LEFS) flow/route_image.tcl
+	@mkdir -p runs/images $(TOP_DIR)/logs
+	IMAGE_LEFS="$(SRAM_LEFS) $(TOP_LANE_LEF)" IMAGE_DEF=$< IMAGE_OUT=$@ $(ROUTE_IMAGE_RUN) > $(TOP_DIR)/logs/route_image.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed lane, scan held off

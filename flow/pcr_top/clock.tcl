@@ -2,8 +2,53 @@
 # clock.tcl   registration engine clock trees
 # ----------------------------------------------------------------------------
 
-# Both trees are bounded in skew. The lanes' clock pins are sinks of the
-# core tree, whose insertion delay the lane views carry.
+set block [ord::get_db_block]
+
+proc microns {dbu} { ord::dbu_to_microns $dbu }
+
+proc lanes_west_to_east {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "pcr_lane"} { lappend found $inst }
+    }
+    lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $found
+}
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+
+# The core clock runs from its south pin up the channel between the second
+# and third lanes, with one buffer at the channel's mouth and one at the
+# centre of the band, from which the tree spreads.
+set lanes [lanes_west_to_east]
+set channel_x [expr {([microns [[[lindex $lanes 1] getBBox] xMax]] + [microns [[[lindex $lanes 2] getBBox] xMin]]) / 2}]
+set lane_top  [microns [[[lindex $lanes 0] getBBox] yMax]]
+set row_floor [expr {$lane_top + $::lane_pin_strip + 3.0}]
+
+set queue_bottom 1e9
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_sram_1kbyte_1rw1r_32x256_8"} {
+        set queue_bottom [expr {min($queue_bottom, [microns [[$inst getBBox] yMin]])}]
+    }
+}
+set band_centre_y [expr {($lane_top + $queue_bottom) / 2}]
+
+set mouth [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net clk \
+    -location [list $channel_x $row_floor] -buffer_name clk_trunk_mouth -net_name clk_trunk]
+set mouth_net [[[ord::get_db_block] findInst [get_name $mouth]] findITerm X]
+set centre [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [[$mouth_net getNet] getName] \
+    -location [list $channel_x $band_centre_y] -buffer_name clk_trunk_centre -net_name clk_band]
+set_dont_touch [list $mouth $centre]
+puts "clock: trunk buffers at ($channel_x, $row_floor) and ($channel_x, $band_centre_y)"
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+# Skew is bounded, since the builder otherwise spends it on timing. The lanes'
+# clock pins are sinks, and the insertion delay that their views carry is
+# balanced against the registers.
 clock_tree_synthesis \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} \

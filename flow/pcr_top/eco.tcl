@@ -2,8 +2,57 @@
 # eco.tcl   registration engine timing repair after placement
 # ----------------------------------------------------------------------------
 
+# Input buffers
+# The register port's request, address, data and write flag meet logic
+# inside, and sign-off wants a buffer between a port and its logic. The
+# address bits below 2 are not read.
+foreach port [get_ports {reg_req reg_write reg_addr* reg_wdata*}] {
+    set net [get_nets -of_objects $port]
+    if {[llength [get_pins -quiet -of_objects $net]] == 0} continue
+    set_dont_touch [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [get_name $net] -buffer_name register_port_buffer]
+}
+
+# Control reset synchronizer
+# In scan shift the control reset reaches its synchronizer straight from
+# the pin, and the flops' removal time of 0.63 ns left it 0.3 ns short at
+# the slow corner. A delay cell in front of both stages covers that, and the
+# functional mode bounds the pin only by its 12 ns crossing limit.
+set reset_delay [insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 \
+    -load_pins [get_pins u_reg_reset_sync.stage*/RESET_B] -buffer_name reg_reset_delay -net_name reg_reset_delayed]
+set_dont_touch $reset_delay
+
+# Scan enable and test mode trees
+# Both are constant in every mode, so repair passed over their nets, and
+# scan_en reached its 7,700 flops with over 1 ns of slew. They are repaired
+# once here with the case analysis lifted.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+read_sdc $::sdc_file
+
 # Setup repair keeps register names and reset gates, so that the equivalence
 # checker still pairs every register.
 set_opt_config -keep_reset_gates 1
 repair_timing -setup -setup_margin 0.05 -skip_gate_cloning -copy_registers off
+
+# Repair gives nearly every lane input a driver of its own, and legalizing
+# packed these into four full rows above the lanes, where their wires to
+# the pins ran out of vertical tracks. Padding spreads them over twice the
+# rows.
+set lane_drivers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "pcr_lane"} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
+            dict set lane_drivers [[$driver getInst] getName] 1
+        }
+    }
+}
+set_placement_padding -instances [get_cells [dict keys $lane_drivers]] -left 3 -right 3
 detailed_placement
+set_placement_padding -instances [get_cells [dict keys $lane_drivers]] -left 0 -right 0
+puts "eco: [dict size $lane_drivers] lane input drivers spread"

@@ -112,18 +112,40 @@ proc add_blockage {x1 y1 x2 y2 soft} {
 }
 
 # Channels between SRAMs carry their pins' wires. Soft blockages keep the
-# placer from filling them, which crowds global routing at their mouths.
-foreach bank_list [list $match_banks $queue_banks] {
-    foreach lower [lrange $bank_list 0 end-1] upper [lrange $bank_list 1 end] {
-        set a [$lower getBBox]
-        set b [$upper getBBox]
-        add_blockage [microns [expr {min([$a xMin], [$b xMin])}]] [microns [expr {min([$a yMin], [$b yMin])}]] \
-                     [microns [expr {max([$a xMax], [$b xMax])}]] [microns [expr {max([$a yMax], [$b yMax])}]] 1
-    }
+# placer from filling them, which crowds global routing. The column's
+# channels also keep their mouths to the east clear, where the stream
+# capture registers packed in front of them.
+foreach lower [lrange $match_banks 0 end-1] upper [lrange $match_banks 1 end] {
+    set a [$lower getBBox]
+    set b [$upper getBBox]
+    add_blockage [microns [$a xMin]] [microns [$a yMax]] [expr {[microns [$a xMax]] + $::channel_mouth}] [microns [$b yMin]] 1
+}
+foreach west [lrange $queue_banks 0 end-1] east [lrange $queue_banks 1 end] {
+    set a [$west getBBox]
+    set b [$east getBBox]
+    add_blockage [microns [$a xMax]] [microns [$a yMin]] [microns [$b xMin]] [microns [$a yMax]] 1
 }
 
+# The queue banks' data pins line their south edges, and the buses along
+# them crowded the first global routes there, so a strip below the row is
+# kept clear as well.
+set row_west [[lindex $queue_banks 0] getBBox]
+set row_east [[lindex $queue_banks end] getBBox]
+add_blockage [microns [$row_west xMin]] [expr {[microns [$row_west yMin]] - $::channel_mouth}] \
+             [microns [$row_east xMax]] [microns [$row_west yMin]] 1
+
+# The gap between the column and the north row carries queue bank 0's port 0
+# and match bank 2's port 1, so it is kept clear like the channels.
+set column_top_bank [[lindex $match_banks end] getBBox]
+set row_first_bank  [[lindex $queue_banks 0] getBBox]
+add_blockage [microns [$column_top_bank xMin]] [microns [$column_top_bank yMax]] \
+             [expr {[microns [$column_top_bank xMax]] + $::channel_mouth}] [microns [$row_first_bank yMin]] 1
+
 # The channels between lanes and the margin under them stay plain, so the
-# rows there are cut away before the taps go in.
+# rows there are cut away before the taps go in. So is a strip along the
+# lanes' north edges: the shared lane buses run from lane to lane at the
+# height of their pins, and rows with cells and rails there left the first
+# global route short of horizontal tracks.
 proc cut_rows {x1 x2 y2} {
     set block [ord::get_db_block]
     foreach row [$block getRows] {
@@ -149,7 +171,20 @@ proc cut_rows {x1 x2 y2} {
 }
 set first_lane [[lindex $lanes 0] getBBox]
 set last_lane  [[lindex $lanes end] getBBox]
-cut_rows [$first_lane xMin] [$last_lane xMax] [$last_lane yMax]
+set strip_top [expr {[$last_lane yMax] + [ord::microns_to_dbu $::lane_pin_strip]}]
+cut_rows [$first_lane xMin] [$last_lane xMax] $strip_top
+
+# Above the strip the global placer keeps the band's logic back by as much
+# again, which leaves room for the buffers that drive the lane pins. They
+# otherwise lined up in one row against the logic.
+add_blockage [microns [$first_lane xMin]] [microns $strip_top] \
+             [microns [$last_lane xMax]] [expr {[microns $strip_top] + $::lane_pin_strip}] 1
+
+# The strip's ends are mouths for the wires that enter it from the sides.
+set mouth_bottom [expr {[microns [$first_lane yMax]] - $::channel_mouth}]
+set mouth_top    [expr {[microns $strip_top] + $::lane_pin_strip}]
+add_blockage [expr {[microns [$first_lane xMin]] - $::channel_mouth}] $mouth_bottom [microns [$first_lane xMin]] $mouth_top 1
+add_blockage [microns [$last_lane xMax]] $mouth_bottom [expr {[microns [$last_lane xMax]] + $::channel_mouth}] $mouth_top 1
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -165,7 +200,12 @@ proc port_names {patterns} {
 
 set_io_pin_constraint -pin_names [port_names {match_*}] -region left:*
 set_io_pin_constraint -pin_names [port_names {pose_* reg_req reg_ack reg_write reg_addr* reg_wdata* reg_rdata*}] -region right:*
-set_io_pin_constraint -pin_names [port_names {clk reg_clk rst_n reg_rst_n scan_en test_mode scan_in* scan_out*}] -region bottom:*
+# The core clock enters below the channel between the second and third
+# lanes, where its trunk runs north to the band.
+set trunk_west [microns [[[lindex $lanes 1] getBBox] xMax]]
+set trunk_east [microns [[[lindex $lanes 2] getBBox] xMin]]
+set_io_pin_constraint -pin_names clk -region bottom:[expr {$trunk_west + 5}]-[expr {$trunk_east - 5}]
+set_io_pin_constraint -pin_names [port_names {reg_clk rst_n reg_rst_n scan_en test_mode scan_in* scan_out*}] -region bottom:*
 place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 50
 
 # ----------------------------------------------------------------------------

@@ -6,8 +6,24 @@ set ::design     pcr_top
 set ::netlist    $::build_dir/synth/netlist.v
 set ::sdc_file   constraints/pcr_top.func.sdc
 set ::lane_views $::env(FLOW_LANE_VIEWS)
-set ::block_lefs [list $::lane_views/pcr_lane.lef]
-set ::block_libs [list $::lane_views/pcr_lane_slow.lib]
+
+# The SRAMs are read as blocks of the top, from run-time copies of their LEFs
+# that give each input pin an antenna gate area. The kit's LEFs give none, so
+# the antenna check could not see a long net into them.
+set ::block_lefs {}
+set ::block_libs {}
+foreach name $::sram_names {
+    lappend ::block_lefs $::build_dir/lef/$name.lef
+    lappend ::block_libs $::views_dir/${name}_TT_1p8V_25C.lib
+}
+set ::sram_names {}
+
+# The lane's abstract states each input's gate area at the layer from which
+# the gate is reached, and sign-off's antenna check takes it at every layer.
+# The top reads a copy with the plain gate area, so that its repair sees the
+# same nets.
+lappend ::block_lefs $::build_dir/lef/pcr_lane.lef
+lappend ::block_libs $::lane_views/pcr_lane_slow.lib
 
 # Inputs bounded by set_max_delay alone
 set ::async_inputs {rst_n reg_rst_n}
@@ -22,6 +38,8 @@ set ::macro_gap         60.0
 set ::column_to_row_gap 100.0
 set ::lane_channel      30.0
 set ::sram_keepout      10.0
+set ::channel_mouth     30.0
+set ::lane_pin_strip    60.0
 set ::min_routing_layer met1
 set ::max_routing_layer met5
 
@@ -35,9 +53,33 @@ set ::scan_band        20.0
 set ::sync_first_stage *stage1*
 
 # Placement
-set ::place_density 0.60
+set ::place_density 0.30
 
 # Clock tree and repair, both corners in one session
 set ::repair_corners {slow fast}
 set ::setup_margin   0.05
 set ::hold_margin    0.10
+set ::slew_margin    20
+
+# Global and detailed routing. The lane's reserves of 0.45 and 0.35 on met1
+# and met2 hold space for pin access at 53% utilization. The band's cells
+# stand at under 30%, so the top keeps about half of that. met3 to met5 carry
+# no cell pins and keep only a small reserve for vias.
+set ::layer_adjustments {
+    met1 0.20
+    met2 0.15
+    met3 0.05
+    met4 0.05
+    met5 0.05
+}
+set ::diode_cell     sky130_fd_sc_hd__diode_2
+set ::antenna_margin 30
+set ::route_gate_wns -0.10
+
+# Fill
+set ::filler_cells {
+    sky130_fd_sc_hd__fill_8
+    sky130_fd_sc_hd__fill_4
+    sky130_fd_sc_hd__fill_2
+    sky130_fd_sc_hd__fill_1
+}

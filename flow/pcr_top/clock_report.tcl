@@ -1,0 +1,119 @@
+# ----------------------------------------------------------------------------
+# clock_report.tcl   clock arrivals at registers, macros and port registers
+# ----------------------------------------------------------------------------
+
+source flow/lib/common.tcl
+source flow/pcr_top/setup.tcl
+
+set stage $::env(FLOW_STAGE)
+load_stage $stage $::repair_corners
+set ::clock_tree_built 1
+read_sdc $::sdc_file
+switch $stage {
+    cts     { estimate_parasitics -placement }
+    grt     { estimate_parasitics -global_routing }
+    default {
+        foreach corner $::session_corners {
+            read_spef -corner $corner $::build_dir/$stage.$corner.spef
+        }
+    }
+}
+
+# Arrival of the rising clock edge at a pin, midway between early and late
+proc arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 5 $pin }
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return ""
+}
+
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
+
+# Insertion delay of the lane view at a sharp edge, from its clock tree path
+proc lane_insertion {corner} {
+    set channel [open $::lane_views/pcr_lane_$corner.lib]
+    set text [read $channel]
+    close $channel
+    regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([-0-9.]+)} $text -> late
+    regexp {min_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([-0-9.]+)} $text -> early
+    expr {($early + $late) / 2}
+}
+
+# ----------------------------------------------------------------------------
+# Sinks
+# ----------------------------------------------------------------------------
+
+set registers {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {![get_property [$pin instance] is_macro]} { lappend registers $pin }
+}
+
+# Registers that take a port of the core clock's interfaces, or drive one
+set port_registers {}
+foreach port [get_ports {match_* pose_*}] {
+    if {[get_property $port direction] eq "input"} {
+        set ends [get_fanout -from $port -endpoints_only -only_cells]
+    } else {
+        set ends [get_fanin -to $port -startpoints_only -only_cells]
+    }
+    foreach cell $ends {
+        if {[get_full_name $cell] eq ""} continue
+        foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] {
+            dict set port_registers [get_full_name $pin] [get_name $port]
+        }
+    }
+}
+
+set macro_pins {}
+foreach pattern {u_match_store.u_bank*.u_macro/clk* u_hyp_queue.u_bank*.u_macro/clk* u_lane*/clk} {
+    foreach pin [get_pins $pattern] { lappend macro_pins [get_full_name $pin] }
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+file mkdir $::build_dir/reports
+set report [open $::build_dir/reports/$stage.clock.rpt w]
+foreach corner $::session_corners {
+    set times {}
+    foreach pin $registers {
+        set time [arrival $pin $corner]
+        if {$time ne ""} { lappend times $time }
+    }
+    set centre [mean $times]
+    puts $report "corner $corner"
+    puts $report [format "  %-44s %8.3f ns, %d registers from %.3f to %.3f" "register mean" \
+        $centre [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+
+    set insertion [lane_insertion $corner]
+    foreach pin $macro_pins {
+        set time [arrival $pin $corner]
+        if {[string match u_lane* $pin]} {
+            puts $report [format "  %-44s %8.3f ns, with %.3f ns inside %+.3f" $pin $time $insertion [expr {$time + $insertion - $centre}]]
+        } else {
+            puts $report [format "  %-44s %8.3f ns %+.3f" $pin $time [expr {$time - $centre}]]
+        }
+    }
+
+    set worst 0.0
+    set worst_pin ""
+    dict for {pin port} $port_registers {
+        set offset [expr {[arrival $pin $corner] - $centre}]
+        if {abs($offset) >= abs($worst)} {
+            set worst $offset
+            set worst_pin "$pin ($port)"
+        }
+    }
+    puts $report [format "  %-44s %+8.3f ns, %s" "port registers, farthest from mean" $worst $worst_pin]
+    foreach port {match_ready match_valid} {
+        dict for {pin name} $port_registers {
+            if {$name eq $port} {
+                puts $report [format "  %-44s %+8.3f ns" "$pin ($port)" [expr {[arrival $pin $corner] - $centre}]]
+            }
+        }
+    }
+}
+close $report
+puts [exec cat $::build_dir/reports/$stage.clock.rpt]
