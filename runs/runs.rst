@@ -71,3 +71,13 @@ the core. A dash means the stage does not give the figure.
      - --
      - 66,457 cells, 53% with macros
      - records/pcr_top-place-1.rst
+   * - pcr_top-route-1
+     - top
+     - final database, GDS, sign-off
+     - +0.432 (sign-off +0.447)
+     - 0
+     - +0.091 (ff), sign-off +0.059
+     - 0
+     - 0
+     - 102,476 cells, 54% with macros
+     - records/pcr_top-route-1.rst
