@@ -2,7 +2,8 @@
 Run flat-1: flat timing of the top with its lanes
 =================================================
 
-The routed top (the database of pcr_top-route-1, written at 01:22) was timed
+The routed top (layout C of pcr_top-route-1, on the RTL of the last sampler
+and edge check change) was timed
 flat with the four routed lanes: the top's and the lane's final netlists were
 linked, the top's SPEF was read, and the lane's SPEF was read once at each
 instance (``read_spef -path u_laneN``), with the functional constraints and
@@ -13,17 +14,16 @@ The results are given in the following table.
 ======  ============  ===========  ============================================
 Corner  Setup WNS     Hold WNS     Worst path
 ======  ============  ===========  ============================================
-slow    +0.221 ns     +0.317 ns    setup inside ``u_lane3``, the 12 by 16
-                                   product; hold from ``scan_in[6]`` into
-                                   ``u_lane3``
-fast    +2.862 ns     +0.105 ns    hold inside the lanes
+slow    +0.221 ns     +0.398 ns    setup inside a lane, the 12 by 16
+                                   product
+fast    +2.754 ns     +0.091 ns    hold inside the top
 ======  ============  ===========  ============================================
 
 Every instance keeps to the lane's port budget of 8.0 ns, measured from the
 mean clock arrival at that instance's own registers. At the slow corner the
-inputs use 4.00 to 4.83 ns of the 8.0 ns, and the outputs 1.49 to 1.56 ns of
-the 4.0 ns left to them. The worst path into a lane, from the stream's
-repeater register to ``u_lane3/in_match``, has 5.22 ns of slack.
+inputs use 3.96 to 5.06 ns of the 8.0 ns, and the outputs 1.51 to 1.54 ns of
+the 4.0 ns left to them. The first layout (A) gave 0.221 ns and 0.317 ns at
+the slow corner, and 2.862 ns and 0.105 ns at the fast one.
 
 The check was run once with the budget cut to 4.5 ns, where it failed on
 ``u_lane0`` and ``u_lane3`` inputs as expected. The excerpts are in
