@@ -81,3 +81,33 @@ the core. A dash means the stage does not give the figure.
      - 0
      - 102,476 cells, 54% with macros
      - records/pcr_top-route-1.rst
+   * - flat-1
+     - top with lanes
+     - flat timing, both corners
+     - +0.221
+     - 0
+     - +0.091 (ff)
+     - --
+     - --
+     - --
+     - records/flat-1.rst
+   * - checks-1
+     - top with lanes
+     - scan shift, four-state reset
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - records/checks-1.rst
+   * - mutants-1
+     - top
+     - RTL mutants, five attempts
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 28 of 30, 18 of 20 caught
+     - records/mutants-1.rst
