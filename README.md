@@ -10,21 +10,30 @@ PDK (sky130_fd_sc_hd) for an 83.33 MHz core clock, as one top level
 (`pcr_top`) with eight SRAM macros and four copies of one hardened scoring
 partition (`pcr_lane`).
 
-![Placed top level](runs/images/pcr_top_place.png)
+![Routed top level](runs/images/pcr_top_route.png)
 
 ## Status
 
 The scoring partition `pcr_lane` is **signed off**: its whole sign-off run
 gives SIGNOFF PASS (`runs/reports/pcr_lane/signoff-pass.txt`). The top level
-`pcr_top` is **not signed off**, and its open items stand in
-`signoff/pending` and in the last section of `runs/runs.rst`. The RTL is not
-yet frozen. The targets of the specification against the measured results are
+`pcr_top` is routed to GDS but **not signed off**: its whole sign-off run
+fails on four antenna nets into one queue macro, on slew at the scan enable
+tree and the lanes' scan outputs, and on three ports without an input buffer.
+These stand in `signoff/pending` with their figures, and every other check of
+the top passes (DRC, LVS, timing in both modes at three corners, IR drop,
+mutants, coverage, gate-level simulation).
+
+The RTL is frozen at commit 831eecd. Later RTL changes need a reason from a
+report, a review finding or a failing test. The outline that the frozen RTL
+needs is the plan's first sizing, 3,085.7 um by 1,928.5 um (5.95 mm2), set by
+the macro column and row, as the specification derives in its floorplan
+section. The targets of the specification against the measured results are
 given in the following table; each figure names the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60 | 12.0 ns, slack >= 0 | lane +0.480 ns (sign-off); flat top with lanes +0.221 ns | lane sign-off, flat-1 |
-| Hold, fast corner | slack >= 0 | lane +0.105 ns (sign-off); flat top with lanes +0.105 ns | lane sign-off, flat-1 |
+| Core clock, setup at ss_100C_1v60 | 12.0 ns, slack >= 0 | lane +0.480 ns, top +0.447 ns (sign-off); flat top with lanes +0.221 ns | sign-off, flat-1 |
+| Hold, all corners and modes | slack >= 0 | lane +0.105 ns, top +0.059 ns (sign-off); flat top with lanes +0.091 ns | sign-off, flat-1 |
 | Lane port budgets at all four instances | 8.0 ns in, 4.0 ns out | inputs 4.00 to 4.83 ns, outputs 1.49 to 1.56 ns | flat-1 |
 | Scoring, four hypotheses against 512 matches | <= 544 cycles | 520 cycles | bench run `throughput` |
 | Solver rate | <= 40 cycles per hypothesis | 40 cycles | bench run `solver` |
@@ -36,15 +45,15 @@ given in the following table; each figure names the run that made it.
 | Partition starting utilization | 50% | 50% start; 56% routed | pcr_lane-route-1 |
 | Plain channels between partitions | <= 30 um | 30 um | `make check-floorplan` |
 | Lane routing layers | met1 to met4 | met1 to met4 | lane sign-off |
-| Static IR drop, lane | 1% | pass | lane sign-off |
+| Static IR drop per rail | lane 1%, top 2% | lane pass; top 0.47% | sign-off, pcr_top-route-1 |
 | Mutants caught, lane | 85% of 30, 70% of 20 | pass | lane sign-off |
 | Mutants caught, top | 85% of 30, 70% of 20 | 93% of 30, 90% of 20 | mutants-1 |
 | RTL coverage of the top, lines and branches | 90% | 99.2% and 97.5% | sign-off `coverage` of pcr_top |
 | Scan shift through every chain | all 7 chains | pass, 3,822, 3,823, 83 and 4 x 1,087 flops | `make scan-shift` |
 | No unknown control output after reset | four-state run | pass on RTL and placed netlist | `make xprop-rtl xprop-netlist` |
 
-The top has been placed, clock-tree built and routed; its sign-off run and
-record are in progress in this revision of the table.
+The figures come from the runs named in `runs/runs.rst`, on the commit that
+holds this table.
 
 ## Documents
 
