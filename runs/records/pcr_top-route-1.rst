@@ -208,3 +208,16 @@ The following items failed or went unchecked.
 * Metal density was not checked (``[decks] density`` is off).
 * The lane insertion delays in the clock table are taken at a sharp edge,
   and the top is timed by the lane's views, not flat.
+
+Last sign-off
+=============
+
+The whole sign-off was run once more on layout C with ``--record``. It gives
+SIGNOFF FAIL with 27 checks passed. DRC, LVS, routing, timing in both modes
+at three corners, clocks, IR drop, power, gate-level simulation, equivalence,
+RTL match, crossings, coverage and mutants all pass. The failing items are
+the four antenna nets into queue bank 0 and the slew and port-buffer items of
+``electrical``, which stand in ``signoff/pending``, and ``levels``, whose lane
+run had been made before the last RTL change to the sampler and edge check
+(the lane's testbench reads the whole RTL). The lane was signed off again
+after it. The excerpt is in ``runs/reports/pcr_top/signoff-final.txt``.
