@@ -15,6 +15,9 @@ EQUIV        := eqcheck
 # Layout stages and views, run as scripts that end the session
 PNR_RUN       = $(PNR) -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
+# Layout steps that need the router's own commands, sourced by flow/lib/common.tcl
+PNR_HOOKS    := tools/pnr_hooks.tcl
+
 # Stage logs are read for constraints that match nothing
 CONSTRAINTS_LOG_CHECK := tools/check_constraints_log.sh
 
