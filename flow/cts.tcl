@@ -20,7 +20,7 @@ estimate_parasitics -placement
 
 set_placement_padding -masters $::padded_masters -left 1 -right 1
 
-repair_timing -setup -setup_margin $::setup_margin -copy_registers off
+pnr_repair_setup $::setup_margin
 repair_timing -hold -hold_margin $::hold_margin
 detailed_placement
 check_placement -verbose

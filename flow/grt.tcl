@@ -40,7 +40,7 @@ set first_overflow [marker_count $congestion_report]
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $::slew_margin
-repair_timing -setup -setup_margin $::setup_margin -copy_registers off
+pnr_repair_setup $::setup_margin
 repair_timing -hold -hold_margin $::hold_margin
 detailed_placement
 global_route -end_incremental

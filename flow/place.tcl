@@ -42,7 +42,7 @@ buffer_ports -outputs
 
 global_placement -timing_driven -density $::place_density -incremental
 estimate_parasitics -placement
-repair_design -case_ports
+pnr_repair_design_all
 
 set_placement_padding -masters $::padded_masters -left 1 -right 1
 detailed_placement
@@ -79,5 +79,5 @@ report_stage place
 
 # Routability of the placement, judged on a copy
 set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
-set routable [check_routability -report_file $::build_dir/reports/place.congestion.rpt]
+set routable [pnr_check_routability $::build_dir/reports/place.congestion.rpt]
 puts "routable     $routable"

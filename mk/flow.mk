@@ -7,13 +7,14 @@ STAMP        := scripts/content_stamp.sh
 LANE_DIR     := $(BUILD)/pcr_lane
 TOP_DIR      := $(BUILD)/pcr_top
 VIEWS_DIR    := $(BUILD)/views
-FLOW_LIB     := $(wildcard flow/lib/*.tcl)
+FLOW_LIB     := $(wildcard flow/lib/*.tcl) $(PNR_HOOKS)
 SRAM_NAMES   := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIBS    := $(foreach name,$(SRAM_NAMES),$(VIEWS_DIR)/$(name)_TT_1p8V_25C.lib)
 SRAM_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 
 # Every stage runs the router from the project's root with these settings
-FLOW_ENV      = FLOW_VIEWS=$(VIEWS_DIR) FLOW_LANE_VIEWS=$(LANE_DIR)/views FLOW_THREADS=$(FLOW_THREADS)
+FLOW_ENV      = FLOW_VIEWS=$(VIEWS_DIR) FLOW_LANE_VIEWS=$(LANE_DIR)/views FLOW_THREADS=$(FLOW_THREADS) \
+                FLOW_HOOKS=$(PNR_HOOKS)
 run_stage     = mkdir -p $(2)/logs && $(FLOW_ENV) FLOW_DESIGN=$(1) FLOW_BUILD=$(2) FLOW_CORNER=$(or $(4),slow) \
                 $(PNR_RUN) flow/$(3).tcl 2>&1 | tee $(2)/logs/$(3)$(if $(4),-$(4)).log; \
                 status=$${PIPESTATUS[0]}; [ $$status -eq 0 ] || exit $$status; \

@@ -23,6 +23,9 @@ set ::padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
 set_thread_count $::env(FLOW_THREADS)
 
+# Steps that need the router's own commands or options
+source $::env(FLOW_HOOKS)
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------

@@ -4,6 +4,6 @@
 
 # Setup repair keeps the lane's register names and reset gates, so that the
 # equivalence checker still pairs every register.
-set_opt_config -keep_reset_gates 1
-repair_timing -setup -setup_margin 0.05 -skip_gate_cloning -copy_registers off
+pnr_keep_reset_gates
+pnr_repair_setup 0.05 -skip_gate_cloning
 detailed_placement

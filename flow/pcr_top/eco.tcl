@@ -32,8 +32,8 @@ read_sdc $::sdc_file
 
 # Setup repair keeps register names and reset gates, so that the equivalence
 # checker still pairs every register.
-set_opt_config -keep_reset_gates 1
-repair_timing -setup -setup_margin 0.05 -skip_gate_cloning -copy_registers off
+pnr_keep_reset_gates
+pnr_repair_setup 0.05 -skip_gate_cloning
 
 # Repair gives nearly every lane input a driver of its own, and legalizing
 # packed these into four full rows above the lanes, where their wires to
