@@ -143,8 +143,12 @@ West channel      70 um wide, the full height: match input stage and the matcher
 West column       The three 512x32 match macros, R0, 60 um apart
 North row         The five 256x32 queue macros, R0, 60 um apart, starting at the
                   west column's x, 20 um from the north edge
-South row         The four lanes, R0, with 30 um channels, 40 um from the south
-                  edge, pins on their north edges
+South row         The four lanes, R0, with plain 30 um channels, 40 um from the
+                  south edge, pins on their north edges and scan and test pins
+                  on their south edges
+South margin      Rows below a 10 um keep-out under the lanes for the clock
+                  trunk's entry, the south port buffers and the scan and test
+                  repeaters of the lanes
 Band              Between the lanes and the north row: stream registers, sampler,
                   edge check, solver, queue controller, termination controller,
                   pose output and register bridge

@@ -191,9 +191,12 @@ if {$::design eq "pcr_top"} {
         check {abs([microns [[$inst getBBox] yMin]] - $::south_margin) < 0.01} "lane [$inst getName] is not $::south_margin um from the south edge"
     }
 
-    # No cell but taps within the keep-out of an SRAM, nor in the lane row
+    # No cell but taps within the keep-out of an SRAM, nor in the lane row:
+    # the channels between lanes and the keep-out under them. The margin
+    # below that keep-out holds the scan and test buffers.
     set keepout [ord::microns_to_dbu [expr {$::sram_keepout - 0.01}]]
-    set lane_row [list [[[lindex $sorted 0] getBBox] xMin] 0 [[[lindex $sorted end] getBBox] xMax] [[[lindex $sorted 0] getBBox] yMax]]
+    set lane_box [[lindex $sorted 0] getBBox]
+    set lane_row [list [$lane_box xMin] [expr {[$lane_box yMin] - $keepout}] [[[lindex $sorted end] getBBox] xMax] [$lane_box yMax]]
     set intruders 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
@@ -206,7 +209,7 @@ if {$::design eq "pcr_top"} {
             }
         }
         lassign $lane_row x1 y1 x2 y2
-        if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMin] < $y2} { incr intruders }
+        if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} { incr intruders }
     }
     check {$intruders == 0} "$intruders cells inside an SRAM keep-out or the lane row"
 }

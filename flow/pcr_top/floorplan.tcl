@@ -141,16 +141,19 @@ set row_first_bank  [[lindex $queue_banks 0] getBBox]
 add_blockage [microns [$column_top_bank xMin]] [microns [$column_top_bank yMax]] \
              [expr {[microns [$column_top_bank xMax]] + $::channel_mouth}] [microns [$row_first_bank yMin]] 1
 
-# The channels between lanes and the margin under them stay plain, so the
-# rows there are cut away before the taps go in. So is a strip along the
-# lanes' north edges: the shared lane buses run from lane to lane at the
-# height of their pins, and rows with cells and rails there left the first
-# global route short of horizontal tracks.
-proc cut_rows {x1 x2 y2} {
+# The channels between lanes stay plain, so the rows there are cut away
+# before the taps go in. So is a strip along the lanes' north edges: the
+# shared lane buses run from lane to lane at the height of their pins, and
+# rows with cells and rails there left the first global route short of
+# horizontal tracks. The margin under the lanes keeps its rows below the
+# keep-out: it carries the scan and test pins of the lanes and the top, whose
+# port buffers and scan repeaters otherwise stood over 500 um away, behind
+# the strip.
+proc cut_rows {x1 y1 x2 y2} {
     set block [ord::get_db_block]
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if {[$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} continue
+        if {[$box yMin] >= $y2 || [$box yMax] <= $y1 || [$box xMax] <= $x1 || [$box xMin] >= $x2} continue
         set site    [$row getSite]
         set pitch   [$row getSpacing]
         set orient  [$row getOrient]
@@ -172,7 +175,8 @@ proc cut_rows {x1 x2 y2} {
 set first_lane [[lindex $lanes 0] getBBox]
 set last_lane  [[lindex $lanes end] getBBox]
 set strip_top [expr {[$last_lane yMax] + [ord::microns_to_dbu $::lane_pin_strip]}]
-cut_rows [$first_lane xMin] [$last_lane xMax] $strip_top
+set row_floor [expr {[$first_lane yMin] - [ord::microns_to_dbu $::sram_keepout]}]
+cut_rows [$first_lane xMin] $row_floor [$last_lane xMax] $strip_top
 
 # Above the strip the global placer keeps the band's logic back by as much
 # again, which leaves room for the buffers that drive the lane pins. They
