@@ -174,3 +174,41 @@ proc report_stage {stage {parasitics placement} {extra_figures {}}} {
     close $summary
     puts [exec cat $report.summary]
 }
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+# Gives each input port but the clocks a buffer of its own where its net
+# reaches anything but a buffer, and returns the count. The buffers are kept
+# from later repairs.
+proc buffer_bare_inputs {buffer_name} {
+    set buffer_masters {sky130_fd_sc_hd__buf_* sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend clock_ports [get_name $source] }
+    }
+    set count 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            set buffered 0
+            foreach pattern $buffer_masters {
+                if {[string match $pattern $master]} { set buffered 1 }
+            }
+            if {!$buffered} { set bare 1 }
+        }
+        if {!$bare} continue
+        set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [$net getName] \
+            -buffer_name $buffer_name -net_name [$net getName]_buffered]
+        set_dont_touch $buffer
+        puts "ports: input buffer on [$bterm getName]"
+        incr count
+    }
+    return $count
+}

@@ -3,23 +3,30 @@
 # ----------------------------------------------------------------------------
 
 # Input buffers
-# The register port's request, address, data and write flag meet logic
-# inside, and sign-off wants a buffer between a port and its logic. The
-# address bits below 2 are not read.
-foreach port [get_ports {reg_req reg_write reg_addr* reg_wdata*}] {
-    set net [get_nets -of_objects $port]
-    if {[llength [get_pins -quiet -of_objects $net]] == 0} continue
-    set_dont_touch [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [get_name $net] -buffer_name register_port_buffer]
-}
+# Sign-off wants a buffer between each switching port and its logic. Every
+# input but the clocks gets one where its net reaches anything else; the
+# address bits below 2 are not read and have no net.
+buffer_bare_inputs input_port_buffer
 
-# Control reset synchronizer
-# In scan shift the control reset reaches its synchronizer straight from
-# the pin, and the flops' removal time of 0.63 ns left it 0.3 ns short at
-# the slow corner. A delay cell in front of both stages covers that, and the
-# functional mode bounds the pin only by its 12 ns crossing limit.
-set reset_delay [insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 \
-    -load_pins [get_pins u_reg_reset_sync.stage*/RESET_B] -buffer_name reg_reset_delay -net_name reg_reset_delayed]
-set_dont_touch $reset_delay
+# Reset synchronizers
+# In scan shift each reset reaches its synchronizer straight from the pin,
+# and the flops' removal time of 0.63 ns left the control reset 0.3 ns and
+# the core reset 0.7 ns short at the slow corner, since the synchronizers'
+# clock comes late from the tree. A delay cell in front of both stages of
+# each covers that, and the functional mode bounds both pins only by their
+# 12 ns crossing limit.
+# Repair may have split a reset net already, so the pins go by net.
+foreach {sync name} {u_reg_reset_sync reg_reset u_core_reset_sync core_reset} {
+    set by_net [dict create]
+    foreach pin [get_pins $sync.stage*/RESET_B] {
+        dict lappend by_net [get_name [get_nets -of_objects $pin]] $pin
+    }
+    dict for {net pins} $by_net {
+        set reset_delay [insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 \
+            -load_pins $pins -buffer_name ${name}_delay -net_name ${name}_delayed]
+        set_dont_touch $reset_delay
+    }
+}
 
 # Scan enable and test mode trees
 # Both are constant in every mode, so repair passed over their nets, and
