@@ -56,6 +56,16 @@ repair_antennas $::diode_cell -iterations 5 -ratio_margin $::antenna_margin
 detailed_placement
 clear_congestion $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report
+
+# Incremental updates route only the nets that the repairs touched, around
+# the others, and can leave an edge over its reserve. One global route of
+# all nets then spreads them again; the antenna repair that it undoes is
+# redone by the router after the detailed route.
+set incremental_overflow [marker_count $congestion_report]
+if {$incremental_overflow > 0} {
+    clear_congestion $congestion_report
+    global_route -congestion_report_file $congestion_report -allow_congestion -critical_nets_percentage 0
+}
 check_placement -verbose
 check_antennas -report_file $::build_dir/reports/grt.antenna.rpt
 
@@ -65,5 +75,6 @@ check_antennas -report_file $::build_dir/reports/grt.antenna.rpt
 
 save_stage grt
 report_stage grt global_routing [list \
-    first_overflow_edges $first_overflow \
-    overflow_edges       [marker_count $congestion_report]]
+    first_overflow_edges       $first_overflow \
+    incremental_overflow_edges $incremental_overflow \
+    overflow_edges             [marker_count $congestion_report]]
