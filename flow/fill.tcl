@@ -5,7 +5,7 @@
 source flow/lib/common.tcl
 source flow/$::env(FLOW_DESIGN)/setup.tcl
 
-load_stage route
+load_stage [routed_stage]
 
 # ----------------------------------------------------------------------------
 # Filler cells

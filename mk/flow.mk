@@ -187,7 +187,7 @@ clock-report-top: $(TOP_DIR)/cts.odb
 # Top routing, fill and final database
 # ----------------------------------------------------------------------------
 
-.PHONY: route-top final-top gds-top
+.PHONY: route-top eco-top final-top gds-top
 
 $(TOP_DIR)/grt.stamp: $(TOP_DIR)/cts.odb FORCE
 	@$(STAMP) $@ $(TOP_DIR)/cts.odb flow/grt.tcl $(TOP_FLOW)
@@ -203,8 +203,17 @@ $(TOP_DIR)/route.stamp: $(TOP_DIR)/grt.odb FORCE
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 	$(call run_stage,pcr_top,$(TOP_DIR),route)
 
-$(TOP_DIR)/fill.stamp: $(TOP_DIR)/route.odb FORCE
-	@$(STAMP) $@ $(TOP_DIR)/route.odb flow/fill.tcl $(TOP_FLOW)
+# The routed top is repaired on its extracted parasitics before fill.
+eco-top: $(TOP_DIR)/eco.odb
+
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb FORCE
+	@$(STAMP) $@ $(TOP_DIR)/route.odb flow/eco.tcl flow/pcr_top/route_eco.tcl $(TOP_FLOW)
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
+	$(call run_stage,pcr_top,$(TOP_DIR),eco)
+
+$(TOP_DIR)/fill.stamp: $(TOP_DIR)/eco.odb FORCE
+	@$(STAMP) $@ $(TOP_DIR)/eco.odb flow/fill.tcl $(TOP_FLOW)
 
 $(TOP_DIR)/fill.odb: $(TOP_DIR)/fill.stamp
 	$(call run_stage,pcr_top,$(TOP_DIR),fill)
@@ -255,7 +264,7 @@ runs/images/pcr_top_place.png: $(TOP_DIR)/place.def $(LANE_VIEW_LEF) scripts/lay
 	IMAGE_LEFS="$(LANE_VIEW_LEF)" IMAGE_DEF=$< IMAGE_OUT=$@ \
 	    IMAGE_CONGESTION=runs/images/pcr_top_congestion.png $(IMAGE_RUN) > $(TOP_DIR)/logs/image.log 2>&1
 
-runs/images/pcr_top_route.png: $(TOP_DIR)/route.def $(TOP_LANE_LEF) $(SRAM_LEFS) flow/route_image.tcl
+runs/images/pcr_top_route.png: $(TOP_DIR)/eco.def $(TOP_LANE_LEF) $(SRAM_LEFS) flow/route_image.tcl
 	@mkdir -p runs/images $(TOP_DIR)/logs
 	IMAGE_LEFS="$(SRAM_LEFS) $(TOP_LANE_LEF)" IMAGE_DEF=$< IMAGE_OUT=$@ $(ROUTE_IMAGE_RUN) > $(TOP_DIR)/logs/route_image.log 2>&1
 

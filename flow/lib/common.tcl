@@ -212,3 +212,8 @@ proc buffer_bare_inputs {buffer_name} {
     }
     return $count
 }
+
+# The stage that fill takes: the ECO's where the level has one
+proc routed_stage {} {
+    expr {[info exists ::route_eco] ? "eco" : "route"}
+}

@@ -76,6 +76,9 @@ set ::diode_cell     sky130_fd_sc_hd__diode_2
 set ::antenna_margin 30
 set ::route_gate_wns -0.10
 
+# Repair of the routed database before fill
+set ::route_eco flow/pcr_top/route_eco.tcl
+
 # Fill
 set ::filler_cells {
     sky130_fd_sc_hd__fill_8

@@ -1,0 +1,66 @@
+# ----------------------------------------------------------------------------
+# route_eco.tcl   registration engine edits on the routed database
+# ----------------------------------------------------------------------------
+#
+# Sourced by flow/eco.tcl inside an incremental global route. Each edit
+# answers a sign-off item that the routed top broke.
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Input buffers
+# ----------------------------------------------------------------------------
+
+# Every input but the clocks meets a buffer first (sign-off's port check).
+# Hold repair after placement put logic back on some port nets, so each
+# port is checked again here.
+set port_buffers [buffer_bare_inputs port_buffer_eco]
+
+# ----------------------------------------------------------------------------
+# Antennas into blocks
+# ----------------------------------------------------------------------------
+
+# The SRAMs' and lanes' input pins give the router no room for a diode near
+# them. A net that breaks the rule on via4 or met5 stays below met5, so that
+# the driver's diffusion joins the whole net before any via4 is cut; one that
+# breaks it on met1 or met2 is kept above them but for the way into its pins.
+set channel [open $::build_dir/reports/eco.antenna_before.rpt]
+set net_name ""
+set ranges [dict create]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net_name]} continue
+    if {[regexp {^\s+Layer:\s+(\S+)} $line -> layer]} continue
+    if {![string match *VIOLATED* $line] || $net_name eq ""} continue
+    set net [$block findNet $net_name]
+    set into_block 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock] && [$iterm getIoType] eq "INPUT"} { set into_block 1 }
+    }
+    if {!$into_block} continue
+    lassign [expr {[dict exists $ranges $net_name] ? [dict get $ranges $net_name] : [list $::min_routing_layer $::max_routing_layer]}] bottom top
+    if {$layer in {via4 met5}} { set top met4 }
+    if {$layer in {met1 via met2}} { set bottom met3 }
+    dict set ranges $net_name [list $bottom $top]
+}
+close $channel
+# Their wires go, so that both routers lay them anew within the range.
+dict for {net_name range} $ranges {
+    pnr_net_layers [list $net_name] {*}$range
+    set net [$block findNet $net_name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    puts "eco: net $net_name kept to [join $range -]"
+}
+
+# ----------------------------------------------------------------------------
+# Slew and load on the extracted routes
+# ----------------------------------------------------------------------------
+
+# The scan enable and test mode trees are constant in every mode, so the
+# repairs after placement passed over them, and their routed wires broke the
+# slew limit. They are repaired with the case analysis lifted, together with
+# any other net over a limit.
+unset_case_analysis [get_ports {scan_en test_mode}]
+pnr_repair_design_all -slew_margin 15 -cap_margin 15
+read_sdc $::sdc_file
+
+puts "eco: $port_buffers input buffers, [dict size $ranges] nets given layers"
