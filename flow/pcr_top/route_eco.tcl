@@ -63,4 +63,38 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 pnr_repair_design_all -slew_margin 15 -cap_margin 15
 read_sdc $::sdc_file
 
-puts "eco: $port_buffers input buffers, [dict size $ranges] nets given layers"
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+
+# Sign-off holds register clock pins to 150 ps of slew at the typical
+# corner. On the routed top that figure is about 0.61 times the slow
+# corner's, where the session times, so a leaf whose registers see over
+# 0.22 ns at ss (about 135 ps at tt) gets the next larger clock buffer.
+set clock_buffer_steps {
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+}
+set leaf_limit 0.22
+set leaf_drivers [dict create]
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $leaf_limit} continue
+    set net [$block findNet [get_name [get_nets -of_objects $pin]]]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    dict set leaf_drivers [[$driver getInst] getName] [[[$driver getInst] getMaster] getName]
+}
+set leaves_sized 0
+dict for {name master} $leaf_drivers {
+    if {![dict exists $clock_buffer_steps $master]} {
+        puts "eco: clock leaf driver $name ($master) has no larger clock buffer"
+        continue
+    }
+    replace_cell [get_cells $name] [dict get $clock_buffer_steps $master]
+    puts "eco: clock leaf $name from $master to [dict get $clock_buffer_steps $master]"
+    incr leaves_sized
+}
+
+puts "eco: $port_buffers input buffers, [dict size $ranges] nets given layers, $leaves_sized clock leaves sized up"
