@@ -18,8 +18,11 @@ Specification.
 Views
 =====
 
-The hand-off views are built by ``make views`` from a clean checkout and are
-given in the following table. None of them is committed.
+The hand-off views are built by ``make handoff`` from a clean checkout into
+``build/handoff`` and are given in the following table. None of them is
+committed. The timing views are written one corner to a session, from the
+constraints without their driving cells, so that each corner's view carries
+its own delays.
 
 ===========================  ============================================================
 View                         Use
@@ -27,7 +30,8 @@ View                         Use
 GDS                          Merged layout of the top with the four lane instances
 LEF                          Abstract for placement and routing in the parent
 Liberty, slow/typical/fast   Timing views of the top, one per corner
-Verilog netlist              Routed netlist for gate-level simulation and equivalence
+Verilog netlist              Routed netlists of the top and of the lane, for gate-level
+                             simulation and equivalence
 SPEF, per corner             Extracted parasitics of the routed top and of the lane
 SDC, per mode                Constraints of the block, func and shift
 ===========================  ============================================================

@@ -37,7 +37,8 @@ ci:
 # Every level from its sources to GDS, then the sign-off command on each
 # level, lane first, and the project's own checks: the regression with the
 # latency bench, the four-state reset run on the placed netlist, floorplan
-# and scan targets of both levels, flat timing of the top with its lanes at
+# and scan targets of both levels, clock arrivals at the macros and lanes,
+# flat timing of the top with its lanes at
 # both corners and the scan shift through every chain
 .PHONY: signoff signoff-lane signoff-top
 signoff-lane: gds-lane views-lane
@@ -47,4 +48,4 @@ signoff-top: signoff-lane gds-top
 	$(SIGNOFF) run signoff/pcr_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pcr_top
 
 signoff:
-	scripts/run_steps.sh signoff-lane signoff-top test xprop-netlist check-floorplan flat-timing scan-shift
+	scripts/run_steps.sh signoff-lane signoff-top test xprop-netlist check-floorplan clock-check-top flat-timing scan-shift

@@ -175,13 +175,23 @@ $(TOP_DIR)/cts.stamp: $(TOP_DIR)/place.odb FORCE
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 	$(call run_stage,pcr_top,$(TOP_DIR),cts)
 
-# Clock arrivals at the registers, SRAMs, lane pins and port registers
-.PHONY: clock-report-top
+# Clock arrivals at the registers, SRAMs, lane pins and port registers, and
+# the check that every macro and lane clock pin is within 0.5 ns of the
+# register mean: clock-report-top at any STAGE (cts by default), and
+# clock-check-top on the final database
+.PHONY: clock-report-top clock-check-top
+
+define clock_report_run
+	$(FLOW_ENV) FLOW_DESIGN=pcr_top FLOW_BUILD=$(TOP_DIR) FLOW_STAGE=$(1) \
+	    $(PNR_RUN) flow/pcr_top/clock_report.tcl > $(TOP_DIR)/logs/clock_report_$(1).log 2>&1; \
+	    status=$$?; tail -n 70 $(TOP_DIR)/logs/clock_report_$(1).log | grep -E '^(corner|  |clock_report)'; exit $$status
+endef
 
 clock-report-top: $(TOP_DIR)/cts.odb
-	$(FLOW_ENV) FLOW_DESIGN=pcr_top FLOW_BUILD=$(TOP_DIR) FLOW_STAGE=$(or $(STAGE),cts) \
-	    $(PNR_RUN) flow/pcr_top/clock_report.tcl > $(TOP_DIR)/logs/clock_report.log 2>&1; \
-	    status=$$?; tail -n 60 $(TOP_DIR)/logs/clock_report.log | grep -E '^(corner|  )'; exit $$status
+	$(call clock_report_run,$(or $(STAGE),cts))
+
+clock-check-top: $(TOP_DIR)/final.odb
+	$(call clock_report_run,final)
 
 # ----------------------------------------------------------------------------
 # Top routing, fill and final database
@@ -239,6 +249,37 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(LANE_DIR)/final.gds flow/stream_gds
 	    2>&1 | tee $(TOP_DIR)/logs/gds.log; exit $${PIPESTATUS[0]}
 	klayout -zz -r flow/pcr_top/merge_gds.py -rd top_gds=$(TOP_DIR)/stream.gds -rd gds=$@ \
 	    -rd "cells=$(MACRO_GDS)" 2>&1 | tee -a $(TOP_DIR)/logs/gds.log; exit $${PIPESTATUS[0]}
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the top
+# ----------------------------------------------------------------------------
+
+# Abstract, one timing view a corner (each in a session of its own), SPEF a
+# corner, the routed netlist, GDS and the constraints by mode, gathered in
+# one folder for the parent.
+HANDOFF_DIR := $(BUILD)/handoff
+TOP_VIEW_LEF := $(TOP_DIR)/views/pcr_top.lef
+
+.PHONY: handoff
+
+$(TOP_DIR)/views.stamp: $(TOP_DIR)/final.odb FORCE
+	@$(STAMP) $@ $(TOP_DIR)/final.odb flow/views.tcl $(TOP_FLOW)
+
+$(TOP_VIEW_LEF): $(TOP_DIR)/views.stamp
+	$(call run_stage,pcr_top,$(TOP_DIR),views)
+	$(call run_stage,pcr_top,$(TOP_DIR),views,typical)
+	$(call run_stage,pcr_top,$(TOP_DIR),views,fast)
+
+handoff: $(TOP_VIEW_LEF) $(TOP_DIR)/final.gds
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/pcr_top.gds
+	cp $(TOP_VIEW_LEF) $(TOP_DIR)/views/pcr_top_*.lib $(HANDOFF_DIR)/
+	for corner in slow typical fast; do cp $(TOP_DIR)/views/pcr_top.$$corner.spef $(HANDOFF_DIR)/; done
+	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/pcr_top.v
+	cp $(LANE_DIR)/final.v $(HANDOFF_DIR)/pcr_lane.v
+	for corner in slow typical fast; do cp $(LANE_DIR)/views/pcr_lane.$$corner.spef $(HANDOFF_DIR)/; done
+	cp constraints/pcr_top.func.sdc constraints/pcr_top.shift.sdc $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
 
 # ----------------------------------------------------------------------------
 # Pictures

@@ -74,6 +74,13 @@ foreach pattern {u_match_store.u_bank*.u_macro/clk* u_hyp_queue.u_bank*.u_macro/
 # Report
 # ----------------------------------------------------------------------------
 
+# Every macro and lane clock pin, the lane's with its view's insertion
+# delay, must arrive within the limit of the mean register arrival: 0.5 ns,
+# the bar that sign-off's clocks check sets for port registers in a design
+# with macros. CLOCK_SKEW_LIMIT gives another, to see the check fail.
+set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 0.5}]
+set skew_faults 0
+
 file mkdir $::build_dir/reports
 set report [open $::build_dir/reports/$stage.clock.rpt w]
 foreach corner $::session_corners {
@@ -91,9 +98,15 @@ foreach corner $::session_corners {
     foreach pin $macro_pins {
         set time [arrival $pin $corner]
         if {[string match u_lane* $pin]} {
-            puts $report [format "  %-44s %8.3f ns, with %.3f ns inside %+.3f" $pin $time $insertion [expr {$time + $insertion - $centre}]]
+            set offset [expr {$time + $insertion - $centre}]
+            puts $report [format "  %-44s %8.3f ns, with %.3f ns inside %+.3f" $pin $time $insertion $offset]
         } else {
-            puts $report [format "  %-44s %8.3f ns %+.3f" $pin $time [expr {$time - $centre}]]
+            set offset [expr {$time - $centre}]
+            puts $report [format "  %-44s %8.3f ns %+.3f" $pin $time $offset]
+        }
+        if {abs($offset) > $skew_limit} {
+            puts $report [format "  FAIL %s at %s is %+.3f ns from the register mean, limit %.3f" $pin $corner $offset $skew_limit]
+            incr skew_faults
         }
     }
 
@@ -115,5 +128,7 @@ foreach corner $::session_corners {
         }
     }
 }
+puts $report [format "clock_report: %d macro and lane clock pins over %.3f ns from the register mean" $skew_faults $skew_limit]
 close $report
 puts [exec cat $::build_dir/reports/$stage.clock.rpt]
+exit [expr {$skew_faults > 0}]
