@@ -22,7 +22,10 @@ The hand-off views are built by ``make handoff`` from a clean checkout into
 ``build/handoff`` and are given in the following table. None of them is
 committed. The timing views are written one corner to a session, from the
 constraints without their driving cells, so that each corner's view carries
-its own delays.
+its own delays. The SDC files take the port delays from the mean clock
+arrival at the block's registers through the sign-off command's SDC helper
+(``sdc.tcl``), which they source from its installed place; before the clock
+tree is built the helper gives plain ``-clock`` delays.
 
 ===========================  ============================================================
 View                         Use
