@@ -81,6 +81,26 @@ the core. A dash means the stage does not give the figure.
      - 0
      - 102,476 cells, 54% with macros
      - records/pcr_top-route-1.rst
+   * - pcr_top-route-2 (D)
+     - top
+     - south rows, ECO, final database, GDS, sign-off
+     - +0.225 (sign-off +0.317)
+     - 0
+     - +0.078 (ff), sign-off +0.099
+     - 0
+     - 0
+     - 105,610 cells, 54% with macros
+     - records/pcr_top-route-2.rst
+   * - pcr_top-route-2 (D')
+     - top
+     - clock leaves in the ECO, GDS, sign-off
+     - +0.225 (sign-off +0.317)
+     - 0
+     - +0.078 (ff), sign-off +0.099
+     - 0
+     - 0
+     - 105,611 cells, 54% with macros
+     - records/pcr_top-route-2.rst
    * - flat-1
      - top with lanes
      - flat timing, both corners
