@@ -121,6 +121,26 @@ the core. A dash means the stage does not give the figure.
      - --
      - --
      - records/checks-1.rst
+   * - flat-2
+     - top with lanes
+     - flat timing and clock arrivals, layout D'
+     - +0.221
+     - 0
+     - +0.078 (ff)
+     - --
+     - --
+     - --
+     - records/flat-2.rst
+   * - checks-2
+     - top with lanes
+     - scan shift, four-state reset, floorplan, layout D'
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - records/checks-2.rst
    * - mutants-1
      - top
      - RTL mutants, five attempts

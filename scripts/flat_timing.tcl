@@ -46,8 +46,18 @@ set hold_slack  [expr {[sta::worst_slack_cmd min] * 1e9}]
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $out/setup.rpt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded > $out/hold.rpt
 report_checks -path_delay max -through [get_pins u_lane*/bc_data*] -group_path_count 2 > $out/setup_into_lanes.rpt
-report_checks -path_delay max -from [get_pins u_lane*/res_*] -group_path_count 2 > $out/setup_out_of_lanes.rpt
+report_checks -path_delay max -through [get_pins u_lane*/res_*] -group_path_count 2 > $out/setup_out_of_lanes.rpt
 report_checks -path_delay min -through [get_pins u_lane*/hyp_data*] -group_path_count 2 > $out/hold_into_lanes.rpt
+
+# Each report across a lane boundary must hold a path; an empty one means
+# that its pins matched nothing, and fails the check.
+set empty_reports {}
+foreach name {setup_into_lanes setup_out_of_lanes hold_into_lanes} {
+    set channel [open $out/$name.rpt]
+    set text [read $channel]
+    close $channel
+    if {![regexp {slack \((MET|VIOLATED)\)} $text]} { lappend empty_reports $name }
+}
 
 # ----------------------------------------------------------------------------
 # Lane port budgets
@@ -113,10 +123,13 @@ puts $summary "corner        $corner"
 puts $summary "setup_wns_ns  [format %.3f $setup_slack]"
 puts $summary "hold_wns_ns   [format %.3f $hold_slack]"
 puts $summary "lane_budget_failures $failures"
+
+puts $summary "empty_reports [llength $empty_reports]"
 close $summary
 
-if {$setup_slack < 0 || $hold_slack < 0 || $failures > 0} {
-    puts [format "FLAT TIMING FAIL: setup %.3f ns, hold %.3f ns, %d lane budgets missed" $setup_slack $hold_slack $failures]
+if {$setup_slack < 0 || $hold_slack < 0 || $failures > 0 || [llength $empty_reports] > 0} {
+    puts [format "FLAT TIMING FAIL: setup %.3f ns, hold %.3f ns, %d lane budgets missed, reports without a path: %s" \
+        $setup_slack $hold_slack $failures [expr {[llength $empty_reports] ? [join $empty_reports] : "none"}]]
     exit 1
 }
 puts [format "FLAT TIMING PASS: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
