@@ -14,14 +14,17 @@ partition (`pcr_lane`).
 
 ## Status
 
-The scoring partition `pcr_lane` is **signed off**: its whole sign-off run
-gives SIGNOFF PASS (`runs/reports/pcr_lane/signoff-pass.txt`). The top level
-`pcr_top` is routed to GDS but **not signed off**: its whole sign-off run
-fails on four antenna nets into one queue macro, on slew at the scan enable
-tree and the lanes' scan outputs, and on three ports without an input buffer.
-These stand in `signoff/pending` with their figures, and every other check of
-the top passes (DRC, LVS, timing in both modes at three corners, IR drop,
-mutants, coverage, gate-level simulation).
+Both levels are **signed off**. The scoring partition `pcr_lane` gives
+SIGNOFF PASS in its whole sign-off run (`runs/reports/pcr_lane/signoff-pass.txt`),
+and the top level `pcr_top` gives SIGNOFF PASS with 30 checks passed on
+layout D' of run pcr_top-route-2 (`runs/reports/pcr_top/signoff-pass.txt`):
+DRC, LVS, antennas, slew and load, timing in both modes at three corners,
+clocks, IR drop, power, mutants, coverage, equivalence and gate-level
+simulation. `signoff/pending` is empty. The top's last violations (antennas
+into one queue macro, slew on the scan enable tree and at the lanes' scan
+outputs, ports without an input buffer, clock-pin slew at two leaves) were
+closed by floorplan fixes and a scripted ECO stage on the routed database
+(`flow/eco.tcl`), as the run record describes.
 
 The RTL is frozen at commit 831eecd. Later RTL changes need a reason from a
 report, a review finding or a failing test. The outline that the frozen RTL
@@ -32,28 +35,42 @@ given in the following table; each figure names the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60 | 12.0 ns, slack >= 0 | lane +0.480 ns, top +0.447 ns (sign-off); flat top with lanes +0.221 ns | sign-off, flat-1 |
-| Hold, all corners and modes | slack >= 0 | lane +0.105 ns, top +0.059 ns (sign-off); flat top with lanes +0.091 ns | sign-off, flat-1 |
-| Lane port budgets at all four instances | 8.0 ns in, 4.0 ns out | inputs 4.00 to 4.83 ns, outputs 1.49 to 1.56 ns | flat-1 |
+| Core clock, setup at ss_100C_1v60 | 12.0 ns, slack >= 0 | lane +0.480 ns, top +0.317 ns (sign-off); flat top with lanes +0.221 ns | sign-off, pcr_top-route-2, flat-2 |
+| Hold, all corners and modes | slack >= 0 | lane +0.105 ns, top +0.077 ns (sign-off); flat top with lanes +0.078 ns | sign-off, pcr_top-route-2, flat-2 |
+| Lane port budgets at all four instances | 8.0 ns in, 4.0 ns out | inputs 4.02 to 4.93 ns, outputs 1.45 to 1.59 ns | flat-2 |
 | Scoring, four hypotheses against 512 matches | <= 544 cycles | 520 cycles | bench run `throughput` |
 | Solver rate | <= 40 cycles per hypothesis | 40 cycles | bench run `solver` |
 | SRAM read address to lane input register | <= 5 cycles | 4 cycles | `make latency` |
 | Lane reject flag to next hypothesis in the lane, no contention | <= 7 cycles | 3 cycles | `make latency` |
 | Lane size | about 16,000 cells (limit 32,000) | 7,898 cells after synthesis | size-1 |
 | Top's own size | about 17,000 cells (synthesis limit 51,000) | 42,188 cells after synthesis | size-1 |
-| Placed cells, whole block | about 81,000 | about 110,000, taps excluded | pcr_top-place-1, pcr_lane-route-1 |
+| Placed cells, whole block | about 81,000 | 100,769, taps excluded (top 65,157, lanes 4 x 8,903) | pcr_top-route-2, pcr_lane-route-1 |
 | Partition starting utilization | 50% | 50% start; 56% routed | pcr_lane-route-1 |
-| Plain channels between partitions | <= 30 um | 30 um | `make check-floorplan` |
+| Plain channels between partitions | <= 30 um | 30 um | `make check-floorplan`, checks-2 |
 | Lane routing layers | met1 to met4 | met1 to met4 | lane sign-off |
-| Static IR drop per rail | lane 1%, top 2% | lane pass; top 0.47% | sign-off, pcr_top-route-1 |
+| Static IR drop per rail | lane 1%, top 2% | lane pass; top 0.48% | sign-off, pcr_top-route-2 |
 | Mutants caught, lane | 85% of 30, 70% of 20 | pass | lane sign-off |
-| Mutants caught, top | 85% of 30, 70% of 20 | 93% of 30, 90% of 20 | mutants-1 |
-| RTL coverage of the top, lines and branches | 90% | 99.2% and 97.5% | sign-off `coverage` of pcr_top |
-| Scan shift through every chain | all 7 chains | pass, 3,822, 3,823, 83 and 4 x 1,087 flops | `make scan-shift` |
-| No unknown control output after reset | four-state run | pass on RTL and placed netlist | `make xprop-rtl xprop-netlist` |
+| Mutants caught, top | 85% of 30, 70% of 20 | 93% of 30, 90% of 20 | sign-off, pcr_top-route-2 |
+| RTL coverage of the top, lines and branches | 90% | 99.2% and 97.6% | sign-off `coverage` of pcr_top |
+| Scan shift through every chain | all 7 chains | pass, 3,822, 3,823, 83 and 4 x 1,087 flops | checks-2 |
+| No unknown control output after reset | four-state run | pass on RTL and placed netlist | checks-1, checks-2 |
 
 The figures come from the runs named in `runs/runs.rst`, on the commit that
 holds this table.
+
+Known weaknesses, each written in its run record:
+
+- The flow's own antenna check at the top still reports 4 nets into lane
+  pins (`bc_data[31]`, `hyp_data[58]`) at a met2 side-area ratio of up to
+  493 against 400. The metal lies inside the lane, whose input buffer stands
+  about 140 um from those pins; sign-off's antenna check passes them.
+- Timing through the SRAMs rests on their typical-only views with a 10%
+  derate, so those paths and the IR and power figures are estimates.
+- The scan check shifts only: no capture cycle or ATPG was run. Metal
+  density was not checked.
+- The lane is 7,898 cells at the plan's 9 multipliers and the top's own
+  logic 42,188 against the plan's 17,000; nothing was added or removed for
+  size.
 
 ## Documents
 
@@ -78,6 +95,7 @@ check. Only its verdict SIGNOFF PASS counts as signed off.
 | `make ci` | The test command: the project's regression, the sign-off function checks of both levels, the lane flow through placement with its checks and equivalence, and the early sign-off of both levels |
 | `make test` | The project's own regression: unit testbenches against the model, the top testbench at LANE_MULTS 9, 5 and 3, and the latency testbench |
 | `make place-lane place-top` | Synthesis, floorplan and placement of each level |
-| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command on each level and the project's own checks (regression, four-state reset, floorplan and scan targets, clock arrivals, flat timing, scan shift) |
+| `make handoff` | The top's hand-off views in `build/handoff`: GDS, LEF, Liberty and SPEF for each corner, netlists, SDC by mode |
 
 Build results go to `build/`, which can be a link to a scratch disk.
