@@ -44,7 +44,10 @@ ci:
 signoff-lane: gds-lane views-lane
 	$(SIGNOFF) run signoff/pcr_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pcr_lane
 
-signoff-top: signoff-lane gds-top
+# The top's levels check reads the lane's report, and fails where the lane
+# has no passing run on its present files, so the lane's run is not
+# repeated here.
+signoff-top: gds-top
 	$(SIGNOFF) run signoff/pcr_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pcr_top
 
 signoff:

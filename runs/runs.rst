@@ -141,6 +141,16 @@ the core. A dash means the stage does not give the figure.
      - --
      - --
      - records/checks-2.rst
+   * - clean-1
+     - both levels
+     - make signoff from a clean checkout, sign-off and own checks
+     - +0.317 (sign-off)
+     - 0
+     - +0.077 (sign-off)
+     - 0
+     - 0
+     - same layout as pcr_top-route-2 (D')
+     - records/clean-1.rst
    * - mutants-1
      - top
      - RTL mutants, five attempts
