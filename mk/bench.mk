@@ -40,10 +40,12 @@ bench-lm5:
 bench-lm3:
 	$(call bench_runs,lm3,+define+PCR_LANE_MULTS=3)
 
+# LATENCY_ARGS may give +match_read_limit=N and +reload_limit=N, tighter
+# than the architecture's 5 and 7, to see the bench fail.
 latency:
 	@mkdir -p $(BENCH_OUT)
 	@$(SIM_RUN) -I rtl $(BENCH_RTL) $(BENCH_MODELS) tests/latency/pcr_latency_tb.sv \
-	    --top pcr_latency_tb +period_ns=$(BENCH_PERIOD) > $(BENCH_OUT)/latency.log 2>&1; \
+	    --top pcr_latency_tb +period_ns=$(BENCH_PERIOD) $(LATENCY_ARGS) > $(BENCH_OUT)/latency.log 2>&1; \
 	grep -h '^FIGURE' $(BENCH_OUT)/latency.log | sed "s/^/    /"; \
 	if [ "$$(tail -n 1 $(BENCH_OUT)/latency.log)" = "BENCH PASS" ]; then \
 	    echo "pass  latency"; \

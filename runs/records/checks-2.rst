@@ -26,3 +26,9 @@ The floorplan check's new keep-out rule under the lanes was seen to fail on
 a port buffer moved into it (pcr_top-route-2). The scan and four-state
 checks had been seen to fail in checks-1; they were not changed. The scan
 check shifts only: no capture cycle and no ATPG pattern set were run.
+
+The latency bench holds the two fixed latencies to the architecture's 5 and
+7 cycles (measured 4 and 3). It now takes tighter limits as plusargs
+(``make latency LATENCY_ARGS=...``), and was seen to fail with
+``+match_read_limit=3`` ("match read latency 4 cycles, limit 3") and with
+``+reload_limit=2`` ("reload latency 3 cycles, limit 2").

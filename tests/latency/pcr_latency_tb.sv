@@ -12,8 +12,10 @@ module pcr_latency_tb;
     localparam logic [7:0] ADDR_HYP_COUNT    = 8'h60;
     localparam logic [7:0] ADDR_SOLVED_COUNT = 8'h6C;
 
-    localparam int MATCH_READ_LIMIT = 5;
-    localparam int RELOAD_LIMIT     = 7;
+    // The architecture's limits; +match_read_limit= and +reload_limit= give
+    // tighter ones, to see the bench fail.
+    int MATCH_READ_LIMIT = 5;
+    int RELOAD_LIMIT     = 7;
 
     // Results before this many have been seen may find the queue empty
     localparam int WARM_UP_RESULTS  = 16;
@@ -236,6 +238,8 @@ module pcr_latency_tb;
 
         if (!$value$plusargs("period_ns=%f", clk_period_ns))
             clk_period_ns = 12.0;
+        void'($value$plusargs("match_read_limit=%d", MATCH_READ_LIMIT));
+        void'($value$plusargs("reload_limit=%d", RELOAD_LIMIT));
         for (int address = 0; address < 512; address++)
             issue_cycle[address] = -1;
         for (int lane = 0; lane < 4; lane++) begin
