@@ -22,3 +22,8 @@ ir_drop_pct = 1.0                  # lane's share of 3% per rail; the top holds 
 [routing]
 top_layer = "met4"
 top_supply_layer = "met4"
+
+# Outline at RTL freeze: 367.5 um by 478.7 um at the 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 176000

@@ -86,3 +86,8 @@ max = 544
 [[goal]]
 figure = "bench_solver_cycles"
 max = 40
+
+# Outline at RTL freeze: 3,085.7 um by 1,928.5 um, set by the macro column and row
+[[goal]]
+figure = "die_area_um2"
+max = 5951000
