@@ -22,6 +22,11 @@ foreach net {VPWR VGND} {
     check_power_grid -net $net
 }
 set antenna_nets [check_antennas -report_file $::build_dir/reports/final.antenna.rpt]
+if {[info exists ::port_buffer_cell]} {
+    if {[check_port_buffers $::build_dir/reports/final.port_buffers.rpt $::port_buffer_reach] > 0} {
+        error "final: pin-side buffers missing or far, see $::build_dir/reports/final.port_buffers.rpt"
+    }
+}
 set drc_report $::build_dir/reports/final.drc.rpt
 drt::check_drc -output_file $drc_report
 

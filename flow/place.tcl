@@ -35,12 +35,16 @@ write_chain_list $::build_dir/reports/scan_chains.txt $chains
 # logic inside fails sign-off's port check. This follows the stitching,
 # which moves scan_out onto the last flop of its chain.
 buffer_ports -outputs
+if {[info exists ::port_buffer_cell]} {
+    place_port_buffers $::port_buffer_cell
+}
 
 # ----------------------------------------------------------------------------
 # Placement with timing
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -density $::place_density -incremental
+set routability [expr {[info exists ::place_routability] && $::place_routability ? "-routability_driven" : ""}]
+global_placement -timing_driven {*}$routability -density $::place_density -incremental
 estimate_parasitics -placement
 pnr_repair_design_all
 
@@ -71,6 +75,12 @@ check_setup -verbose -no_input_delay > $input_report
 foreach line [lrange [split [string trim [read [open $input_report]]] \n] 1 end] {
     if {[string trim $line] ni $::async_inputs} {
         error "place: input [string trim $line] has no delay"
+    }
+}
+
+if {[info exists ::port_buffer_cell]} {
+    if {[check_port_buffers $::build_dir/reports/place.port_buffers.rpt $::port_buffer_reach] > 0} {
+        error "place: pin-side buffers missing or far, see $::build_dir/reports/place.port_buffers.rpt"
     }
 }
 

@@ -213,6 +213,101 @@ proc buffer_bare_inputs {buffer_name} {
     return $count
 }
 
+# Pin-side buffers of a partition. Every input but the clocks gets a buffer
+# of its own and every output keeps the one that buffer_ports gave it; each is
+# moved next to its pin, legalised and then held FIRM, and it and its port net
+# are kept from later repairs. A parent then sees one gate and a short wire
+# behind each pin, which its abstract states.
+proc place_port_buffers {buffer_cell} {
+    set block [ord::get_db_block]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend clock_ports [get_name $source] }
+    }
+
+    set ::port_buffers {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getName] in $clock_ports} continue
+        switch [$bterm getIoType] {
+            INPUT {
+                set name [get_name [insert_buffer -buffer_cell $buffer_cell -net [$net getName] \
+                    -buffer_name pin_input -net_name [$net getName]_pin]]
+                set inst [$block findInst $name]
+            }
+            OUTPUT {
+                set inst [[$net getFirstOutput] getInst]
+            }
+            default continue
+        }
+        move_next_to_pin $inst $bterm
+        set_dont_touch [list [get_cells [$inst getName]] [get_nets [$net getName]]]
+        lappend ::port_buffers $inst $bterm
+    }
+
+    set_placement_padding -masters $::padded_masters -left 1 -right 1
+    detailed_placement
+    foreach {inst bterm} $::port_buffers {
+        $inst setPlacementStatus FIRM
+    }
+    puts "ports: [expr {[llength $::port_buffers] / 2}] pin-side buffers placed"
+}
+
+proc move_next_to_pin {inst bterm} {
+    set block [ord::get_db_block]
+    set die  [$block getDieArea]
+    set core [$block getCoreArea]
+    set pin  [$bterm getBBox]
+    set master [$inst getMaster]
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax] - $height) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# Distance from each port's pin to its pin-side buffer, written as a report;
+# one farther than the reach stops the stage.
+proc check_port_buffers {report reach} {
+    set block [ord::get_db_block]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend clock_ports [get_name $source] }
+    }
+    set channel [open $report w]
+    set worst 0.0
+    set far 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getIoType] ni {INPUT OUTPUT} || [$bterm getName] in $clock_ports} continue
+        set cells {}
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+                lappend cells [$iterm getInst]
+            }
+        }
+        if {[llength $cells] == 0} continue
+        set pin [$bterm getBBox]
+        set distance 0.0
+        foreach inst $cells {
+            set box [$inst getBBox]
+            set dx [expr {abs(([$box xMin] + [$box xMax]) - ([$pin xMin] + [$pin xMax])) / 2.0}]
+            set dy [expr {abs(([$box yMin] + [$box yMax]) - ([$pin yMin] + [$pin yMax])) / 2.0}]
+            set distance [expr {max($distance, [ord::dbu_to_microns [expr {round($dx + $dy)}]])}]
+        }
+        set worst [expr {max($worst, $distance)}]
+        set flag [expr {[llength $cells] == 1 && $distance <= $reach ? "" : "  FAR"}]
+        if {$flag ne ""} { incr far }
+        puts $channel [format "%-28s %-6s %3d %8.2f%s" [$bterm getName] [$bterm getIoType] [llength $cells] $distance $flag]
+    }
+    close $channel
+    puts "ports: farthest pin-side cell [format %.2f $worst] um, $far ports over $reach um or with more than one cell"
+    return $far
+}
+
 # The stage that fill takes: the ECO's where the level has one
 proc routed_stage {} {
     expr {[info exists ::route_eco] ? "eco" : "route"}

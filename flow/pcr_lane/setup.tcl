@@ -24,10 +24,22 @@ set ::scan_chains      {clk {scan_in[0] scan_out[0]}}
 set ::scan_band        20.0
 set ::sync_first_stage {}
 
+# Pin-side buffers. A parent's wire into the lane then ends at one buffer
+# within the reach of the pin, which keeps its antenna and timing in view.
+# The north edge holds over 330 pins at about 1 um, so their buffers fill
+# the top five rows and the farthest stands about 29 um from its pin.
+set ::port_buffer_cell  sky130_fd_sc_hd__buf_4
+set ::port_buffer_reach 30.0
+
 # Placement. The cells are spread over the whole core, because at a target
 # of 0.60 they left the south corners empty and the multiplier area
 # overflowed the global route by 300 tracks.
 set ::place_density uniform
+# With the pin-side buffers held in the north rows, a placement for timing
+# alone left 2 to 3 gcell edges over their reserve in the multiplier area
+# after every round of global routing. Cells there are swelled by their
+# routes.
+set ::place_routability 1
 
 # Clock tree and repair, both corners in one session
 set ::repair_corners {slow fast}
