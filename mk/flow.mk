@@ -251,16 +251,16 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(LANE_DIR)/final.gds flow/stream_gds
 	    -rd "cells=$(MACRO_GDS)" 2>&1 | tee -a $(TOP_DIR)/logs/gds.log; exit $${PIPESTATUS[0]}
 
 # ----------------------------------------------------------------------------
-# Hand-off views of the top
+# Top views
 # ----------------------------------------------------------------------------
 
-# Abstract, one timing view a corner (each in a session of its own), SPEF a
-# corner, the routed netlist, GDS and the constraints by mode, gathered in
-# one folder for the parent.
-HANDOFF_DIR := $(BUILD)/handoff
+# Abstract and timing views of the final top, one corner a session, for the
+# hand-off
 TOP_VIEW_LEF := $(TOP_DIR)/views/pcr_top.lef
 
-.PHONY: handoff
+.PHONY: views-top
+
+views-top: $(TOP_VIEW_LEF)
 
 $(TOP_DIR)/views.stamp: $(TOP_DIR)/final.odb FORCE
 	@$(STAMP) $@ $(TOP_DIR)/final.odb flow/views.tcl $(TOP_FLOW)
@@ -269,17 +269,6 @@ $(TOP_VIEW_LEF): $(TOP_DIR)/views.stamp
 	$(call run_stage,pcr_top,$(TOP_DIR),views)
 	$(call run_stage,pcr_top,$(TOP_DIR),views,typical)
 	$(call run_stage,pcr_top,$(TOP_DIR),views,fast)
-
-handoff: $(TOP_VIEW_LEF) $(TOP_DIR)/final.gds
-	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/pcr_top.gds
-	cp $(TOP_VIEW_LEF) $(TOP_DIR)/views/pcr_top_*.lib $(HANDOFF_DIR)/
-	for corner in slow typical fast; do cp $(TOP_DIR)/views/pcr_top.$$corner.spef $(HANDOFF_DIR)/; done
-	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/pcr_top.v
-	cp $(LANE_DIR)/final.v $(HANDOFF_DIR)/pcr_lane.v
-	for corner in slow typical fast; do cp $(LANE_DIR)/views/pcr_lane.$$corner.spef $(HANDOFF_DIR)/; done
-	cp constraints/pcr_top.func.sdc constraints/pcr_top.shift.sdc $(HANDOFF_DIR)/
-	@ls $(HANDOFF_DIR)
 
 # ----------------------------------------------------------------------------
 # Pictures

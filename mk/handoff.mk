@@ -1,0 +1,78 @@
+# ----------------------------------------------------------------------------
+# handoff.mk   hand-off views of both levels
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_TIMING  := $(BUILD)/handoff_timing
+HANDOFF_DESIGNS := pcr_top pcr_lane
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := slow typical fast
+
+.PHONY: handoff handoff-sdc
+
+# ----------------------------------------------------------------------------
+# Stand-alone SDC, one timing session a level, mode and corner
+# ----------------------------------------------------------------------------
+
+# Each session also leaves the clock arrivals at the registers (.clocks) and
+# the port slacks under the working SDC (.slack) beside its SDC.
+define handoff_sdc_rule
+$(HANDOFF_TIMING)/$(1).$(2).$(3).sdc: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/views/$(1).lef \
+        constraints/$(1).$(2).sdc scripts/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_TIMING)
+	$$(FLOW_ENV) FLOW_DESIGN=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_CORNER=$(3) HANDOFF_MODE=$(2) \
+	    HANDOFF_OUT=$(HANDOFF_TIMING) $$(PNR_RUN) scripts/handoff_sdc.tcl \
+	    > $(HANDOFF_TIMING)/$(1).$(2).$(3).log 2>&1 || { tail -n 20 $(HANDOFF_TIMING)/$(1).$(2).$(3).log; exit 1; }
+endef
+
+HANDOFF_SDC :=
+$(foreach design,$(HANDOFF_DESIGNS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(eval $(call handoff_sdc_rule,$(design),$(mode),$(corner))) \
+    $(eval HANDOFF_SDC += $(HANDOFF_TIMING)/$(design).$(mode).$(corner).sdc))))
+
+handoff-sdc: $(HANDOFF_SDC)
+
+# ----------------------------------------------------------------------------
+# Flat timing of the top with its lanes
+# ----------------------------------------------------------------------------
+
+FLAT_INPUTS := $(TOP_DIR)/final.odb $(LANE_DIR)/final.odb scripts/flat_timing.tcl constraints/pcr_top.func.sdc
+
+$(CHECKS_OUT)/flat/%/lane_budgets.txt: $(FLAT_INPUTS)
+	$(call flat_run,$*)
+
+# ----------------------------------------------------------------------------
+# Gathering
+# ----------------------------------------------------------------------------
+
+HANDOFF_INPUTS := $(TOP_VIEW_LEF) $(LANE_VIEW_LEF) $(TOP_DIR)/final.gds $(LANE_DIR)/final.gds $(HANDOFF_SDC) \
+                  $(CHECKS_OUT)/flat/slow/lane_budgets.txt $(CHECKS_OUT)/flat/fast/lane_budgets.txt
+
+# RTL of a level, paths from the repository's root
+define rtl_list
+	{ echo "// $(1) RTL at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
+	  echo "+incdir+rtl"; for file in $(2); do echo $$file; done; } > $(HANDOFF_DIR)/$(1).f
+endef
+
+handoff: $(HANDOFF_DIR)/MANIFEST
+
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_INPUTS) $(TOP_RTL) $(RTL_INCLUDES)
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/flat
+	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/pcr_top.gds
+	cp $(LANE_DIR)/final.gds $(HANDOFF_DIR)/pcr_lane.gds
+	for design in $(HANDOFF_DESIGNS); do \
+	    cp $(BUILD)/$$design/views/$$design.lef $(BUILD)/$$design/views/$${design}_*.lib $(HANDOFF_DIR)/ && \
+	    cp $(BUILD)/$$design/final.v $(HANDOFF_DIR)/$$design.v && \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        cp $(BUILD)/$$design/views/$$design.$$corner.spef $(HANDOFF_DIR)/ || exit 1; \
+	    done || exit 1; \
+	done
+	cp $(HANDOFF_SDC) $(HANDOFF_DIR)/
+	for corner in slow fast; do \
+	    mkdir -p $(HANDOFF_DIR)/flat/$$corner && \
+	    cp $(CHECKS_OUT)/flat/$$corner/*.rpt $(CHECKS_OUT)/flat/$$corner/*.txt $(HANDOFF_DIR)/flat/$$corner/ || exit 1; \
+	done
+	$(call rtl_list,pcr_top,$(TOP_RTL))
+	$(call rtl_list,pcr_lane,$(LANE_RTL))
+	cd $(HANDOFF_DIR) && find . -type f ! -name 'MANIFEST*' | sort | xargs sha256sum > MANIFEST.tmp && mv MANIFEST.tmp MANIFEST
+	@echo "handoff: $$(wc -l < $@) files in $(HANDOFF_DIR)"
