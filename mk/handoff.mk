@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# handoff.mk   hand-off views of both levels
+# handoff.mk   hand-off views of both levels and their checks
 # ----------------------------------------------------------------------------
 
 HANDOFF_DIR     := $(BUILD)/handoff
@@ -8,7 +8,7 @@ HANDOFF_DESIGNS := pcr_top pcr_lane
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := slow typical fast
 
-.PHONY: handoff handoff-sdc
+.PHONY: handoff handoff-sdc handoff-check
 
 # ----------------------------------------------------------------------------
 # Stand-alone SDC, one timing session a level, mode and corner
@@ -76,3 +76,33 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_INPUTS) $(TOP_RTL) $(RTL_INCLUDES)
 	$(call rtl_list,pcr_lane,$(LANE_RTL))
 	cd $(HANDOFF_DIR) && find . -type f ! -name 'MANIFEST*' | sort | xargs sha256sum > MANIFEST.tmp && mv MANIFEST.tmp MANIFEST
 	@echo "handoff: $$(wc -l < $@) files in $(HANDOFF_DIR)"
+
+# ----------------------------------------------------------------------------
+# Read-back of the gathered views
+# ----------------------------------------------------------------------------
+
+# HANDOFF_CHECK_DIR points the check at another copy, to see it fail on a
+# damaged one.
+HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)
+HANDOFF_CHECK_OUT ?= $(BUILD)/handoff_check
+
+# Every read runs, and the check fails at the end if any of them failed.
+handoff-check: handoff
+	@rm -rf $(HANDOFF_CHECK_OUT) && mkdir -p $(HANDOFF_CHECK_OUT)
+	@failed=0; \
+	(cd $(HANDOFF_CHECK_DIR) && sha256sum --quiet -c MANIFEST) > $(HANDOFF_CHECK_OUT)/manifest.log 2>&1 || \
+	    { echo "readback  manifest  FAIL files differ from MANIFEST" >> $(HANDOFF_CHECK_OUT)/readback.txt; \
+	      head -n 5 $(HANDOFF_CHECK_OUT)/manifest.log; failed=1; }; \
+	for design in $(HANDOFF_DESIGNS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    log=$(HANDOFF_CHECK_OUT)/$$design.$$mode.$$corner.log; \
+	    $(FLOW_ENV) HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_TIMING=$(HANDOFF_TIMING) HANDOFF_DESIGN=$$design \
+	        HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(PNR_RUN) scripts/handoff_check.tcl > $$log 2>&1 || \
+	        { failed=1; grep -q '^readback.*FAIL' $$log || echo "readback  $$design $$mode $$corner  FAIL session ended: $$(grep -m1 -E 'ERROR|Error' $$log)" >> $$log; }; \
+	    grep -h '^readback' $$log >> $(HANDOFF_CHECK_OUT)/readback.txt; \
+	done; done; done; \
+	klayout -zz -r scripts/handoff_gds.py -rd dir=$(HANDOFF_CHECK_DIR) -rd "designs=$(HANDOFF_DESIGNS)" \
+	    > $(HANDOFF_CHECK_OUT)/gds.log 2>&1 || failed=1; \
+	grep -h '^readback' $(HANDOFF_CHECK_OUT)/gds.log >> $(HANDOFF_CHECK_OUT)/readback.txt; \
+	cat $(HANDOFF_CHECK_OUT)/readback.txt; \
+	if [ $$failed -ne 0 ] || grep -q FAIL $(HANDOFF_CHECK_OUT)/readback.txt; then echo "handoff-check: FAIL"; exit 1; fi; \
+	echo "handoff-check: every view read back"
