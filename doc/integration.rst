@@ -11,51 +11,302 @@ Block
 takes matched point pairs from the feature matcher on its west edge and sends
 the registered pose to the pose-fusion block from its east edge. The control
 processor reaches its registers over a request/acknowledge port on the
-camera's 50 MHz control clock. Ports, registers and data formats are given in
-the Atemoya-PCR Interface Description, and behaviour in the Atemoya-PCR
+camera's 50 MHz control clock. The block is 3,085.68 um by 1,928.48 um in the
+sky130 PDK and holds eight SRAM macros and four instances of the hardened
+scoring lane ``pcr_lane``. Ports, registers and data formats are given in the
+Atemoya-PCR Interface Description, and behaviour in the Atemoya-PCR
 Specification.
+
+Every figure in the tables of this document is written by
+``make integration-tables`` from the routed layouts, their sign-off reports
+and the hand-off timing sessions. Each table names the layout that made it by
+the first digits of the SHA-256 of its final DEF.
 
 Views
 =====
 
-The hand-off views are built by ``make handoff`` from a clean checkout into
-``build/handoff`` and are given in the following table. None of them is
-committed. The timing views are written one corner to a session, from the
-constraints without their driving cells, so that each corner's view carries
-its own delays. The SDC files take the port delays from the mean clock
-arrival at the block's registers through the sign-off command's SDC helper
-(``sdc.tcl``), which they source from its installed place; before the clock
-tree is built the helper gives plain ``-clock`` delays.
+``make handoff`` builds the views of both levels and gathers them in
+``build/handoff``, with a ``MANIFEST`` of their SHA-256 sums. None of them is
+committed. The files are given in Table 1.
 
-===========================  ============================================================
-View                         Use
-===========================  ============================================================
-GDS                          Merged layout of the top with the four lane instances
-LEF                          Abstract for placement and routing in the parent
-Liberty, slow/typical/fast   Timing views of the top, one per corner
-Verilog netlist              Routed netlists of the top and of the lane, for gate-level
-                             simulation and equivalence
-SPEF, per corner             Extracted parasitics of the routed top and of the lane
-SDC, per mode                Constraints of the block, func and shift
-===========================  ============================================================
+**Table 1.** Hand-off files
 
-Clocks and resets
-=================
+==========================================  ====================================================
+File                                        Contents
+==========================================  ====================================================
+``pcr_top.gds``                             Merged layout of the top with the lanes and SRAMs
+``pcr_top.lef``                             Abstract for placement and routing in the parent
+``pcr_top_{slow,typical,fast}.lib``         Timing views, one per corner
+``pcr_top.{slow,typical,fast}.spef``        Extracted parasitics of the routed top
+``pcr_top.v``                               Routed netlist, lanes as ``pcr_lane`` instances
+``pcr_top.{func,shift}.CORNER.sdc``         Constraints by mode, port delays resolved per corner
+``pcr_lane.gds``, ``.lef``, ``.lib``        Layout, abstract and timing views of the lane
+``pcr_lane.{slow,typical,fast}.spef``       Extracted parasitics of the routed lane
+``pcr_lane.v``                              Routed netlist of the lane
+``pcr_lane.{func,shift}.CORNER.sdc``        Port budgets that all four instances meet
+``flat/{slow,fast}/``                       Flat timing of the top with its four lanes, with
+                                            the budget table ``lane_budgets.txt``
+``pcr_top.f``, ``pcr_lane.f``               RTL file list of each level, from the repository
+                                            root with ``+incdir+rtl``
+==========================================  ====================================================
+
+The timing views are written one corner to a session from the constraints
+without their driving cells, so that each view carries its own corner's
+delays. The SRAMs are the kit's macros (``sky130_sram_2kbyte_1rw1r_32x512_8``
+and ``sky130_sram_1kbyte_1rw1r_32x256_8``) and their views come from the PDK.
+
+``make handoff-check`` reads every view back once and fails if any read
+fails. The abstracts and timing views of both levels are read into fresh
+timing sessions, with the routed netlist, SPEF and hand-off SDC of each level
+in each mode at each corner, and ``report_checks`` must give a slack that is
+not negative. Pin counts of the abstract, the timing view and the netlist
+must agree, and every driver with a load must have parasitics. The GDS of
+both levels is read into KLayout, and its top cell and bounding box must
+match the abstract.
+
+Placement and pins
+==================
+
+The abstract blocks li1 to met5 over the whole outline, so the parent routes
+no wire across the block. The lanes are
+routed on met1 to met4 and the top on met1 to met5. The pins are given in
+Table 2, in order along each edge.
+
+**Table 2.** Pin plan of ``pcr_top``
+
+.. include:: generated/pins.rst
+
+The matcher interface lies on the west edge and the pose and register ports
+on the east edge, on met3. Clocks, resets and scan pins lie on the south
+edge, on met2. Sign-off's electrical check finds a buffer at every port that
+switches.
+
+Clocks
+======
+
+Insertion delay
+---------------
 
 ``clk`` (83.33 MHz) and ``reg_clk`` (50 MHz) are asynchronous and enter on
-the south edge. In scan shift both run at 25 MHz. The port budgets of the
-block count from the mean clock arrival at the block's port registers, so the
-parent must deliver ``clk`` at the block's clock pin with the insertion delay
-that its own tree assumes for the matcher and pose-fusion registers.
+the south edge. In scan shift both run at 25 MHz. The port budgets count from
+the mean clock arrival at the block's registers, so a parent register that
+talks to the block must be clocked with that insertion delay, or the parent
+must move its own budget by the difference. The arrivals are given in
+Table 3, midway between early and late arrival with the specification's 5%
+derates. The port registers are those that take a data port or drive one.
+The skew is the spread of arrival over every register of the clock, which is
+what the block's own tree leaves.
 
-``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released
-synchronously inside the block. Their minimum low times are 4 cycles of their
-own clock.
+**Table 3.** Clock arrival at the registers, in ns from the clock pin
+
+.. include:: generated/clocks.rst
+
+The core clock reaches the top's registers about 7.4 ns after its pin at ss,
+because the trunk runs from the south edge to the centre of the band and on
+to the macros and lanes. The port registers lie within 0.2 ns of the mean at
+ss. Each lane instance meets its own budgets from the
+mean arrival at its own registers, which the flat timing of section 5.3
+measures.
+
+Parent requirements
+-------------------
+
+The parent must meet the following for the clocks:
+
+* Deliver ``clk`` to its matcher and pose-fusion registers, and ``reg_clk``
+  to its control registers, with the block's mean arrival of Table 3 at each
+  corner, or tighten the block's port budgets by the difference.
+* Treat the two clocks as asynchronous. The block's SDC bounds every
+  crossing between them to 12.0 ns.
+* Drive both clocks at 25 MHz in scan shift.
+
+Timing constraints
+==================
+
+Hand-off SDC
+------------
+
+The constraints in ``constraints/`` take the port delays from the mean clock
+arrival at the block's registers through the SDC procedures of the sign-off
+command (``at_mean_arrival``), which measure it in the session that reads
+them. Those procedures are not part of the hand-off. The hand-off SDC is therefore generated by
+``scripts/handoff_sdc.tcl``, one timing session for each level, mode and
+corner on the routed database with the views' SPEF of that corner. The
+session reads the working SDC, takes the mean arrival of each clock from
+those procedures, and writes the SDC again with plain figures: an input delay is the
+budget plus the mean arrival and an output delay is the budget less it. The
+clocks are set propagated unconditionally, and the file fails to write if any
+call of those procedures is left in it. The mean arrivals used are given in
+Table 4.
+
+**Table 4.** Mean clock arrival in each hand-off SDC
+
+.. include:: generated/sdc.rst
+
+The working SDC names the register nearest the mean as the reference of its
+port delays, and the timer then takes that register's late arrival for setup
+and its early arrival for hold, with the clock reconvergence credit of the
+common tree. The plain figures carry the mean arrival itself, so the port
+slacks under the hand-off SDC differ from those under the working SDC by the
+derated spread of the insertion delay. At ss the worst input setup slack of
+the top is +0.608 ns under the hand-off SDC and +0.236 ns under the working
+SDC, and the worst output hold slack is +0.905 ns against +0.959 ns. The
+parent's own tree derates belong to the parent's analysis.
+
+Budgets of the lane
+-------------------
+
+The lane was closed with 8.0 ns of input and output delay, counted from the
+mean clock arrival at its own registers, on the broadcast, hypothesis,
+configuration, reset and result ports, and 6.0 ns on its scan and test pins.
+In scan shift every port has 12.0 ns of the 40.0 ns period. The
+``pcr_lane.*.sdc`` files of the hand-off state these budgets with the lane's
+mean arrival resolved in the same way.
+
+Flat timing
+-----------
+
+The top with its four lanes is timed flat at ss and ff by
+``make flat-timing``, with both routed netlists, the top's SPEF and the
+lane's SPEF read at each instance. The lane budgets that each instance uses
+are given in Table 5. An input's figure is the latest arrival at the
+instance's pins less the mean clock arrival at that instance's registers, and
+an output's is the latest arrival at its output pins less the same mean,
+against the 4.0 ns left to the top.
+
+**Table 5.** Lane port budgets in flat timing
+
+.. include:: generated/budgets.rst
 
 Power
 =====
 
+Supply feeds
+------------
+
 The block has one supply pair, VPWR and VGND at 1.8 V, on met5 straps that
-reach the die boundary at both ends. The parent feeds each strap from its ring
-at both ends. The static IR-drop limit of 3% per rail is shared as 2% for the
-top level and 1% for each lane, with 6 mW assumed for each SRAM macro.
+run across the whole width and carry the block's supply pins. The parent must
+feed every strap from its ring at both ends. The feed points at which
+sign-off held each supply ideal are given in Table 6.
+
+**Table 6.** Supply feed points of ``pcr_top``
+
+.. include:: generated/supply.rst
+
+IR drop
+-------
+
+The static IR-drop limit of 3% per rail is shared as 2% for the top level and
+1% for each lane, because the drops of the two levels add. The drops
+measured by sign-off are given in Table 7. Each SRAM macro is counted at
+6 mW, and the SRAMs carry most of the top's 161 mW, so the figures are
+estimates. The drop from the parent's supply to the feed points comes on top
+of these figures and is not part of the block's 3%.
+
+**Table 7.** Static IR drop by level and rail
+
+.. include:: generated/ir.rst
+
+Metal density and fill
+======================
+
+The flow places metal fill from the platform's fill rules, on met2 to met4 of
+the lane and on met1 to met5 of the top. The density of the merged GDS was
+measured by ``scripts/metal_density.py`` against two sets of the kit's rules.
+The KLayout density deck bounds the whole area at 60% on li1 and met1 to
+met4, and at 76% on met5. The kit's tiled density check takes 700 um windows
+stepped by 70 um and asks for 35% to 60% on li1 and met1 to met4 and 45% to
+76% on met5. Windows at the north and east edges are clipped to the outline.
+The results are given in Table 8.
+
+**Table 8.** Metal density of ``pcr_top``
+
+.. include:: generated/density.rst
+
+No window exceeds a maximum, but every window of every layer is below the
+tiled minimum. The emptiest windows hold 5.2% on met4 and 5.3% on met3. The
+KLayout deck leaves the minimum rules uncoded, so
+sign-off's DRC does not see them. Before tape-out, fill must be added over
+the block's area on li1 and met1 to met5 until the tiled minimum is met,
+keeping the kit's spacing to the block's own shapes. The block's timing views
+do not include the coupling of that fill. The margin for it is the flat
+setup slack of +0.221 ns at ss and hold slack of +0.078 ns at ff.
+
+Test
+====
+
+Scan chains
+-----------
+
+Full scan uses two chains on the core clock and one on the control clock in
+the top, and one chain in each lane on ports of its own. The chains are given in
+Table 9.
+
+**Table 9.** Scan chains
+
+.. include:: generated/scan.rst
+
+Test pins
+---------
+
+The parent drives the test pins as given in Table 10. ``scan_en`` opens every
+clock gate and selects each flop's scan input. ``test_mode`` takes both
+resets straight from the ``rst_n`` and ``reg_rst_n`` pins, so the tester
+controls them during the whole scan session.
+
+**Table 10.** Test pins by mode
+
+=========  ===========  =============  ============  ====================================
+Mode       ``scan_en``  ``test_mode``  Clocks        Port timing
+=========  ===========  =============  ============  ====================================
+func       0            0              12 and 20 ns  Scan pins at 6.0 ns of their clock
+shift      1            1              40 ns         Every port at 10.0 ns of 40.0 ns
+=========  ===========  =============  ============  ====================================
+
+In operation both pins must be held low. Each scan input is sampled on the
+rising edge of the chain's clock, and each scan output changes after it.
+Only shift has been simulated (``make scan-shift``, every chain at its full
+length). No capture cycle or ATPG pattern has been run.
+
+Resets
+======
+
+Each reset is asserted asynchronously and released through a two-flop reset
+synchronizer in its own domain, so its clock must run for the release. The
+requirements are given in Table 11.
+
+**Table 11.** Reset requirements
+
+=============  ====================  ==================================================
+Reset          Minimum low time      Behaviour at the ports
+=============  ====================  ==================================================
+``rst_n``      4 ``clk`` cycles      ``match_ready`` and ``pose_valid`` low during reset;
+                                     ``match_ready`` rises no earlier than 3 cycles
+                                     after release; a register request waits
+``reg_rst_n``  4 ``reg_clk`` cycles  ``reg_ack`` low; the core keeps its state
+=============  ====================  ==================================================
+
+Both resets together return the whole block to its reset state. What each
+reset alone does to a transfer in flight is given in the Atemoya-PCR
+Specification, section Clocks, resets and modes.
+
+Known weaknesses
+================
+
+The following weaknesses are known:
+
+* The tiled metal density is below the kit's minimum on every layer, as
+  section 7 gives. Fill must be added before tape-out.
+* Timing through the SRAMs rests on their typical-only views with a 10%
+  derate, so those paths and the IR and power figures are estimates.
+* The flow's own antenna check at the top reports 4 nets into lane pins
+  (``bc_data[31]``, ``hyp_data[58]``) at a met2 side-area ratio of up to 493
+  against 400. The metal lies inside the lane, about 140 um from its input
+  buffer. Sign-off's antenna check passes them.
+* The scan check shifts only. No capture cycle or ATPG was run.
+* The hand-off SDC gives the mean arrival without the derated spread that the
+  working SDC applies, so its port slacks differ from sign-off's by up to
+  0.37 ns at ss (section 5.1).
+* The core clock's insertion delay of 7.4 ns at ss must be matched by the
+  parent's tree at the matcher and pose-fusion registers, or the parent
+  budgets change by the difference.

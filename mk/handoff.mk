@@ -8,7 +8,7 @@ HANDOFF_DESIGNS := pcr_top pcr_lane
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := slow typical fast
 
-.PHONY: handoff handoff-sdc handoff-check
+.PHONY: handoff handoff-sdc handoff-check integration-tables
 
 # ----------------------------------------------------------------------------
 # Stand-alone SDC, one timing session a level, mode and corner
@@ -106,3 +106,20 @@ handoff-check: handoff
 	cat $(HANDOFF_CHECK_OUT)/readback.txt; \
 	if [ $$failed -ne 0 ] || grep -q FAIL $(HANDOFF_CHECK_OUT)/readback.txt; then echo "handoff-check: FAIL"; exit 1; fi; \
 	echo "handoff-check: every view read back"
+
+# ----------------------------------------------------------------------------
+# Figure tables of the integration notes
+# ----------------------------------------------------------------------------
+
+# The IR figures come from the last sign-off run of each level, which must
+# have been made on the present layouts.
+DENSITY_REPORT := $(BUILD)/handoff_density/pcr_top.txt
+
+$(DENSITY_REPORT): $(TOP_DIR)/final.gds scripts/metal_density.py
+	@mkdir -p $(@D)
+	klayout -zz -r scripts/metal_density.py -rd gds=$< -rd out=$@ -rd threads=$(FLOW_THREADS) \
+	    > $(@D)/pcr_top.log 2>&1 || { tail -n 20 $(@D)/pcr_top.log; exit 1; }
+
+integration-tables: $(HANDOFF_SDC) $(DENSITY_REPORT) $(CHECKS_OUT)/flat/slow/lane_budgets.txt \
+                    $(CHECKS_OUT)/flat/fast/lane_budgets.txt
+	$(PYTHON) scripts/integration_tables.py $(BUILD) doc/generated
