@@ -161,3 +161,13 @@ the core. A dash means the stage does not give the figure.
      - --
      - 28 of 30, 18 of 20 caught
      - records/mutants-1.rst
+   * - handoff-1
+     - both levels
+     - hand-off views, read-back, metal density, layout D'
+     - +0.221 (flat)
+     - 0
+     - +0.078 (flat, ff)
+     - --
+     - --
+     - density below the kit's minimum in every window
+     - records/handoff-1.rst

@@ -66,8 +66,14 @@ Known weaknesses, each written in its run record:
   about 140 um from those pins; sign-off's antenna check passes them.
 - Timing through the SRAMs rests on their typical-only views with a 10%
   derate, so those paths and the IR and power figures are estimates.
-- The scan check shifts only: no capture cycle or ATPG was run. Metal
-  density was not checked.
+- The scan check shifts only: no capture cycle or ATPG was run.
+- Metal density is below the kit's tiled minimum (700 um windows, 35%, met5
+  45%) in every window of every layer, down to 5.2% on met4. The kit's
+  KLayout deck does not code that rule, so sign-off passes it. Fill must be
+  added over the block before tape-out (run handoff-1).
+- The hand-off SDC carries the mean clock arrival without the derated spread
+  that the working SDC applies, so its port slacks differ from sign-off's by
+  up to 0.37 ns at ss.
 - The lane is 7,898 cells at the plan's 9 multipliers and the top's own
   logic 42,188 against the plan's 17,000; nothing was added or removed for
   size.
@@ -96,7 +102,9 @@ check. Only its verdict SIGNOFF PASS counts as signed off.
 | `make test` | The project's own regression: unit testbenches against the model, the top testbench at LANE_MULTS 9, 5 and 3, and the latency testbench |
 | `make place-lane place-top` | Synthesis, floorplan and placement of each level |
 | `make signoff` | Every level from a clean checkout to GDS, then the sign-off command on each level and the project's own checks (regression, four-state reset, floorplan and scan targets, clock arrivals, flat timing, scan shift) |
-| `make handoff` | The top's hand-off views in `build/handoff`: GDS, LEF, Liberty and SPEF for each corner, netlists, SDC by mode |
+| `make handoff` | Hand-off views of both levels in `build/handoff` (14 s on a built layout): GDS, LEF, Liberty and SPEF for each corner, routed netlists, stand-alone SDC by mode and corner, flat timing reports, RTL file lists |
+| `make handoff-check` | Reads every hand-off view back into timing and the layout viewer, and fails on any read that fails (18 s) |
+| `make integration-tables` | The figure tables of the integration notes in `doc/generated`, from the layouts and their sign-off reports (1 minute) |
 
 Build results go to `build/`, which can be a link to a scratch disk. `make
 signoff` was run once from a clean checkout (run clean-1): it rebuilt the
