@@ -64,3 +64,38 @@ frames-check:
 	@diff -r -q $(FRAMES_DIR) $(BENCH_OUT)/frames && echo "pass  frames-check"
 
 TESTS += frames-check bench bench-lm5 bench-lm3 latency
+
+# ----------------------------------------------------------------------------
+# Kit SRAM models
+# ----------------------------------------------------------------------------
+
+KIT_SRAM_DIR    := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
+KIT_SRAM_MODELS := $(KIT_SRAM_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+                   $(KIT_SRAM_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.v
+KIT_GATE_MODEL  := tb/models/sky130_fd_sc_hd__sdlclkp_4.v
+KIT_BENCH_OUT   := $(BENCH_OUT)/kit
+
+# The top testbench on the kit's own SRAM models, read from the PDK in place.
+# Their access reports fill the log, and the simulator's warnings come after
+# the verdict, so they go to a file of their own. The kit's model warns of a
+# port 1 read of the word that port 0 writes in the same cycle, which the
+# design must never do, so any such warning fails the run.
+.PHONY: bench-kit-sram
+bench-kit-sram: $(KIT_SRAM_MODELS)
+	@mkdir -p $(KIT_BENCH_OUT)
+	@failed=0; \
+	for test in $(BENCH_TESTS); do \
+	    log=$(KIT_BENCH_OUT)/$$test.log; \
+	    $(SIM_RUN) -I rtl $(BENCH_RTL) $(KIT_GATE_MODEL) $(KIT_SRAM_MODELS) $(BENCH_FILES) \
+	        --top pcr_top_tb +test=$$test +period_ns=$(BENCH_PERIOD) > $$log 2> $(KIT_BENCH_OUT)/$$test.err; \
+	    status=$$?; \
+	    collisions=$$(grep -c 'WARNING: Writing and reading' $$log); \
+	    grep -h '^FIGURE' $$log | sed "s/^/    /"; \
+	    if [ $$status -eq 0 ] && [ $$collisions -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	        echo "pass  kit $$test"; \
+	    else \
+	        echo "FAIL  kit $$test, $$collisions same-word write and read ($$log)"; \
+	        failed=1; \
+	    fi; \
+	done; \
+	[ $$failed -eq 0 ]
