@@ -74,6 +74,23 @@ KIT_SRAM_MODELS := $(KIT_SRAM_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.v \
                    $(KIT_SRAM_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.v
 KIT_GATE_MODEL  := tb/models/sky130_fd_sc_hd__sdlclkp_4.v
 KIT_BENCH_OUT   := $(BENCH_OUT)/kit
+QUIET_SRAM_MODELS := $(sort $(wildcard tb/models/sky130_sram_*.v))
+
+# Both kinds of model against the port timing of the specification. Only the
+# quiet models are held to an unknown result where port 1 reads the word that
+# port 0 writes, because the kit's models leave it to simulator order.
+define sram_model_run
+	@mkdir -p $(BENCH_OUT)
+	@$(SIM_RUN) $(3) $(2) tests/unit/sram_model_tb.sv --top sram_model_tb \
+	    > $(BENCH_OUT)/sram_model_$(1).log 2>&1; \
+	status=$$?; grep '^sram_model_tb:' $(BENCH_OUT)/sram_model_$(1).log; \
+	if [ $$status -eq 0 ] && grep -q '^sram_model_tb: PASS' $(BENCH_OUT)/sram_model_$(1).log; then exit 0; fi; \
+	grep -v '^sram_model_tb:\| Reading \| Writing ' $(BENCH_OUT)/sram_model_$(1).log | head -n 10; exit 1
+endef
+
+.PHONY: test-sram-model
+test-sram-model: $(QUIET_SRAM_MODELS) tests/unit/sram_model_tb.sv
+	$(call sram_model_run,quiet,$(QUIET_SRAM_MODELS),+collision_unknown)
 
 # The top testbench on the kit's own SRAM models, read from the PDK in place.
 # Their access reports fill the log, and the simulator's warnings come after
@@ -81,7 +98,8 @@ KIT_BENCH_OUT   := $(BENCH_OUT)/kit
 # port 1 read of the word that port 0 writes in the same cycle, which the
 # design must never do, so any such warning fails the run.
 .PHONY: bench-kit-sram
-bench-kit-sram: $(KIT_SRAM_MODELS)
+bench-kit-sram: $(KIT_SRAM_MODELS) tests/unit/sram_model_tb.sv
+	$(call sram_model_run,kit,$(KIT_SRAM_MODELS))
 	@mkdir -p $(KIT_BENCH_OUT)
 	@failed=0; \
 	for test in $(BENCH_TESTS); do \
