@@ -124,6 +124,75 @@ Units
 
 .. include:: spec/units.rst
 
+Memories
+========
+
+Macros
+------
+
+The block contains eight SRAM macros of the PDK's ``sky130_sram_macros``
+library, each with a read-write port 0 and a read-only port 1. They are
+reached only through the wrappers ``pcr_sram_512x32`` and ``pcr_sram_256x32``,
+which clock both ports from ``clk`` and enable all four bytes of the write
+mask. The instances are given in the following table.
+
+========================================  =====================================  =======================
+Instance                                  Macro                                  Ports in use
+========================================  =====================================  =======================
+``u_match_store.u_bank0`` to ``u_bank2``  ``sky130_sram_2kbyte_1rw1r_32x512_8``  0 read and write, 1 read
+``u_hyp_queue.u_bank0`` to ``u_bank4``    ``sky130_sram_1kbyte_1rw1r_32x256_8``  0 read and write
+========================================  =====================================  =======================
+
+Port timing
+-----------
+
+Each port registers its chip select, write enable, write mask, address and
+write data at a rising edge of its clock. A write stores the selected bytes at
+the following falling edge. A read takes the word at that falling edge and
+drives it on the port's output. For requests registered at a rising edge R,
+with a clock period T, the output of each port is given in the following
+table.
+
+======================  ============================  ============================
+Time after R            Read on this port             Write on port 0, or no access
+======================  ============================  ============================
+0 to 1 ns               Result of the previous cycle  Result of the previous cycle
+1 ns to T/2 + 3 ns      Unknown                       Unknown
+T/2 + 3 ns to T + 1 ns  Read data                     Unknown
+======================  ============================  ============================
+
+Read data is therefore valid only around the rising edge at R + T, and every
+reader takes it into a register at that edge. It is not held into later
+cycles, and a write does not pass its data to the output of port 0. A capture
+register that loads in every cycle holds an unknown value after a cycle
+without a read, and the design uses it only after a read. The 3 ns and 1 ns
+are the values of the PDK's behavioural model. The macro's timing views give
+the real clock-to-output time, and timing analysis holds it to the capture
+register at R + T.
+
+Undefined cases
+---------------
+
+The outcome of the following cases is undefined, and the design avoids both.
+
+1. A read on port 1 of the word that port 0 writes in the same cycle. The
+   match store never does this, because port 1 reads only in the run and
+   drain phases, when port 0 does not write. The queue never selects port 1.
+2. A read of a word that has not been written since power-up. The content is
+   unknown at power-up and no reset clears it. The stream and the sampler
+   read only addresses below N, which the load phase of the frame has
+   written, and the queue reads only the words between its pointers.
+
+Simulation models
+-----------------
+
+The testbenches use the project's own models of the two macros, which follow
+this section and print nothing. In what the design can see, they differ from
+the PDK's behavioural models only in case 1, for which they give an unknown
+word, where the PDK's models give old or new data by the simulator's order of
+events. The top-level testbench also runs on the PDK's models as installed
+(``make bench-kit-sram``), and fails where those models report case 1.
+
 Floorplan and budgets
 =====================
 

@@ -55,14 +55,14 @@ Write performed, or read data driven                   falling edge in cycle c +
 Read data taken by the reader's capture register       rising edge at the end of c + 1
 =====================================================  ============================
 
-The read data is valid from about 3 ns after that falling edge (the quiet
-simulation model) and holds until the next read on the same port. The reader
-therefore has one capture register clocked at the end of cycle c + 1 with no
-logic before it, which leaves about 4.2 ns for the macro output, the wire and
-the setup time.
+The read data is valid only around the rising edge at the end of cycle
+c + 1 (section 5.2), and is unknown in a cycle without a read. The reader
+therefore has one capture register clocked at that edge with no logic before
+it, which leaves about 4.2 ns for the macro output, the wire and the setup
+time.
 
 Port 0 performs at most one access per cycle, and port 1 one read, in every
 cycle. ``run`` may change in any cycle, and takes effect for the requests of
-that cycle. A read on port 1 of an address that port 0 writes in the same
-cycle returns undefined data. This never happens in a frame, because the
-stream runs only in the run and drain phases, when port 0 does not write.
+that cycle. Port 1 never reads the word that port 0 writes in the same cycle,
+because the stream runs only in the run and drain phases, when port 0 does
+not write.
