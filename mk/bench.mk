@@ -63,7 +63,7 @@ frames-check:
 	@$(PYTHON) tests/gen/gen_frames.py $(BENCH_OUT)/frames > /dev/null
 	@diff -r -q $(FRAMES_DIR) $(BENCH_OUT)/frames && echo "pass  frames-check"
 
-TESTS += frames-check bench bench-lm5 bench-lm3 latency
+TESTS += frames-check bench bench-lm5 bench-lm3 latency test-sram-model
 
 # ----------------------------------------------------------------------------
 # Kit SRAM models

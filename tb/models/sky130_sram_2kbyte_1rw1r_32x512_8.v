@@ -1,10 +1,12 @@
 // ----------------------------------------------------------------------------
 // sky130_sram_2kbyte_1rw1r_32x512_8.v   quiet simulation model of the kit macro
 // ----------------------------------------------------------------------------
-// Same pins and cycle behaviour as the kit's model: inputs are registered on
-// the rising edge, writes and reads happen on the falling edge, and read data
-// appears 3 ns after it. The kit's model prints every access, which slows the
-// testbench by an order of magnitude.
+// Follows the kit's behavioural model cycle for cycle, but prints nothing,
+// because the kit's model reports every access and slows the testbench by an
+// order of magnitude. Each output is unknown from 1 ns after every rising
+// edge until read data arrives 3 ns after the falling edge, as in the kit's
+// model. A port 1 read of the word that port 0 writes in the same cycle gives
+// X here, where the kit's model gives old or new data by simulator order.
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
     input  wire           clk0,
     input  wire           csb0,
@@ -29,6 +31,11 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     reg        csb1_reg;
     reg [8:0]  addr1_reg;
 
+    wire write0    = !csb0_reg && !web0_reg;
+    wire read0     = !csb0_reg && web0_reg;
+    wire collision = write0 && !csb1_reg && (addr0_reg == addr1_reg);
+
+    // Requests
     always @(posedge clk0) begin
         csb0_reg   <= csb0;
         web0_reg   <= web0;
@@ -42,20 +49,31 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
         addr1_reg <= addr1;
     end
 
+    // Write
     always @(negedge clk0) begin
-        if (!csb0_reg && !web0_reg) begin
+        if (write0) begin
             if (wmask0_reg[0]) mem[addr0_reg][7:0]   <= din0_reg[7:0];
             if (wmask0_reg[1]) mem[addr0_reg][15:8]  <= din0_reg[15:8];
             if (wmask0_reg[2]) mem[addr0_reg][23:16] <= din0_reg[23:16];
             if (wmask0_reg[3]) mem[addr0_reg][31:24] <= din0_reg[31:24];
         end
-        if (!csb0_reg && web0_reg) begin
+    end
+
+    // Read data
+    always @(posedge clk0 or negedge clk0) begin
+        if (clk0) begin
+            dout0 <= #1 32'bx;
+        end else if (read0) begin
             dout0 <= #3 mem[addr0_reg];
         end
     end
 
-    always @(negedge clk1) begin
-        if (!csb1_reg) begin
+    always @(posedge clk1 or negedge clk1) begin
+        if (clk1) begin
+            dout1 <= #1 32'bx;
+        end else if (collision) begin
+            dout1 <= #3 32'bx;
+        end else if (!csb1_reg) begin
             dout1 <= #3 mem[addr1_reg];
         end
     end
