@@ -161,3 +161,13 @@ the core. A dash means the stage does not give the figure.
      - --
      - 28 of 30, 18 of 20 caught
      - records/mutants-1.rst
+   * - sram-model-1
+     - top
+     - testbench on the PDK's SRAM models, quiet models matched to them
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - records/sram-model-1.rst
