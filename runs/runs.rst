@@ -171,3 +171,13 @@ the core. A dash means the stage does not give the figure.
      - --
      - density below the kit's minimum in every window
      - records/handoff-1.rst
+   * - sram-model-1
+     - top
+     - testbench on the PDK's SRAM models, quiet models matched to them
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - records/sram-model-1.rst
