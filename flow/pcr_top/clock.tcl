@@ -46,10 +46,21 @@ puts "clock: trunk buffers at ($channel_x, $row_floor) and ($channel_x, $band_ce
 # Tree
 # ----------------------------------------------------------------------------
 
+# The matcher's capture registers are clocked early. Its inputs have a
+# minimum delay of 0.0 ns from the mean arrival, and with the 5% derates on
+# both clock paths the registers' hold then asked for about 0.27 ns of delay
+# at ff, which the delay cells made 1.5 ns at ss.
+set matcher_registers {}
+foreach name [pnr_endpoint_instances [get_ports {match_valid match_data* match_last}]] {
+    lappend matcher_registers [get_pins $name/CLK]
+}
+set_clock_latency $::matcher_clock_advance $matcher_registers
+puts "clock: [llength $matcher_registers] matcher registers $::matcher_clock_advance ns from the tree"
+
 # Skew is bounded, since the builder otherwise spends it on timing. The lanes'
 # clock pins are sinks, and the insertion delay that their views carry is
 # balanced against the registers.
-clock_tree_synthesis \
+pnr_clock_tree_synthesis \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} \
     -sink_clustering_size 20 \

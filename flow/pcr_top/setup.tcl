@@ -55,6 +55,11 @@ set ::sync_first_stage *stage1*
 # Placement
 set ::place_density 0.30
 
+# Clock tree. The matcher's capture registers are asked 0.35 ns ahead of
+# the tree, which keeps them within the 0.5 ns that port registers may stand
+# from the mean at ss.
+set ::matcher_clock_advance -0.35
+
 # Clock tree and repair, both corners in one session
 set ::repair_corners {slow fast}
 set ::setup_margin   0.05
