@@ -217,9 +217,15 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 eco-top: $(TOP_DIR)/eco.odb
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb FORCE
-	@$(STAMP) $@ $(TOP_DIR)/route.odb flow/eco.tcl flow/pcr_top/route_eco.tcl $(TOP_FLOW)
+	@$(STAMP) $@ $(TOP_DIR)/route.odb flow/eco.tcl flow/pcr_top/route_eco.tcl flow/antenna_check.tcl $(TOP_FLOW)
 
+# The ECO also reads OpenROAD's antenna report of the routed DEF.
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
+	ANTENNA_LEFS="$(SRAM_LEFS) $(TOP_LANE_LEF)" ANTENNA_DEF=$(TOP_DIR)/route.def \
+	    ANTENNA_REPORT=$(TOP_DIR)/reports/route.antenna_open.rpt \
+	    openroad -no_init -no_splash -exit flow/antenna_check.tcl > $(TOP_DIR)/logs/antenna_check.log 2>&1 \
+	    || { tail -n 20 $(TOP_DIR)/logs/antenna_check.log; exit 1; }
+	@tail -n 1 $(TOP_DIR)/logs/antenna_check.log
 	$(call run_stage,pcr_top,$(TOP_DIR),eco)
 
 $(TOP_DIR)/fill.stamp: $(TOP_DIR)/eco.odb FORCE

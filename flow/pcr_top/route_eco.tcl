@@ -21,28 +21,34 @@ set port_buffers [buffer_bare_inputs port_buffer_eco]
 # ----------------------------------------------------------------------------
 
 # The SRAMs' and lanes' input pins give the router no room for a diode near
-# them. A net that breaks the rule on via4 or met5 stays below met5, so that
-# the driver's diffusion joins the whole net before any via4 is cut; one that
-# breaks it on met1 or met2 is kept above them but for the way into its pins.
-set channel [open $::build_dir/reports/eco.antenna_before.rpt]
-set net_name ""
+# them. A net that breaks the rule at a block pin is kept to the layers at
+# which the driver's diffusion joins it: below met5 for via4 and met5, at
+# met3 and below for via3 and met3, and above met2 but for the way into its
+# pins for met1 and met2. Both the router's own report and OpenROAD's are
+# read, since the router's passes a piece of metal that only a higher layer
+# joins to the driver.
 set ranges [dict create]
-foreach line [split [read $channel] \n] {
-    if {[regexp {^Net:\s+(\S+)} $line -> net_name]} continue
-    if {[regexp {^\s+Layer:\s+(\S+)} $line -> layer]} continue
-    if {![string match *VIOLATED* $line] || $net_name eq ""} continue
-    set net [$block findNet $net_name]
-    set into_block 0
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock] && [$iterm getIoType] eq "INPUT"} { set into_block 1 }
+foreach report [list $::build_dir/reports/eco.antenna_before.rpt $::build_dir/reports/route.antenna_open.rpt] {
+    set channel [open $report]
+    set net_name ""
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^Net:\s+(\S+)} $line -> net_name]} continue
+        if {[regexp {^\s+Layer:\s+(\S+)} $line -> layer]} continue
+        if {![string match *VIOLATED* $line] || $net_name eq ""} continue
+        set net [$block findNet $net_name]
+        set into_block 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock] && [$iterm getIoType] eq "INPUT"} { set into_block 1 }
+        }
+        if {!$into_block} continue
+        lassign [expr {[dict exists $ranges $net_name] ? [dict get $ranges $net_name] : [list $::min_routing_layer $::max_routing_layer]}] bottom top
+        if {$layer in {via4 met5}} { set top met4 }
+        if {$layer in {via3 met3}} { set top met3 }
+        if {$layer in {met1 via met2}} { set bottom met3 }
+        dict set ranges $net_name [list $bottom $top]
     }
-    if {!$into_block} continue
-    lassign [expr {[dict exists $ranges $net_name] ? [dict get $ranges $net_name] : [list $::min_routing_layer $::max_routing_layer]}] bottom top
-    if {$layer in {via4 met5}} { set top met4 }
-    if {$layer in {met1 via met2}} { set bottom met3 }
-    dict set ranges $net_name [list $bottom $top]
+    close $channel
 }
-close $channel
 # Their wires go, so that both routers lay them anew within the range.
 dict for {net_name range} $ranges {
     pnr_net_layers [list $net_name] {*}$range
