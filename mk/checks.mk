@@ -4,7 +4,7 @@
 
 CHECKS_OUT := $(BUILD)/checks
 
-.PHONY: xprop-rtl xprop-netlist flat-timing flat-timing-slow flat-timing-fast
+.PHONY: xprop-rtl xprop-netlist flat-timing flat-timing-slow flat-timing-fast matcher-paths
 
 # Four-state run: no control output is unknown after the resets
 define xprop_run
@@ -39,6 +39,19 @@ flat-timing-slow:
 
 flat-timing-fast:
 	$(call flat_run,fast)
+
+# Setup and hold of the matcher inputs at both corners in both modes
+MATCHER_OUT = $(CHECKS_OUT)/matcher
+
+matcher-paths:
+	@mkdir -p $(MATCHER_OUT)
+	@for mode in func shift; do for corner in slow fast; do \
+	    MATCH_CORNER=$$corner MATCH_MODE=$$mode MATCH_BUILD=$(BUILD) MATCH_VIEWS=$(BUILD)/views \
+	        MATCH_OUT=$(MATCHER_OUT)/$$mode-$$corner $(PNR_RUN) scripts/matcher_paths.tcl \
+	        > $(MATCHER_OUT)/$$mode-$$corner.log 2>&1 || { echo "FAIL  matcher-paths ($(MATCHER_OUT)/$$mode-$$corner.log)"; exit 1; }; \
+	done; done
+	@head -n 1 $(MATCHER_OUT)/func-slow/summary.txt
+	@for run in func-slow func-fast shift-slow shift-fast; do tail -n +2 $(MATCHER_OUT)/$$run/summary.txt; done
 
 # Scan shift through every chain of the routed top and its lanes, against
 # the lengths that the flow's chain reports give
