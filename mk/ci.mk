@@ -5,6 +5,8 @@
 SIGNOFF      := signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT  := $(BUILD)/signoff
+# --release for the release bars, --record to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-function-top signoff-function-lane early-lane early-top ci
 
@@ -42,13 +44,13 @@ ci:
 # both corners and the scan shift through every chain
 .PHONY: signoff signoff-lane signoff-top
 signoff-lane: gds-lane views-lane
-	$(SIGNOFF) run signoff/pcr_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pcr_lane
+	$(SIGNOFF) run signoff/pcr_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pcr_lane
 
 # The top's levels check reads the lane's report, and fails where the lane
 # has no passing run on its present files, so the lane's run is not
 # repeated here.
 signoff-top: gds-top
-	$(SIGNOFF) run signoff/pcr_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pcr_top
+	$(SIGNOFF) run signoff/pcr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pcr_top
 
 signoff:
 	scripts/run_steps.sh signoff-lane signoff-top test xprop-netlist check-floorplan clock-check-top flat-timing scan-shift
