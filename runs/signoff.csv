@@ -17,16 +17,16 @@ pcr_lane,wire_length_um,337473
 pcr_top,bench_cycles,37530
 pcr_top,bench_score_cycles,520
 pcr_top,bench_solver_cycles,40
-pcr_top,cell_area_um2,599250
+pcr_top,cell_area_um2,591397
 pcr_top,core_area_um2,5.89593e+06
 pcr_top,die_area_um2,5.95067e+06
 pcr_top,excepted_endpoints,1232
 pcr_top,exceptions,14
-pcr_top,hold_slack_ns,0.077027
+pcr_top,hold_slack_ns,0.091096
 pcr_top,max_delays_ns,12
 pcr_top,period_ns,12
-pcr_top,power_mw,161.383
-pcr_top,setup_slack_ns,0.317151
-pcr_top,synth_cells,42619
+pcr_top,power_mw,163.634
+pcr_top,setup_slack_ns,0.464178
+pcr_top,synth_cells,42876
 pcr_top,timed_endpoints,40622
-pcr_top,wire_length_um,4.64713e+06
+pcr_top,wire_length_um,4.5944e+06
