@@ -101,11 +101,14 @@ what the block's own tree leaves.
 
 .. include:: generated/clocks.rst
 
-The core clock reaches the top's registers about 7.4 ns after its pin at ss,
+The core clock reaches the top's registers about 6.5 ns after its pin at ss,
 because the trunk runs from the south edge to the centre of the band and on
-to the macros and lanes. The port registers lie within 0.2 ns of the mean at
-ss. Each lane instance meets its own budgets from the
-mean arrival at its own registers, which the flat timing of section 5.3
+to the macros and lanes. The matcher's 99 capture registers are clocked
+about 0.4 ns ahead of the rest at ss (0.14 ns at ff), so that the matcher
+inputs need little hold delay at their 0.0 ns minimum input delay. They are
+the earliest port registers of Table 3, and every port register lies within
+0.5 ns of the mean. Each lane instance meets its own budgets from the mean
+arrival at its own registers, which the flat timing of section 5.3
 measures.
 
 Parent requirements
@@ -149,8 +152,8 @@ and its early arrival for hold, with the clock reconvergence credit of the
 common tree. The plain figures carry the mean arrival itself, so the port
 slacks under the hand-off SDC differ from those under the working SDC by the
 derated spread of the insertion delay. At ss the worst input setup slack of
-the top is +0.608 ns under the hand-off SDC and +0.236 ns under the working
-SDC, and the worst output hold slack is +0.905 ns against +0.959 ns. The
+the top is +1.333 ns under the hand-off SDC and +1.014 ns under the working
+SDC, and the worst output hold slack is +0.969 ns against +0.886 ns. The
 parent's own tree derates belong to the parent's analysis.
 
 Budgets of the lane
@@ -199,7 +202,7 @@ IR drop
 The static IR-drop limit of 3% per rail is shared as 2% for the top level and
 1% for each lane, because the drops of the two levels add. The drops
 measured by sign-off are given in Table 7. Each SRAM macro is counted at
-6 mW, and the SRAMs carry most of the top's 161 mW, so the figures are
+6 mW, and the SRAMs carry most of the top's 164 mW, so the figures are
 estimates. The drop from the parent's supply to the feed points comes on top
 of these figures and is not part of the block's 3%.
 
@@ -224,13 +227,13 @@ The results are given in Table 8.
 .. include:: generated/density.rst
 
 No window exceeds a maximum, but every window of every layer is below the
-tiled minimum. The emptiest windows hold 5.2% on met4 and 5.3% on met3. The
+tiled minimum. The emptiest windows hold 5.2% on met3 and on met4. The
 KLayout deck leaves the minimum rules uncoded, so
 sign-off's DRC does not see them. Before tape-out, fill must be added over
 the block's area on li1 and met1 to met5 until the tiled minimum is met,
 keeping the kit's spacing to the block's own shapes. The block's timing views
 do not include the coupling of that fill. The margin for it is the flat
-setup slack of +0.221 ns at ss and hold slack of +0.078 ns at ff.
+setup slack of +0.132 ns at ss and hold slack of +0.071 ns at ff.
 
 Test
 ====
@@ -299,14 +302,10 @@ The following weaknesses are known:
   section 7 gives. Fill must be added before tape-out.
 * Timing through the SRAMs rests on their typical-only views with a 10%
   derate, so those paths and the IR and power figures are estimates.
-* The flow's own antenna check at the top reports 4 nets into lane pins
-  (``bc_data[31]``, ``hyp_data[58]``) at a met2 side-area ratio of up to 493
-  against 400. The metal lies inside the lane, about 140 um from its input
-  buffer. Sign-off's antenna check passes them.
 * The scan check shifts only. No capture cycle or ATPG was run.
 * The hand-off SDC gives the mean arrival without the derated spread that the
   working SDC applies, so its port slacks differ from sign-off's by up to
-  0.37 ns at ss (section 5.1).
-* The core clock's insertion delay of 7.4 ns at ss must be matched by the
+  0.32 ns at ss (section 5.1).
+* The core clock's insertion delay of 6.5 ns at ss must be matched by the
   parent's tree at the matcher and pose-fusion registers, or the parent
   budgets change by the difference.
