@@ -235,6 +235,19 @@ specification's 50% starting utilization the lane is 367.5 um by 478.7 um. This 
 plan's first estimate, so the south row is centred in the width east of the
 west column and the outline is still set by the macros.
 
+The plan's first size estimates are corrected by the synthesized and placed
+design, as the following table gives. Nothing was added or removed for
+size: the lane is smaller than estimated, and the top's own logic larger,
+mostly in the solver's datapath and the queue and stream registers.
+
+===========================  ==============  =============================
+Figure                       First estimate  Measured on the frozen RTL
+===========================  ==============  =============================
+Lane, after synthesis        16,000 cells    about 7,900 cells
+Top's own, after synthesis   17,000 cells    about 42,000 cells
+Whole block, placed          81,000 cells    about 100,000 cells, no taps
+===========================  ==============  =============================
+
 Timing budgets
 --------------
 
@@ -258,6 +271,13 @@ Register port       10.0 ns         9.64 ns of the 20.0 ns control period
 Lane inputs         8.0 ns          3.64 ns inside the lane, pin to flop
 Lane outputs        8.0 ns          3.64 ns inside the lane, flop to pin
 ==================  ==============  =========================================
+
+The matcher's capture registers are clocked 0.35 ns ahead of the rest of
+the tree. The inputs' minimum delay of 0.0 ns is timed against the mean
+arrival with the derates on both clock paths, which asked for hold delay
+that cost the setup side several times as much at ss. The advance stays
+inside the 0.5 ns by which a port register may stand from the mean, and
+leaves the matcher inputs about 3.5 ns inside the block.
 
 The lane budget leaves the top 8.0 ns to bring the broadcast and hypothesis
 buses from their repeater registers at the centre of the band to the farthest

@@ -1,6 +1,6 @@
-=================================================
+==================================================
 Run pcr_lane-route-2: pin-side buffers of the lane
-=================================================
+==================================================
 
 .. sectnum::
 

@@ -142,13 +142,13 @@ following table, in ns. Sign-off times one corner a session with its own
 extraction; the flow's final stage times the slow and fast corner in one
 session on the router's extraction.
 
-======  ===========  ==============  ==========  =============
+======  ===========  ===============  ==========  ==============
 Corner  Setup, flow  Setup, sign-off  Hold, flow  Hold, sign-off
-======  ===========  ==============  ==========  =============
-ss      +0.132       +0.464          +0.288      +0.309
-tt      --           +2.504          --          +0.188
-ff      +2.927       +2.984          +0.071      +0.091
-======  ===========  ==============  ==========  =============
+======  ===========  ===============  ==========  ==============
+ss      +0.132       +0.464           +0.288      +0.309
+tt      --           +2.504           --          +0.188
+ff      +2.927       +2.984           +0.071      +0.091
+======  ===========  ===============  ==========  ==============
 
 The worst setup path is the same in both
 (``u_sprt_ctrl.u_bound.met`` to ``u_sprt_ctrl.triple_stop``), and so is the
