@@ -1854,6 +1854,11 @@ module pcr_top_tb;
         run_expected_frame("exact_rigid");
         run_expected_frame("exact_rejects");
         run_expected_frame("exact_rejects_mixed");
+
+        // Every hypothesis completes 64 below SPRT_LIMIT, and one match is
+        // an outlier only by the saturation of its residual
+        run_expected_frame("exact_completes");
+        run_expected_frame("exact_saturated");
     endtask
 
     // ------------------------------------------------------------------------

@@ -818,6 +818,74 @@ def mixed_rejection_frame(rng):
     return frame
 
 
+def completion_frame(rng):
+    # The frame of exact_rejects with SPRT_LIMIT 64 above three outlier
+    # steps, so every hypothesis completes with no inlier and the first one
+    # stays the best. The outlier step has bit 5 clear, so one 32 larger, or
+    # an accumulator that starts anywhere from 65 up, rejects all four.
+    rotation = matrix(quaternion([2, -1, 3], 37.0))
+    translation = [-400, 250, 7000]
+    registers = dict(REGISTER_DEFAULTS, SEED=rng.getrandbits(32) | 1, HYP_LIMIT=4, CONFIDENCE=0,
+                     RESIDUAL_LIMIT=0, SPRT_EPSILON=0xFFF4)
+    _, outlier = control.sprt_steps(*control.sprt_ratios(registers["SPRT_DELTA"], registers["SPRT_EPSILON"],
+                                                         0, 0, False, 0, 3))
+    if outlier & 0x20:
+        raise ValueError("outlier step %d has bit 5 set" % outlier)
+    registers["SPRT_LIMIT"] = 3 * outlier + 64
+    while True:
+        points = [box_volume(rng, [1500, 1500, 1500], [0, 0, 0]) for _ in range(3)]
+        memory = [pack_match(p, round_point(transform(rotation, p, translation))) for p in points]
+        triples, _, _ = sampler_triples(memory, registers, 1)
+        if triples is None:
+            continue
+        try:
+            words = solve_all(memory, itertools.permutations(range(3)))
+        except solver.RangeFault:
+            continue
+        if all(inlier_count(word, memory, 0) == 0 for word in words):
+            break
+    frame = Frame("exact_completes", "three outliers at RESIDUAL_LIMIT 0, every hypothesis completes")
+    frame.matches = memory
+    frame.expected = Expected(registers, solve_all(memory, triples)[0], 0, 4, 2, True)
+    return frame
+
+
+def saturation_frame(rng):
+    # Three exact inliers and one match whose residual passes 2^32 under
+    # every hypothesis, at a RESIDUAL_LIMIT just below the saturated value.
+    # Only the saturation to 0xFFFFFFFF keeps that match an outlier.
+    far_model = [-30000, -30000, -30000]
+    far_scene = [30000, 30000, 30000]
+    registers = dict(REGISTER_DEFAULTS, SEED=rng.getrandbits(32) | 1, HYP_LIMIT=4, CONFIDENCE=0,
+                     RESIDUAL_LIMIT=0xFFFFFFFE, SPRT_LIMIT=0x7FFF)
+    while True:
+        q = random_quaternion(rng, 30.0)
+        rotation = matrix(q)
+        translation = [rng.uniform(-500, 500), rng.uniform(-500, 500), rng.uniform(6000, 8000)]
+        points = [box_volume(rng, [1500, 1500, 1500], [0, 0, 0]) for _ in range(3)]
+        memory = [pack_match(p, round_point(transform(rotation, p, translation))) for p in points]
+        memory.insert(rng.randrange(4), pack_match(far_model, far_scene))
+        triples, _, _ = steady_triples(memory, registers, 4)
+        if triples is None:
+            continue
+        try:
+            words = solve_all(memory, triples)
+        except solver.RangeFault:
+            continue
+        far = memory.index(pack_match(far_model, far_scene))
+        if any(sum(d * d for d in lane.differences(word, memory[far])) <= lane.RESIDUAL_MAX for word in words):
+            continue
+        best, count, results, stop = counted_results(memory, words, registers, 4)
+        if count != 3 or not no_rejection(memory, registers):
+            continue
+        break
+    frame = Frame("exact_saturated", "three exact inliers and one match with a residual above 2^32")
+    frame.matches = memory
+    frame.inliers = 3
+    frame.expected = Expected(registers, best, count, results, stop, True)
+    return frame
+
+
 def main():
     directory = sys.argv[1] if len(sys.argv) > 1 else OUT_DIR
     os.makedirs(directory, exist_ok=True)
@@ -830,6 +898,8 @@ def main():
     more_rng = random.Random(20261223)
     frames += (small_triangle_frames(more_rng) + rounding_frames() + [queue_frame(more_rng)]
                + [mixed_rejection_frame(more_rng)])
+    limit_rng = random.Random(20261229)
+    frames += [completion_frame(limit_rng), saturation_frame(limit_rng)]
     for frame in frames:
         frame.write(directory)
     print("%d frames written to %s" % (len(frames), os.path.normpath(directory)))
