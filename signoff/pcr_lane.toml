@@ -58,6 +58,16 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
+# The lane's own testbench checks every port in every cycle against the
+# model's vectors, which the top's testbench sees only through the results it
+# applies.
+[[extra_bench]]
+top       = "pcr_lane_tb"
+files     = ["tests/unit/pcr_lane_tb.sv"]
+inc       = ["rtl"]
+timescale = "1ns/1ps"
+plusargs  = ["+vectors=lane_m9"]
+
 # The lane has a test_mode port so that its pin plan matches the top's scan
 # ports, but no reset or clock of its own needs it.
 [[allow]]

@@ -121,11 +121,17 @@ module pcr_lane_tb;
         end
     endtask
 
+    string vectors;
+
     initial begin
         $readmemh("tests/cases/lane/lane_match.hex", match_table);
         $readmemh("tests/cases/lane/lane_hyp.hex", hyp_table);
         $readmemh("tests/cases/lane/lane_config.hex", config_table);
-        $readmemh($sformatf("tests/cases/lane/lane_m%0d_cycle.hex", LANE_MULTS), cycle_table);
+        // +vectors=NAME picks another cycle file, for a run by name
+        if (!$value$plusargs("vectors=%s", vectors)) begin
+            vectors = $sformatf("lane_m%0d", LANE_MULTS);
+        end
+        $readmemh({"tests/cases/lane/", vectors, "_cycle.hex"}, cycle_table);
 
         rst_n              = 1'b0;
         bc_valid           = 1'b0;
@@ -165,8 +171,10 @@ module pcr_lane_tb;
                  LANE_MULTS, cycle, loads, results, rejects, errors);
         if (errors != 0 || cycle == 0) begin
             $error("pcr_lane_tb: FAIL");
+            $display("BENCH FAIL");
         end else begin
             $display("pcr_lane_tb: PASS");
+            $display("BENCH PASS");
         end
         $finish;
     end
