@@ -181,3 +181,13 @@ the core. A dash means the stage does not give the figure.
      - --
      - --
      - records/sram-model-1.rst
+   * - mutants-2
+     - both levels
+     - RTL mutants of the release draw, new frames and the lane's own testbench
+     - --
+     - --
+     - --
+     - --
+     - --
+     - top 28 of 30, 18 of 20; lane 30 of 30, 18 of 20 (16 at a release)
+     - records/mutants-2.rst

@@ -49,7 +49,7 @@ given in the following table; each figure names the run that made it.
 | Plain channels between partitions | <= 30 um | 30 um | `make check-floorplan`, checks-2 |
 | Lane routing layers | met1 to met4 | met1 to met4 | lane sign-off |
 | Static IR drop per rail | lane 1%, top 2% | lane pass; top 0.48% | sign-off, pcr_top-route-2 |
-| Mutants caught, lane | 85% of 30, 70% of 20 | pass | lane sign-off |
+| Mutants caught, lane | 85% of 30, 70% of 20 | 100% of 30, 80% of 20 by the top testbench (90% with the lane testbench) | mutants-2 |
 | Mutants caught, top | 85% of 30, 70% of 20 | 93% of 30, 90% of 20 | sign-off, pcr_top-route-2 |
 | RTL coverage of the top, lines and branches | 90% | 99.2% and 97.6% | sign-off `coverage` of pcr_top |
 | Scan shift through every chain | all 7 chains | pass, 3,822, 3,823, 83 and 4 x 1,087 flops | checks-2 |
