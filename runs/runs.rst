@@ -191,3 +191,43 @@ the core. A dash means the stage does not give the figure.
      - --
      - top 28 of 30, 18 of 20; lane 30 of 30, 18 of 20 (16 at a release)
      - records/mutants-2.rst
+   * - pcr_lane-route-2
+     - lane
+     - GDS and views, pin-side buffers
+     - +0.245 (flow), +0.331 (sign-off)
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 95,515 (57%)
+     - records/pcr_lane-route-2.rst
+   * - pcr_top-route-3
+     - top
+     - GDS, layout E, matcher clock advance, OpenROAD antenna check
+     - +0.132 (flow), +0.464 (sign-off)
+     - 0
+     - +0.071 (flow), +0.091 (sign-off)
+     - 0
+     - 0
+     - 3,152,986 (53%)
+     - records/pcr_top-route-3.rst
+   * - release-1
+     - both levels
+     - make signoff with the release bars from a clean checkout
+     - +0.464 (sign-off)
+     - 0
+     - +0.091 (sign-off)
+     - 0
+     - 0
+     - same layouts as pcr_lane-route-2 and pcr_top-route-3 (E)
+     - records/release-1.rst
+   * - release-2
+     - both levels
+     - release 1.0: make signoff with the release bars from a clean checkout
+     - +0.464 (sign-off)
+     - 0
+     - +0.091 (sign-off)
+     - 0
+     - 0
+     - same layouts as release-1
+     - records/release-2.rst
