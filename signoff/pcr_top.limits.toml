@@ -70,6 +70,8 @@ load_ff = 20.0
 ir_drop_pct = 2.0                  # top's share of 3% per rail; each lane holds 1%
 
 [power]
+mode = "func"
+corner = "tt_025C_1v80"
 macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 6.0
 macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 6.0
 
@@ -91,3 +93,8 @@ max = 40
 [[goal]]
 figure = "die_area_um2"
 max = 5951000
+
+# Power on the workload, release 1.1: at least 11% below release 1.0 (163.6 mW)
+[[goal]]
+figure = "power_mw"
+max = 145.0
