@@ -133,8 +133,8 @@ Macros
 The block contains eight SRAM macros of the PDK's ``sky130_sram_macros``
 library, each with a read-write port 0 and a read-only port 1. They are
 reached only through the wrappers ``pcr_sram_512x32`` and ``pcr_sram_256x32``,
-which clock both ports from ``clk`` and enable all four bytes of the write
-mask. The instances are given in the following table.
+which clock each port in use through its own clock gate and enable all four
+bytes of the write mask. The instances are given in the following table.
 
 ========================================  =====================================  =======================
 Instance                                  Macro                                  Ports in use
@@ -170,6 +170,48 @@ are the values of the PDK's behavioural model. The macro's timing views give
 the real clock-to-output time, and timing analysis holds it to the capture
 register at R + T.
 
+Port clocks
+-----------
+
+The macro's views charge the same energy for every clock edge of a port,
+whether the port is selected or not. Each port in use is therefore clocked
+through a ``sky130_fd_sc_hd__sdlclkp_4`` gate in its wrapper, and its clock
+pulses only in the cycles in which it reads or writes. Port 1 of the queue
+macros is never selected, so its gate is held closed outside scan shift and
+serves only to keep the port's pins on a clock for timing. The gates are
+given in the following table.
+
+=====================================  ============  ==========================================
+Gate                                   Port          Enable, equal to the inverted chip select
+=====================================  ============  ==========================================
+``u_match_store.u_bank*.u_port0_gate``  Match port 0  ``run ? rd_enable : wr_enable``
+``u_match_store.u_bank*.u_port1_gate``  Match port 1  ``p1_enable`` from the stream
+``u_hyp_queue.u_bank*.u_port0_gate``    Queue port 0  ``write_now | read_now``
+``u_hyp_queue.u_bank*.u_port1_gate``    Queue port 1  Low, the port is not used
+=====================================  ============  ==========================================
+
+The gate's latch is open while ``clk`` is low, so the enable must be stable
+from the falling edge before the access edge until that edge at the gate.
+Timing analysis checks this as a clock-gating setup and hold at the gate, in
+addition to the chip select's own setup and hold at the macro. The enable is
+the same signal as the chip select, and both come from registers through at
+most a multiplexer and an OR gate. The gate adds its delay to the port's
+clock, and the clock tree balances the macro's clock pin to the mean arrival
+at the registers as before.
+
+A stopped port keeps its last registered request, and its output keeps its
+last value. Readers take read data only at R + T after a read, as the table
+of port timing gives, so the gates change no cycle of the design. The stream
+read address still reaches the lane input registers in 4 cycles and a lane
+is still reloaded in 3, against the limits of 5 and 7.
+
+While ``scan_en`` is high every gate is open, so in scan shift each port is
+clocked in every cycle as before. An asserted reset clears the registers
+that drive the enables, so every port is idle from the next clock edge. A
+reset that asserts while ``clk`` is high leaves that cycle's pulse to end at
+the falling edge, and an access registered at that rising edge completes
+as it would on an ungated clock.
+
 Undefined cases
 ---------------
 
@@ -188,10 +230,18 @@ Simulation models
 
 The testbenches use the project's own models of the two macros, which follow
 this section and print nothing. In what the design can see, they differ from
-the PDK's behavioural models only in case 1, for which they give an unknown
+the PDK's behavioural models in two cases. In case 1 they give an unknown
 word, where the PDK's models give old or new data by the simulator's order of
-events. The top-level testbench also runs on the PDK's models as installed
+events. They also test case 1 against port 0's last registered request,
+where the PDK's models test the pins at port 1's edge. With port 0's clock
+stopped after a write, a later port 1 read of that word is therefore
+unknown in the project's models. In the block the sampler reads on port 0
+early in the run, before the stream reaches the last word written, and the
+stream's own testbench reads on port 0 during the run in the same way. The top-level
+testbench also runs on the PDK's models as installed
 (``make bench-kit-sram``), and fails where those models report case 1.
+The stream's testbench runs on them with port 0 idle (``make
+test-stream-kit``).
 
 Floorplan and budgets
 =====================

@@ -4,10 +4,10 @@
 
 FRONT_BUILD  := $(BUILD)/front
 FRONT_MODEL  := model/pcr_model/front.py model/pcr_model/formats.py
-FRONT_SRAM   := rtl/pcr_match_store.v rtl/pcr_sram_512x32.v \
-                tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 FRONT_GATE   := rtl/pcr_clock_gate.v tb/models/sky130_fd_sc_hd__sdlclkp_4.v
-FRONT_CHECK  := rtl/pcr_edge_check.v rtl/pcr_edge_check_area.v $(FRONT_GATE)
+FRONT_SRAM   := rtl/pcr_match_store.v rtl/pcr_sram_512x32.v $(FRONT_GATE) \
+                tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+FRONT_CHECK  := rtl/pcr_edge_check.v rtl/pcr_edge_check_area.v
 
 SAMPLER_CASES := uniform cluster outlier_one outlier_pair n3 n3_outlier \
                  collinear stall drop
@@ -62,7 +62,7 @@ define front_sim
 	test $$status -eq 0 && grep -q '^PASS' $(FRONT_BUILD)/$(1).log
 endef
 
-.PHONY: test-match-in test-match-store test-stream test-stream-lm5 test-stream-lm3 \
+.PHONY: test-match-in test-match-store test-stream test-stream-kit test-stream-lm5 test-stream-lm3 \
         test-sampler test-edge-check
 
 test-match-in: rtl/pcr_match_in.v tests/unit/match_in_tb.sv $(MATCH_IN_VECTORS)
@@ -74,14 +74,19 @@ test-match-store: $(FRONT_SRAM) tests/unit/match_store_tb.sv $(MATCH_STORE_VECTO
 test-stream: rtl/pcr_stream.v $(FRONT_SRAM) tests/unit/stream_tb.sv $(STREAM_VECTORS)
 	$(call front_sim,stream,rtl/pcr_stream.v $(FRONT_SRAM) tests/unit/stream_tb.sv)
 
+# The stream with port 0 idle, on the PDK's models
+test-stream-kit: rtl/pcr_stream.v $(FRONT_SRAM) tests/unit/stream_tb.sv $(STREAM_VECTORS)
+	$(call front_sim,stream_kit,+define+STREAM_PORT0_IDLE rtl/pcr_stream.v rtl/pcr_match_store.v \
+	    rtl/pcr_sram_512x32.v $(FRONT_GATE) $(KIT_SRAM_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.v tests/unit/stream_tb.sv)
+
 test-stream-lm5: rtl/pcr_stream.v $(FRONT_SRAM) tests/unit/stream_tb.sv $(STREAM_VECTORS)
 	$(call front_sim,stream_lm5,+define+PCR_LANE_MULTS=5 rtl/pcr_stream.v $(FRONT_SRAM) tests/unit/stream_tb.sv)
 
 test-stream-lm3: rtl/pcr_stream.v $(FRONT_SRAM) tests/unit/stream_tb.sv $(STREAM_VECTORS)
 	$(call front_sim,stream_lm3,+define+PCR_LANE_MULTS=3 rtl/pcr_stream.v $(FRONT_SRAM) tests/unit/stream_tb.sv)
 
-test-edge-check: $(FRONT_CHECK) tests/unit/edge_check_tb.sv $(EDGE_CHECK_VECTORS)
-	$(call front_sim,edge_check,$(FRONT_CHECK) tests/unit/edge_check_tb.sv)
+test-edge-check: $(FRONT_CHECK) $(FRONT_GATE) tests/unit/edge_check_tb.sv $(EDGE_CHECK_VECTORS)
+	$(call front_sim,edge_check,$(FRONT_CHECK) $(FRONT_GATE) tests/unit/edge_check_tb.sv)
 
 SAMPLER_SOURCES := rtl/pcr_sampler.v $(FRONT_CHECK) $(FRONT_SRAM) tests/unit/sampler_tb.sv
 SAMPLER_RUNS    := $(addprefix test-sampler-,$(SAMPLER_CASES))
@@ -92,5 +97,5 @@ $(SAMPLER_RUNS): test-sampler-%: $(SAMPLER_SOURCES) $(SAMPLER_VECTORS)
 
 test-sampler: $(SAMPLER_RUNS)
 
-TESTS += test-match-in test-match-store test-stream test-stream-lm5 test-stream-lm3 \
+TESTS += test-match-in test-match-store test-stream test-stream-kit test-stream-lm5 test-stream-lm3 \
          test-sampler test-edge-check

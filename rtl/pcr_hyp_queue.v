@@ -62,48 +62,53 @@ module pcr_hyp_queue (
     wire [7:0]   macro_addr = write_now ? write_pointer : read_pointer;
 
     pcr_sram_256x32 u_bank0 (
-        .clk    (clk),
-        .enable (write_now | read_now),
-        .write  (write_now),
-        .addr   (macro_addr),
-        .wdata  (write_word[31:0]),
-        .rdata  (read_word[31:0])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (write_now | read_now),
+        .write   (write_now),
+        .addr    (macro_addr),
+        .wdata   (write_word[31:0]),
+        .rdata   (read_word[31:0])
     );
 
     pcr_sram_256x32 u_bank1 (
-        .clk    (clk),
-        .enable (write_now | read_now),
-        .write  (write_now),
-        .addr   (macro_addr),
-        .wdata  (write_word[63:32]),
-        .rdata  (read_word[63:32])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (write_now | read_now),
+        .write   (write_now),
+        .addr    (macro_addr),
+        .wdata   (write_word[63:32]),
+        .rdata   (read_word[63:32])
     );
 
     pcr_sram_256x32 u_bank2 (
-        .clk    (clk),
-        .enable (write_now | read_now),
-        .write  (write_now),
-        .addr   (macro_addr),
-        .wdata  (write_word[95:64]),
-        .rdata  (read_word[95:64])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (write_now | read_now),
+        .write   (write_now),
+        .addr    (macro_addr),
+        .wdata   (write_word[95:64]),
+        .rdata   (read_word[95:64])
     );
 
     pcr_sram_256x32 u_bank3 (
-        .clk    (clk),
-        .enable (write_now | read_now),
-        .write  (write_now),
-        .addr   (macro_addr),
-        .wdata  (write_word[127:96]),
-        .rdata  (read_word[127:96])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (write_now | read_now),
+        .write   (write_now),
+        .addr    (macro_addr),
+        .wdata   (write_word[127:96]),
+        .rdata   (read_word[127:96])
     );
 
     pcr_sram_256x32 u_bank4 (
-        .clk    (clk),
-        .enable (write_now | read_now),
-        .write  (write_now),
-        .addr   (macro_addr),
-        .wdata  (write_word[159:128]),
-        .rdata  (read_word[159:128])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (write_now | read_now),
+        .write   (write_now),
+        .addr    (macro_addr),
+        .wdata   (write_word[159:128]),
+        .rdata   (read_word[159:128])
     );
 
     // ------------------------------------------------------------------------

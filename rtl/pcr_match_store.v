@@ -4,6 +4,7 @@
 module pcr_match_store (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        run,
     input  wire        wr_enable,
     input  wire [8:0]  wr_addr,
@@ -24,6 +25,7 @@ module pcr_match_store (
     // Banks
     pcr_sram_512x32 u_bank0 (
         .clk       (clk),
+        .scan_en   (scan_en),
         .p0_enable (p0_enable),
         .p0_write  (p0_write),
         .p0_addr   (p0_addr),
@@ -36,6 +38,7 @@ module pcr_match_store (
 
     pcr_sram_512x32 u_bank1 (
         .clk       (clk),
+        .scan_en   (scan_en),
         .p0_enable (p0_enable),
         .p0_write  (p0_write),
         .p0_addr   (p0_addr),
@@ -48,6 +51,7 @@ module pcr_match_store (
 
     pcr_sram_512x32 u_bank2 (
         .clk       (clk),
+        .scan_en   (scan_en),
         .p0_enable (p0_enable),
         .p0_write  (p0_write),
         .p0_addr   (p0_addr),

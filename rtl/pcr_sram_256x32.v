@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 module pcr_sram_256x32 (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        enable,
     input  wire        write,
     input  wire [7:0]  addr,
@@ -10,18 +11,37 @@ module pcr_sram_256x32 (
     output wire [31:0] rdata
 );
 
+    wire        port0_clk;
+    wire        port1_clk;
     wire [31:0] unused_rdata;
 
-    // Port 1 is not used and stays deselected.
+    // Port 0 clock, only in access cycles
+    pcr_clock_gate u_port0_gate (
+        .clk       (clk),
+        .enable    (enable),
+        .scan_en   (scan_en),
+        .gated_clk (port0_clk)
+    );
+
+    // The macro spends the same energy on every clock edge of a port, selected
+    // or not. Port 1 is never selected, so its gate opens only in scan shift
+    // and keeps the port's pins on a clock for timing.
+    pcr_clock_gate u_port1_gate (
+        .clk       (clk),
+        .enable    (1'b0),
+        .scan_en   (scan_en),
+        .gated_clk (port1_clk)
+    );
+
     sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
-        .clk0   (clk),
+        .clk0   (port0_clk),
         .csb0   (~enable),
         .web0   (~write),
         .wmask0 (4'hf),
         .addr0  (addr),
         .din0   (wdata),
         .dout0  (rdata),
-        .clk1   (clk),
+        .clk1   (port1_clk),
         .csb1   (1'b1),
         .addr1  (8'd0),
         .dout1  (unused_rdata)

@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 module pcr_sram_512x32 (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        p0_enable,
     input  wire        p0_write,
     input  wire [8:0]  p0_addr,
@@ -13,16 +14,34 @@ module pcr_sram_512x32 (
     output wire [31:0] p1_rdata
 );
 
+    wire port0_clk;
+    wire port1_clk;
+
+    // Port clocks, only in access cycles
+    pcr_clock_gate u_port0_gate (
+        .clk       (clk),
+        .enable    (p0_enable),
+        .scan_en   (scan_en),
+        .gated_clk (port0_clk)
+    );
+
+    pcr_clock_gate u_port1_gate (
+        .clk       (clk),
+        .enable    (p1_enable),
+        .scan_en   (scan_en),
+        .gated_clk (port1_clk)
+    );
+
     // Read data changes after the falling edge that follows the address edge.
     sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-        .clk0   (clk),
+        .clk0   (port0_clk),
         .csb0   (~p0_enable),
         .web0   (~p0_write),
         .wmask0 (4'hf),
         .addr0  (p0_addr),
         .din0   (p0_wdata),
         .dout0  (p0_rdata),
-        .clk1   (clk),
+        .clk1   (port1_clk),
         .csb1   (~p1_enable),
         .addr1  (p1_addr),
         .dout1  (p1_rdata)

@@ -194,6 +194,7 @@ module pcr_top (
     pcr_match_store u_match_store (
         .clk       (clk),
         .rst_n     (core_rst_n),
+        .scan_en   (scan_en),
         .run       (store_run),
         .wr_enable (store_write),
         .wr_addr   (store_write_addr),

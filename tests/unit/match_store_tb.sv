@@ -26,6 +26,7 @@ module match_store_tb;
     pcr_match_store u_dut (
         .clk       (clk),
         .rst_n     (1'b1),
+        .scan_en   (1'b0),
         .run       (run),
         .wr_enable (wr_enable),
         .wr_addr   (wr_addr),

@@ -74,6 +74,7 @@ module sampler_tb;
     pcr_match_store u_store (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (1'b0),
         .run       (run),
         .wr_enable (wr_enable),
         .wr_addr   (wr_addr),
