@@ -177,9 +177,9 @@ The macro's views charge the same energy for every clock edge of a port,
 whether the port is selected or not. Each port in use is therefore clocked
 through a ``sky130_fd_sc_hd__sdlclkp_4`` gate in its wrapper, and its clock
 pulses only in the cycles in which it reads or writes. Port 1 of the queue
-macros is never selected, so its gate is held closed outside scan shift and
-serves only to keep the port's pins on a clock for timing. The gates are
-given in the following table.
+macros is never selected. It shares port 0's gated clock, which keeps its
+pins on a clock for timing at the cost of port 0's few access cycles. The
+gates are given in the following table.
 
 =====================================  ============  ==========================================
 Gate                                   Port          Enable, equal to the inverted chip select
@@ -187,7 +187,6 @@ Gate                                   Port          Enable, equal to the invert
 ``u_match_store.u_bank*.u_port0_gate``  Match port 0  ``run ? rd_enable : wr_enable``
 ``u_match_store.u_bank*.u_port1_gate``  Match port 1  ``p1_enable`` from the stream
 ``u_hyp_queue.u_bank*.u_port0_gate``    Queue port 0  ``write_now | read_now``
-``u_hyp_queue.u_bank*.u_port1_gate``    Queue port 1  Low, the port is not used
 =====================================  ============  ==========================================
 
 The gate's latch is open while ``clk`` is low, so the enable must be stable

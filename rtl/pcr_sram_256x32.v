@@ -12,7 +12,6 @@ module pcr_sram_256x32 (
 );
 
     wire        port0_clk;
-    wire        port1_clk;
     wire [31:0] unused_rdata;
 
     // Port 0 clock, only in access cycles
@@ -24,15 +23,8 @@ module pcr_sram_256x32 (
     );
 
     // The macro spends the same energy on every clock edge of a port, selected
-    // or not. Port 1 is never selected, so its gate opens only in scan shift
-    // and keeps the port's pins on a clock for timing.
-    pcr_clock_gate u_port1_gate (
-        .clk       (clk),
-        .enable    (1'b0),
-        .scan_en   (scan_en),
-        .gated_clk (port1_clk)
-    );
-
+    // or not. Port 1 is never selected and shares port 0's gated clock, which
+    // keeps its pins on a clock for timing at little cost.
     sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
         .clk0   (port0_clk),
         .csb0   (~enable),
@@ -41,7 +33,7 @@ module pcr_sram_256x32 (
         .addr0  (addr),
         .din0   (wdata),
         .dout0  (rdata),
-        .clk1   (port1_clk),
+        .clk1   (port0_clk),
         .csb1   (1'b1),
         .addr1  (8'd0),
         .dout1  (unused_rdata)
