@@ -8,7 +8,7 @@ HANDOFF_DESIGNS := pcr_top pcr_lane
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := slow typical fast
 
-.PHONY: handoff handoff-sdc handoff-check integration-tables
+.PHONY: handoff handoff-sdc handoff-check handoff-check-bad-sdc integration-tables
 
 # ----------------------------------------------------------------------------
 # Stand-alone SDC, one timing session a level, mode and corner
@@ -106,6 +106,45 @@ handoff-check: handoff
 	cat $(HANDOFF_CHECK_OUT)/readback.txt; \
 	if [ $$failed -ne 0 ] || grep -q FAIL $(HANDOFF_CHECK_OUT)/readback.txt; then echo "handoff-check: FAIL"; exit 1; fi; \
 	echo "handoff-check: every view read back"
+
+# ----------------------------------------------------------------------------
+# Read-back of an optimistic SDC
+# ----------------------------------------------------------------------------
+
+# A copy of the gathered views gets a top SDC whose maximum input delays are
+# 0.05 ns short and whose minimum input delays are 0.05 ns long, with its
+# MANIFEST written again. The read-back must fail on exactly that file, on
+# input setup and input hold. The outputs are left alone, because their
+# hand-off slacks lie below the working SDC's by more than such an edit. The
+# other files are hard links to the originals, so the copy costs no space.
+HANDOFF_BAD_SDC := pcr_top.func.slow.sdc
+HANDOFF_BAD_DIR := $(BUILD)/handoff_bad
+HANDOFF_BAD_OUT := $(BUILD)/handoff_bad_check
+
+handoff-check-bad-sdc: handoff
+	@rm -rf $(HANDOFF_BAD_DIR) $(HANDOFF_BAD_OUT) && cp -al $(HANDOFF_DIR) $(HANDOFF_BAD_DIR)
+	@rm $(HANDOFF_BAD_DIR)/$(HANDOFF_BAD_SDC) $(HANDOFF_BAD_DIR)/MANIFEST
+	@awk '/^set_input_delay/ { for (i = 1; i < NF; i++) { \
+	          if ($$i == "-max") $$(i + 1) = sprintf("%.3f", $$(i + 1) - 0.05); \
+	          if ($$i == "-min") $$(i + 1) = sprintf("%.3f", $$(i + 1) + 0.05) } } \
+	      { print }' $(HANDOFF_DIR)/$(HANDOFF_BAD_SDC) > $(HANDOFF_BAD_DIR)/$(HANDOFF_BAD_SDC)
+	@! cmp -s $(HANDOFF_DIR)/$(HANDOFF_BAD_SDC) $(HANDOFF_BAD_DIR)/$(HANDOFF_BAD_SDC) || \
+	    { echo "handoff-check-bad-sdc: the edit changed nothing"; exit 1; }
+	@cd $(HANDOFF_BAD_DIR) && find . -type f ! -name 'MANIFEST*' | sort | xargs sha256sum > MANIFEST
+	@if $(MAKE) --no-print-directory handoff-check HANDOFF_CHECK_DIR=$(HANDOFF_BAD_DIR) \
+	        HANDOFF_CHECK_OUT=$(HANDOFF_BAD_OUT) > $(HANDOFF_BAD_OUT).log 2>&1; then \
+	    echo "handoff-check-bad-sdc: FAIL the read-back passed an optimistic SDC"; exit 1; \
+	fi
+	@grep FAIL $(HANDOFF_BAD_OUT)/readback.txt
+	@expected="input_hold input_setup"; \
+	found=$$(grep FAIL $(HANDOFF_BAD_OUT)/readback.txt | \
+	    sed -n 's/^readback  pcr_top func slow  FAIL \([a-z_]*\) .* optimistic$$/\1/p' | sort | xargs); \
+	others=$$(grep FAIL $(HANDOFF_BAD_OUT)/readback.txt | grep -vc '^readback  pcr_top func slow  FAIL [a-z_]* .* optimistic$$'); \
+	if [ "$$found" != "$$expected" ] || [ "$$others" -ne 0 ]; then \
+	    echo "handoff-check-bad-sdc: FAIL expected $$expected optimistic in $(HANDOFF_BAD_SDC) alone, found '$$found' and $$others other failures"; \
+	    exit 1; \
+	fi
+	@echo "handoff-check-bad-sdc: the read-back failed on the optimistic $(HANDOFF_BAD_SDC) alone"
 
 # ----------------------------------------------------------------------------
 # Figure tables of the integration notes

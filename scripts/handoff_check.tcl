@@ -135,7 +135,10 @@ set hold  [expr {$hold * 1e9}]
 report_checks -path_delay max -format end -group_path_count 3
 report_checks -path_delay min -format end -group_path_count 3
 
-# Port slacks against those of the working SDC on the routed layout
+# Port slacks against those of the working SDC on the routed layout. A
+# hand-off slack may be lower, but never higher by more than the tolerance,
+# or a parent budgeting from the file is promised time the block lacks.
+set tolerance 0.02
 set working {}
 set channel [open $timing/$design.$mode.$corner.slack]
 foreach line [split [read $channel] \n] {
@@ -146,6 +149,7 @@ close $channel
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 set failures 0
+set optimistic {}
 set compared {}
 foreach {name side through} [list \
         input_setup  max [list -from $inputs] \
@@ -161,11 +165,24 @@ foreach {name side through} [list \
         record "FAIL no $name path to compare"
         exit 1
     }
-    lappend compared [format "%s %.3f (working %.3f)" $name $worst [dict get $working $name]]
+    set reference [dict get $working $name]
+    set difference [expr {$worst - $reference}]
+    lappend compared [format "%s %.3f (working %.3f, %+.3f)" $name $worst $reference \
+        [expr {round($difference * 1000) / 1000.0}]]
     if {$worst < 0} { incr failures }
+    if {$difference > $tolerance} {
+        lappend optimistic [format "%s %.3f ns under the hand-off SDC against %.3f ns under the working SDC, %.3f ns optimistic" \
+            $name $worst $reference $difference]
+    }
 }
 record [format "slack setup %.3f hold %.3f ns; ports %s" $setup $hold [join $compared ", "]]
 
+foreach line $optimistic {
+    record "FAIL $line"
+}
+if {[llength $optimistic]} {
+    exit 1
+}
 if {$setup < 0 || $hold < 0 || $failures > 0} {
     record "FAIL negative slack under the hand-off SDC"
     exit 1
