@@ -168,11 +168,15 @@ for design in ("pcr_top", "pcr_lane"):
     for mode in ("func", "shift"):
         for corner, library in CORNERS:
             figures = clocks_file(design, mode, corner)
-            means = ", ".join(f"``{clock}`` {figures[(clock, 'budget_mean')][2]}"
-                              for clock in sorted({clock for clock, _ in figures}))
-            rows.append([f"``{design}.{mode}.{corner}.sdc``", library, means])
-body = table(["File", "Corner", "Mean clock arrival added (ns)"], rows)
-body += source_note(f"{layout_name('pcr_top')} and {layout_name('pcr_lane')}, scripts/handoff_sdc.tcl")
+            for clock in sorted({clock for clock, _ in figures}):
+                if (clock, "reference") not in figures:
+                    fail(f"{design} {mode} {corner} has no reference line for {clock}")
+                _, early, _, late = figures[(clock, "reference")]
+                rows.append([f"``{design}.{mode}.{corner}.sdc``", library, f"``{clock}``", early, late])
+body = table(["File", "Corner", "Clock", "Early", "Late"], rows)
+body += source_note(f"{layout_name('pcr_top')} and {layout_name('pcr_lane')}, scripts/handoff_sdc.tcl. "
+                    f"Derated arrival of the rising edge at the working SDC's reference register, "
+                    f"in ns from the clock port")
 write("sdc", body, "build/handoff_timing/*.clocks")
 
 # ----------------------------------------------------------------------------
