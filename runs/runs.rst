@@ -231,3 +231,13 @@ the core. A dash means the stage does not give the figure.
      - 0
      - same layouts as release-1
      - records/release-2.rst
+   * - handoff-2
+     - both levels
+     - hand-off SDC from the reference register's early and late arrival, layout E
+     - --
+     - --
+     - --
+     - --
+     - --
+     - hand-off port slacks at most +0.000 ns above the working SDC's (was +0.319)
+     - records/handoff-2.rst
