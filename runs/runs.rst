@@ -231,3 +231,13 @@ the core. A dash means the stage does not give the figure.
      - 0
      - same layouts as release-1
      - records/release-2.rst
+   * - power-1
+     - both levels
+     - power of release-2 by class, unit and register bank, workload activity on the RTL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 163.6 mW, of which 32.4 mW could be gated away
+     - records/power-1.rst
