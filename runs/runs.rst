@@ -241,3 +241,13 @@ the core. A dash means the stage does not give the figure.
      - --
      - hand-off port slacks at most +0.000 ns above the working SDC's (was +0.319)
      - records/handoff-2.rst
+   * - power-1
+     - both levels
+     - power of release-2 by class, unit and register bank, workload activity on the RTL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 163.6 mW, of which 32.4 mW could be gated away
+     - records/power-1.rst
