@@ -65,8 +65,8 @@ endef
 .PHONY: test-match-in test-match-store test-stream test-stream-kit test-stream-lm5 test-stream-lm3 \
         test-sampler test-edge-check
 
-test-match-in: rtl/pcr_match_in.v tests/unit/match_in_tb.sv $(MATCH_IN_VECTORS)
-	$(call front_sim,match_in,rtl/pcr_match_in.v tests/unit/match_in_tb.sv)
+test-match-in: rtl/pcr_match_in.v $(FRONT_GATE) tests/unit/match_in_tb.sv $(MATCH_IN_VECTORS)
+	$(call front_sim,match_in,rtl/pcr_match_in.v $(FRONT_GATE) tests/unit/match_in_tb.sv)
 
 test-match-store: $(FRONT_SRAM) tests/unit/match_store_tb.sv $(MATCH_STORE_VECTORS)
 	$(call front_sim,match_store,$(FRONT_SRAM) tests/unit/match_store_tb.sv)

@@ -58,12 +58,27 @@ module pcr_lane #(
 
     always @(posedge clk) begin
         in_match          <= bc_data;
-        in_hyp            <= hyp_data;
-        in_llr_inlier     <= hyp_llr_inlier;
-        in_llr_outlier    <= hyp_llr_outlier;
-        in_llr_limit      <= hyp_llr_limit;
         in_residual_limit <= cfg_residual_limit;
         in_match_count    <= cfg_match_count;
+    end
+
+    // The hypothesis bus changes only when a lane is loaded, so its input
+    // registers are clocked only in the cycle of hyp_load. This is the one
+    // lane input that reaches a clock gate before a flop.
+    wire hyp_input_clk;
+
+    pcr_clock_gate u_input_gate (
+        .clk       (clk),
+        .enable    (hyp_load),
+        .scan_en   (scan_en),
+        .gated_clk (hyp_input_clk)
+    );
+
+    always @(posedge hyp_input_clk) begin
+        in_hyp         <= hyp_data;
+        in_llr_inlier  <= hyp_llr_inlier;
+        in_llr_outlier <= hyp_llr_outlier;
+        in_llr_limit   <= hyp_llr_limit;
     end
 
     // ------------------------------------------------------------------------
@@ -85,21 +100,27 @@ module pcr_lane #(
         .gated_clk (gated_clk)
     );
 
-    // Hypothesis
+    // Hypothesis, clocked only at a load
     reg [107:0]       rotation;
     reg [47:0]        translation;
     reg signed [15:0] llr_inlier;
     reg signed [15:0] llr_outlier;
     reg signed [15:0] llr_limit;
+    wire              hyp_clk;
 
-    always @(posedge gated_clk) begin
-        if (in_load) begin
-            rotation    <= in_hyp[107:0];
-            translation <= in_hyp[155:108];
-            llr_inlier  <= in_llr_inlier;
-            llr_outlier <= in_llr_outlier;
-            llr_limit   <= in_llr_limit;
-        end
+    pcr_clock_gate u_hyp_gate (
+        .clk       (clk),
+        .enable    (in_load),
+        .scan_en   (scan_en),
+        .gated_clk (hyp_clk)
+    );
+
+    always @(posedge hyp_clk) begin
+        rotation    <= in_hyp[107:0];
+        translation <= in_hyp[155:108];
+        llr_inlier  <= in_llr_inlier;
+        llr_outlier <= in_llr_outlier;
+        llr_limit   <= in_llr_limit;
     end
 
     // ------------------------------------------------------------------------

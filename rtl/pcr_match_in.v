@@ -4,6 +4,7 @@
 module pcr_match_in (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        load_enable,
     input  wire        match_valid,
     output reg         match_ready,
@@ -93,16 +94,27 @@ module pcr_match_in (
             load_enable_q <= load_enable;
             waiting       <= waiting_next;
             match_ready   <= load_enable & ~waiting_next & ~last_taken;
-            if (!skid_valid && in_accepted && !take) begin
+            if (skid_load) begin
                 skid_last <= in_last;
             end
         end
     end
 
-    always @(posedge clk) begin
-        if (!skid_valid && in_accepted && !take) begin
-            skid_data <= in_data;
-        end
+    // The skid entry and the write stage hold between transfers, so their
+    // data registers are clocked only when they load.
+    wire skid_load = !skid_valid && in_accepted && !take;
+    wire skid_clk;
+    wire write_clk;
+
+    pcr_clock_gate u_skid_gate (
+        .clk       (clk),
+        .enable    (skid_load),
+        .scan_en   (scan_en),
+        .gated_clk (skid_clk)
+    );
+
+    always @(posedge skid_clk) begin
+        skid_data <= in_data;
     end
 
     // ------------------------------------------------------------------------
@@ -131,11 +143,16 @@ module pcr_match_in (
         end
     end
 
-    always @(posedge clk) begin
-        if (take) begin
-            wr_addr <= base_count[8:0];
-            wr_data <= head_data;
-        end
+    pcr_clock_gate u_write_gate (
+        .clk       (clk),
+        .enable    (take),
+        .scan_en   (scan_en),
+        .gated_clk (write_clk)
+    );
+
+    always @(posedge write_clk) begin
+        wr_addr <= base_count[8:0];
+        wr_data <= head_data;
     end
 
 endmodule

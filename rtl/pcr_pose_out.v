@@ -233,25 +233,70 @@ module pcr_pose_out (
     // Component fields of the pose register that take each result
     wire [1:0] target = (division < selected) ? division : division + 2'd1;
 
+    // Pose fields, clocked only in the cycles that write one
+    wire pose_write = ((state == IDLE) && start) || ((state == DIVIDE) && (count == 4'd0)) ||
+                      (state == FINISH);
+    wire pose_clk;
+
+    pcr_clock_gate u_pose_gate (
+        .clk       (clk),
+        .enable    (pose_write),
+        .scan_en   (scan_en),
+        .gated_clk (pose_clk)
+    );
+
+    always @(posedge pose_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pose_data    <= 112'd0;
+            pose_inliers <= 10'd0;
+        end else begin
+            case (state)
+                IDLE: begin
+                    pose_data[111:64] <= identity ? 48'd0 : best_word[155:108];
+                    pose_inliers      <= identity ? 10'd0 : best_count;
+                    if (identity) begin
+                        pose_data[63:0] <= {48'd0, 16'd16384};
+                    end
+                end
+
+                DIVIDE: begin
+                    case (target)
+                        2'd0: pose_data[15:0]  <= signed_quot;
+                        2'd1: pose_data[31:16] <= signed_quot;
+                        2'd2: pose_data[47:32] <= signed_quot;
+                        default: pose_data[63:48] <= signed_quot;
+                    endcase
+                end
+
+                FINISH: begin
+                    case (selected)
+                        2'd0: pose_data[15:0]  <= signed_root;
+                        2'd1: pose_data[31:16] <= signed_root;
+                        2'd2: pose_data[47:32] <= signed_root;
+                        default: pose_data[63:48] <= signed_root;
+                    endcase
+                end
+
+                default: begin
+                end
+            endcase
+        end
+    end
+
     // Control and pose port
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state        <= IDLE;
-            done         <= 1'b0;
-            pose_valid   <= 1'b0;
-            pose_data    <= 112'd0;
-            pose_inliers <= 10'd0;
+            state      <= IDLE;
+            done       <= 1'b0;
+            pose_valid <= 1'b0;
         end else begin
             done <= 1'b0;
             case (state)
                 IDLE: begin
                     if (start) begin
-                        pose_data[111:64] <= identity ? 48'd0 : best_word[155:108];
-                        pose_inliers      <= identity ? 10'd0 : best_count;
                         if (identity) begin
-                            pose_data[63:0] <= {48'd0, 16'd16384};
-                            pose_valid      <= 1'b1;
-                            state           <= OFFER;
+                            pose_valid <= 1'b1;
+                            state      <= OFFER;
                         end else begin
                             state <= SELECT;
                         end
@@ -270,12 +315,6 @@ module pcr_pose_out (
 
                 DIVIDE: begin
                     if (count == 4'd0) begin
-                        case (target)
-                            2'd0: pose_data[15:0]  <= signed_quot;
-                            2'd1: pose_data[31:16] <= signed_quot;
-                            2'd2: pose_data[47:32] <= signed_quot;
-                            default: pose_data[63:48] <= signed_quot;
-                        endcase
                         if (division == 2'd2) begin
                             state <= FINISH;
                         end
@@ -283,12 +322,6 @@ module pcr_pose_out (
                 end
 
                 FINISH: begin
-                    case (selected)
-                        2'd0: pose_data[15:0]  <= signed_root;
-                        2'd1: pose_data[31:16] <= signed_root;
-                        2'd2: pose_data[47:32] <= signed_root;
-                        default: pose_data[63:48] <= signed_root;
-                    endcase
                     pose_valid <= 1'b1;
                     state      <= OFFER;
                 end

@@ -115,7 +115,26 @@ module pcr_regs (
     reg         flag_overflow;
     reg         flag_saturated;
 
-    always @(posedge clk or negedge rst_n) begin
+    // The live registers change only on a register write, and the served
+    // data only when a request is served, so both are clocked only then.
+    wire write_clk;
+    wire serve_clk;
+
+    pcr_clock_gate u_write_gate (
+        .clk       (clk),
+        .enable    (write),
+        .scan_en   (scan_en),
+        .gated_clk (write_clk)
+    );
+
+    pcr_clock_gate u_serve_gate (
+        .clk       (clk),
+        .enable    (serve),
+        .scan_en   (scan_en),
+        .gated_clk (serve_clk)
+    );
+
+    always @(posedge write_clk or negedge rst_n) begin
         if (!rst_n) begin
             control_enable <= 1'b1;
             residual_limit <= 32'h00000400;
@@ -130,7 +149,7 @@ module pcr_regs (
             sprt_epsilon   <= 16'h3333;
             sprt_limit     <= 16'h0400;
             seed           <= 32'h1f2e3d4c;
-        end else if (write) begin
+        end else begin
             case (held_addr)
                 ADDR_CONTROL:        control_enable <= held_wdata[0];
                 ADDR_RESIDUAL_LIMIT: residual_limit <= held_wdata;
@@ -256,11 +275,9 @@ module pcr_regs (
 
     // Served data and tag have no reset, so that a core reset cannot change
     // them while the control side samples them.
-    always @(posedge clk) begin
-        if (serve) begin
-            served_rdata <= read_value;
-            served_tag   <= held_tag;
-        end
+    always @(posedge serve_clk) begin
+        served_rdata <= read_value;
+        served_tag   <= held_tag;
     end
 
     always @(posedge clk or negedge rst_n) begin

@@ -153,9 +153,7 @@ module pcr_sprt_ctrl (
             rejected  <= 4'd0;
             idle_seen <= 4'hf;
             for (lane = 0; lane < 4; lane = lane + 1) begin
-                inliers[lane] <= 10'd0;
-                tested[lane]  <= 10'd0;
-                older[lane]   <= 4'd0;
+                older[lane] <= 4'd0;
             end
         end else begin
             idle_seen <= res_idle;
@@ -164,8 +162,6 @@ module pcr_sprt_ctrl (
                     pending[lane]  <= 1'b1;
                     active[lane]   <= 1'b0;
                     rejected[lane] <= res_rejected[lane];
-                    inliers[lane]  <= res_inliers[10*lane +: 10];
-                    tested[lane]   <= res_tested[10*lane +: 10];
                     // Older: results still held, and lower lanes of this cycle
                     for (other = 0; other < 4; other = other + 1) begin
                         older[lane][other] <= (pending[other] && !apply_now[other]) ||
@@ -179,6 +175,32 @@ module pcr_sprt_ctrl (
                         active[lane] <= 1'b1;
                     end
                     older[lane] <= older[lane] & ~res_valid;
+                end
+            end
+        end
+    end
+
+    // Result counts, clocked only when a lane reports
+    wire result_clk;
+
+    pcr_clock_gate u_result_gate (
+        .clk       (clk),
+        .enable    (|res_valid),
+        .scan_en   (scan_en),
+        .gated_clk (result_clk)
+    );
+
+    always @(posedge result_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (lane = 0; lane < 4; lane = lane + 1) begin
+                inliers[lane] <= 10'd0;
+                tested[lane]  <= 10'd0;
+            end
+        end else begin
+            for (lane = 0; lane < 4; lane = lane + 1) begin
+                if (res_valid[lane]) begin
+                    inliers[lane] <= res_inliers[10*lane +: 10];
+                    tested[lane]  <= res_tested[10*lane +: 10];
                 end
             end
         end

@@ -177,6 +177,7 @@ module pcr_top (
     pcr_match_in u_match_in (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .load_enable (load_enable),
         .match_valid (match_valid),
         .match_ready (match_ready),

@@ -36,6 +36,7 @@ module match_in_tb;
     pcr_match_in u_dut (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (1'b0),
         .load_enable (load_enable),
         .match_valid (match_valid),
         .match_ready (match_ready),
