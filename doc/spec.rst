@@ -181,13 +181,13 @@ macros is never selected. It shares port 0's gated clock, which keeps its
 pins on a clock for timing at the cost of port 0's few access cycles. The
 gates are given in the following table.
 
-=====================================  ============  ==========================================
-Gate                                   Port          Enable, equal to the inverted chip select
-=====================================  ============  ==========================================
-``u_match_store.u_bank*.u_port0_gate``  Match port 0  ``run ? rd_enable : wr_enable``
-``u_match_store.u_bank*.u_port1_gate``  Match port 1  ``p1_enable`` from the stream
-``u_hyp_queue.u_bank*.u_port0_gate``    Queue port 0  ``write_now | read_now``
-=====================================  ============  ==========================================
+========================================  ============  ==========================================
+Gate                                      Port          Enable, equal to the inverted chip select
+========================================  ============  ==========================================
+``u_match_store.u_bank*.u_port0_gate``    Match port 0  ``run ? rd_enable : wr_enable``
+``u_match_store.u_bank*.u_port1_gate``    Match port 1  ``p1_enable`` from the stream
+``u_hyp_queue.u_bank*.u_port0_gate``      Queue port 0  ``write_now | read_now``
+========================================  ============  ==========================================
 
 The gate's latch is open while ``clk`` is low, so the enable must be stable
 from the falling edge before the access edge until that edge at the gate.
@@ -332,7 +332,10 @@ The lane budget leaves the top 8.0 ns to bring the broadcast and hypothesis
 buses from their repeater registers at the centre of the band to the farthest
 lane pin, about 1.2 mm away, and to take the results back. Every lane input
 goes straight into a flop and every output leaves from one, so the lane needs
-only a short pin-to-flop path. All four instances see the same budget.
+only a short pin-to-flop path. ``hyp_load`` also enables the clock gate of
+the lane's hypothesis input registers, which closes at the gate's own clock
+edge, about 0.5 ns ahead of the registers', and is well inside the 3.64 ns.
+All four instances see the same budget.
 
 Power
 -----
@@ -360,6 +363,76 @@ The two clocks are asynchronous. The only paths between them are the register
 bridge's request and acknowledge, each through a two-flop synchronizer, and
 the held address, data and read-data registers that are sampled only after a
 synchronized edge.
+
+Clock gating
+------------
+
+Every clock gate is a ``pcr_clock_gate`` with its latch open while ``clk`` is
+low, so its enable is timed like a flop's input at the gate's clock pin. The
+gates and their enables are given in the following table. The workload
+fractions are those of run power-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Gate
+     - Clocks
+     - Enable
+   * - ``u_match_store.u_bank*.u_port0_gate``
+     - Match macro port 0
+     - Port 0 select, 53% of cycles
+   * - ``u_match_store.u_bank*.u_port1_gate``
+     - Match macro port 1
+     - Stream read, 83% of cycles
+   * - ``u_hyp_queue.u_bank*.u_port0_gate``
+     - Queue macro ports 0 and 1
+     - Queue read or write, 2.3% of cycles
+   * - ``u_hyp_queue`` head, load and shadow gates
+     - Queue head, repeater stage and shadow copies
+     - Refill, grant
+   * - ``u_match_in.u_skid_gate``, ``u_write_gate``
+     - Skid entry, write stage
+     - Skid load, ``take``
+   * - ``u_regs.u_write_gate``, ``u_serve_gate``, ``u_copy_gate``
+     - Live configuration, served read data, run copies
+     - Register write, ``serve``, ``cfg_copy``
+   * - Gates of ``u_sampler``, ``u_edge_check`` and ``u_solver``
+     - The unit's registers and datapath groups
+     - Unit busy, about 75% of cycles
+   * - Gates of ``u_sprt_ctrl``
+     - Steps, bound, best word, lane result counts
+     - Unit busy, best changed, lane result
+   * - ``u_pose_out.u_clock_gate``, ``u_pose_gate``
+     - Conversion, pose fields
+     - Conversion busy, field write
+   * - ``u_lane*.u_clock_gate``
+     - Lane pipeline, accumulator and counters
+     - Lane active or loading, 72% to 78% of cycles
+   * - ``u_lane*.u_hyp_gate``, ``u_input_gate``
+     - Lane hypothesis and its input registers
+     - ``in_load``, ``hyp_load``, 0.2% of cycles
+
+Clock distribution
+------------------
+
+The core clock enters at the south pin and runs up the channel between the
+second and third lanes to a buffer at the channel's mouth and one at the
+centre of the band, from which the tree spreads. The lanes' clock pins are
+sinks of the same tree, and the tree balances the insertion delay that the
+lane's timing views carry (about 1.9 ns at ss) against the top's registers,
+so that the lane's registers and the top's are clocked together.
+
+About four fifths of the top's registers sit behind clock gates, and the
+registers of one gate spread over up to 1.2 mm of the band. The tree builds a
+subtree below each gate, so the leaves of these subtrees drive few sinks
+unless the band is compact and the leaves are allowed to be large. The band's
+logic is therefore placed at a target density of 0.50, in about half of the
+band, and each leaf drives up to 32 sinks within 100 um, built from 4x, 8x
+and 16x clock buffers. The skew bound of 0.25 ns, the 0.35 ns advance of the
+matcher's capture registers and the limit of 0.5 ns on port registers stay
+as before. The clock slew at a register pin must stay within the
+specification's 150 ps at tt.
 
 Resets
 ------
@@ -402,5 +475,6 @@ func       0            0              Normal operation
 shift      1            1              Scan shift at 25 MHz on both clocks
 =========  ===========  =============  ==========================================
 
-Clock gates of the type ``sky130_fd_sc_hd__sdlclkp`` switch off lanes and
-idle units, and open while ``scan_en`` is high.
+Clock gates of the type ``sky130_fd_sc_hd__sdlclkp`` switch off lanes, idle
+units, SRAM ports and register banks that hold most of the time, and open
+while ``scan_en`` is high.

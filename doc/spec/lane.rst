@@ -14,6 +14,7 @@ Ports
 
 The ports are given in the following table. Every input is taken straight into
 a flip-flop at the boundary, and every output is driven from a flip-flop.
+``hyp_load`` also enables the clock gate of the hypothesis input registers.
 
 ======================  ===  =====  ================================================
 Port                    Dir  Width  Function
@@ -154,9 +155,10 @@ last phase.
 Registers
 ~~~~~~~~~
 
-The input registers take their ports in every cycle, and the hypothesis
-registers copy ``in_hyp`` and ``in_llr_*`` in the cycle in which ``in_load`` is
-high. The registers that hold the state of a hypothesis are given in the
+The input registers ``in_hyp`` and ``in_llr_*`` take their ports in the cycle
+in which ``hyp_load`` is high, the other input registers in every cycle. The
+hypothesis registers copy ``in_hyp`` and ``in_llr_*`` in the cycle in which
+``in_load`` is high. The registers that hold the state of a hypothesis are given in the
 following table.
 
 ===============  =====  ============================================================
@@ -176,12 +178,19 @@ inliers          10     Inliers among them, cleared at load
 Clock gating, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The hypothesis, pipeline data, accumulator and counter registers run on a
-clock behind ``pcr_clock_gate``, enabled while the lane is active or
-``in_load`` is high. Every result empties the pipeline, so the pipeline is
-never busy while the lane is idle and needs no term of its own in the enable.
-The input registers, the valid bits of the stages, the phase counter and the
-result registers run on ``clk``. ``scan_en`` drives the gate's test enable, so
+The lane has three ``pcr_clock_gate`` instances. The pipeline data,
+accumulator and counter registers run behind ``u_clock_gate``, enabled while
+the lane is active or ``in_load`` is high. Every result empties the pipeline,
+so the pipeline is never busy while the lane is idle and needs no term of its
+own in the enable. The hypothesis registers run behind ``u_hyp_gate``,
+enabled by ``in_load``, and ``in_hyp`` and ``in_llr_*`` behind
+``u_input_gate``, enabled by the ``hyp_load`` port. The hypothesis bus holds
+its value between loads, so these two banks are clocked once a load instead
+of in every cycle. The gate's latch takes ``hyp_load`` while ``clk`` is low,
+so the port's path ends at the gate rather than at a flop and has the gate's
+setup and the gate's earlier clock against the input budget. The other input
+registers, the valid bits of the stages, the phase counter and the result
+registers run on ``clk``. ``scan_en`` drives every gate's test enable, so
 that the gated registers shift.
 
 ``rst_n`` clears ``in_valid``, ``in_load``, the stage valid bits, the phase

@@ -9,7 +9,9 @@ after it happens, from the registered copies of ``match_valid`` and
 ``match_ready``. A two-entry skid buffer (the input register and one skid
 register) absorbs the transfer that the registered ready cannot prevent, and a
 write stage one cycle later drives port 0 of the match store and counts the
-frame.
+frame. The skid data and the write stage's address and data are clocked
+through ``pcr_clock_gate`` instances, enabled only in the cycles in which they
+load, since the match port is idle for most of a frame.
 
 Ports
 ~~~~~

@@ -91,5 +91,7 @@ conversion. ``pose_ready`` reaches only the next state of ``pose_valid`` and
 only after the transfer, the output register needs no second entry.
 
 The square root, the divider and the numerators run on a clock gated by the
-conversion, with ``scan_en`` opening the gate. The output register runs on the
-core clock.
+conversion, with ``scan_en`` opening the gate. The pose fields run on a second
+gated clock, enabled in the cycles that write a field (the start, each last
+divider step and the finishing step). The control state and ``pose_valid``
+run on the core clock.

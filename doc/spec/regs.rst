@@ -127,7 +127,9 @@ Register          Width  Behaviour
 The configuration registers are copied into the ``cfg_*`` outputs by
 ``cfg_copy``, which the controller raises in the cycle of ``load_done``. A
 ``SEED`` of 0 is copied as 1. The copies load through one ``pcr_clock_gate``
-enabled by ``cfg_copy``. ``CONTROL.ENABLE`` is used live.
+enabled by ``cfg_copy``. ``CONTROL.ENABLE`` is used live. The live
+configuration registers load through a gate enabled by a register write, and
+the served read data and tag through a gate enabled by ``serve``.
 
 A ``FLAGS`` bit is set by its event and cleared by a write of 1. An event in
 the cycle of the clearing write wins.

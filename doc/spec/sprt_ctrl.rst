@@ -259,3 +259,5 @@ Clock gates
 ``u_steps`` and ``u_bound`` each have a ``pcr_clock_gate`` that is open while
 the unit works or is started. The best word loads through a third gate,
 enabled by the result that changes the best and by the clear at ``load_done``.
+The lanes' result counts load through a fourth gate, enabled while any lane
+reports a result.
