@@ -59,10 +59,12 @@ puts "clock: [llength $matcher_registers] matcher registers $::matcher_clock_adv
 
 # Skew is bounded, since the builder otherwise spends it on timing. The lanes'
 # clock pins are sinks, and the insertion delay that their views carry is
-# balanced against the registers.
+# balanced against the registers. Four fifths of the registers sit behind
+# clock gates whose registers spread over hundreds of microns, so leaves of
+# up to 32 sinks over 100 um and the 16x buffer keep those subtrees shallow.
 pnr_clock_tree_synthesis \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} \
-    -sink_clustering_size 20 \
-    -sink_clustering_max_diameter 80 \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -sink_clustering_size 32 \
+    -sink_clustering_max_diameter 100 \
     -max_skew 0.25

@@ -52,8 +52,12 @@ set ::scan_chains {
 set ::scan_band        20.0
 set ::sync_first_stage *stage1*
 
-# Placement
-set ::place_density 0.30
+# Placement. At 0.45 the band's logic packs into about half of the band,
+# which shortens the clock tree and the data wires that the workload
+# switches. Routability-driven placement keeps the packed band from
+# overflowing.
+set ::place_density     0.45
+set ::place_routability 1
 
 # Clock tree. The matcher's capture registers are asked 0.35 ns ahead of
 # the tree, which keeps them within the 0.5 ns that port registers may stand
