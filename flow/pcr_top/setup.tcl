@@ -52,11 +52,11 @@ set ::scan_chains {
 set ::scan_band        20.0
 set ::sync_first_stage *stage1*
 
-# Placement. At 0.45 the band's logic packs into about half of the band,
+# Placement. At 0.40 the band's logic packs into about half of the band,
 # which shortens the clock tree and the data wires that the workload
 # switches. Routability-driven placement keeps the packed band from
 # overflowing.
-set ::place_density     0.45
+set ::place_density     0.40
 set ::place_routability 1
 
 # Clock tree. The matcher's capture registers are asked 0.35 ns ahead of
@@ -76,7 +76,7 @@ set ::slew_margin    20
 # no cell pins and keep only a small reserve for vias.
 set ::layer_adjustments {
     met1 0.20
-    met2 0.15
+    met2 0.10
     met3 0.05
     met4 0.05
     met5 0.05
