@@ -12,6 +12,10 @@ SYNTH        := gatesyn
 PNR          := laypnr
 EQUIV        := eqcheck
 
+# Equivalence of a netlist with its RTL: exit 0 proved, 1 a difference, 2 no
+# answer
+EQUIV_RUN    := tools/equiv.sh
+
 # Layout stages and views, run as scripts that end the session
 PNR_RUN       = $(PNR) -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
