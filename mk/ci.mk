@@ -37,12 +37,13 @@ ci:
 	scripts/run_steps.sh $(CI_STEPS)
 
 # Every level from its sources to GDS, then the sign-off command on each
-# level, lane first, and the project's own checks: the regression with the
-# latency bench, the four-state reset run on the placed netlist, floorplan
-# and scan targets of both levels, clock arrivals at the macros and lanes,
-# flat timing of the top with its lanes at both corners, the scan shift
-# through every chain, the matcher input paths, and the hand-off views
-# gathered and read back
+# level, lane first, and the project's own checks: both final netlists proved
+# equal to the RTL, with the check seen to fail on a changed lane, the
+# regression with the latency bench, the four-state reset run on the placed
+# netlist, floorplan and scan targets of both levels, clock arrivals at the
+# macros and lanes, flat timing of the top with its lanes at both corners,
+# the scan shift through every chain, the matcher input paths, and the
+# hand-off views gathered and read back
 .PHONY: signoff signoff-lane signoff-top
 signoff-lane: gds-lane views-lane
 	$(SIGNOFF) run signoff/pcr_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pcr_lane
@@ -54,5 +55,5 @@ signoff-top: gds-top
 	$(SIGNOFF) run signoff/pcr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pcr_top
 
 signoff:
-	scripts/run_steps.sh signoff-lane signoff-top test xprop-netlist check-floorplan clock-check-top flat-timing scan-shift \
-	    matcher-paths handoff-check
+	scripts/run_steps.sh signoff-lane signoff-top equiv-lane equiv-top equiv-fault-lane test xprop-netlist \
+	    check-floorplan clock-check-top flat-timing scan-shift matcher-paths handoff-check

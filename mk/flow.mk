@@ -305,24 +305,11 @@ runs/images/pcr_top_route.png: $(TOP_DIR)/eco.def $(TOP_LANE_LEF) $(SRAM_LEFS) f
 	IMAGE_LEFS="$(SRAM_LEFS) $(TOP_LANE_LEF)" IMAGE_DEF=$< IMAGE_OUT=$@ $(ROUTE_IMAGE_RUN) > $(TOP_DIR)/logs/route_image.log 2>&1
 
 # ----------------------------------------------------------------------------
-# Equivalence of the placed lane, scan held off
-# ----------------------------------------------------------------------------
-
-.PHONY: equiv-lane
-TESTS += equiv-lane check-floorplan-lane
-
-# The check takes the scan outputs off both sides. Repair may leave a cell
-# that drives one, so its pin is cut loose in a copy of the netlist first.
-equiv-lane: $(LANE_DIR)/place.odb
-	sed -e 's/(scan_out\[[0-9]*\])/()/' $(LANE_DIR)/place.v > $(LANE_DIR)/place.equiv.v
-	FLOW_THREADS=$(FLOW_THREADS) tools/equiv.sh pcr_lane $(LANE_DIR)/place.equiv.v $(LANE_DIR)/synth/stages \
-	    $(LANE_DIR)/equiv $(LANE_RTL)
-
-# ----------------------------------------------------------------------------
 # Floorplan and scan targets of the placed levels
 # ----------------------------------------------------------------------------
 
 .PHONY: check-floorplan check-floorplan-lane check-floorplan-top
+TESTS += check-floorplan-lane
 
 check-floorplan: check-floorplan-lane check-floorplan-top
 

@@ -1,0 +1,46 @@
+# ----------------------------------------------------------------------------
+# equiv.mk   equivalence of the netlists with the RTL
+# ----------------------------------------------------------------------------
+
+EQUIV_ENV        = FLOW_THREADS=$(FLOW_THREADS)
+EQUIV_MACRO_LIBS = $(foreach name,$(SRAM_NAMES),--macro-lib $(SRAM_LIB_DIR)/$(name)_TT_1p8V_25C.lib)
+
+.PHONY: equiv equiv-place-lane equiv-lane equiv-top equiv-fault-lane
+
+equiv: equiv-lane equiv-top
+
+# ----------------------------------------------------------------------------
+# Placed lane, in every landing
+# ----------------------------------------------------------------------------
+
+TESTS += equiv-place-lane
+
+equiv-place-lane: $(BUILD)/pcr_lane/place.odb
+	$(EQUIV_ENV) $(EQUIV_RUN) pcr_lane $(LANE_DIR)/place.v $(LANE_DIR)/synth/stages \
+	    $(LANE_DIR)/equiv-place $(LANE_RTL)
+
+# ----------------------------------------------------------------------------
+# Final netlists, written with the DEF that sign-off reads
+# ----------------------------------------------------------------------------
+
+equiv-lane: $(BUILD)/pcr_lane/final.odb
+	$(EQUIV_ENV) $(EQUIV_RUN) pcr_lane $(LANE_DIR)/final.v $(LANE_DIR)/synth/stages \
+	    $(LANE_DIR)/equiv-final $(LANE_RTL)
+
+# The lanes and the SRAMs are compared at their pins.
+equiv-top: $(BUILD)/pcr_top/final.odb
+	$(EQUIV_ENV) $(EQUIV_RUN) --box pcr_lane $(EQUIV_MACRO_LIBS) pcr_top $(TOP_DIR)/final.v \
+	    $(TOP_DIR)/synth/stages $(TOP_DIR)/equiv-final $(TOP_RTL)
+
+# ----------------------------------------------------------------------------
+# The check on a lane with one gate changed
+# ----------------------------------------------------------------------------
+
+# Passes only where the check finds the difference. No answer within the
+# budget fails as well, since it shows nothing.
+equiv-fault-lane: $(BUILD)/pcr_lane/final.odb
+	$(PYTHON) scripts/netlist_fault.py $(LANE_DIR)/final.v $(LANE_DIR)/final.fault.v
+	status=0; $(EQUIV_ENV) $(EQUIV_RUN) pcr_lane $(LANE_DIR)/final.fault.v $(LANE_DIR)/synth/stages \
+	    $(LANE_DIR)/equiv-fault $(LANE_RTL) || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "equiv-fault-lane: the changed gate was found"; \
+	else echo "equiv-fault-lane: FAIL, the check gave $$status on a changed netlist"; exit 1; fi
