@@ -231,3 +231,13 @@ the core. A dash means the stage does not give the figure.
      - 0
      - same layouts as release-1
      - records/release-2.rst
+   * - equiv-1
+     - both levels
+     - final netlists of release 1.0 proved equal to the RTL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - same layouts as release-2
+     - records/equiv-1.rst
