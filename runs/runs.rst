@@ -251,3 +251,13 @@ the core. A dash means the stage does not give the figure.
      - --
      - 163.6 mW, of which 32.4 mW could be gated away
      - records/power-1.rst
+   * - equiv-1
+     - both levels
+     - final netlists of release 1.0 proved equal to the RTL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - same layouts as release-2
+     - records/equiv-1.rst
