@@ -175,31 +175,37 @@ Port clocks
 
 The macro's views charge the same energy for every clock edge of a port,
 whether the port is selected or not. Each port in use is therefore clocked
-through a ``sky130_fd_sc_hd__sdlclkp_4`` gate in its wrapper, and its clock
-pulses only in the cycles in which it reads or writes. Port 1 of the queue
+through a ``pcr_clock_gate`` (a ``sky130_fd_sc_hd__sdlclkp_4``) in its
+wrapper. Its clock pulses in the cycles in which it reads or writes and in
+the cycle after each, so that the port registers a deselect before its clock
+stops and never rests with a row selected. Port 1 of the queue
 macros is never selected. It shares port 0's gated clock, which keeps its
 pins on a clock for timing at the cost of port 0's few access cycles. The
 gates are given in the following table.
 
 ========================================  ============  ==========================================
-Gate                                      Port          Enable, equal to the inverted chip select
+Gate                                      Port          Select, the inverted chip select
 ========================================  ============  ==========================================
 ``u_match_store.u_bank*.u_port0_gate``    Match port 0  ``run ? rd_enable : wr_enable``
 ``u_match_store.u_bank*.u_port1_gate``    Match port 1  ``p1_enable`` from the stream
 ``u_hyp_queue.u_bank*.u_port0_gate``      Queue port 0  ``write_now | read_now``
 ========================================  ============  ==========================================
 
-The gate's latch is open while ``clk`` is low, so the enable must be stable
-from the falling edge before the access edge until that edge at the gate.
-Timing analysis checks this as a clock-gating setup and hold at the gate, in
-addition to the chip select's own setup and hold at the macro. The enable is
-the same signal as the chip select, and both come from registers through at
-most a multiplexer and an OR gate. The gate adds its delay to the port's
-clock, and the clock tree balances the macro's clock pin to the mean arrival
-at the registers as before.
+Each gate's enable is the select OR the select of the previous cycle, held
+in a register of the wrapper that the core reset clears.
 
-A stopped port keeps its last registered request, and its output keeps its
-last value. Readers take read data only at R + T after a read, as the table
+The gate's latch is transparent while ``clk`` is low, so the enable must
+meet the gate's setup before the rising edge at the gate and hold after it.
+Timing analysis checks this as a clock-gating check at the gate, in addition
+to the chip select's own setup and hold at the macro. The match selects come
+from registers through a multiplexer, and the queue's from the solver's
+valid, the queue's ready, its count compare and the refill logic, a few
+levels of AND-OR logic with about 9 ns to spare at ss. The gate adds its
+delay to the port's clock, and the clock tree balances the macro's clock pin
+to the mean arrival at the registers as before.
+
+A stopped port keeps its last registered request, which is always a
+deselect, and its output keeps its last value. Readers take read data only at R + T after a read, as the table
 of port timing gives, so the gates change no cycle of the design. The stream
 read address still reaches the lane input registers in 4 cycles and a lane
 is still reloaded in 3, against the limits of 5 and 7.
@@ -209,7 +215,11 @@ clocked in every cycle as before. An asserted reset clears the registers
 that drive the enables, so every port is idle from the next clock edge. A
 reset that asserts while ``clk`` is high leaves that cycle's pulse to end at
 the falling edge, and an access registered at that rising edge completes
-as it would on an ungated clock.
+as it would on an ungated clock. Because the reset also clears the
+previous-cycle select, a port accessed in the cycle of the reset may rest
+with that request registered until its next access, which only a write
+followed by a port 1 read of the same word could observe, and the design
+starts every frame with writes on port 0.
 
 Undefined cases
 ---------------
@@ -232,15 +242,14 @@ this section and print nothing. In what the design can see, they differ from
 the PDK's behavioural models in two cases. In case 1 they give an unknown
 word, where the PDK's models give old or new data by the simulator's order of
 events. They also test case 1 against port 0's last registered request,
-where the PDK's models test the pins at port 1's edge. With port 0's clock
-stopped after a write, a later port 1 read of that word is therefore
-unknown in the project's models. In the block the sampler reads on port 0
-early in the run, before the stream reaches the last word written, and the
-stream's own testbench reads on port 0 during the run in the same way. The top-level
+where the PDK's models test the pins at port 1's edge. Because every port
+registers a deselect before its clock stops, port 0's last registered
+request is never a write when port 1 reads, and the two tests agree. The
+stream's testbench, which leaves port 0 idle through the run, shows it on
+both sets of models. The top-level
 testbench also runs on the PDK's models as installed
 (``make bench-kit-sram``), and fails where those models report case 1.
-The stream's testbench runs on them with port 0 idle (``make
-test-stream-kit``).
+The stream's testbench also runs on them (``make test-stream-kit``).
 
 Floorplan and budgets
 =====================
@@ -431,8 +440,13 @@ logic is therefore placed at a target density of 0.50, in about half of the
 band, and each leaf drives up to 32 sinks within 100 um, built from 4x, 8x
 and 16x clock buffers. The skew bound of 0.25 ns, the 0.35 ns advance of the
 matcher's capture registers and the limit of 0.5 ns on port registers stay
-as before. The clock slew at a register pin must stay within the
-specification's 150 ps at tt.
+as before. The skew bound applies to the tree's own balancing. The matcher's
+capture registers are asked 0.35 ns early as a latency target, which the
+tree meets within about 0.1 ns, so that they stay within the 0.5 ns
+allowed to port registers. The clock slew at a register pin must stay
+within the specification's 150 ps at tt, which sign-off's clock check
+measures, so leaves of 32 sinks are driven by 16x buffers where the wire
+is long.
 
 Resets
 ------

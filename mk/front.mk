@@ -74,9 +74,9 @@ test-match-store: $(FRONT_SRAM) tests/unit/match_store_tb.sv $(MATCH_STORE_VECTO
 test-stream: rtl/pcr_stream.v $(FRONT_SRAM) tests/unit/stream_tb.sv $(STREAM_VECTORS)
 	$(call front_sim,stream,rtl/pcr_stream.v $(FRONT_SRAM) tests/unit/stream_tb.sv)
 
-# The stream with port 0 idle, on the PDK's models
+# The stream on the PDK's models
 test-stream-kit: rtl/pcr_stream.v $(FRONT_SRAM) tests/unit/stream_tb.sv $(STREAM_VECTORS)
-	$(call front_sim,stream_kit,+define+STREAM_PORT0_IDLE rtl/pcr_stream.v rtl/pcr_match_store.v \
+	$(call front_sim,stream_kit,rtl/pcr_stream.v rtl/pcr_match_store.v \
 	    rtl/pcr_sram_512x32.v $(FRONT_GATE) $(KIT_SRAM_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.v tests/unit/stream_tb.sv)
 
 test-stream-lm5: rtl/pcr_stream.v $(FRONT_SRAM) tests/unit/stream_tb.sv $(STREAM_VECTORS)

@@ -63,6 +63,7 @@ module pcr_hyp_queue (
 
     pcr_sram_256x32 u_bank0 (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (write_now | read_now),
         .write   (write_now),
@@ -73,6 +74,7 @@ module pcr_hyp_queue (
 
     pcr_sram_256x32 u_bank1 (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (write_now | read_now),
         .write   (write_now),
@@ -83,6 +85,7 @@ module pcr_hyp_queue (
 
     pcr_sram_256x32 u_bank2 (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (write_now | read_now),
         .write   (write_now),
@@ -93,6 +96,7 @@ module pcr_hyp_queue (
 
     pcr_sram_256x32 u_bank3 (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (write_now | read_now),
         .write   (write_now),
@@ -103,6 +107,7 @@ module pcr_hyp_queue (
 
     pcr_sram_256x32 u_bank4 (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (write_now | read_now),
         .write   (write_now),

@@ -25,6 +25,7 @@ module pcr_match_store (
     // Banks
     pcr_sram_512x32 u_bank0 (
         .clk       (clk),
+        .rst_n     (rst_n),
         .scan_en   (scan_en),
         .p0_enable (p0_enable),
         .p0_write  (p0_write),
@@ -38,6 +39,7 @@ module pcr_match_store (
 
     pcr_sram_512x32 u_bank1 (
         .clk       (clk),
+        .rst_n     (rst_n),
         .scan_en   (scan_en),
         .p0_enable (p0_enable),
         .p0_write  (p0_write),
@@ -51,6 +53,7 @@ module pcr_match_store (
 
     pcr_sram_512x32 u_bank2 (
         .clk       (clk),
+        .rst_n     (rst_n),
         .scan_en   (scan_en),
         .p0_enable (p0_enable),
         .p0_write  (p0_write),

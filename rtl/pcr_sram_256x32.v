@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 module pcr_sram_256x32 (
     input  wire        clk,
+    input  wire        rst_n,
     input  wire        scan_en,
     input  wire        enable,
     input  wire        write,
@@ -13,11 +14,22 @@ module pcr_sram_256x32 (
 
     wire        port0_clk;
     wire [31:0] unused_rdata;
+    reg         enable_last;
 
-    // Port 0 clock, only in access cycles
+    // Port 0 clock, in access cycles and one cycle after each, so that the
+    // port registers a deselect before its clock stops and never rests with
+    // a row selected.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enable_last <= 1'b0;
+        end else begin
+            enable_last <= enable;
+        end
+    end
+
     pcr_clock_gate u_port0_gate (
         .clk       (clk),
-        .enable    (enable),
+        .enable    (enable | enable_last),
         .scan_en   (scan_en),
         .gated_clk (port0_clk)
     );

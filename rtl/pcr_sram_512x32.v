@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 module pcr_sram_512x32 (
     input  wire        clk,
+    input  wire        rst_n,
     input  wire        scan_en,
     input  wire        p0_enable,
     input  wire        p0_write,
@@ -16,18 +17,32 @@ module pcr_sram_512x32 (
 
     wire port0_clk;
     wire port1_clk;
+    reg  p0_enable_last;
+    reg  p1_enable_last;
 
-    // Port clocks, only in access cycles
+    // Port clocks, in access cycles and one cycle after each, so that a port
+    // registers a deselect before its clock stops and never rests with a row
+    // selected.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            p0_enable_last <= 1'b0;
+            p1_enable_last <= 1'b0;
+        end else begin
+            p0_enable_last <= p0_enable;
+            p1_enable_last <= p1_enable;
+        end
+    end
+
     pcr_clock_gate u_port0_gate (
         .clk       (clk),
-        .enable    (p0_enable),
+        .enable    (p0_enable | p0_enable_last),
         .scan_en   (scan_en),
         .gated_clk (port0_clk)
     );
 
     pcr_clock_gate u_port1_gate (
         .clk       (clk),
-        .enable    (p1_enable),
+        .enable    (p1_enable | p1_enable_last),
         .scan_en   (scan_en),
         .gated_clk (port1_clk)
     );

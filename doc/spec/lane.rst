@@ -88,26 +88,10 @@ Reload latency
 ~~~~~~~~~~~~~~
 
 The lane accepts a new hypothesis in the cycle after ``res_valid`` and in
-every later cycle, so it adds no wait to the reload path. With ``res_valid`` in
-cycle 0, the top capturing it at edge 1 and granting at edge 2, and one
-repeater register on the hypothesis bus, the chain runs as given in the
-following table.
-
-=======================================================  =============  ================
-Step                                                     Edge           Edge without
-                                                                        repeater
-=======================================================  =============  ================
-``res_valid`` registered                                 0              0
-Top captures the result                                  1              1
-Grant, hypothesis bus register holds ``hyp_load``        2              2
-Repeater register                                        3
-Lane ``in_load`` and ``in_hyp``                          4              3
-Hypothesis registers loaded, lane active                 5              4
-Earliest ``in_match`` edge of a tested match             5              4
-=======================================================  =============  ================
-
-``in_hyp`` holds the new hypothesis at edge 4 with the repeater (3 without),
-within the specification's limit of 7.
+every later cycle, so it adds no wait to the reload path. The reload runs
+through the queue's repeater register, which is the hypothesis bus register,
+and takes 3 cycles from ``res_valid`` to ``in_hyp``, as the timing table of
+the hypothesis queue gives, against the specification's limit of 7.
 
 Pipeline
 ~~~~~~~~

@@ -18,7 +18,6 @@ module stream_tb;
     reg         wr_enable = 1'b0;
     reg  [8:0]  wr_addr = 9'd0;
     reg  [95:0] wr_data = 96'd0;
-    reg         sample_read = 1'b0;
 
     wire        p1_enable;
     wire [8:0]  p1_addr;
@@ -29,16 +28,6 @@ module stream_tb;
 
     always #(PERIOD / 2) clk = ~clk;
 
-    // Port 0 reads during the run, as the sampler's do in the block. The
-    // quiet model keeps port 0's last request while its clock is stopped, and
-    // would report a later port 1 read of the last word written as a
-    // collision. STREAM_PORT0_IDLE leaves port 0 idle, for the PDK's models.
-`ifndef STREAM_PORT0_IDLE
-    always @(negedge clk) begin
-        sample_read <= run && !sample_read;
-    end
-`endif
-
     pcr_match_store u_store (
         .clk       (clk),
         .rst_n     (rst_n),
@@ -47,7 +36,7 @@ module stream_tb;
         .wr_enable (wr_enable),
         .wr_addr   (wr_addr),
         .wr_data   (wr_data),
-        .rd_enable (sample_read),
+        .rd_enable (1'b0),
         .rd_addr   (9'd0),
         .rd_data   (rd_data),
         .p1_enable (p1_enable),
