@@ -131,3 +131,89 @@ a second reading of the plan and the requirements.
      - Address, write data and read data are held in registers without reset,
        loaded only when a transfer starts.
      - Unit test ``test-reg-bridge`` (each reset alone and both, swept over a transfer); top testbench runs ``reset_reg`` and ``reset_both``
+
+Release 1.1 clocking
+====================
+
+The clocking change of release 1.1 (gated SRAM port clocks, gated register
+banks, the lane's gated hypothesis input and the new clock distribution) was
+reviewed in the same way. The reviewer had only the requirements and the
+changed specification, and worked the SRAM enable timing, scan shift, each
+reset in every frame phase with the clock high and low, back-to-back and
+busy-lane loads, the gated banks read while holding, and the clock
+distribution. No fault was found in the enable timing at 12.0 ns, scan shift,
+the resets, the ``hyp_load`` gate (about 2.6 ns to spare) or the gated banks
+read while holding. The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A leaf of 32 sinks within 100 um driven by a 4x buffer gives about
+       0.2 to 0.36 ns of slew at tt, and the 150 ps limit was not stated with
+       its corner.
+     - Moderate
+     - The limit is stated once, at tt as sign-off's clock check measures it,
+       and leaves with long wires are driven by 16x buffers.
+     - Sign-off check ``clocks``: 129.9 ps at tt, 0 of 7,728 pins over (run pcr_top-route-4)
+   * - C2
+     - With N = 3 and a triple limit of 0 the sampler never reads, so port 0
+       still holds the write of word 2 when the stream reads it on port 1,
+       and the project's SRAM models broadcast an unknown word.
+     - Minor
+     - Fixed with C3. The specification's text on the models is corrected.
+     - ``make test-stream`` with port 0 idle through the run, which failed
+       with the first gating (``broadcast 511 differs``) and passes now, and
+       ``make test-stream-kit`` on the PDK's models
+   * - C3
+     - A port whose clock stops right after its access rests with its chip
+       select registered, so the macro keeps a row selected for as long as
+       the port is idle.
+     - Minor
+     - Each gate's enable is the select OR the previous cycle's select, so
+       every port registers a deselect before its clock stops.
+     - ``make test-stream``; sign-off power on the workload (run pcr_top-route-4)
+   * - C4
+     - The lane's reload table counted a repeater stage that the queue's
+       table does not, and gave 4 cycles against the queue's 3.
+     - Minor
+     - The lane section refers to the queue's timing table.
+     - ``make latency``: reload latency 3 cycles
+   * - C5
+     - A new best in one lane starts the bound unit for up to 140 cycles, and
+       another lane's reject then waits for it, so its reload takes far more
+       than 7 cycles. This predates release 1.1.
+     - Minor
+     - None in this release. The queue's timing table states the reload
+       latency with the bound unit free, and the limit of 7 cycles is taken
+       to hold without contention, which a busy bound unit is.
+     - Open: no test measures the reload behind a busy bound unit
+   * - C6
+     - The text asked the enable to be stable from the falling edge and
+       described every enable as a register through a multiplexer and an OR
+       gate, which the queue's is not.
+     - Minor
+     - The text gives the gate's setup before the rising edge and describes
+       the queue's enable logic.
+     - Sign-off check ``slack`` (clock-gating checks at every gate)
+   * - C7
+     - The SRAM gates were named as raw cells while every other gate is a
+       ``pcr_clock_gate``.
+     - Minor
+     - The specification states that the SRAM wrappers instantiate
+       ``pcr_clock_gate``, as the RTL does.
+     - Sign-off check ``structure``
+   * - C8
+     - A 0.25 ns skew bound over every sink cannot hold while the matcher's
+       capture registers are clocked 0.35 ns early.
+     - Minor
+     - The specification states that the bound applies to the tree's own
+       balancing and that the matcher's registers are a latency target met
+       within about 0.1 ns.
+     - Sign-off check ``clocks``: port registers within 0.463 ns of the mean at ss (limit 0.5)

@@ -71,6 +71,7 @@ module pcr_match_in (
     wire        room        = base_count < CAPACITY;
 
     wire        skid_next    = skid_valid ? ~take : (in_accepted & ~take);
+    wire        skid_load    = !skid_valid && in_accepted && !take;
     wire        waiting_next = (take & head_last) | (waiting & load_enable_q);
 
     // Ready falls in the cycle after a last match is taken at the pins, so
@@ -102,7 +103,6 @@ module pcr_match_in (
 
     // The skid entry and the write stage hold between transfers, so their
     // data registers are clocked only when they load.
-    wire skid_load = !skid_valid && in_accepted && !take;
     wire skid_clk;
     wire write_clk;
 
