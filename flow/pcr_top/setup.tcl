@@ -72,10 +72,10 @@ set ::slew_margin    20
 
 # Global and detailed routing. The lane's reserves of 0.45 and 0.35 on met1
 # and met2 hold space for pin access at 53% utilization. The band's cells
-# stand at under 30%, so the top keeps about half of that. met3 to met5 carry
-# no cell pins and keep only a small reserve for vias.
+# stand at about 40%, so the top keeps about a third of that. met3 to met5
+# carry no cell pins and keep only a small reserve for vias.
 set ::layer_adjustments {
-    met1 0.20
+    met1 0.15
     met2 0.10
     met3 0.05
     met4 0.05
