@@ -68,6 +68,15 @@ inc       = ["rtl"]
 timescale = "1ns/1ps"
 plusargs  = ["+vectors=lane_m9"]
 
+# The lane testbench's checks on vectors with SPRT steps that set the high
+# bits of every field, which the lane_m9 vectors leave at 0
+[[extra_bench]]
+top       = "pcr_lane_wide_tb"
+files     = ["tests/unit/pcr_lane_wide_tb.sv"]
+inc       = ["rtl"]
+timescale = "1ns/1ps"
+plusargs  = ["+vectors=lane_m9"]
+
 # The lane has a test_mode port so that its pin plan matches the top's scan
 # ports, but no reset or clock of its own needs it.
 [[allow]]

@@ -113,7 +113,12 @@ def synthetic_frame(rng, count, inlier_ratio, rotation, translation, noise=8, sp
     return words
 
 
-def build_tables(rng):
+# Steps whose bits reach the top of all three 16-bit fields, for the wide set
+WIDE_STEPS = [(-0x1234, 0x1a5b, 0x7000), (-0x4000, 0x2f01, 0x6fff), (-0x0811, 0x5555, 0x7fff),
+              (-1, 0x3000, 0x4000), (-0x2c00, 0x0f0f, 0x3333), (0, 0x6000, 0x7ffe)]
+
+
+def build_tables(rng, wide=False):
     tables = Tables()
     hyp = {}
 
@@ -138,7 +143,10 @@ def build_tables(rng):
     hyp["mixed"] = []
     for index in range(8):
         word = true_word if index % 2 else tables.hyps[hyp["bad"][index]][0]
-        inlier, outlier, limit = rng.choice([(-300, 100, 600), (-64, 200, 800), (0, 1, 2000), (-1, 1, 3)])
+        if wide:
+            inlier, outlier, limit = WIDE_STEPS[index % len(WIDE_STEPS)]
+        else:
+            inlier, outlier, limit = rng.choice([(-300, 100, 600), (-64, 200, 800), (0, 1, 2000), (-1, 1, 3)])
         hyp["mixed"].append(tables.add_hyp(word, inlier, outlier, limit))
 
     # Full frame of 512 exact inliers
@@ -495,11 +503,13 @@ def main():
     parser = argparse.ArgumentParser(description="Write the scoring lane vectors.")
     parser.add_argument("--output", default=OUTPUT)
     parser.add_argument("--mults", type=int, nargs="+", default=LANE_MULTS)
+    parser.add_argument("--wide-steps", action="store_true",
+                        help="give the mixed hypotheses SPRT steps that set the high bits of every field")
     args = parser.parse_args()
     os.makedirs(args.output, exist_ok=True)
 
     rng = random.Random(SEED)
-    tables, hyp, config = build_tables(rng)
+    tables, hyp, config = build_tables(rng, args.wide_steps)
 
     write_table(os.path.join(args.output, "lane_match.hex"), 24, tables.matches,
                 "match words, p in 47:0 and q in 95:48")
