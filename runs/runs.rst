@@ -261,3 +261,23 @@ the core. A dash means the stage does not give the figure.
      - --
      - same layouts as release-2
      - records/equiv-1.rst
+   * - pcr_lane-route-3
+     - lane
+     - GDS and views, signed off
+     - +0.481 (sign-off)
+     - 0
+     - +0.088 (sign-off)
+     - 0
+     - 0
+     - 91,361, 58%
+     - records/pcr_lane-route-3.rst
+   * - pcr_top-route-4
+     - top
+     - GDS and views, layout F
+     - +0.521 (flow)
+     - 0
+     - +0.106 (flow)
+     - 0
+     - 0
+     - 3,126,067 design area, 53%
+     - records/pcr_top-route-4.rst
