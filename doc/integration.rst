@@ -164,9 +164,9 @@ slacks are lower under the hand-off SDC, because the timer credits the
 working SDC with the clock reconvergence pessimism of the tree that the
 launching register shares with the reference register. An ideal edge at the
 port shares no tree with the block, and neither does a register of the
-parent, so the hand-off SDC carries no such credit. In run handoff-2 the
-worst output slacks at ss were 0.14 ns (func) and 0.26 ns (shift) lower at
-the top and 0.12 ns lower at the lane, and 0.03 to 0.07 ns lower at ff. The
+parent, so the hand-off SDC carries no such credit. On layout F (run
+release-3) the worst output slacks at ss are 0.15 ns lower at the top in
+both modes and 0.06 ns lower at the lane, and 0.02 to 0.06 ns lower at ff. The
 parent's own tree derates belong to the parent's analysis.
 
 Budgets of the lane
@@ -215,7 +215,7 @@ IR drop
 The static IR-drop limit of 3% per rail is shared as 2% for the top level and
 1% for each lane, because the drops of the two levels add. The drops
 measured by sign-off are given in Table 7. Each SRAM macro is counted at
-6 mW, and the SRAMs carry most of the top's 164 mW, so the figures are
+6 mW, and the SRAMs carry most of the top's 132 mW, so the figures are
 estimates. The drop from the parent's supply to the feed points comes on top
 of these figures and is not part of the block's 3%.
 

@@ -117,3 +117,32 @@ bench-kit-sram: $(KIT_SRAM_MODELS) tests/unit/sram_model_tb.sv
 	    fi; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# SRAM port clock checker
+# ----------------------------------------------------------------------------
+
+# The workload with the checker bound to every macro, and once on a copy of
+# the RTL whose match port 0 gate is always enabled, which must fail
+PORT_CHECK_OUT   := $(BENCH_OUT)/port_check
+PORT_CHECK_FILES := $(BENCH_MODELS) $(BENCH_FILES) tests/checks/pcr_sram_port_check.sv
+
+.PHONY: sram-port-check sram-port-check-bad
+TESTS += sram-port-check sram-port-check-bad
+
+sram-port-check:
+	@mkdir -p $(PORT_CHECK_OUT)
+	@$(SIM_RUN) -I rtl $(BENCH_RTL) $(PORT_CHECK_FILES) --top pcr_top_tb +test=workload \
+	    +period_ns=$(BENCH_PERIOD) > $(PORT_CHECK_OUT)/workload.log 2>&1 \
+	    || { tail -n 5 $(PORT_CHECK_OUT)/workload.log; exit 1; }
+	@test "$$(tail -n 1 $(PORT_CHECK_OUT)/workload.log)" = "BENCH PASS" && echo "sram-port-check: pass"
+
+sram-port-check-bad:
+	@rm -rf $(PORT_CHECK_OUT)/bad && mkdir -p $(PORT_CHECK_OUT)/bad
+	@cp $(BENCH_RTL) rtl/pcr_defines.vh $(PORT_CHECK_OUT)/bad/
+	@sed -i 's/(p0_enable | p0_enable_last)/(1'"'"'b1)/' $(PORT_CHECK_OUT)/bad/pcr_sram_512x32.v
+	@grep -q "(1'b1)" $(PORT_CHECK_OUT)/bad/pcr_sram_512x32.v
+	@if $(SIM_RUN) -I $(PORT_CHECK_OUT)/bad $(PORT_CHECK_OUT)/bad/*.v $(PORT_CHECK_FILES) --top pcr_top_tb \
+	    +test=workload +period_ns=$(BENCH_PERIOD) > $(PORT_CHECK_OUT)/bad.log 2>&1; then \
+	    echo "sram-port-check-bad: FAIL, the checker passed a gate that is always enabled"; exit 1; fi
+	@grep -q "clocked at .* while idle" $(PORT_CHECK_OUT)/bad.log && echo "sram-port-check-bad: pass, the checker failed the changed RTL"

@@ -19,6 +19,16 @@ sdc  = ["constraints/pcr_top.func.sdc"]
 name = "shift"
 sdc  = ["constraints/pcr_top.shift.sdc"]
 
+# The top testbench's workload with the SRAM port clock checker bound to
+# every macro: each port is clocked only in its access cycles and the one
+# after each, and never stops with its chip select registered low
+[[extra_bench]]
+top       = "pcr_top_tb"
+files     = ["tb/pcr_tb_monitor.sv", "tb/pcr_top_tb.sv", "tests/checks/pcr_sram_port_check.sv"]
+inc       = ["rtl"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=workload", "+period_ns=12.0"]
+
 # Macros
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
