@@ -107,7 +107,7 @@ what the block's own tree leaves.
 
 .. include:: generated/clocks.rst
 
-The core clock reaches the top's registers about 6.5 ns after its pin at ss,
+The core clock reaches the top's registers about 5.8 ns after its pin at ss,
 because the trunk runs from the south edge to the centre of the band and on
 to the macros and lanes. The matcher's 99 capture registers are clocked
 about 0.4 ns ahead of the rest at ss (0.14 ns at ff), so that the matcher
@@ -239,14 +239,15 @@ The results are given in Table 8.
 
 .. include:: generated/density.rst
 
-No window exceeds a maximum, but every window of every layer is below the
-tiled minimum. The emptiest windows hold 5.2% on met3 and on met4. The
+No window exceeds a maximum, but every window of every layer but one of
+met4 is below the tiled minimum. The emptiest windows hold 5.2% on met3 and on met4. The
 KLayout deck leaves the minimum rules uncoded, so
 sign-off's DRC does not see them. Before tape-out, fill must be added over
 the block's area on li1 and met1 to met5 until the tiled minimum is met,
 keeping the kit's spacing to the block's own shapes. The block's timing views
 do not include the coupling of that fill. The margin for it is the flat
-setup slack of +0.132 ns at ss and hold slack of +0.071 ns at ff.
+setup slack of +0.239 ns at ss and hold slack of +0.106 ns at ff (run
+release-3).
 
 Test
 ====
@@ -317,7 +318,7 @@ The following weaknesses are known:
   derate, so those paths and the IR and power figures are estimates.
 * The scan check shifts only. No capture cycle or ATPG was run.
 * The hand-off SDC carries no clock reconvergence credit on its outputs, so
-  their slacks lie up to 0.26 ns below sign-off's at ss (section 5.1).
-* The core clock's insertion delay of 6.5 ns at ss must be matched by the
+  their slacks lie up to 0.15 ns below sign-off's at ss (section 5.1).
+* The core clock's insertion delay of 5.8 ns at ss must be matched by the
   parent's tree at the matcher and pose-fusion registers, or the parent
   budgets change by the difference.

@@ -281,3 +281,13 @@ the core. A dash means the stage does not give the figure.
      - 0
      - 3,126,067 design area, 53%
      - records/pcr_top-route-4.rst
+   * - release-3
+     - both levels
+     - release 1.1: make signoff with the release bars from a clean checkout
+     - +0.721 (sign-off)
+     - 0
+     - +0.063 (sign-off)
+     - 0
+     - 0
+     - same layouts as pcr_lane-route-3 and pcr_top-route-4
+     - records/release-3.rst

@@ -14,104 +14,148 @@ partition (`pcr_lane`).
 
 ## Status
 
-**Release 1.0.** Both levels give SIGNOFF PASS with the release bars
-(`signoff run --release`) from a clean checkout of commit fa56766, run
-release-2 (`runs/records/release-2.rst`): the scoring partition `pcr_lane`
-on the layout of run pcr_lane-route-2, and the top level `pcr_top` on layout
-E of run pcr_top-route-3 (`runs/reports/pcr_lane/signoff-release.txt`,
-`runs/reports/pcr_top/signoff-release.txt`). DRC, LVS, antennas, slew and
-load, timing in both modes at three corners, clocks, IR drop, power,
-mutants, coverage, equivalence and gate-level simulation all pass, and so
-does every check of the project's own in the same run. `signoff/pending` is
-empty. The release is tagged `v1.0`; the commits between fa56766 and the tag
-change documents and run records only.
+**Release 1.1**, commit afeedb7. Both levels give SIGNOFF PASS with the
+release bars (`signoff run --release`) from a clean checkout of that commit,
+run release-3 (`runs/records/release-3.rst`): the scoring partition
+`pcr_lane` on the layout of run pcr_lane-route-3, and the top level `pcr_top` on layout F of run pcr_top-route-4
+(`runs/reports/pcr_lane/signoff-release-3.txt`,
+`runs/reports/pcr_top/signoff-release-3.txt`). Every step of `make signoff`
+passes in the same run, the project's own checks included.
+`signoff/pending` is empty.
 
-The RTL is frozen at commit 831eecd and did not change for the release. The
-outline of each level is the specification's goal, which sign-off's `goals`
-check holds: the top is 3,085.68 um by 1,928.48 um (5,950,670 um2, goal
-5,951,000 um2) and the lane 367.54 um by 478.72 um (175,949 um2, goal
-176,000 um2).
+Release 1.1 lowers the power on the workload from 163.6 to 131.9 mW against
+the goal of 145 mW, with every other target held. It clocks each SRAM port
+through its own gate, clocks the register banks that hold most of the time
+through gates, and packs the top's band so that its clock tree is smaller
+and shorter. The clocking change was reviewed like the first plan (findings
+C1 to C8 in `doc/design_review.rst`).
+
+The releases are given in the following table. No release is tagged in
+the repository; each is named by its commit, from which make rebuilds it.
+
+| Release | Commit | Sign-off run | Power on the workload |
+|---|---|---|---|
+| 1.0 | fa56766 | release-2 | 163.6 mW |
+| 1.1 | afeedb7 | release-3 | 131.9 mW |
+
+The power of the top on the workload (func, tt_025C_1v80) is given by class
+in the following table, from sign-off's instance table
+(`make power-breakdown`, runs power-1 and release-3).
+
+| Class | Release 1.0 (mW) | Release 1.1 (mW) |
+|---|---|---|
+| SRAM macros, Liberty | 30.0 | 11.3 |
+| SRAM macros, 6 mW each added | 48.0 | 48.0 |
+| Clock tree and clock gates | 12.4 | 10.8 |
+| Registers | 13.7 | 11.3 |
+| Combinational | 18.7 | 17.2 |
+| Lanes, 4 x own run | 40.9 (4 x 10.22) | 33.3 (4 x 8.33) |
+| Total | 163.6 | 131.9 |
 
 Closed for this release:
 
-- Every lane input meets a buffer of its own, and every output leaves from
-  one, within 30 um of the pin; the lane's abstract states their gate areas.
-  The flow's own antenna check is clean at both levels (pcr_lane-route-2).
-- The matcher's capture registers are clocked 0.35 ns ahead of the tree.
-  Setup of the matcher inputs at ss rose from +0.37 to +0.99 ns and their
-  hold delay cells fell from 1.96 to 0.74 ns (pcr_top-route-3).
-- The routed top is also checked for antennas in OpenROAD before its ECO,
-  which found a net into an SRAM pin that the router's check had passed.
-- The testbench passes on the PDK's own SRAM models, and the project's
-  simulation models now match them where the design can tell
-  (sram-model-1).
-- New frames at the SPRT limit and at the residual saturation, and the
-  lane's own testbench as an extra sign-off bench, catch five of the lane's
-  surviving mutants; the other six survivors of both levels are argued to
-  show at no port (mutants-2).
-- The flow's final slack and sign-off's differ by the extraction, as
-  pcr_top-route-3 shows (flow 0.33 ns more pessimistic at ss).
-- `make handoff` gathers both levels' views, stand-alone SDC, flat timing
-  and RTL lists, `make handoff-check` reads them back, and the integration
-  notes give pins, clocks, supply, density, scan and budgets
-  (`doc/integration.rst`).
+- Each SRAM port in use is clocked only in its access cycles and the cycle
+  after each, through a gate in its wrapper (specification, section
+  Memories). The queue's SRAM power fell from 16.0 to 0.8 mW and the match
+  store's from 14.0 to 10.5 mW.
+- The lane's hypothesis input registers and hypothesis registers, the match
+  input's skid and write stage, the live configuration and served read data,
+  the pose fields and the lane result counts run on gated clocks (run
+  power-1 found them clocked in every cycle and loaded in under 10% of
+  them). A lane spends 8.33 mW, was 10.22.
+- The top's clock tree drove five sinks a leaf because four fifths of its
+  registers sit behind gates whose registers spread over the whole band.
+  The band is now placed at a density of 0.40 and the tree built with
+  larger leaves: 1,551 buffers (was 2,017), mean insertion 5.76 ns at ss
+  (was 6.44), clock power 10.8 mW (was 12.4) (pcr_top-route-4).
+- The stand-alone hand-off SDC now takes the reference register's early and
+  late arrival, so no hand-off port slack is above the working SDC's at any
+  level, mode or corner (handoff-2, was up to 0.32 ns).
+- Both levels' final netlists are proved equal to the RTL by the
+  equivalence checker in `make signoff` (equiv-1), where sign-off's own
+  RTL check leaves some compare points on random simulation (below).
 
 The targets of the specification against the measured results are given in
 the following table; each figure names the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60 | 12.0 ns, slack >= 0 | lane +0.331 ns, top +0.464 ns (sign-off); flat top with lanes +0.132 ns (flow extraction) | release-2 |
-| Hold, all corners and modes | slack >= 0 | lane +0.096 ns, top +0.091 ns (sign-off); flat top with lanes +0.071 ns | release-2 |
-| Lane port budgets at all four instances | 8.0 ns in, 4.0 ns out | inputs 3.47 to 4.74 ns, outputs 1.53 to 1.57 ns | release-2 (flat timing) |
-| Port registers from the mean clock arrival | 0.5 ns | 0.449 ns at ss (matcher registers, early by design) | release-2 |
-| Clock-pin slew at tt | 150 ps | 128.3 ps | release-2 |
+| Core clock, setup at ss_100C_1v60 | 12.0 ns, slack >= 0 | lane +0.481 ns, top +0.721 ns (sign-off); flat top with lanes +0.239 ns (flow extraction) | release-3 |
+| Hold, all corners and modes | slack >= 0 | lane +0.088 ns, top +0.063 ns (sign-off); flat top with lanes +0.106 ns | release-3 |
+| Lane port budgets at all four instances | 8.0 ns in, 4.0 ns out | inputs 3.67 to 3.78 ns, outputs 1.48 to 1.52 ns | release-3 (flat timing) |
+| Port registers from the mean clock arrival | 0.5 ns | 0.442 ns at ss (matcher registers, early by design) | release-3 |
+| Clock-pin slew at tt | 150 ps | top 119.6 ps, lane 99.7 ps | release-3 |
+| Power on the workload | goal 145 mW | 131.9 mW (SRAMs at 6 mW each added, estimate) | release-3 |
 | Scoring, four hypotheses against 512 matches | <= 544 cycles | 520 cycles | bench run `throughput` |
 | Solver rate | <= 40 cycles per hypothesis | 40 cycles | bench run `solver` |
 | SRAM read address to lane input register | <= 5 cycles | 4 cycles | `make latency` |
 | Lane reject flag to next hypothesis in the lane, no contention | <= 7 cycles | 3 cycles | `make latency` |
-| Lane size | about 16,000 cells (limit 32,000) | 7,898 cells after synthesis, 9,162 placed without taps | size-1, release-2 |
-| Top's own size | about 17,000 cells (synthesis limit 51,000) | 42,876 cells after synthesis, 63,672 placed without taps | release-2 |
-| Placed cells, whole block | about 81,000 | 100,320 without taps (top 63,672, lanes 4 x 9,162) | release-2 |
-| Outline, top | goal 5,951,000 um2 | 5,950,670 um2 | release-2 |
-| Outline, lane | goal 176,000 um2 | 175,949 um2, 57% utilization routed | release-2 |
-| Plain channels between partitions | <= 30 um | 30 um | `make check-floorplan`, release-2 |
-| Lane routing layers | met1 to met4 | met1 to met4 | release-2 |
-| Static IR drop, top | 2% per rail | VPWR 0.489%, VGND 0.459% | release-2 |
-| Static IR drop, lane | 1% per rail | VPWR 0.007%, VGND 0.005% | release-2 |
-| Power on the workload | none | 163.6 mW (SRAMs at 6 mW each, estimate) | release-2 |
-| Mutants caught, lane | 85% of 30, 70% of 20 | 100% and 80% by the top testbench (90% with the lane testbench) | release-2, mutants-2 |
-| Mutants caught, top | 85% of 30, 70% of 20 | 93% and 90% | release-2 |
-| RTL coverage of the top, lines and branches | 90% | 99.2% and 97.7% | release-2 |
-| Scan shift through every chain | all 7 chains | pass, 3,822, 3,823, 83 and 4 x 1,087 flops | release-2 |
-| No unknown control output after reset | four-state run | pass on RTL and placed netlist | release-2 |
+| Lane size | about 16,000 cells (limit 32,000) | 7,569 cells after synthesis, 8,772 placed without taps | release-3 |
+| Top's own size | about 17,000 cells (synthesis limit 51,000) | 42,849 cells after synthesis, 60,422 placed without taps | release-3 |
+| Placed cells, whole block | about 81,000 | 95,510 without taps (top 60,422, lanes 4 x 8,772) | release-3 |
+| Outline, top | goal 5,951,000 um2 | 5,950,672 um2 | release-3 |
+| Outline, lane | goal 176,000 um2 | 171,555 um2, 58% utilization routed | release-3 |
+| Plain channels between partitions | <= 30 um | 30 um | `make check-floorplan`, release-3 |
+| Lane routing layers | met1 to met4 | met1 to met4 | release-3 |
+| Static IR drop, top | 2% per rail | VPWR 0.401%, VGND 0.399% | release-3 |
+| Static IR drop, lane | 1% per rail | 0.004% | release-3 |
+| Mutants caught, lane | 85% of 30, 70% of 20 | 97% and 80% by the top testbench (100% and 90% with the lane testbenches) | release-3 |
+| Mutants caught, top | 85% of 30, 70% of 20 | 87% and 90% by the top testbench (93% and 90% with the SRAM port checker) | release-3 |
+| RTL coverage of the top, lines and branches | 90% | 99.2% and 97.6% | release-3 |
+| Equivalence of the final netlists with the RTL | proof | both levels proved, no point left | release-3 (`make equiv-lane equiv-top`) |
+| Scan shift through every chain | all 7 chains | pass, 3,828, 3,828, 83 and 4 x 1,087 flops | release-3 |
+| No unknown control output after reset | four-state run | pass on RTL and placed netlist | release-3 |
 
 The size plan of the specification's floorplan section is corrected by the
-measured design: the lane is about 7,900 cells after synthesis against the
-first estimate of 16,000, and the top's own logic about 42,000 against
+measured design: the lane is about 7,600 cells after synthesis against the
+first estimate of 16,000, and the top's own logic about 43,000 against
 17,000.
+
+What is proven and what is simulated: sign-off's `rtl` check proves most
+compare points of each level's synthesized netlist against the RTL and
+leaves the rest (the lane's multiplier products, the top's edge-check
+squares) to 64 random runs of 20,000 cycles; its `equiv` check proves the
+final netlist against the synthesized one. The equivalence checker of the
+project's flow then proves each level's final netlist against the RTL in
+full, with the SRAMs and lanes compared at their pins and scan held off
+(run equiv-1 and `make signoff`). Not proven: scan and test mode, glitches
+and the crossings between `clk` and `reg_clk`, and the inside of the
+SRAMs.
 
 Known weaknesses, each written in its run record:
 
+- The mutant draw moved with the gated RTL. By the top testbench alone,
+  which is what a release counts and which is locked for this release, the
+  top catches 26 of 30 (release 1.0: 28) and the lane 29 of 30 (release
+  1.0: 30), below release 1.0's figures. The new survivors (a match port's
+  gate stuck enabled, a port 1 chip select stuck low, an SPRT step bit)
+  show at no port of the block; the SRAM port clock checker and the wide
+  SPRT step vectors, new extra benches, catch them (pcr_lane-route-3,
+  release-3). Top survivors 3, 9, 105 and 106 and lane survivors 97 and 104
+  are argued to show at no port, without a formal proof.
+- A lane reload can wait for the termination controller's bound unit for up
+  to 140 cycles when another lane has just found a new best (review finding
+  C5, which predates this release). The latency limit of 7 cycles is taken
+  to hold without that contention; no test measures it.
 - Metal density is below the kit's tiled minimum (700 um windows, 35%, met5
-  45%) in every window of every layer, down to 5.2% on met3 and met4. The
-  kit's KLayout deck does not code that rule, so sign-off passes it. Fill
-  must be added over the block before tape-out (integration notes,
-  section 7).
-- Timing through the SRAMs rests on their typical-only views with a 10%
-  derate, so those paths and the IR and power figures are estimates.
+  45%) in every window of every layer but one of met4, down to 5.2% on met3
+  and met4. The kit's KLayout deck does not code
+  that rule, so sign-off passes it. Fill must be added over the block before
+  tape-out (integration notes, section 7).
+- Timing, power and IR through the SRAMs rest on their typical-only views
+  with a 10% derate. Their Liberty charges each port's clock edge alike
+  whether the port is selected or not, so the SRAM saving is a saving of
+  the modelled figure; what a deselected cycle costs in silicon is not
+  known.
 - The scan check shifts only: no capture cycle or ATPG was run.
-- The matcher registers stand 0.449 ns from the mean at ss against the
-  0.5 ns allowed, the smallest margin of the clock checks, and lane 0's
-  registers 0.48 ns in the flow's own clock report.
-- The hand-off SDC carries the mean clock arrival without the derated spread
-  that the working SDC applies, so its port slacks differ from sign-off's by
-  up to 0.32 ns at ss.
+- The matcher registers stand 0.442 ns from the mean at ss against the
+  0.5 ns allowed, the smallest margin of the clock checks.
+- The hand-off SDC's output slacks lie up to 0.15 ns below sign-off's at ss,
+  for want of the reconvergence credit that the working SDC gets from the
+  tree the launching and reference registers share. A parent's register
+  shares no tree with the block, so sign-off's output slacks may be
+  optimistic by that credit.
 - `solver_cycles` is exactly at its limit of 40.
-- Four top mutants and four lane control mutants survive within the bars
-  (two of the lane's are caught by its own testbench, which a release does
-  not count). They are argued to show at no port, without a formal proof
-  (mutants-2).
 
 ## Documents
 
@@ -137,13 +181,19 @@ check. Only its verdict SIGNOFF PASS counts as signed off.
 | `make test` | The project's own regression: unit testbenches against the model, the top testbench at LANE_MULTS 9, 5 and 3, and the latency testbench |
 | `make bench-kit-sram` | The top testbench on the PDK's own SRAM models, read from `$PDK_ROOT`, after the SRAM model unit testbench on them |
 | `make place-lane place-top` | Synthesis, floorplan and placement of each level |
-| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command on each level and the project's own checks (regression, four-state reset, floorplan and scan targets, clock arrivals, flat timing, scan shift, matcher paths, hand-off read-back) |
+| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command on each level and the project's own checks (equivalence of both final netlists with the RTL, regression, four-state reset, floorplan and scan targets, clock arrivals, flat timing, scan shift, matcher paths, hand-off read-back) |
+| `make equiv-lane equiv-top equiv-fault-lane` | The equivalence checker on each level's final netlist against the RTL, and once on a lane netlist with one gate changed, which must fail |
+| `make activity` | The workload on the RTL with a probe that counts how often each unit, register bank and SRAM port is in use |
+| `make power-breakdown` | Sign-off's power by class, SRAM port, unit and register bank (`POWER_SIGNOFF` names the sign-off folder) |
+| `make sram-port-check sram-port-check-bad` | The workload with a checker of the SRAM port clocks at every macro, and once on RTL whose gate is always enabled, which must fail |
+| `make handoff-check-bad-sdc` | The hand-off read-back on an SDC made optimistic by 0.05 ns, which must fail |
 | `make matcher-paths` | Setup, hold and hold-cell delay of the matcher inputs at both corners in both modes |
 | `make handoff` | Hand-off views of both levels in `build/handoff` (14 s on a built layout): GDS, LEF, Liberty and SPEF for each corner, routed netlists, stand-alone SDC by mode and corner, flat timing reports, RTL file lists |
 | `make handoff-check` | Reads every hand-off view back into timing and the layout viewer, and fails on any read that fails (18 s) |
 | `make integration-tables` | The figure tables of the integration notes in `doc/generated`, from the layouts and their sign-off reports (1 minute) |
 
 Build results go to `build/`, which can be a link to a scratch disk. `make
-signoff SIGNOFF_FLAGS=--release` from a clean checkout (run release-2)
-rebuilt both levels and passed every step; `SIGNOFF_FLAGS=--record` renews
-the recorded figures in `runs/signoff.csv` after a change that moves them.
+signoff SIGNOFF_FLAGS=--release` from a clean checkout (run release-3)
+rebuilt both levels and passed every step in 32.6 minutes; `SIGNOFF_FLAGS=--record`
+renews the recorded figures in `runs/signoff.csv` after a change that moves
+them. Release 1.0 stays buildable from its commit fa56766.
