@@ -21,7 +21,8 @@ run release-3 (`runs/records/release-3.rst`): the scoring partition
 (`runs/reports/pcr_lane/signoff-release-3.txt`,
 `runs/reports/pcr_top/signoff-release-3.txt`). Every step of `make signoff`
 passes in the same run, the project's own checks included.
-`signoff/pending` is empty.
+`signoff/pending` is empty. The commits after afeedb7 add run records,
+report excerpts, pictures and documents only.
 
 Release 1.1 lowers the power on the workload from 163.6 to 131.9 mW against
 the goal of 145 mW, with every other target held. It clocks each SRAM port
