@@ -416,7 +416,7 @@ fractions are those of run power-1.
      - Conversion, pose fields
      - Conversion busy, field write
    * - ``u_lane*.u_clock_gate``
-     - Lane pipeline, accumulator and counters
+     - Lane pipeline, accumulator, counters and match register
      - Lane active or loading, 72% to 78% of cycles
    * - ``u_lane*.u_hyp_gate``, ``u_input_gate``
      - Lane hypothesis and its input registers

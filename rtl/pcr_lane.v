@@ -57,7 +57,6 @@ module pcr_lane #(
     end
 
     always @(posedge clk) begin
-        in_match          <= bc_data;
         in_residual_limit <= cfg_residual_limit;
         in_match_count    <= cfg_match_count;
     end
@@ -99,6 +98,12 @@ module pcr_lane #(
         .scan_en   (scan_en),
         .gated_clk (gated_clk)
     );
+
+    // The match register feeds the multipliers directly, so it holds while
+    // the lane is idle and the broadcast does not toggle them.
+    always @(posedge gated_clk) begin
+        in_match <= bc_data;
+    end
 
     // Hypothesis, clocked only at a load
     reg [107:0]       rotation;

@@ -140,7 +140,8 @@ Registers
 ~~~~~~~~~
 
 The input registers ``in_hyp`` and ``in_llr_*`` take their ports in the cycle
-in which ``hyp_load`` is high, the other input registers in every cycle. The
+in which ``hyp_load`` is high, ``in_match`` in every cycle in which the lane
+is active or loading, and the other input registers in every cycle. The
 hypothesis registers copy ``in_hyp`` and ``in_llr_*`` in the cycle in which
 ``in_load`` is high. The registers that hold the state of a hypothesis are given in the
 following table.
@@ -163,8 +164,11 @@ Clock gating, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The lane has three ``pcr_clock_gate`` instances. The pipeline data,
-accumulator and counter registers run behind ``u_clock_gate``, enabled while
-the lane is active or ``in_load`` is high. Every result empties the pipeline,
+accumulator and counter registers and ``in_match`` run behind
+``u_clock_gate``, enabled while the lane is active or ``in_load`` is high.
+``in_match`` feeds the multipliers directly, so it holds while the lane is
+idle and the broadcast, which runs in 83% of the workload's cycles, does not
+toggle an idle lane's multipliers. Every result empties the pipeline,
 so the pipeline is never busy while the lane is idle and needs no term of its
 own in the enable. The hypothesis registers run behind ``u_hyp_gate``,
 enabled by ``in_load``, and ``in_hyp`` and ``in_llr_*`` behind
