@@ -143,7 +143,11 @@ reset in every frame phase with the clock high and low, back-to-back and
 busy-lane loads, the gated banks read while holding, and the clock
 distribution. No fault was found in the enable timing at 12.0 ns, scan shift,
 the resets, the ``hyp_load`` gate (about 2.6 ns to spare) or the gated banks
-read while holding. The findings are given in the following table.
+read while holding. The findings are given in the following table. After
+the review the lane's match register was moved behind the lane's existing
+gate, on the enable that the review worked for the pipeline registers.
+That change was not reviewed again; the lane testbenches and the top
+testbench cover it.
 
 .. list-table::
    :header-rows: 1
