@@ -50,12 +50,14 @@ set ::slew_margin    20
 # Global and detailed routing. With no met5 the lane has only met1 and met3
 # for horizontal wires. The tile adjustments of 0.60, 0.45, 0.20 and 0.15 left
 # 1 to 24 gcell edges over capacity in three placements, so the lane takes
-# the lighter set of 0.45, 0.35 and 0.10, which routed all three clean.
+# the lighter set of 0.45, 0.35 and 0.10, which routed all three clean. The
+# match register on the gated clock left one gcell one track over in both
+# directions, so met3 and met4, which carry no cell pins, keep 0.05.
 set ::layer_adjustments {
     met1 0.45
     met2 0.35
-    met3 0.10
-    met4 0.10
+    met3 0.05
+    met4 0.05
 }
 set ::diode_cell       sky130_fd_sc_hd__diode_2
 set ::antenna_margin   30
