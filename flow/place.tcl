@@ -12,6 +12,10 @@ load_stage floorplan
 # First placement and scan chains
 # ----------------------------------------------------------------------------
 
+# Logic that the global route can't cross gets a site of room on each side
+if {[info exists ::padded_instances]} {
+    set_placement_padding -instances [get_cells $::padded_instances] -left 1 -right 1
+}
 global_placement -density $::place_density -skip_routability
 
 file mkdir $::build_dir/reports

@@ -59,6 +59,11 @@ set ::sync_first_stage *stage1*
 set ::place_density     0.40
 set ::place_routability 1
 
+# The solver's multipliers and their operand buses are the densest logic of
+# the band, and the only place where the packed band left gcell edges over
+# capacity.
+set ::padded_instances  u_solver.u_datapath.*
+
 # Clock tree. The matcher's capture registers are asked 0.35 ns ahead of
 # the tree, which keeps them within the 0.5 ns that port registers may stand
 # from the mean at ss.
