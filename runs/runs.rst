@@ -291,3 +291,23 @@ the core. A dash means the stage does not give the figure.
      - 0
      - same layouts as pcr_lane-route-3 and pcr_top-route-4
      - records/release-3.rst
+   * - pcr_lane-route-4
+     - lane
+     - GDS and views, signed off
+     - +0.870 (sign-off)
+     - 0
+     - +0.089 (sign-off)
+     - 0
+     - 0
+     - 92,312, 58%
+     - records/pcr_lane-route-4.rst
+   * - pcr_top-route-5
+     - top
+     - GDS and views, layout G, signed off
+     - +0.727 (sign-off)
+     - 0
+     - +0.103 (sign-off)
+     - 0
+     - 0
+     - same outline, 131.0 mW
+     - records/pcr_top-route-5.rst

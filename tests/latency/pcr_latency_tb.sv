@@ -83,6 +83,14 @@ module pcr_latency_tb;
     wire [3:0]  lane_res_rejected = {dut.u_lane3.res_rejected, dut.u_lane2.res_rejected,
                                      dut.u_lane1.res_rejected, dut.u_lane0.res_rejected};
 
+    // A lane's match register loads only while the lane is active or
+    // loading, so only the edges after such a cycle are measured.
+    wire [3:0]  lane_gate_enable  = {dut.u_lane3.gate_enable, dut.u_lane2.gate_enable,
+                                     dut.u_lane1.gate_enable, dut.u_lane0.gate_enable};
+    logic [3:0] lane_match_loaded = '0;
+
+    always @(posedge clk) lane_match_loaded <= lane_gate_enable;
+
     assign lane_in_match[0] = dut.u_lane0.in_match;
     assign lane_in_match[1] = dut.u_lane1.in_match;
     assign lane_in_match[2] = dut.u_lane2.in_match;
@@ -141,7 +149,7 @@ module pcr_latency_tb;
 
             // The same match in a lane's input register in cycle m
             for (int lane = 0; lane < 4; lane++) begin
-                if (lane_in_valid[lane]
+                if (lane_in_valid[lane] && lane_match_loaded[lane]
                         && !(previous_in_valid[lane] && lane_in_match[lane] == previous_in_match[lane])) begin
                     if (!address_of.exists(lane_in_match[lane]))
                         fail($sformatf("lane %0d took a match that is not in the frame", lane));
