@@ -107,7 +107,7 @@ what the block's own tree leaves.
 
 .. include:: generated/clocks.rst
 
-The core clock reaches the top's registers about 5.8 ns after its pin at ss,
+The core clock reaches the top's registers about 5.6 ns after its pin at ss,
 because the trunk runs from the south edge to the centre of the band and on
 to the macros and lanes. The matcher's 99 capture registers are clocked
 about 0.4 ns ahead of the rest at ss (0.14 ns at ff), so that the matcher
@@ -164,9 +164,9 @@ slacks are lower under the hand-off SDC, because the timer credits the
 working SDC with the clock reconvergence pessimism of the tree that the
 launching register shares with the reference register. An ideal edge at the
 port shares no tree with the block, and neither does a register of the
-parent, so the hand-off SDC carries no such credit. On layout F (run
-release-3) the worst output slacks at ss are 0.15 ns lower at the top in
-both modes and 0.06 ns lower at the lane, and 0.02 to 0.06 ns lower at ff. The
+parent, so the hand-off SDC carries no such credit. On layout G (run
+release-4) the worst output slacks at ss are 0.09 to 0.18 ns lower at the
+top and 0.20 ns lower at the lane, and 0.02 to 0.07 ns lower at ff. The
 parent's own tree derates belong to the parent's analysis.
 
 Budgets of the lane
@@ -215,7 +215,7 @@ IR drop
 The static IR-drop limit of 3% per rail is shared as 2% for the top level and
 1% for each lane, because the drops of the two levels add. The drops
 measured by sign-off are given in Table 7. Each SRAM macro is counted at
-6 mW, and the SRAMs carry most of the top's 132 mW, so the figures are
+6 mW, and the SRAMs carry most of the top's 131 mW, so the figures are
 estimates. The drop from the parent's supply to the feed points comes on top
 of these figures and is not part of the block's 3%.
 
@@ -239,15 +239,15 @@ The results are given in Table 8.
 
 .. include:: generated/density.rst
 
-No window exceeds a maximum, but every window of every layer but one of
-met4 is below the tiled minimum. The emptiest windows hold 5.2% on met3 and on met4. The
-KLayout deck leaves the minimum rules uncoded, so
-sign-off's DRC does not see them. Before tape-out, fill must be added over
+No window exceeds a maximum, but every window of every layer is below the
+tiled minimum. The emptiest windows hold 5.3% on met3 and on met4. The
+KLayout deck leaves the minimum rules uncoded, so sign-off's DRC does not
+see them. Before tape-out, fill must be added over
 the block's area on li1 and met1 to met5 until the tiled minimum is met,
 keeping the kit's spacing to the block's own shapes. The block's timing views
 do not include the coupling of that fill. The margin for it is the flat
-setup slack of +0.239 ns at ss and hold slack of +0.106 ns at ff (run
-release-3).
+setup slack of +0.460 ns at ss and hold slack of +0.094 ns at ff (run
+release-4).
 
 Test
 ====
@@ -318,7 +318,7 @@ The following weaknesses are known:
   derate, so those paths and the IR and power figures are estimates.
 * The scan check shifts only. No capture cycle or ATPG was run.
 * The hand-off SDC carries no clock reconvergence credit on its outputs, so
-  their slacks lie up to 0.15 ns below sign-off's at ss (section 5.1).
-* The core clock's insertion delay of 5.8 ns at ss must be matched by the
+  their slacks lie up to 0.20 ns below sign-off's at ss (section 5.1).
+* The core clock's insertion delay of 5.6 ns at ss must be matched by the
   parent's tree at the matcher and pose-fusion registers, or the parent
   budgets change by the difference.
