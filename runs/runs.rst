@@ -311,3 +311,13 @@ the core. A dash means the stage does not give the figure.
      - 0
      - same outline, 131.0 mW
      - records/pcr_top-route-5.rst
+   * - release-4
+     - both levels
+     - release 1.1: make signoff with the release bars from a clean checkout
+     - +0.727 (sign-off)
+     - 0
+     - +0.103 (sign-off)
+     - 0
+     - 0
+     - same layouts as pcr_lane-route-4 and pcr_top-route-5
+     - records/release-4.rst

@@ -14,17 +14,20 @@ partition (`pcr_lane`).
 
 ## Status
 
-**Release 1.1**, commit afeedb7. Both levels give SIGNOFF PASS with the
+**Release 1.1**, commit f22c934. Both levels give SIGNOFF PASS with the
 release bars (`signoff run --release`) from a clean checkout of that commit,
-run release-3 (`runs/records/release-3.rst`): the scoring partition
-`pcr_lane` on the layout of run pcr_lane-route-3, and the top level `pcr_top` on layout F of run pcr_top-route-4
-(`runs/reports/pcr_lane/signoff-release-3.txt`,
-`runs/reports/pcr_top/signoff-release-3.txt`). Every step of `make signoff`
+run release-4 (`runs/records/release-4.rst`): the scoring partition
+`pcr_lane` on the layout of run pcr_lane-route-4, and the top level
+`pcr_top` on layout G of run pcr_top-route-5
+(`runs/reports/pcr_lane/signoff-release-4.txt`,
+`runs/reports/pcr_top/signoff-release-4.txt`). An earlier commit of the
+release, afeedb7, had passed the same run (release-3) at 131.9 mW, before
+the lane's match register joined its clock gate. Every step of `make signoff`
 passes in the same run, the project's own checks included.
-`signoff/pending` is empty. The commits after afeedb7 add run records,
+`signoff/pending` is empty. The commits after f22c934 add run records,
 report excerpts, pictures and documents only.
 
-Release 1.1 lowers the power on the workload from 163.6 to 131.9 mW against
+Release 1.1 lowers the power on the workload from 163.6 to 131.0 mW against
 the goal of 145 mW, with every other target held. It clocks each SRAM port
 through its own gate, clocks the register banks that hold most of the time
 through gates, and packs the top's band so that its clock tree is smaller
@@ -37,21 +40,21 @@ the repository; each is named by its commit, from which make rebuilds it.
 | Release | Commit | Sign-off run | Power on the workload |
 |---|---|---|---|
 | 1.0 | fa56766 | release-2 | 163.6 mW |
-| 1.1 | afeedb7 | release-3 | 131.9 mW |
+| 1.1 | f22c934 | release-4 | 131.0 mW |
 
 The power of the top on the workload (func, tt_025C_1v80) is given by class
 in the following table, from sign-off's instance table
-(`make power-breakdown`, runs power-1 and release-3).
+(`make power-breakdown`, runs power-1 and pcr_top-route-5).
 
 | Class | Release 1.0 (mW) | Release 1.1 (mW) |
 |---|---|---|
 | SRAM macros, Liberty | 30.0 | 11.3 |
 | SRAM macros, 6 mW each added | 48.0 | 48.0 |
-| Clock tree and clock gates | 12.4 | 10.8 |
+| Clock tree and clock gates | 12.4 | 9.6 |
 | Registers | 13.7 | 11.3 |
-| Combinational | 18.7 | 17.2 |
-| Lanes, 4 x own run | 40.9 (4 x 10.22) | 33.3 (4 x 8.33) |
-| Total | 163.6 | 131.9 |
+| Combinational | 18.7 | 17.6 |
+| Lanes, 4 x own run | 40.9 (4 x 10.22) | 33.2 (4 x 8.29) |
+| Total | 163.6 | 131.0 |
 
 Closed for this release:
 
@@ -63,12 +66,16 @@ Closed for this release:
   input's skid and write stage, the live configuration and served read data,
   the pose fields and the lane result counts run on gated clocks (run
   power-1 found them clocked in every cycle and loaded in under 10% of
-  them). A lane spends 8.33 mW, was 10.22.
+  them). A lane spends 8.29 mW, was 10.22. The lane's match register,
+  which feeds its multipliers, holds while the lane is idle; that saved
+  only 0.04 mW a lane, since most idle cycles fall where the broadcast is
+  idle too (pcr_lane-route-4).
 - The top's clock tree drove five sinks a leaf because four fifths of its
   registers sit behind gates whose registers spread over the whole band.
-  The band is now placed at a density of 0.40 and the tree built with
-  larger leaves: 1,551 buffers (was 2,017), mean insertion 5.76 ns at ss
-  (was 6.44), clock power 10.8 mW (was 12.4) (pcr_top-route-4).
+  The band is now placed at a density of 0.40, with a site of room around
+  the solver's datapath cells, and the tree built with larger leaves:
+  1,523 buffers (was 2,017), mean insertion 5.57 ns at ss (was 6.44), clock
+  power 9.6 mW (was 12.4) (pcr_top-route-4, pcr_top-route-5).
 - The stand-alone hand-off SDC now takes the reference register's early and
   late arrival, so no hand-off port slack is above the working SDC's at any
   level, mode or corner (handoff-2, was up to 0.32 ns).
@@ -81,31 +88,31 @@ the following table; each figure names the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60 | 12.0 ns, slack >= 0 | lane +0.481 ns, top +0.721 ns (sign-off); flat top with lanes +0.239 ns (flow extraction) | release-3 |
-| Hold, all corners and modes | slack >= 0 | lane +0.088 ns, top +0.063 ns (sign-off); flat top with lanes +0.106 ns | release-3 |
-| Lane port budgets at all four instances | 8.0 ns in, 4.0 ns out | inputs 3.67 to 3.78 ns, outputs 1.48 to 1.52 ns | release-3 (flat timing) |
-| Port registers from the mean clock arrival | 0.5 ns | 0.442 ns at ss (matcher registers, early by design) | release-3 |
-| Clock-pin slew at tt | 150 ps | top 119.6 ps, lane 99.7 ps | release-3 |
-| Power on the workload | goal 145 mW | 131.9 mW (SRAMs at 6 mW each added, estimate) | release-3 |
+| Core clock, setup at ss_100C_1v60 | 12.0 ns, slack >= 0 | lane +0.870 ns, top +0.727 ns (sign-off); flat top with lanes +0.460 ns (flow extraction) | release-4 |
+| Hold, all corners and modes | slack >= 0 | lane +0.089 ns, top +0.103 ns (sign-off); flat top with lanes +0.094 ns | release-4 |
+| Lane port budgets at all four instances | 8.0 ns in, 4.0 ns out | inputs 3.17 to 4.32 ns, outputs 1.69 to 1.82 ns | release-4 (flat timing) |
+| Port registers from the mean clock arrival | 0.5 ns | 0.456 ns at ss (matcher registers, early by design) | release-4 |
+| Clock-pin slew at tt | 150 ps | top 127.4 ps, lane 93.6 ps | release-4 |
+| Power on the workload | goal 145 mW | 131.0 mW (SRAMs at 6 mW each added, estimate) | release-4 |
 | Scoring, four hypotheses against 512 matches | <= 544 cycles | 520 cycles | bench run `throughput` |
 | Solver rate | <= 40 cycles per hypothesis | 40 cycles | bench run `solver` |
 | SRAM read address to lane input register | <= 5 cycles | 4 cycles | `make latency` |
 | Lane reject flag to next hypothesis in the lane, no contention | <= 7 cycles | 3 cycles | `make latency` |
-| Lane size | about 16,000 cells (limit 32,000) | 7,569 cells after synthesis, 8,772 placed without taps | release-3 |
-| Top's own size | about 17,000 cells (synthesis limit 51,000) | 42,849 cells after synthesis, 60,422 placed without taps | release-3 |
-| Placed cells, whole block | about 81,000 | 95,510 without taps (top 60,422, lanes 4 x 8,772) | release-3 |
-| Outline, top | goal 5,951,000 um2 | 5,950,672 um2 | release-3 |
-| Outline, lane | goal 176,000 um2 | 171,555 um2, 58% utilization routed | release-3 |
-| Plain channels between partitions | <= 30 um | 30 um | `make check-floorplan`, release-3 |
-| Lane routing layers | met1 to met4 | met1 to met4 | release-3 |
-| Static IR drop, top | 2% per rail | VPWR 0.401%, VGND 0.399% | release-3 |
-| Static IR drop, lane | 1% per rail | 0.004% | release-3 |
-| Mutants caught, lane | 85% of 30, 70% of 20 | 97% and 80% by the top testbench (100% and 90% with the lane testbenches) | release-3 |
-| Mutants caught, top | 85% of 30, 70% of 20 | 87% and 90% by the top testbench (93% and 90% with the SRAM port checker) | release-3 |
-| RTL coverage of the top, lines and branches | 90% | 99.2% and 97.6% | release-3 |
-| Equivalence of the final netlists with the RTL | proof | both levels proved, no point left | release-3 (`make equiv-lane equiv-top`) |
-| Scan shift through every chain | all 7 chains | pass, 3,828, 3,828, 83 and 4 x 1,087 flops | release-3 |
-| No unknown control output after reset | four-state run | pass on RTL and placed netlist | release-3 |
+| Lane size | about 16,000 cells (limit 32,000) | 7,598 cells after synthesis, 8,915 placed without taps | release-4 |
+| Top's own size | about 17,000 cells (synthesis limit 51,000) | 42,422 cells after synthesis, 61,306 placed without taps | release-4 |
+| Placed cells, whole block | about 81,000 | 96,966 without taps (top 61,306, lanes 4 x 8,915) | release-4 |
+| Outline, top | goal 5,951,000 um2 | 5,950,672 um2 | release-4 |
+| Outline, lane | goal 176,000 um2 | 171,772 um2, 58% utilization routed | release-4 |
+| Plain channels between partitions | <= 30 um | 30 um | `make check-floorplan`, release-4 |
+| Lane routing layers | met1 to met4 | met1 to met4 | release-4 |
+| Static IR drop, top | 2% per rail | VPWR 0.406%, VGND 0.403% | release-4 |
+| Static IR drop, lane | 1% per rail | 0.006% | release-4 |
+| Mutants caught, lane | 85% of 30, 70% of 20 | 97% and 80% by the top testbench (100% and 90% with the lane testbenches) | release-4 |
+| Mutants caught, top | 85% of 30, 70% of 20 | 87% and 90% by the top testbench (93% and 90% with the SRAM port checker) | release-4 |
+| RTL coverage of the top, lines and branches | 90% | 99.2% and 97.6% | release-4 |
+| Equivalence of the final netlists with the RTL | proof | both levels proved, no point left | release-4 (`make equiv-lane equiv-top`) |
+| Scan shift through every chain | all 7 chains | pass, 3,828, 3,828, 83 and 4 x 1,087 flops | release-4 |
+| No unknown control output after reset | four-state run | pass on RTL and placed netlist | release-4 |
 
 The size plan of the specification's floorplan section is corrected by the
 measured design: the lane is about 7,600 cells after synthesis against the
@@ -128,20 +135,21 @@ Known weaknesses, each written in its run record:
 - The mutant draw moved with the gated RTL. By the top testbench alone,
   which is what a release counts and which is locked for this release, the
   top catches 26 of 30 (release 1.0: 28) and the lane 29 of 30 (release
-  1.0: 30), below release 1.0's figures. The new survivors (a match port's
-  gate stuck enabled, a port 1 chip select stuck low, an SPRT step bit)
-  show at no port of the block; the SRAM port clock checker and the wide
-  SPRT step vectors, new extra benches, catch them (pcr_lane-route-3,
-  release-3). Top survivors 3, 9, 105 and 106 and lane survivors 97 and 104
-  are argued to show at no port, without a formal proof.
+  1.0: 30), below release 1.0's figures; the control draws (top 18 of 20,
+  lane 16 of 20) equal them. The new survivors (a match port's gate stuck
+  enabled, a port 1 chip select stuck low, an SPRT step bit) show at no
+  port of the block; the SRAM port clock checker and the wide SPRT step
+  vectors, new extra benches, catch them (pcr_lane-route-3, release-4).
+  Top survivors 3, 9, 105 and 106 and lane survivors 97 and 104 are argued
+  to show at no port, without a formal proof; lane survivors 99 and 105
+  are caught by the lane testbench.
 - A lane reload can wait for the termination controller's bound unit for up
   to 140 cycles when another lane has just found a new best (review finding
   C5, which predates this release). The latency limit of 7 cycles is taken
   to hold without that contention; no test measures it.
 - Metal density is below the kit's tiled minimum (700 um windows, 35%, met5
-  45%) in every window of every layer but one of met4, down to 5.2% on met3
-  and met4. The kit's KLayout deck does not code
-  that rule, so sign-off passes it. Fill must be added over the block before
+  45%) in every window of every layer, down to 5.3% on met3 and met4. The
+  kit's KLayout deck does not code that rule, so sign-off passes it. Fill must be added over the block before
   tape-out (integration notes, section 7).
 - Timing, power and IR through the SRAMs rest on their typical-only views
   with a 10% derate. Their Liberty charges each port's clock edge alike
@@ -149,9 +157,9 @@ Known weaknesses, each written in its run record:
   the modelled figure; what a deselected cycle costs in silicon is not
   known.
 - The scan check shifts only: no capture cycle or ATPG was run.
-- The matcher registers stand 0.442 ns from the mean at ss against the
+- The matcher registers stand 0.456 ns from the mean at ss against the
   0.5 ns allowed, the smallest margin of the clock checks.
-- The hand-off SDC's output slacks lie up to 0.15 ns below sign-off's at ss,
+- The hand-off SDC's output slacks lie up to 0.20 ns below sign-off's at ss,
   for want of the reconvergence credit that the working SDC gets from the
   tree the launching and reference registers share. A parent's register
   shares no tree with the block, so sign-off's output slacks may be
@@ -194,7 +202,7 @@ check. Only its verdict SIGNOFF PASS counts as signed off.
 | `make integration-tables` | The figure tables of the integration notes in `doc/generated`, from the layouts and their sign-off reports (1 minute) |
 
 Build results go to `build/`, which can be a link to a scratch disk. `make
-signoff SIGNOFF_FLAGS=--release` from a clean checkout (run release-3)
-rebuilt both levels and passed every step in 32.6 minutes; `SIGNOFF_FLAGS=--record`
+signoff SIGNOFF_FLAGS=--release` from a clean checkout (run release-4)
+rebuilt both levels and passed every step in 34.3 minutes; `SIGNOFF_FLAGS=--record`
 renews the recorded figures in `runs/signoff.csv` after a change that moves
 them. Release 1.0 stays buildable from its commit fa56766.
