@@ -57,8 +57,8 @@ test-hyp-queue:
 	    rtl/pcr_sram_256x32.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v $(CONTROL_GATE))
 
 test-reg-bridge:
-	$(call control_sim,reg_bridge,tests/unit/reg_bridge_tb.sv rtl/pcr_reg_bridge.v rtl/pcr_regs.v \
-	    rtl/pcr_sync.v rtl/pcr_reset_sync.v $(CONTROL_GATE))
+	$(call control_sim,reg_bridge,tests/unit/reg_bridge_tb.sv rtl/pcr_reg_bridge.v rtl/pcr_regs.v rtl/pcr_revision.v \
+	    rtl/pcr_sync.v rtl/pcr_reset_sync.v tb/models/sky130_fd_sc_hd__conb_1.v $(CONTROL_GATE))
 
 # Four small frames through the whole design
 test-top-smoke:

@@ -236,11 +236,19 @@ module pcr_regs (
     // ------------------------------------------------------------------------
     // Read data
     // ------------------------------------------------------------------------
+    wire [7:0] revision;
+
+    pcr_revision #(
+        .REVISION (8'h01)
+    ) u_revision (
+        .revision (revision)
+    );
+
     reg [31:0] read_value;
 
     always @(*) begin
         case (held_addr)
-            ADDR_ID:             read_value = 32'h50435201;
+            ADDR_ID:             read_value = {24'h504352, revision};
             ADDR_CONTROL:        read_value = {31'd0, control_enable};
             ADDR_STATUS:         read_value = {26'd0, best_valid, stop_code, phase};
             ADDR_FLAGS:          read_value = {30'd0, flag_saturated, flag_overflow};

@@ -99,6 +99,13 @@ proc load_netlist {} {
     read_verilog $::netlist
     link_design $::design
     read_constraints
+
+    # Revision tie cells stay as drawn, so that one metal change flips a bit
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match "*u_revision.*" [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
 }
 
 proc load_stage {stage {corners ""}} {
