@@ -53,3 +53,11 @@ proc pnr_endpoint_instances {ports} {
     }
     lsort -unique $names
 }
+
+# Functional ECO: the routed design takes on a new netlist. Cells and wires
+# that still serve stay where they are, new cells are placed and repaired,
+# and their nets are routed globally; detailed routing follows. Another
+# router must keep every cell that is LOCKED where it stands.
+proc pnr_update_layout {netlist args} {
+    update_layout {*}$args $netlist
+}
