@@ -8,6 +8,7 @@ set out       $::env(FLAT_OUT)
 set lib_dir   $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set sram_dir  $::env(FLAT_VIEWS)
 set lanes     {u_lane0 u_lane1 u_lane2 u_lane3}
+set top_dir   [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "$build/pcr_top"}]
 file mkdir $out
 
 # ----------------------------------------------------------------------------
@@ -21,7 +22,7 @@ foreach lib [glob $sram_dir/sky130_sram_*_TT_1p8V_25C.lib] {
 }
 
 read_verilog $build/pcr_lane/final.v
-read_verilog $build/pcr_top/final.v
+read_verilog $top_dir/final.v
 link_design pcr_top
 
 set ::clock_tree_built 1
@@ -31,7 +32,7 @@ read_sdc constraints/pcr_top.func.sdc
 # Parasitics of both levels
 # ----------------------------------------------------------------------------
 
-read_spef $build/pcr_top/final.$corner.spef
+read_spef $top_dir/final.$corner.spef
 foreach lane $lanes {
     read_spef -path $lane $build/pcr_lane/final.$corner.spef
 }

@@ -1,0 +1,112 @@
+# ----------------------------------------------------------------------------
+# top_eco1.mk   ECO 1 on the base's final top database
+# ----------------------------------------------------------------------------
+
+ECO_DIR   := $(BUILD)/eco1
+ECO_SRC   := $(ECO_DIR)/src
+ECO_FLOW  := flow/eco1/netlist.tcl flow/eco1/layout.tcl flow/fill.tcl flow/final.tcl $(TOP_FLOW)
+ECO_LEFS  := $(patsubst $(TOP_DIR)/lef/%,$(ECO_DIR)/lef/%,$(SRAM_LEFS) $(TOP_LANE_LEF))
+
+.PHONY: eco1-synth eco1-netlist eco1-layout eco1-final eco1-gds
+
+# The layout reads the base's run-time LEFs
+$(ECO_DIR)/lef/%.lef: $(TOP_DIR)/lef/%.lef
+	@mkdir -p $(ECO_DIR)/lef
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL, as the base's
+# ----------------------------------------------------------------------------
+
+eco1-synth: $(ECO_DIR)/synth/netlist.v
+
+$(ECO_DIR)/synth.stamp: eco-source $(LANE_VIEW_LEF) FORCE
+	@$(STAMP) $@ tools/synth.tcl constraints/pcr_top.func.sdc $(ECO_SRC)/rtl/*.v $(RTL_INCLUDES) $(LANE_VIEW_LIB)
+
+$(ECO_DIR)/synth/netlist.v: $(ECO_DIR)/synth.stamp
+	@mkdir -p $(ECO_DIR)/synth
+	$(SYNTH) tools/synth.tcl top=pcr_top out=$(ECO_DIR)/synth \
+	    sdc=constraints/pcr_top.func.sdc threads=$(FLOW_THREADS) \
+	    blackbox=pcr_lane blackbox_lib=$(LANE_VIEW_LIB) \
+	    "files=$$(ls $(ECO_SRC)/rtl/*.v | tr '\n' ' ')" 2>&1 | tee $(ECO_DIR)/synth/log.txt; exit $${PIPESTATUS[0]}
+
+# ----------------------------------------------------------------------------
+# Netlist with the base's chains and spares
+# ----------------------------------------------------------------------------
+
+ECO_BASE_ENV = ECO_BASE_DB=$(TOP_DIR)/final.odb ECO_BASE_NETLIST=$(TOP_DIR)/final.v \
+               ECO_BASE_CHAINS=$(TOP_DIR)/reports/scan_chains.txt ECO_SYNTH=$(ECO_DIR)/synth/netlist.v \
+               ECO_NETLIST=$(ECO_DIR)/netlist.v ECO_CHAINS=$(ECO_DIR)/reports/scan_chains.txt \
+               ECO_REVISION=$(ECO_DIR)/reports/revision.txt
+
+eco1-netlist: $(ECO_DIR)/netlist.v
+
+$(ECO_DIR)/netlist.stamp: $(ECO_DIR)/synth/netlist.v $(TOP_DIR)/final.odb $(ECO_LEFS) FORCE
+	@$(STAMP) $@ $(ECO_DIR)/synth/netlist.v $(TOP_DIR)/final.v $(TOP_DIR)/reports/scan_chains.txt $(ECO_FLOW)
+
+$(ECO_DIR)/netlist.v: $(ECO_DIR)/netlist.stamp
+	@mkdir -p $(ECO_DIR)/reports
+	@mkdir -p $(ECO_DIR)/logs/eco1
+	export $(ECO_BASE_ENV); $(call run_stage,pcr_top,$(ECO_DIR),eco1/netlist)
+
+# ----------------------------------------------------------------------------
+# ECO stage, fill and final database
+# ----------------------------------------------------------------------------
+
+eco1-layout: $(ECO_DIR)/eco.odb
+
+$(ECO_DIR)/eco.stamp: $(ECO_DIR)/netlist.v FORCE
+	@$(STAMP) $@ $(ECO_DIR)/netlist.v $(ECO_DIR)/reports/revision.txt $(TOP_DIR)/final.odb \
+	    $(TOP_DIR)/final.slow.spef $(TOP_DIR)/final.fast.spef $(ECO_FLOW)
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.stamp
+	@mkdir -p $(ECO_DIR)/logs/eco1
+	export $(ECO_BASE_ENV); $(call run_stage,pcr_top,$(ECO_DIR),eco1/layout)
+
+$(ECO_DIR)/fill.stamp: $(ECO_DIR)/eco.odb FORCE
+	@$(STAMP) $@ $(ECO_DIR)/eco.odb $(ECO_FLOW)
+
+$(ECO_DIR)/fill.odb: $(ECO_DIR)/fill.stamp
+	$(call run_stage,pcr_top,$(ECO_DIR),fill)
+
+eco1-final: $(ECO_DIR)/final.odb
+
+$(ECO_DIR)/final.stamp: $(ECO_DIR)/fill.odb FORCE
+	@$(STAMP) $@ $(ECO_DIR)/fill.odb $(ECO_FLOW)
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/final.stamp
+	$(call run_stage,pcr_top,$(ECO_DIR),final)
+
+eco1-gds: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(LANE_DIR)/final.gds flow/stream_gds.py flow/pcr_top/merge_gds.py
+	$(GDS_RUN) -rd def_file=$(ECO_DIR)/final.def -rd gds=$(ECO_DIR)/stream.gds \
+	    -rd "lefs=$(ECO_LEFS)" -rd "cells=$(MACRO_GDS)" \
+	    2>&1 | tee $(ECO_DIR)/logs/gds.log; exit $${PIPESTATUS[0]}
+	klayout -zz -r flow/pcr_top/merge_gds.py -rd top_gds=$(ECO_DIR)/stream.gds -rd gds=$@ \
+	    -rd "cells=$(MACRO_GDS)" 2>&1 | tee -a $(ECO_DIR)/logs/gds.log; exit $${PIPESTATUS[0]}
+
+# ----------------------------------------------------------------------------
+# Checks of the ECO's final top
+# ----------------------------------------------------------------------------
+
+.PHONY: equiv-eco1 flat-timing-eco1 signoff-eco1
+
+# The patched RTL against the ECO's final netlist, lanes and SRAMs at their pins
+equiv-eco1: $(ECO_DIR)/final.odb
+	$(EQUIV_ENV) $(EQUIV_RUN) --box pcr_lane $(EQUIV_MACRO_LIBS) pcr_top $(ECO_DIR)/final.v \
+	    $(ECO_DIR)/synth/stages $(ECO_DIR)/equiv-final $$(ls $(ECO_SRC)/rtl/*.v)
+
+define flat_eco_run
+	@mkdir -p $(CHECKS_OUT)/flat-eco1
+	@FLAT_CORNER=$(1) FLAT_BUILD=$(BUILD) FLAT_TOP=$(ECO_DIR) FLAT_OUT=$(CHECKS_OUT)/flat-eco1/$(1) \
+	    FLAT_VIEWS=$(BUILD)/views $(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS_OUT)/flat-eco1/$(1).log 2>&1; \
+	status=$$?; tail -n 1 $(CHECKS_OUT)/flat-eco1/$(1).log; cat $(CHECKS_OUT)/flat-eco1/$(1)/lane_budgets.txt; exit $$status
+endef
+
+flat-timing-eco1: $(ECO_DIR)/final.odb
+	$(call flat_eco_run,slow)
+	$(call flat_eco_run,fast)
+
+signoff-eco1: eco-source $(ECO_DIR)/final.gds
+	$(SIGNOFF) run signoff/pcr_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pcr_top-eco1
