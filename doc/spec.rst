@@ -492,3 +492,103 @@ shift      1            1              Scan shift at 25 MHz on both clocks
 Clock gates of the type ``sky130_fd_sc_hd__sdlclkp`` switch off lanes, idle
 units, SRAM ports and register banks that hold most of the time, and open
 while ``scan_en`` is high.
+
+Revisions and ECOs
+==================
+
+The block is built so that a later fix can be made on the layout of a
+released revision. The released layout is the base. A fix that changes the
+function is written as a patch to the base's RTL and tests, and is made on the
+base's routed database by a scripted stage, so that the base itself is
+rebuilt unchanged from its own files.
+
+Revision field
+--------------
+
+Bits 7:0 of ``ID`` hold the revision. Each bit comes from a tie cell of its
+own (``sky130_fd_sc_hd__conb_1``) in the wrapper ``pcr_revision``, which
+connects the bit to the cell's high or low output. The cells are kept through
+synthesis and are set dont-touch in the layout, so that no repair merges,
+moves or shares them. A change of one wire and its vias between the two
+outputs of one cell flips one bit. The revisions are given in the following
+table.
+
+========  ==============  ====================================================
+Revision  ``ID``          Layout
+========  ==============  ====================================================
+0x01      ``0x50435201``  Base, releases 1.0 to 1.1 and the base of release 1.2
+0x02      ``0x50435202``  ECO 1 on the base, release 1.2
+========  ==============  ====================================================
+
+Spare cells
+-----------
+
+Spare cells stand in small islands over every region that holds logic, so
+that a fix finds gates near the logic that it changes. An island holds the
+mix of the following table, which covers an inversion, a buffer, the two
+basic gates, an and-or, a multiplexer, a parity bit and two registers.
+
+================================  =====  =====================================
+Cell                              Count  Use
+================================  =====  =====================================
+``sky130_fd_sc_hd__inv_2``        2      Inversion, polarity of a pin
+``sky130_fd_sc_hd__buf_2``        2      Buffer on a moved net
+``sky130_fd_sc_hd__nand2_2``      2      Basic gate
+``sky130_fd_sc_hd__nor2_2``       2      Basic gate
+``sky130_fd_sc_hd__a21oi_2``      1      And-or, an enable on a next state
+``sky130_fd_sc_hd__mux2_2``       1      Select of a register's next value
+``sky130_fd_sc_hd__xor2_2``       1      Count or compare bit
+``sky130_fd_sc_hd__dfrtp_1``      2      Register with the core reset
+``sky130_fd_sc_hd__conb_1``       1      Tie of every island input
+================================  =====  =====================================
+
+Every input of an island is tied low through its tie cell and every output is
+open, so a spare draws only leakage. The logic spares and the tie cell are
+dont-touch. The spare registers are not, because the clock tree builder
+stops on a dont-touch register, and they hold no clock net, so the tree
+leaves them out. Their number is about 1% of a level's placed cells, spread
+over the units in proportion to their cells with at least one island each.
+The islands are created after the first global placement at the centroids of
+each unit's cells on a grid over the unit's region, and are legalized with
+the rest, so no island stands in an empty channel or on a macro. The islands
+of both levels are listed in the integration notes.
+
+ECO procedure
+-------------
+
+An ECO is made in the following steps, each by ``make``.
+
+1. The patch under ``eco/`` is applied to a copy of the base's RTL, testbench,
+   tests and model. The patched copy is what the ECO's sign-off simulates.
+2. The patched RTL is synthesized with the base's script and settings. Its
+   flip-flops become scan flip-flops and are stitched in the base's chain
+   order. Flip-flops that the base lacks join the first chain of their clock
+   ahead of its last flip-flop. The base's spare cells are added as they
+   stand.
+3. The ECO stage reads the base's final database and its extracted
+   parasitics. Metal fill and filler cells are taken out. Revision bits are
+   rewired between the outputs of their tie cells. Every placed base cell is
+   locked, and the router takes on the new netlist, keeping every cell and
+   wire that still serves. A change that fits the spare cells within 150 um
+   of the cells that it replaces is made on those spares, in metal alone.
+   Otherwise the new cells are placed in free sites between the locked cells,
+   and base cells that the new netlist no longer needs stay where they stood,
+   on the nets that they had, with no output on live logic. Timing is
+   repaired on the new cells only, with the base's setup and hold margins,
+   and the changed nets are routed again with antenna repair.
+4. Fill, the final checks, extraction and the GDS follow as for the base.
+5. The ECO has its own sign-off configuration with the same limits, which
+   holds the final layout to the base's cells, places, ports, pins and
+   outline except for the cells that the ECO adds, and the equivalence
+   checker proves the ECO's final netlist equal to the patched RTL.
+
+ECO 1
+-----
+
+ECO 1 corrects the reload of a lane behind a busy bound unit (review finding
+C5). In the base, a lane result waits while the bound unit works on a new
+best, for up to about 140 cycles, and its lane stays idle. After ECO 1 every
+result is applied in the cycle after its capture, whatever the bound unit
+does, and the bound unit catches up with the results that it missed. The
+behaviour is given in the termination controller's section, and revision
+0x02 is read from ``ID``.
