@@ -193,6 +193,7 @@ foreach inst [$block getInsts] {
     if {[dict exists $before $name] || [dict exists $known $name]} continue
     $inst rename eco1_cell_[incr serial]
     lappend added [$inst getName]
+    dict set known [$inst getName] 1
 }
 puts "eco1: [llength $added] cells added, [llength $removed] dead cells kept in place, $resized resized"
 
@@ -209,6 +210,16 @@ detailed_route \
     -verbose 1
 set antenna_nets [check_antennas -report_file $::build_dir/reports/eco.antenna.rpt]
 check_placement -verbose
+
+# Diodes of the router's antenna repair join the ECO's cells
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] || [dict exists $known $name]} continue
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    $inst rename eco1_cell_[incr serial]
+    lappend added [$inst getName]
+    dict set known [$inst getName] 1
+}
 
 # Lists for the record and the frozen comparison
 set channel [open $::build_dir/reports/eco1.cells.txt w]
