@@ -15,7 +15,7 @@ ECO_RTL       = $(sort $(wildcard $(ECO_SRC)/rtl/*.v))
 ECO_MODELS    = $(sort $(wildcard $(ECO_SRC)/tb/models/*.v))
 ECO_GATE      = $(ECO_SRC)/rtl/pcr_clock_gate.v $(ECO_SRC)/tb/models/sky130_fd_sc_hd__sdlclkp_4.v
 
-.PHONY: eco-source eco-bench eco-tests eco-latency eco-frames-check eco-model-checks \
+.PHONY: eco-source eco-bench eco-tests eco-reload-frozen eco-latency eco-frames-check eco-model-checks \
         eco-test-sprt-ctrl eco-test-sprt-ctrl-flow eco-test-reg-bridge eco-test-top-smoke eco-xprop
 
 # ----------------------------------------------------------------------------
@@ -60,6 +60,21 @@ eco-bench: eco-source
 	    fi; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# The copy's run reload_busy on the frozen RTL must fail: the frozen
+# controller holds the reject behind the bound unit far past 7 cycles
+eco-reload-frozen: eco-source
+	@mkdir -p $(ECO_OUT)
+	@$(SIM_RUN) -I rtl $(BENCH_RTL) $(BENCH_MODELS) $(ECO_SRC)/tb/pcr_tb_monitor.sv $(ECO_SRC)/tb/pcr_top_tb.sv \
+	    --top pcr_top_tb +test=reload_busy +period_ns=$(BENCH_PERIOD) > $(ECO_OUT)/reload_frozen.log 2>&1; \
+	grep -h '^FIGURE' $(ECO_OUT)/reload_frozen.log | sed "s/^/    /"; \
+	figure=$$(sed -n 's/^FIGURE reload_busy_cycles //p' $(ECO_OUT)/reload_frozen.log); \
+	if [ "$$(tail -n 1 $(ECO_OUT)/reload_frozen.log)" = "BENCH FAIL" ] && [ -n "$$figure" ] && [ "$$figure" -gt 7 ]; then \
+	    echo "pass  eco1 reload_busy fails on the frozen RTL with $$figure cycles"; \
+	else \
+	    echo "FAIL  eco1 reload_busy did not show the wait on the frozen RTL ($(ECO_OUT)/reload_frozen.log)"; \
+	    exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Unit tests and model checks whose design or test the patch changes
@@ -121,5 +136,5 @@ eco-model-checks: eco-source
 	$(PYTHON) $(ECO_SRC)/tests/unit/frame_model_check.py
 
 eco-tests: eco-test-sprt-ctrl eco-test-sprt-ctrl-flow eco-test-reg-bridge eco-test-top-smoke eco-xprop \
-           eco-latency eco-frames-check eco-model-checks
+           eco-latency eco-frames-check eco-model-checks eco-reload-frozen
 	@echo "make eco-tests: every test of the patched copy passed"
