@@ -66,7 +66,7 @@ index 441a3a5..ea1c74c 100644
  
      assign shadow_select = candidate[1] ? 2'd1 : candidate[2] ? 2'd2 : candidate[3] ? 2'd3 : 2'd0;
 diff --git a/rtl/pcr_sprt_ctrl_bound.v b/rtl/pcr_sprt_ctrl_bound.v
-index 40e73b8..4644613 100644
+index 40e73b8..b188656 100644
 --- a/rtl/pcr_sprt_ctrl_bound.v
 +++ b/rtl/pcr_sprt_ctrl_bound.v
 @@ -47,6 +47,7 @@ module pcr_sprt_ctrl_bound (
@@ -99,31 +99,12 @@ index 40e73b8..4644613 100644
          .scan_en   (scan_en),
          .gated_clk (work_clk)
      );
-@@ -181,181 +188,195 @@ module pcr_sprt_ctrl_bound (
+@@ -181,7 +188,17 @@ module pcr_sprt_ctrl_bound (
              prod_one       <= 1'b1;
              prod_zero      <= 1'b0;
              met            <= 1'b0;
 +            owed           <= 6'd0;
          end else begin
--            case (state)
--                IDLE: begin
--                    if (setup) begin
--                        limit_mantissa <= {confidence, 2'b00};
--                        limit_exponent <= 5'd1;
--                        limit_valid    <= (confidence != 24'd0);
--                        prod_one       <= 1'b1;
--                        prod_zero      <= 1'b0;
--                        met            <= 1'b0;
--                        state          <= N_SQ_ISSUE;
--                    end else if (best_start && limit_valid) begin
--                        best       <= best_count;
--                        power_bits <= result_count;
--                        count      <= 5'd15;
--                        prod_one   <= 1'b1;
--                        prod_zero  <= (best_count == match_count);
--                        state      <= (best_count == match_count) ? CHECK : B_SQ_ISSUE;
--                    end else if (step && limit_valid) begin
--                        state <= STEP_HIGH;
 +            // Owed steps
 +            if (restart || setup) begin
 +                owed <= 6'd0;
@@ -133,7 +114,33 @@ index 40e73b8..4644613 100644
 +                owed <= owed - 6'd1;
 +            end
 +
-+            // A new best restarts the unit from any state with the newest best
+             case (state)
+                 IDLE: begin
+                     if (setup) begin
+@@ -192,14 +209,7 @@ module pcr_sprt_ctrl_bound (
+                         prod_zero      <= 1'b0;
+                         met            <= 1'b0;
+                         state          <= N_SQ_ISSUE;
+-                    end else if (best_start && limit_valid) begin
+-                        best       <= best_count;
+-                        power_bits <= result_count;
+-                        count      <= 5'd15;
+-                        prod_one   <= 1'b1;
+-                        prod_zero  <= (best_count == match_count);
+-                        state      <= (best_count == match_count) ? CHECK : B_SQ_ISSUE;
+-                    end else if (step && limit_valid) begin
++                    end else if (take_step) begin
+                         state <= STEP_HIGH;
+                     end
+                 end
+@@ -356,6 +366,19 @@ module pcr_sprt_ctrl_bound (
+                     state <= IDLE;
+                 end
+             endcase
++
++            // A new best restarts the unit from any state with the newest best. Only
++            // the registers that it loads take it first, so that it stays off the
++            // paths of the others.
 +            if (restart) begin
 +                best       <= best_count;
 +                power_bits <= result_count;
@@ -142,302 +149,6 @@ index 40e73b8..4644613 100644
 +                prod_one   <= 1'b1;
 +                prod_zero  <= (best_count == match_count);
 +                state      <= (best_count == match_count) ? CHECK : B_SQ_ISSUE;
-+            end else begin
-+                case (state)
-+                    IDLE: begin
-+                        if (setup) begin
-+                            limit_mantissa <= {confidence, 2'b00};
-+                            limit_exponent <= 5'd1;
-+                            limit_valid    <= (confidence != 24'd0);
-+                            prod_one       <= 1'b1;
-+                            prod_zero      <= 1'b0;
-+                            met            <= 1'b0;
-+                            state          <= N_SQ_ISSUE;
-+                        end else if (take_step) begin
-+                            state <= STEP_HIGH;
-+                        end
-                     end
--                end
- 
--                // N^3 and the normalized confidence, once per run
--                N_SQ_ISSUE: begin
--                    mul_second <= !mul_second;
--                    if (issue_done) begin
--                        state <= N_SQ_TAKE;
-+                    // N^3 and the normalized confidence, once per run
-+                    N_SQ_ISSUE: begin
-+                        mul_second <= !mul_second;
-+                        if (issue_done) begin
-+                            state <= N_SQ_TAKE;
-+                        end
-                     end
--                end
- 
--                N_SQ_TAKE: begin
--                    square <= product[18:0];
--                    state  <= N_CU_ISSUE;
--                end
-+                    N_SQ_TAKE: begin
-+                        square <= product[18:0];
-+                        state  <= N_CU_ISSUE;
-+                    end
- 
--                N_CU_ISSUE: begin
--                    mul_second <= !mul_second;
--                    if (issue_done) begin
--                        state <= N_CU_TAKE;
-+                    N_CU_ISSUE: begin
-+                        mul_second <= !mul_second;
-+                        if (issue_done) begin
-+                            state <= N_CU_TAKE;
-+                        end
-                     end
--                end
- 
--                N_CU_TAKE: begin
--                    match_cube <= product[27:0];
--                    state      <= LIMIT_NORM;
--                end
-+                    N_CU_TAKE: begin
-+                        match_cube <= product[27:0];
-+                        state      <= LIMIT_NORM;
-+                    end
- 
--                LIMIT_NORM: begin
--                    if (!limit_valid || limit_mantissa[25]) begin
--                        state <= IDLE;
--                    end else begin
--                        limit_mantissa <= {limit_mantissa[24:0], 1'b0};
--                        limit_exponent <= limit_exponent + 5'd1;
-+                    LIMIT_NORM: begin
-+                        if (!limit_valid || limit_mantissa[25]) begin
-+                            state <= IDLE;
-+                        end else begin
-+                            limit_mantissa <= {limit_mantissa[24:0], 1'b0};
-+                            limit_exponent <= limit_exponent + 5'd1;
-+                        end
-                     end
--                end
- 
--                // m = 1 - (b / N)^3
--                B_SQ_ISSUE: begin
--                    mul_second <= !mul_second;
--                    if (issue_done) begin
--                        state <= B_SQ_TAKE;
-+                    // m = 1 - (b / N)^3
-+                    B_SQ_ISSUE: begin
-+                        mul_second <= !mul_second;
-+                        if (issue_done) begin
-+                            state <= B_SQ_TAKE;
-+                        end
-                     end
--                end
- 
--                B_SQ_TAKE: begin
--                    square <= product[18:0];
--                    state  <= B_CU_ISSUE;
--                end
-+                    B_SQ_TAKE: begin
-+                        square <= product[18:0];
-+                        state  <= B_CU_ISSUE;
-+                    end
- 
--                B_CU_ISSUE: begin
--                    mul_second <= !mul_second;
--                    if (issue_done) begin
--                        state <= B_CU_TAKE;
-+                    B_CU_ISSUE: begin
-+                        mul_second <= !mul_second;
-+                        if (issue_done) begin
-+                            state <= B_CU_TAKE;
-+                        end
-                     end
--                end
--
--                B_CU_TAKE: begin
--                    remainder      <= {1'b0, match_cube - product[27:0]};
--                    ratio_mantissa <= 26'd0;
--                    count          <= 5'd25;
--                    state          <= DIVIDE;
--                end
--
--                DIVIDE: begin
--                    remainder      <= div_next;
--                    ratio_mantissa <= {ratio_mantissa[24:0], div_fits};
--                    count          <= count - 5'd1;
--                    if (count == 5'd0) begin
--                        ratio_exponent <= 6'd1;
--                        state          <= RATIO_NORM;
-+
-+                    B_CU_TAKE: begin
-+                        remainder      <= {1'b0, match_cube - product[27:0]};
-+                        ratio_mantissa <= 26'd0;
-+                        count          <= 5'd25;
-+                        state          <= DIVIDE;
-                     end
--                end
--
--                RATIO_NORM: begin
--                    if (ratio_mantissa[25]) begin
--                        count <= 5'd15;
--                        state <= POWER_BIT;
--                    end else begin
--                        ratio_mantissa <= {ratio_mantissa[24:0], 1'b0};
--                        ratio_exponent <= ratio_exponent + 6'd1;
-+
-+                    DIVIDE: begin
-+                        remainder      <= div_next;
-+                        ratio_mantissa <= {ratio_mantissa[24:0], div_fits};
-+                        count          <= count - 5'd1;
-+                        if (count == 5'd0) begin
-+                            ratio_exponent <= 6'd1;
-+                            state          <= RATIO_NORM;
-+                        end
-                     end
--                end
- 
--                // m^k from the top bit of k, squares of 1 skipped
--                POWER_BIT: begin
--                    if (prod_one) begin
--                        if (power_bits[15]) begin
--                            prod_mantissa <= ratio_mantissa;
--                            prod_exponent <= ratio_exponent;
--                            prod_one      <= 1'b0;
-+                    RATIO_NORM: begin
-+                        if (ratio_mantissa[25]) begin
-+                            count <= 5'd15;
-+                            state <= POWER_BIT;
-+                        end else begin
-+                            ratio_mantissa <= {ratio_mantissa[24:0], 1'b0};
-+                            ratio_exponent <= ratio_exponent + 6'd1;
-                         end
--                        power_bits <= {power_bits[14:0], 1'b0};
--                        count      <= count - 5'd1;
--                        if (last_bit) begin
--                            state <= CHECK;
-+                    end
-+
-+                    // m^k from the top bit of k, squares of 1 skipped
-+                    POWER_BIT: begin
-+                        if (prod_one) begin
-+                            if (power_bits[15]) begin
-+                                prod_mantissa <= ratio_mantissa;
-+                                prod_exponent <= ratio_exponent;
-+                                prod_one      <= 1'b0;
-+                            end
-+                            power_bits <= {power_bits[14:0], 1'b0};
-+                            count      <= count - 5'd1;
-+                            if (last_bit) begin
-+                                state <= CHECK;
-+                            end
-+                        end else begin
-+                            mul_second <= !mul_second;
-+                            if (issue_done) begin
-+                                state <= POWER_SQUARE;
-+                            end
-                         end
--                    end else begin
-+                    end
-+
-+                    POWER_SQUARE: begin
-+                        prod_mantissa <= norm_mantissa;
-+                        prod_exponent <= norm_exponent;
-+                        if (power_bits[15]) begin
-+                            state <= POWER_ISSUE;
-+                        end else begin
-+                            power_bits <= {power_bits[14:0], 1'b0};
-+                            count      <= count - 5'd1;
-+                            state      <= last_bit ? CHECK : POWER_BIT;
-+                        end
-+                    end
-+
-+                    POWER_ISSUE: begin
-                         mul_second <= !mul_second;
-                         if (issue_done) begin
--                            state <= POWER_SQUARE;
-+                            state <= POWER_MULT;
-                         end
-                     end
--                end
--
--                POWER_SQUARE: begin
--                    prod_mantissa <= norm_mantissa;
--                    prod_exponent <= norm_exponent;
--                    if (power_bits[15]) begin
--                        state <= POWER_ISSUE;
--                    end else begin
--                        power_bits <= {power_bits[14:0], 1'b0};
--                        count      <= count - 5'd1;
--                        state      <= last_bit ? CHECK : POWER_BIT;
--                    end
--                end
- 
--                POWER_ISSUE: begin
--                    mul_second <= !mul_second;
--                    if (issue_done) begin
--                        state <= POWER_MULT;
--                    end
--                end
--
--                POWER_MULT: begin
--                    prod_mantissa <= norm_mantissa;
--                    prod_exponent <= norm_exponent;
--                    power_bits    <= {power_bits[14:0], 1'b0};
--                    count         <= count - 5'd1;
--                    state         <= last_bit ? CHECK : POWER_BIT;
--                end
--
--                CHECK: begin
--                    met   <= limit_valid && held_at_most;
--                    state <= IDLE;
--                end
--
--                // One more result, P <= P m
--                STEP_HIGH: begin
--                    state <= STEP_TAKE;
--                end
--
--                STEP_TAKE: begin
--                    if (!prod_zero) begin
-+                    POWER_MULT: begin
-                         prod_mantissa <= norm_mantissa;
-                         prod_exponent <= norm_exponent;
-+                        power_bits    <= {power_bits[14:0], 1'b0};
-+                        count         <= count - 5'd1;
-+                        state         <= last_bit ? CHECK : POWER_BIT;
-                     end
--                    met   <= limit_valid && (prod_zero || fresh_at_most);
--                    state <= IDLE;
--                end
--
--                default: begin
--                    state <= IDLE;
--                end
--            endcase
-+
-+                    CHECK: begin
-+                        met   <= limit_valid && held_at_most;
-+                        state <= IDLE;
-+                    end
-+
-+                    // One more result, P <= P m
-+                    STEP_HIGH: begin
-+                        state <= STEP_TAKE;
-+                    end
-+
-+                    STEP_TAKE: begin
-+                        if (!prod_zero) begin
-+                            prod_mantissa <= norm_mantissa;
-+                            prod_exponent <= norm_exponent;
-+                        end
-+                        met   <= limit_valid && (prod_zero || fresh_at_most);
-+                        state <= IDLE;
-+                    end
-+
-+                    default: begin
-+                        state <= IDLE;
-+                    end
-+                endcase
 +            end
          end
      end

@@ -138,3 +138,6 @@ eco-model-checks: eco-source
 eco-tests: eco-test-sprt-ctrl eco-test-sprt-ctrl-flow eco-test-reg-bridge eco-test-top-smoke eco-xprop \
            eco-latency eco-frames-check eco-model-checks eco-reload-frozen
 	@echo "make eco-tests: every test of the patched copy passed"
+
+# The ECO's bench and changed tests run with the base's
+TESTS += eco-bench eco-tests

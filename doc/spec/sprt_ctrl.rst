@@ -130,9 +130,10 @@ Lane results
 Each lane's result is captured at the edge after its ``res_valid`` and held
 until it is applied. A lane with a held result is not loaded. Results are
 applied one per cycle, the oldest first, and results captured at the same edge
-in ascending lane order. While results are counted, a result waits while the
-bound unit is busy, so that each counted result sees the bound of the results
-before it.
+in ascending lane order. In the base layout, while results are counted, a
+result waits while the bound unit is busy, so that each counted result sees
+the bound of the results before it. ECO 1 applies it at once, as given under
+ECO 1 behaviour.
 
 A result is counted in ``RUN`` while no stop by bound or hypothesis limit has
 been taken. A counted result increments ``HYP_COUNT``. A rejected one adds its
@@ -261,3 +262,153 @@ the unit works or is started. The best word loads through a third gate,
 enabled by the result that changes the best and by the clear at ``load_done``.
 The lanes' result counts load through a fourth gate, enabled while any lane
 reports a result.
+
+ECO 1 behaviour
+~~~~~~~~~~~~~~~
+
+In release 1.1 a counted lane result waits while the bound unit works, so a
+reject that arrives while the unit computes another lane's new best keeps its
+lane idle for up to 140 cycles. Release 1.2 applies every result at once and
+owes the bound unit the steps it misses. The change is made as an ECO on the
+frozen layout, and the ID register reads 0x50435202.
+
+Result application
+^^^^^^^^^^^^^^^^^^
+
+Each lane's result is captured at the edge after its ``res_valid`` and is
+applied in the next cycle in which it is the oldest held result, whether or
+not the bound unit works. Results are still applied one per cycle, the oldest
+first, and results captured at the same edge in ascending lane order. A
+counted result updates ``HYP_COUNT``, the sums of the rejected results, the
+best count and the best word in the cycle in which it is applied.
+
+Restart on a new best
+^^^^^^^^^^^^^^^^^^^^^
+
+A counted result that changes the best count starts the bound unit from any
+state, also in the middle of an earlier computation. The unit forms m for the
+new best and P = m^k, where k is the ``HYP_COUNT`` that this result brings,
+and then compares P with the limit. The restart clears the owed steps, since
+m^k already covers every result up to k. A computation that a restart cuts
+short ends there. Only a compare or a step that falls in the restart's own
+cycle still takes effect, and a stop that it sets is also a stop for the new
+best, whose P is lower.
+
+For a best below N a restart takes from 50 cycles (k = 1) to at most 140
+cycles. The shortest case is two products of three cycles each, 26 divide
+cycles, one normalizing cycle, one cycle for each of the 16 bits of k and the
+compare. A best of N goes to the compare at once.
+
+Owed steps
+^^^^^^^^^^
+
+A counted result that does not change the best, counted once a best exists,
+is one step P <= P m. While the unit works, each such result increments a
+6-bit count of owed steps instead. Once the unit is idle it takes the owed
+steps one at a time, three cycles each, and compares P with the limit after
+every step, so each count from the restart on is compared in order. The owed
+steps are given in the following table.
+
+==============================  ==============================================
+Item                            Value
+==============================  ==============================================
+Width                           6 bits, 0 to 63
+Increment                       Counted result with a best, not a new best,
+                                while the unit works or owes a step
+Decrement                       One step taken, every third cycle while idle
+Clear                           Restart on a new best, and the limit setup at
+                                the start of the run
+Saturation                      Holds at 63; a further step is dropped
+==============================  ==============================================
+
+A dropped step leaves P higher than the count gives, which can only delay the
+stop, never bring it forward. The count does not saturate in operation. The
+queue loads a lane at most once every three cycles, because its head register
+is refilled two cycles after each load, and at a restart at most four
+hypotheses are held by the lanes. In the T cycles after a restart at most
+4 + ceil(T / 3) results can therefore be counted, while the unit takes no
+step for up to 140 cycles and then one step every three cycles. The owed
+count is thus at most 4 + ceil(T / 3) - floor((T - 140) / 3) for T of 140
+or more and 4 + ceil(T / 3) below, which never exceeds 52.
+
+The bound unit is busy while it computes, takes a step or owes one. The run
+ends at the triple limit and leaves ``DRAIN_SETTLE`` only once the unit is no
+longer busy, so every owed step is taken before the pose.
+
+Stop by the bound
+^^^^^^^^^^^^^^^^^
+
+The bound unit evaluates the same sequence of P as in release 1.1 for a given
+order of results, one value per counted result. Release 1.1 stops at exactly
+the first count that meets the bound, because no result is applied while the
+unit works. Release 1.2 keeps counting while the unit catches up, and the
+results counted in that time are owed steps. Let k_b be the count of the
+result that set the final best, and k_m the first count from k_b on at which
+P for the final best meets the limit. The stop then comes with a
+``HYP_COUNT`` of at least max(k_b, k_m) and at most max(k_b, k_m) + 52, by
+the bound on the owed count. Results counted after that are discarded, as in
+release 1.1. Against the real-valued k_max the stop therefore comes within 1%
+of k_max or 1 result, whichever is larger, plus up to 52 results, for the
+range of ``CONFIDENCE`` given in the stopping bound section. The stops by the
+hypothesis limit and the triple limit are unchanged.
+
+Reload latency
+^^^^^^^^^^^^^^
+
+A rejected or completed result in cycle 0 reloads its lane as in the queue's
+timing table, with the new hypothesis in ``in_hyp`` at edge 3, whenever the
+head register holds a word and no other result is held. This holds whether or
+not the bound unit works, so the latency is 3 cycles against the
+specification's limit of 7 also behind a new best. Each older result held at
+the same time delays the application by one cycle, and a word that is still
+being refilled into the head register delays the grant by up to two.
+
+The timing table of the controller's arithmetic changes as given in the
+following table.
+
+================================  ============  ======================================
+Work                              Cycles        Effect on results
+================================  ============  ======================================
+Counted result, no best yet       1             None
+Counted result with a best        3             None, a step is owed while busy
+New best, P = m^k                 1, 50 to 140  None, restarts the unit
+Steps                             at most 160   None, the old steps stay in use
+Limit at the start of the run     at most 35    Within ``SETUP``
+================================  ============  ======================================
+
+Verification
+^^^^^^^^^^^^
+
+The top testbench's run ``reload_busy`` uses frame ``reload_busy``, in which
+the first hypothesis (lane 0) completes as the first best and the second
+(lane 1) is rejected a fixed number of matches after it joins, 8 to 48 cycles
+after the new best and so inside its computation. With the edge check opened
+up and ``SPRT_DELTA`` at 1, every later hypothesis up to the sixth completes
+or is rejected after a fixed count, and the steps never change. The run times
+the application of the first, second and sixth result through ``RUN_CYCLES``
+at ``HYP_LIMIT`` 1, 2 and 6, once with ``CONFIDENCE`` at its reset value and
+once at 0, where the bound unit does no work. It takes the reload latency as
+3 cycles plus the difference at ``HYP_LIMIT`` 6, and fails unless the runs
+agree up to the first result, the reject falls in the window, the sixth
+result moved exactly as the second, and the latency is at most 7. The stop
+check of every run allows the 52 results of section 4.
+
+The measured reload latency behind a new best is given in the following
+table.
+
+===============  ===============  ===========================================
+RTL              reload_busy      Run
+===============  ===============  ===========================================
+Release 1.1      29 cycles        ``make eco-reload-frozen``: the patched
+                                  testbench on the frozen RTL, BENCH FAIL
+Release 1.1      29 cycles        The same run on the release 1.1 routed
+                                  netlists of the top and the lane, with the
+                                  PDK's cell models, BENCH FAIL
+Release 1.2      3 cycles         ``make eco-bench``, and the sign-off bench
+                                  of ``build/eco1/design.json`` (figure
+                                  ``bench_reload_busy_cycles``)
+===============  ===============  ===========================================
+
+In release 1.1 the reject of lane 1 comes 25 cycles after lane 0's new best
+and is applied 26 cycles late, when the 50-cycle computation for k = 1 ends.
+A later new best, with a longer computation, gives a longer wait.
