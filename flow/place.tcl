@@ -52,6 +52,10 @@ global_placement -timing_driven {*}$routability -density $::place_density -incre
 estimate_parasitics -placement
 pnr_repair_design_all
 
+# Spare islands join after the chains are stitched, so that no spare flop
+# is on a chain, and before legalization.
+source flow/spares.tcl
+
 set_placement_padding -masters $::padded_masters -left 1 -right 1
 detailed_placement
 source flow/$::design/eco.tcl

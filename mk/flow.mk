@@ -57,7 +57,7 @@ $(LANE_DIR)/floorplan.odb: $(LANE_DIR)/floorplan.stamp
 	$(call run_stage,pcr_lane,$(LANE_DIR),floorplan)
 
 $(LANE_DIR)/place.stamp: $(LANE_DIR)/floorplan.odb FORCE
-	@$(STAMP) $@ $(LANE_DIR)/floorplan.odb flow/place.tcl flow/pcr_lane/eco.tcl $(LANE_FLOW)
+	@$(STAMP) $@ $(LANE_DIR)/floorplan.odb flow/place.tcl flow/spares.tcl flow/pcr_lane/eco.tcl $(LANE_FLOW)
 
 $(LANE_DIR)/place.odb: $(LANE_DIR)/place.stamp
 	$(call run_stage,pcr_lane,$(LANE_DIR),place)
@@ -162,7 +162,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
 	$(call run_stage,pcr_top,$(TOP_DIR),floorplan)
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/floorplan.odb FORCE
-	@$(STAMP) $@ $(TOP_DIR)/floorplan.odb flow/place.tcl flow/pcr_top/eco.tcl $(TOP_FLOW)
+	@$(STAMP) $@ $(TOP_DIR)/floorplan.odb flow/place.tcl flow/spares.tcl flow/pcr_top/eco.tcl $(TOP_FLOW)
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp
 	$(call run_stage,pcr_top,$(TOP_DIR),place)
@@ -308,15 +308,26 @@ runs/images/pcr_top_route.png: $(TOP_DIR)/eco.def $(TOP_LANE_LEF) $(SRAM_LEFS) f
 # Floorplan and scan targets of the placed levels
 # ----------------------------------------------------------------------------
 
-.PHONY: check-floorplan check-floorplan-lane check-floorplan-top
-TESTS += check-floorplan-lane
+.PHONY: check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-bad-spares
+TESTS += check-floorplan-lane check-floorplan-bad-spares
 
 check-floorplan: check-floorplan-lane check-floorplan-top
 
 check-floorplan-lane: $(LANE_DIR)/place.odb
 	$(FLOW_ENV) FLOW_DESIGN=pcr_lane FLOW_BUILD=$(LANE_DIR) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | \
-	    grep -E '^(FAIL|utilization|scan  |check_floorplan)'; exit $${PIPESTATUS[0]}
+	    grep -E '^(FAIL|utilization|scan  |spares  |check_floorplan)'; exit $${PIPESTATUS[0]}
 
 check-floorplan-top: $(TOP_DIR)/place.odb
 	$(FLOW_ENV) FLOW_DESIGN=pcr_top FLOW_BUILD=$(TOP_DIR) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | \
-	    grep -E '^(FAIL|utilization|scan  |check_floorplan)'; exit $${PIPESTATUS[0]}
+	    grep -E '^(FAIL|utilization|scan  |spares  |check_floorplan)'; exit $${PIPESTATUS[0]}
+
+# The island checks seen to fail on a copy of the placed lane with one island
+# broken: an input off its tie, an output connected and a gate left free for
+# repair, each of which must be reported
+check-floorplan-bad-spares: $(LANE_DIR)/place.odb
+	$(FLOW_ENV) FLOW_DESIGN=pcr_lane FLOW_BUILD=$(LANE_DIR) $(PNR_RUN) scripts/spares_fault.tcl \
+	    > $(LANE_DIR)/logs/spares_fault.log 2>&1 || { tail -n 5 $(LANE_DIR)/logs/spares_fault.log; exit 1; }
+	@$(FLOW_ENV) FLOW_DESIGN=pcr_lane FLOW_BUILD=$(LANE_DIR) CHECK_DB=$(LANE_DIR)/spares_fault.odb \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(LANE_DIR)/logs/spares_fault_check.log 2>&1; status=$$?; \
+	grep -E '^(FAIL|check_floorplan)' $(LANE_DIR)/logs/spares_fault_check.log; \
+	[ $$status -ne 0 ] && [ $$(grep -c '^FAIL  spare' $(LANE_DIR)/logs/spares_fault_check.log) -eq 3 ]

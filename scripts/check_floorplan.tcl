@@ -255,6 +255,8 @@ foreach {scan_in clock scan_out} $planned {
     }
 }
 
+# Spare flops are plain flops that stay off the chains, so only scan flops
+# are counted here.
 set scan_flops 0
 foreach inst [$block getInsts] {
     if {[is_scan_flop $inst]} {
@@ -268,6 +270,73 @@ dict for {name count} $seen {
     check {$count == 1} "flop $name is on $count chains"
 }
 puts "scan         $scan_flops flops on [dict size $chains] chains"
+dict for {name count} $seen {
+    check {![string match spare_* $name]} "spare $name is on a chain"
+}
+
+# ----------------------------------------------------------------------------
+# Spare islands
+# ----------------------------------------------------------------------------
+
+set usable 0
+foreach {kind master count} $::spare_mix { incr usable $count }
+
+set islands {}
+set placed_cells 0
+set regions [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^(spare_.+)_tie$} $name -> stem]} { lappend islands $stem }
+    if {[string match spare_* $name]} continue
+    if {[[$inst getMaster] getType] eq "CORE"} { incr placed_cells }
+    set region [spare_region $inst]
+    if {$region ne ""} { dict set regions $region 1 }
+}
+
+# Every island is complete and as drawn: inputs on its own tie net, outputs
+# open, flops clocked, and the gates and tie cell kept from repair.
+set covered [dict create]
+foreach stem $islands {
+    regexp {^spare_(.+)_[0-9]+$} $stem -> region
+    dict set covered $region 1
+    set tie [$block findInst ${stem}_tie]
+    set low [[$tie findITerm LO] getNet]
+    check {[[$tie getMaster] getName] eq $::spare_tie && $low ne "NULL" && [[$tie findITerm HI] getNet] eq "NULL"} \
+        "spare ${stem}_tie is not a $::spare_tie with only LO connected"
+    check {[$tie isDoNotTouch] && [$low isDoNotTouch]} "spare ${stem}_tie or its net is not kept from repair"
+    foreach {kind master count} $::spare_mix {
+        for {set number 1} {$number <= $count} {incr number} {
+            set name ${stem}_${kind}_$number
+            set inst [$block findInst $name]
+            check {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} "spare $name is missing or not a $master"
+            if {$inst eq "NULL"} continue
+            set flop [expr {[$inst findITerm CLK] ne "NULL"}]
+            check {[$inst isDoNotTouch] != $flop} \
+                "spare $name [expr {$flop ? "is a flop kept from repair" : "is not kept from repair"}]"
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND}} continue
+                set pin [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                if {[$iterm getIoType] ne "INPUT"} {
+                    check {$net eq "NULL"} "spare output $name/$pin is connected"
+                } elseif {$pin eq "CLK"} {
+                    check {[clock_root $inst] ne ""} "spare $name/CLK reaches no clock port"
+                } else {
+                    check {$net eq $low} "spare input $name/$pin is not on ${stem}_lo"
+                }
+            }
+        }
+    }
+}
+
+dict for {region present} $regions {
+    check {[dict exists $covered $region]} "region $region has no spare island"
+}
+set spares [expr {[llength $islands] * $usable}]
+check {$spares >= $::spare_share * $placed_cells - $usable} \
+    [format "%d usable spares, under %.0f%% of %d placed cells by more than an island" $spares [expr {100 * $::spare_share}] $placed_cells]
+puts [format "spares       %d islands, %d usable cells, %.2f%% of %d placed cells, %d regions" \
+    [llength $islands] $spares [expr {100.0 * $spares / max($placed_cells, 1)}] $placed_cells [dict size $regions]]
 
 puts "check_floorplan: $::design, $checks checks, $faults failed"
 exit [expr {$faults > 0}]

@@ -21,6 +21,39 @@ set ::corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "sl
 # legalisation keeps a site free on either side of them.
 set ::padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
+# Spare islands for metal-only fixes. Each island holds these 13 usable
+# cells, by kind, cell and count, and one tie cell that holds their inputs.
+# The usable spares make 1% of the placed cells.
+set ::spare_mix {
+    inv   sky130_fd_sc_hd__inv_2   2
+    buf   sky130_fd_sc_hd__buf_2   2
+    nand2 sky130_fd_sc_hd__nand2_2 2
+    nor2  sky130_fd_sc_hd__nor2_2  2
+    a21oi sky130_fd_sc_hd__a21oi_2 1
+    mux2  sky130_fd_sc_hd__mux2_2  1
+    xor2  sky130_fd_sc_hd__xor2_2  1
+    dfrtp sky130_fd_sc_hd__dfrtp_1 2
+}
+set ::spare_share 0.01
+set ::spare_tie   sky130_fd_sc_hd__conb_1
+
+# A register belongs to the region that its name gives: at the top the unit
+# instance, in the lane the first group of ::spare_regions that matches.
+proc spare_region {inst} {
+    if {[$inst findITerm CLK] eq "NULL"} { return "" }
+    set name [$inst getName]
+    if {[info exists ::spare_regions]} {
+        foreach {region patterns} $::spare_regions {
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} { return $region }
+            }
+        }
+        return ""
+    }
+    if {[regexp {^u_([a-z0-9_]+)\.} $name -> unit]} { return $unit }
+    return ""
+}
+
 set_thread_count $::env(FLOW_THREADS)
 
 # Steps that need the router's own commands or options

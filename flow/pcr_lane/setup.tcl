@@ -41,6 +41,14 @@ set ::place_density uniform
 # routes.
 set ::place_routability 1
 
+# Spare regions by register name, the first match taking a register: the
+# residual datapath from the match and hypothesis registers to the squares,
+# and the sequential test with its counters, results and clock gates.
+set ::spare_regions {
+    datapath {in_match* in_hyp* rotation* translation* gen_*}
+    control  {*}
+}
+
 # Clock tree and repair, both corners in one session
 set ::repair_corners {slow fast}
 set ::setup_margin   0.05
