@@ -305,6 +305,17 @@ runs/images/pcr_top_route.png: $(TOP_DIR)/eco.def $(TOP_LANE_LEF) $(SRAM_LEFS) f
 	IMAGE_LEFS="$(SRAM_LEFS) $(TOP_LANE_LEF)" IMAGE_DEF=$< IMAGE_OUT=$@ $(ROUTE_IMAGE_RUN) > $(TOP_DIR)/logs/route_image.log 2>&1
 
 # ----------------------------------------------------------------------------
+# Spare islands
+# ----------------------------------------------------------------------------
+
+# Tables of the spare islands of each final layout, for the specification
+.PHONY: spare-tables
+spare-tables: doc/generated/spares_pcr_top.rst doc/generated/spares_pcr_lane.rst
+
+doc/generated/spares_%.rst: $(BUILD)/%/final.odb scripts/spare_table.py
+	$(PYTHON) scripts/spare_table.py $(BUILD)/$*/final.def $@
+
+# ----------------------------------------------------------------------------
 # Floorplan and scan targets of the placed levels
 # ----------------------------------------------------------------------------
 
