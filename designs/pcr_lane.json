@@ -32,6 +32,7 @@
       "rtl/pcr_reg_bridge.v",
       "rtl/pcr_regs.v",
       "rtl/pcr_reset_sync.v",
+      "rtl/pcr_revision.v",
       "rtl/pcr_sampler.v",
       "rtl/pcr_sprt_ctrl.v",
       "rtl/pcr_sprt_ctrl_bound.v",
