@@ -307,6 +307,20 @@ Both resets together return the whole block to its reset state. What each
 reset alone does to a transfer in flight is given in the Atemoya-PCR
 Specification, section Clocks, resets and modes.
 
+Spare cells and revision
+========================
+
+The hand-off views of release 1.2 are those of ECO 1 on the base layout.
+``ID`` reads 0x50435202, and its revision byte comes from eight tie cells
+(``u_regs.u_revision.g_bit[0..7].u_cell``), which a later metal change can
+rewire. Spare-cell islands stand over the logic of both levels, with every
+input tied low through the island's tie cell and every output open. The
+islands of the top and then those of the lane are given below.
+
+.. include:: generated/spares_pcr_top.rst
+
+.. include:: generated/spares_pcr_lane.rst
+
 Known weaknesses
 ================
 

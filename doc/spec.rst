@@ -550,8 +550,12 @@ leaves them out. Their number is about 1% of a level's placed cells, spread
 over the units in proportion to their cells with at least one island each.
 The islands are created after the first global placement at the centroids of
 each unit's cells on a grid over the unit's region, and are legalized with
-the rest, so no island stands in an empty channel or on a macro. The islands
-of both levels are listed in the integration notes.
+the rest, so no island stands in an empty channel or on a macro. At the
+top, 1% of about 62,000 placed cells gives 48 islands (624 usable cells) over
+13 units, and in the lane 1% of about 9,000 gives 7 islands (91 cells). The
+median distance from an island to its nearest neighbour is about 140 um at
+both levels, so that a fix in the middle of a unit finds an island within
+about 70 um. The islands of both levels are listed in the integration notes.
 
 ECO procedure
 -------------
