@@ -49,10 +49,28 @@ index bb390f3..4b76f24 100644
          .revision (revision)
      );
 diff --git a/rtl/pcr_sprt_ctrl.v b/rtl/pcr_sprt_ctrl.v
-index 441a3a5..ea1c74c 100644
+index 441a3a5..5b59c1d 100644
 --- a/rtl/pcr_sprt_ctrl.v
 +++ b/rtl/pcr_sprt_ctrl.v
-@@ -123,9 +123,10 @@ module pcr_sprt_ctrl (
+@@ -89,6 +89,7 @@ module pcr_sprt_ctrl (
+ 
+     wire        steps_busy;
+     wire        bound_busy;
++    wire        bound_computing;
+     wire        bound_met;
+ 
+     // ------------------------------------------------------------------------
+@@ -101,7 +102,8 @@ module pcr_sprt_ctrl (
+     assign stream_enable = (state == RUN) || (state == DRAIN_FRONT) || (state == DRAIN_SETTLE);
+     assign draw_enable   = (state == RUN) && !discard && !triple_stop;
+     assign load_allow    = (state == RUN) && !discard;
+-    assign run_start     = (state == SETUP) && !steps_busy && !bound_busy;
++    // No step is owed before the run, so the run waits only for the limit
++    assign run_start     = (state == SETUP) && !steps_busy && !bound_computing;
+     assign llr_limit     = cfg_sprt_limit;
+ 
+     // ------------------------------------------------------------------------
+@@ -123,9 +125,10 @@ module pcr_sprt_ctrl (
      assign candidate[2] = pending[2] && !(|(older[2] & pending));
      assign candidate[3] = pending[3] && !(|(older[3] & pending));
  
@@ -65,11 +83,27 @@ index 441a3a5..ea1c74c 100644
      wire       applying  = |apply_now;
  
      assign shadow_select = candidate[1] ? 2'd1 : candidate[2] ? 2'd2 : candidate[3] ? 2'd3 : 2'd0;
+@@ -242,6 +245,7 @@ module pcr_sprt_ctrl (
+         .result_count (count_next),
+         .step         (bound_step),
+         .busy         (bound_busy),
++        .computing    (bound_computing),
+         .met          (bound_met)
+     );
+ 
 diff --git a/rtl/pcr_sprt_ctrl_bound.v b/rtl/pcr_sprt_ctrl_bound.v
-index 40e73b8..b188656 100644
+index 40e73b8..be7dbc3 100644
 --- a/rtl/pcr_sprt_ctrl_bound.v
 +++ b/rtl/pcr_sprt_ctrl_bound.v
-@@ -47,6 +47,7 @@ module pcr_sprt_ctrl_bound (
+@@ -16,6 +16,7 @@ module pcr_sprt_ctrl_bound (
+     input  wire        step,
+ 
+     output wire        busy,
++    output wire        computing,
+     output reg         met
+ );
+ 
+@@ -47,6 +48,7 @@ module pcr_sprt_ctrl_bound (
      reg  [9:0]  best;
      reg  [15:0] power_bits;
      reg  [28:0] remainder;
@@ -77,12 +111,13 @@ index 40e73b8..b188656 100644
  
      // Floating values, mantissa / 2^25 * 2^-exponent
      reg  [25:0] limit_mantissa;
-@@ -59,13 +60,19 @@ module pcr_sprt_ctrl_bound (
+@@ -59,13 +61,20 @@ module pcr_sprt_ctrl_bound (
      reg         prod_one;
      reg         prod_zero;
  
 -    assign busy = (state != IDLE);
-+    assign busy = (state != IDLE) || (owed != 6'd0);
++    assign busy      = (state != IDLE) || (owed != 6'd0);
++    assign computing = (state != IDLE);
 +
 +    // Results counted while the unit works are owed as steps. The count
 +    // saturates, which can only delay the stop.
@@ -99,7 +134,7 @@ index 40e73b8..b188656 100644
          .scan_en   (scan_en),
          .gated_clk (work_clk)
      );
-@@ -181,7 +188,17 @@ module pcr_sprt_ctrl_bound (
+@@ -181,7 +190,17 @@ module pcr_sprt_ctrl_bound (
              prod_one       <= 1'b1;
              prod_zero      <= 1'b0;
              met            <= 1'b0;
@@ -117,7 +152,7 @@ index 40e73b8..b188656 100644
              case (state)
                  IDLE: begin
                      if (setup) begin
-@@ -192,14 +209,7 @@ module pcr_sprt_ctrl_bound (
+@@ -192,14 +211,7 @@ module pcr_sprt_ctrl_bound (
                          prod_zero      <= 1'b0;
                          met            <= 1'b0;
                          state          <= N_SQ_ISSUE;
@@ -133,7 +168,7 @@ index 40e73b8..b188656 100644
                          state <= STEP_HIGH;
                      end
                  end
-@@ -356,6 +366,19 @@ module pcr_sprt_ctrl_bound (
+@@ -356,6 +368,19 @@ module pcr_sprt_ctrl_bound (
                      state <= IDLE;
                  end
              endcase

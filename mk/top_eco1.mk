@@ -110,3 +110,44 @@ flat-timing-eco1: $(ECO_DIR)/final.odb
 
 signoff-eco1: eco-source $(ECO_DIR)/final.gds
 	$(SIGNOFF) run signoff/pcr_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pcr_top-eco1
+
+.PHONY: xprop-netlist-eco1 scan-shift-eco1 clock-check-eco1
+
+# Four-state run of the ECO's final netlist with the patched testbench
+xprop-netlist-eco1: eco-source $(ECO_DIR)/final.odb
+	@mkdir -p $(CHECKS_OUT)
+	@$(SIM_RUN) $(SIM_GATE_FLAGS) $(SIM_CELL_MODELS) $(ECO_DIR)/final.v $(LANE_DIR)/final.v \
+	    $(wildcard tb/models/sky130_sram_*.v) $(ECO_SRC)/tests/xprop/pcr_reset_x_tb.sv --top pcr_reset_x_tb \
+	    > $(CHECKS_OUT)/xprop-netlist-eco1.log 2>&1; \
+	grep -E '^(XPROP|ERROR)' $(CHECKS_OUT)/xprop-netlist-eco1.log | tail -n 5; \
+	grep -qx 'XPROP PASS' $(CHECKS_OUT)/xprop-netlist-eco1.log
+
+# Scan shift through every chain of the ECO's top, whose first chain holds
+# the new registers
+ECO_CHAINS_FILE = $(ECO_DIR)/reports/scan_chains.txt
+
+scan-shift-eco1: $(ECO_DIR)/final.odb
+	@mkdir -p $(CHECKS_OUT)
+	@lane=$$(grep -c . $(LANE_CHAINS)); \
+	lengths="+chain3=$$lane +chain4=$$lane +chain5=$$lane +chain6=$$lane"; \
+	for chain in 0 1 2; do \
+	    lengths="$$lengths +chain$$chain=$$(grep -c "^scan_in\[$$chain\]" $(ECO_CHAINS_FILE))"; \
+	done; \
+	$(SIM_RUN) $(SIM_GATE_FLAGS) $(SIM_CELL_MODELS) $(ECO_DIR)/final.v $(LANE_DIR)/final.v \
+	    $(wildcard tb/models/sky130_sram_*.v) tests/scan/pcr_scan_tb.sv --top pcr_scan_tb $$lengths \
+	    > $(CHECKS_OUT)/scan-shift-eco1.log 2>&1; \
+	grep -E '^(chain|SCAN|ERROR)' $(CHECKS_OUT)/scan-shift-eco1.log; \
+	grep -qx 'SCAN PASS' $(CHECKS_OUT)/scan-shift-eco1.log
+
+# Clock arrivals at the macros and lanes of the ECO's top
+clock-check-eco1: $(ECO_DIR)/final.odb
+	$(FLOW_ENV) FLOW_DESIGN=pcr_top FLOW_BUILD=$(ECO_DIR) FLOW_STAGE=final \
+	    $(PNR_RUN) flow/pcr_top/clock_report.tcl > $(ECO_DIR)/logs/clock_report_final.log 2>&1; \
+	    status=$$?; tail -n 70 $(ECO_DIR)/logs/clock_report_final.log | grep -E '^(corner|  |clock_report)'; exit $$status
+
+# ECO cells against the spares within reach of them
+ECO_REACH_UM := 150
+
+eco-reach: $(ECO_DIR)/final.odb
+	$(PYTHON) scripts/eco_reach.py $(ECO_DIR)/final.def $(ECO_DIR)/reports/eco1.cells.txt $(ECO_REACH_UM) \
+	    | tee $(ECO_DIR)/reports/eco1.reach.txt

@@ -332,6 +332,7 @@ count is thus at most 4 + ceil(T / 3) - floor((T - 140) / 3) for T of 140
 or more and 4 + ceil(T / 3) below, which never exceeds 52.
 
 The bound unit is busy while it computes, takes a step or owes one. The run
+starts in ``SETUP`` once the limit is computed, since no step is owed then. The run
 ends at the triple limit and leaves ``DRAIN_SETTLE`` only once the unit is no
 longer busy, so every owed step is taken before the pose.
 
