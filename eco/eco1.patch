@@ -49,7 +49,7 @@ index bb390f3..4b76f24 100644
          .revision (revision)
      );
 diff --git a/rtl/pcr_sprt_ctrl.v b/rtl/pcr_sprt_ctrl.v
-index 441a3a5..5b59c1d 100644
+index 441a3a5..02f5c10 100644
 --- a/rtl/pcr_sprt_ctrl.v
 +++ b/rtl/pcr_sprt_ctrl.v
 @@ -89,6 +89,7 @@ module pcr_sprt_ctrl (
@@ -83,8 +83,14 @@ index 441a3a5..5b59c1d 100644
      wire       applying  = |apply_now;
  
      assign shadow_select = candidate[1] ? 2'd1 : candidate[2] ? 2'd2 : candidate[3] ? 2'd3 : 2'd0;
-@@ -242,6 +245,7 @@ module pcr_sprt_ctrl (
-         .result_count (count_next),
+@@ -238,10 +241,11 @@ module pcr_sprt_ctrl (
+         .match_count  (match_count),
+         .confidence   (cfg_confidence),
+         .best_start   (bound_best),
+-        .best_count   (apply_inliers),
+-        .result_count (count_next),
++        .best_count   (best_count),
++        .result_count (hyp_count),
          .step         (bound_step),
          .busy         (bound_busy),
 +        .computing    (bound_computing),
@@ -92,7 +98,7 @@ index 441a3a5..5b59c1d 100644
      );
  
 diff --git a/rtl/pcr_sprt_ctrl_bound.v b/rtl/pcr_sprt_ctrl_bound.v
-index 40e73b8..be7dbc3 100644
+index 40e73b8..6515a1e 100644
 --- a/rtl/pcr_sprt_ctrl_bound.v
 +++ b/rtl/pcr_sprt_ctrl_bound.v
 @@ -16,6 +16,7 @@ module pcr_sprt_ctrl_bound (
@@ -103,25 +109,27 @@ index 40e73b8..be7dbc3 100644
      output reg         met
  );
  
-@@ -47,6 +48,7 @@ module pcr_sprt_ctrl_bound (
+@@ -47,6 +48,8 @@ module pcr_sprt_ctrl_bound (
      reg  [9:0]  best;
      reg  [15:0] power_bits;
      reg  [28:0] remainder;
 +    reg  [5:0]  owed;
++    reg         restart;
  
      // Floating values, mantissa / 2^25 * 2^-exponent
      reg  [25:0] limit_mantissa;
-@@ -59,13 +61,20 @@ module pcr_sprt_ctrl_bound (
+@@ -59,13 +62,21 @@ module pcr_sprt_ctrl_bound (
      reg         prod_one;
      reg         prod_zero;
  
 -    assign busy = (state != IDLE);
-+    assign busy      = (state != IDLE) || (owed != 6'd0);
++    assign busy      = (state != IDLE) || (owed != 6'd0) || restart;
 +    assign computing = (state != IDLE);
 +
++    // A new best restarts the unit in the next cycle, from the best count and
++    // the hypothesis count that it left in the controller's registers.
 +    // Results counted while the unit works are owed as steps. The count
 +    // saturates, which can only delay the stop.
-+    wire restart   = best_start && limit_valid;
 +    wire owe       = step && limit_valid;
 +    wire take_step = (state == IDLE) && !setup && !restart && (owe || (owed != 6'd0));
  
@@ -130,19 +138,24 @@ index 40e73b8..be7dbc3 100644
      pcr_clock_gate u_clock_gate (
          .clk       (clk),
 -        .enable    (setup | ((best_start | step) & limit_valid) | busy),
-+        .enable    (setup | restart | owe | busy),
++        .enable    (setup | (best_start & limit_valid) | owe | busy),
          .scan_en   (scan_en),
          .gated_clk (work_clk)
      );
-@@ -181,7 +190,17 @@ module pcr_sprt_ctrl_bound (
+@@ -181,7 +192,22 @@ module pcr_sprt_ctrl_bound (
              prod_one       <= 1'b1;
              prod_zero      <= 1'b0;
              met            <= 1'b0;
 +            owed           <= 6'd0;
++            restart        <= 1'b0;
          end else begin
++            restart <= best_start && limit_valid;
++
 +            // Owed steps
-+            if (restart || setup) begin
++            if (setup) begin
 +                owed <= 6'd0;
++            end else if (restart) begin
++                owed <= {5'd0, owe};
 +            end else if (owe && !take_step && (owed != 6'h3f)) begin
 +                owed <= owed + 6'd1;
 +            end else if (!owe && take_step) begin
@@ -152,7 +165,7 @@ index 40e73b8..be7dbc3 100644
              case (state)
                  IDLE: begin
                      if (setup) begin
-@@ -192,14 +211,7 @@ module pcr_sprt_ctrl_bound (
+@@ -192,14 +218,7 @@ module pcr_sprt_ctrl_bound (
                          prod_zero      <= 1'b0;
                          met            <= 1'b0;
                          state          <= N_SQ_ISSUE;
@@ -168,7 +181,7 @@ index 40e73b8..be7dbc3 100644
                          state <= STEP_HIGH;
                      end
                  end
-@@ -356,6 +368,19 @@ module pcr_sprt_ctrl_bound (
+@@ -356,6 +375,19 @@ module pcr_sprt_ctrl_bound (
                      state <= IDLE;
                  end
              endcase

@@ -285,11 +285,15 @@ best count and the best word in the cycle in which it is applied.
 Restart on a new best
 ^^^^^^^^^^^^^^^^^^^^^
 
-A counted result that changes the best count starts the bound unit from any
-state, also in the middle of an earlier computation. The unit forms m for the
-new best and P = m^k, where k is the ``HYP_COUNT`` that this result brings,
-and then compares P with the limit. The restart clears the owed steps, since
-m^k already covers every result up to k. A computation that a restart cuts
+A counted result that changes the best count restarts the bound unit in the
+next cycle from any state, also in the middle of an earlier computation. The
+unit reads the new best count and the ``HYP_COUNT`` k that this result
+brought from the controller's registers, forms m for the new best and
+P = m^k, and then compares P with the limit. The restart sets the owed steps
+to the one result that may be counted in its own cycle, since m^k already
+covers every result up to k. The restart is registered so that the compare
+of a result's count with the best count does not reach every register of the
+unit in the cycle in which the result is applied. A computation that a restart cuts
 short ends there. Only a compare or a step that falls in the restart's own
 cycle still takes effect, and a stop that it sets is also a stop for the new
 best, whose P is lower.
@@ -316,8 +320,8 @@ Width                           6 bits, 0 to 63
 Increment                       Counted result with a best, not a new best,
                                 while the unit works or owes a step
 Decrement                       One step taken, every third cycle while idle
-Clear                           Restart on a new best, and the limit setup at
-                                the start of the run
+Clear                           Limit setup at the start of the run, and a
+                                restart, which keeps a step of its own cycle
 Saturation                      Holds at 63; a further step is dropped
 ==============================  ==============================================
 
@@ -331,9 +335,9 @@ step for up to 140 cycles and then one step every three cycles. The owed
 count is thus at most 4 + ceil(T / 3) - floor((T - 140) / 3) for T of 140
 or more and 4 + ceil(T / 3) below, which never exceeds 52.
 
-The bound unit is busy while it computes, takes a step or owes one. The run
-starts in ``SETUP`` once the limit is computed, since no step is owed then. The run
-ends at the triple limit and leaves ``DRAIN_SETTLE`` only once the unit is no
+The bound unit is busy while it computes, takes a step or owes one. The
+run starts in ``SETUP`` once the limit is computed, since no step is owed
+then. The run ends at the triple limit and leaves ``DRAIN_SETTLE`` only once the unit is no
 longer busy, so every owed step is taken before the pose.
 
 Stop by the bound
@@ -372,7 +376,7 @@ Work                              Cycles        Effect on results
 ================================  ============  ======================================
 Counted result, no best yet       1             None
 Counted result with a best        3             None, a step is owed while busy
-New best, P = m^k                 1, 50 to 140  None, restarts the unit
+New best, P = m^k                 1 + 50 to 140 None, restarts the unit
 Steps                             at most 160   None, the old steps stay in use
 Limit at the start of the run     at most 35    Within ``SETUP``
 ================================  ============  ======================================
