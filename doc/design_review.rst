@@ -194,10 +194,10 @@ testbench cover it.
        another lane's reject then waits for it, so its reload takes far more
        than 7 cycles. This predates release 1.1.
      - Minor
-     - None in this release. The queue's timing table states the reload
-       latency with the bound unit free, and the limit of 7 cycles is taken
-       to hold without contention, which a busy bound unit is.
-     - Open: no test measures the reload behind a busy bound unit
+     - Fixed in release 1.2 by ECO 1: every result is applied at once and
+       the bound unit is owed the steps that it misses (D-table below).
+     - Bench run ``reload_busy``: 29 cycles on the base RTL (fails), 3 on
+       ECO 1 (sign-off goal ``bench_reload_busy_cycles`` at most 7)
    * - C6
      - The text asked the enable to be stable from the falling edge and
        described every enable as a register through a multiplexer and an OR
@@ -221,3 +221,133 @@ testbench cover it.
        balancing and that the matcher's registers are a latency target met
        within about 0.1 ns.
      - Sign-off check ``clocks``: port registers within 0.463 ns of the mean at ss (limit 0.5)
+
+Release 1.2 spares and ECO 1
+----------------------------
+
+The spare cells, the revision field, the ECO procedure and ECO 1's
+behaviour were reviewed in the same way, by a reviewer with only the
+requirements and the changed specification. The reviewer worked the spare
+counts, density and power, the revision field through synthesis, scan and
+equivalence, a new best in every phase of the bound unit's computation and in
+the cycle of a compare or a step, the owed-step limit, a frame at the triple
+limit with owed steps, a best equal to N and the reload latency, and found no
+fault there. The findings are given in the following table. The text was
+corrected as given. ECO 1's restart was registered after the review, for
+timing, and that change was not reviewed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A resynthesized netlist lacks the base's tree, repair buffers and
+       cell names, so taking it on would leave the clock tree dead and the
+       chain order without a name map.
+     - Serious
+     - The text now states that the router pairs registers by name and
+       proves the other nets equal to the base's, so unchanged cones, the
+       tree and the buffers are kept, and that the chains follow the base's
+       chain list by register name.
+     - Frozen check of ``pcr_top-eco1`` (no base cell moved or removed),
+       ``make equiv-eco1``, ``make clock-check-eco1``, ``make scan-shift-eco1``
+   * - D2
+     - The base of release 1.2 adds cells to release 1.1 yet reads the same
+       ``ID``, and the interface's reset value was that of the ECO only.
+     - Moderate
+     - The revision table names the base of 1.2 and says that it is told
+       apart by its release commit. The interface gives ``ID`` for both
+       layouts.
+     - Locked bench (base, 0x50435201) and the ECO's bench (0x50435202)
+   * - D3
+     - Synthesis could fold a tie's constant into the ``ID`` multiplexer,
+       leaving the tie unloaded so that a metal change flips nothing.
+     - Moderate
+     - The tie cells are library instances under a keep attribute, whose
+       outputs synthesis treats as opaque. The text says so.
+     - ECO 1 flips bits 0 and 1 in metal and the ECO's bench reads
+       0x50435202 on the final netlist (sign-off ``gatesim``)
+   * - D4
+     - Spare registers have no scan pins, 152 of them have a constant clock
+       and reset, and one tie drives 26 pins.
+     - Moderate
+     - The text states that spare registers stay off the chains and that a
+       scanned ECO register is a new scan flip-flop, as in ECO 1. No change to
+       the tie.
+     - Base sign-off ``electrical``, ``constrained`` and ``crossings``;
+       ``make scan-shift``
+   * - D5
+     - "Within reach" had no reference point, and the distance between
+       islands was understated.
+     - Moderate
+     - Reach is defined per new gate, 150 um Manhattan to an unused spare of
+       its type. The spacing figure is corrected to about 100 um.
+     - ``make eco-reach``
+   * - D6
+     - A dead cell could float, load a new driver or drive live logic.
+     - Moderate
+     - Dead cells keep every input on its old net and an output only on a net
+       with no other driver. No register is dead in ECO 1.
+     - Sign-off ``structure`` (no undriven net, no net with two drivers) and
+       ``lvs`` of ``pcr_top-eco1``
+   * - D7
+     - The allowed differences of the frozen comparison were not listed, and
+       filler cells would fail it.
+     - Moderate
+     - The text lists them: the ECO's cells, its new registers and the filler
+       cells.
+     - Frozen check of ``pcr_top-eco1``
+   * - D8
+     - New bests that arrive while the unit catches up restart it again, so
+       against release 1.1 the stop can come more than 52 results late.
+     - Moderate
+     - No change to the design. The bound of 52 holds from the result that
+       set the final best, as stated, and results counted while the unit
+       catches up may bring a better best that release 1.1 never sees. The
+       text says so at the stop.
+     - Stop check of every bench run (52 results past the final best)
+   * - D9
+     - The run ``reload_busy`` adds a measured difference to an assumed 3
+       cycles.
+     - Moderate
+     - No change. The 3 cycles are measured at the lane ports by
+       ``make latency``, and ``reload_busy`` measures the difference that a
+       busy bound unit adds.
+     - ``make latency`` (3 cycles), ``reload_busy``
+   * - D10
+     - With ``CONFIDENCE`` 0 a best of N would stop by bound; a best of 0
+       needs a 27-bit quotient.
+     - Minor
+     - No change. A restart needs a limit, so c = 0 does no work; a best of 0
+       gives q = 2^26 - 1. The text states both.
+     - ``make eco-tests`` (controller flow test)
+   * - D11
+     - Owed steps are still taken after a stop, which can lengthen the drain
+       by about 156 cycles.
+     - Minor
+     - None in ECO 1. The drain waits for them and the pose is unchanged.
+     - Open: no test measures the drain with owed steps
+   * - D12
+     - A new register on a clock leaf raises its slew and moves its sinks.
+     - Minor
+     - No change. ECO 1's seven registers sit on the bound unit's gated
+       clock.
+     - Sign-off ``clocks`` and ``slack`` of ``pcr_top-eco1``, flat timing
+   * - D13
+     - Stale base text in the controller's table and the queue's timing
+       condition, and the stop's 1% statement.
+     - Minor
+     - The base's table is labelled, the queue's condition and the stop
+       statement name ECO 1.
+     - Text
+   * - D14
+     - Spare and dead cells serve no present function, and raise the lane's
+       utilization.
+     - Minor
+     - The text gives their reason and their share of utilization.
+     - ``make check-floorplan``

@@ -58,7 +58,9 @@ and records it in ``STATUS.STOP``.
   1 - p is the ``CONFIDENCE`` register. This is the bound k_max of RANSAC for
   confidence p. The controller evaluates the left side in fixed point as given
   in section 4.8, and the stop may come up to 1% of k_max (at least 1 result)
-  early or late against the exact real-valued bound.
+  early or late against the exact real-valued bound. After ECO 1 it may come
+  up to 52 more results late, counted from the result that set the final
+  best, as the termination controller's section gives.
 * Hypothesis limit. k reaches ``HYP_LIMIT``.
 * Triple limit. The number of triple attempts reaches ``TRIPLE_LIMIT``. A
   triple attempt is a triple that completes the edge check, or one that is
@@ -516,9 +518,16 @@ table.
 ========  ==============  ====================================================
 Revision  ``ID``          Layout
 ========  ==============  ====================================================
-0x01      ``0x50435201``  Base, releases 1.0 to 1.1 and the base of release 1.2
+0x01      ``0x50435201``  Releases 1.0 and 1.1, and the base layout of 1.2
 0x02      ``0x50435202``  ECO 1 on the base, release 1.2
 ========  ==============  ====================================================
+
+The base layout of release 1.2 adds the spare cells and the revision's tie
+cells to the function of release 1.1, and is signed off on its own. It reads
+the same ``ID`` as release 1.1, and is told apart by its release commit. The
+tie cells are instances of a library cell held by a keep attribute, so
+synthesis treats their outputs as opaque and the read multiplexer takes each
+bit from a tie output.
 
 Spare cells
 -----------
@@ -543,7 +552,10 @@ Cell                              Count  Use
 ================================  =====  =====================================
 
 Every input of an island is tied low through its tie cell and every output is
-open, so a spare draws only leakage. The logic spares and the tie cell are
+open, so a spare draws only leakage. The spares serve the function of later
+ECOs and no logic of the present one. Their registers are plain reset
+flip-flops and stay off the scan chains, so an ECO register that must be
+scanned is a new scan flip-flop. The logic spares and the tie cell are
 dont-touch. The spare registers are not, because the clock tree builder
 stops on a dont-touch register, and they hold no clock net, so the tree
 leaves them out. Their number is about 1% of a level's placed cells, spread
@@ -554,8 +566,8 @@ the rest, so no island stands in an empty channel or on a macro. At the
 top, 1% of about 62,000 placed cells gives 48 islands (624 usable cells) over
 13 units, and in the lane 1% of about 9,000 gives 7 islands (91 cells). The
 median distance from an island to its nearest neighbour is about 140 um at
-both levels, so that a fix in the middle of a unit finds an island within
-about 70 um. The islands of both levels are listed in the integration notes.
+both levels, so that a fix between two islands finds one within about
+100 um. The spares add about 0.5 points to each level's utilization. The islands of both levels are listed in the integration notes.
 
 ECO procedure
 -------------
@@ -573,18 +585,28 @@ An ECO is made in the following steps, each by ``make``.
    parasitics. Metal fill and filler cells are taken out. Revision bits are
    rewired between the outputs of their tie cells. Every placed base cell is
    locked, and the router takes on the new netlist, keeping every cell and
-   wire that still serves. A change that fits the spare cells within 150 um
-   of the cells that it replaces is made on those spares, in metal alone.
-   Otherwise the new cells are placed in free sites between the locked cells,
-   and base cells that the new netlist no longer needs stay where they stood,
-   on the nets that they had, with no output on live logic. Timing is
+   wire that still serves. The router pairs registers, blocks and ports by
+   name and proves the other nets of the new netlist equal to nets of the
+   base, so the base's clock tree, repair buffers and gates are kept wherever
+   their function is unchanged, and only the cones whose function changed get
+   new gates. A change is within reach of the spares when each of its new
+   gates finds an unused spare of its type within 150 um (Manhattan, centre to
+   centre) of the gate's place. Such a change is made on those spares, in
+   metal alone. Otherwise the new cells are placed in free sites between the
+   locked cells, and base cells that the new netlist no longer needs stay
+   where they stood, with each input on the net that it had and an output
+   only on a net that has no other driver, so no dead cell drives live logic. Timing is
    repaired on the new cells only, with the base's setup and hold margins,
    and the changed nets are routed again with antenna repair.
 4. Fill, the final checks, extraction and the GDS follow as for the base.
 5. The ECO has its own sign-off configuration with the same limits, which
    holds the final layout to the base's cells, places, ports, pins and
-   outline except for the cells that the ECO adds, and the equivalence
-   checker proves the ECO's final netlist equal to the patched RTL.
+   outline. The allowed differences are the cells that the ECO adds (its
+   gates, repair buffers and antenna diodes, named ``eco1_cell_*``, and its
+   new registers, under the RTL's names) and the filler cells, which the fill
+   stage places anew around them. No base cell may move, change or go. The
+   equivalence checker proves the ECO's final netlist equal to the patched
+   RTL.
 
 ECO 1
 -----

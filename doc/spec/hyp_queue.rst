@@ -94,8 +94,9 @@ Timing
 ~~~~~~
 
 The reload latency of a lane is given in the following table, for a lane
-result in cycle 0 with a word in the head register, the bound unit of the
-controller free and no other result waiting.
+result in cycle 0 with a word in the head register and no other result
+waiting. In the base layout the bound unit of the controller must also be
+free. After ECO 1 it may be busy.
 
 =======  ============================================================
 When     Event

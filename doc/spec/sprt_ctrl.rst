@@ -237,7 +237,9 @@ stop a run with a best ratio below about 0.01 more than 1% early.
 Timing
 ~~~~~~
 
-The cycle counts of the arithmetic are given in the following table.
+The cycle counts of the arithmetic in the base layout are given in the
+following table. ECO 1 changes the new best's row, as given under ECO 1
+behaviour.
 
 ================================  ============  ======================================
 Work                              Cycles        Effect on results
@@ -298,7 +300,10 @@ short ends there. Only a compare or a step that falls in the restart's own
 cycle still takes effect, and a stop that it sets is also a stop for the new
 best, whose P is lower.
 
-For a best below N a restart takes from 50 cycles (k = 1) to at most 140
+A restart and owed steps need a limit, so with ``CONFIDENCE`` 0 the unit
+does no work, as before. A best of 0 gives the quotient q = 2^26 - 1, the
+largest that the 26 divide cycles can form, so m stays just below 1 and no
+stop follows from it. For a best below N a restart takes from 50 cycles (k = 1) to at most 140
 cycles. The shortest case is two products of three cycles each, 26 divide
 cycles, one normalizing cycle, one cycle for each of the 16 bits of k and the
 compare. A best of N goes to the compare at once.
