@@ -223,7 +223,7 @@ testbench cover it.
      - Sign-off check ``clocks``: port registers within 0.463 ns of the mean at ss (limit 0.5)
 
 Release 1.2 spares and ECO 1
-----------------------------
+============================
 
 The spare cells, the revision field, the ECO procedure and ECO 1's
 behaviour were reviewed in the same way, by a reviewer with only the

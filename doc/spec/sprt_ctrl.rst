@@ -381,7 +381,7 @@ Work                              Cycles        Effect on results
 ================================  ============  ======================================
 Counted result, no best yet       1             None
 Counted result with a best        3             None, a step is owed while busy
-New best, P = m^k                 1 + 50 to 140 None, restarts the unit
+New best, P = m^k                 51 to 141     None, restarts the unit
 Steps                             at most 160   None, the old steps stay in use
 Limit at the start of the run     at most 35    Within ``SETUP``
 ================================  ============  ======================================
