@@ -43,7 +43,9 @@ ci:
 # netlist, floorplan and scan targets of both levels, clock arrivals at the
 # macros and lanes, flat timing of the top with its lanes at both corners,
 # the scan shift through every chain, the matcher input paths, and the
-# hand-off views gathered and read back
+# hand-off views gathered and read back. ECO 1 follows the base's levels with
+# its own sign-off and the same checks of its top, and its top is the one
+# handed off.
 .PHONY: signoff signoff-lane signoff-top
 signoff-lane: gds-lane views-lane
 	$(SIGNOFF) run signoff/pcr_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pcr_lane
@@ -55,5 +57,6 @@ signoff-top: gds-top
 	$(SIGNOFF) run signoff/pcr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pcr_top
 
 signoff:
-	scripts/run_steps.sh signoff-lane signoff-top equiv-lane equiv-top equiv-fault-lane test xprop-netlist \
-	    check-floorplan clock-check-top flat-timing scan-shift matcher-paths handoff-check
+	scripts/run_steps.sh signoff-lane signoff-top signoff-eco1 equiv-lane equiv-top equiv-eco1 equiv-fault-lane \
+	    test xprop-netlist xprop-netlist-eco1 check-floorplan clock-check-top clock-check-eco1 flat-timing \
+	    flat-timing-eco1 scan-shift scan-shift-eco1 matcher-paths eco-reach handoff-check

@@ -8,6 +8,12 @@ HANDOFF_DESIGNS := pcr_top pcr_lane
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := slow typical fast
 
+# Release 1.2 hands off ECO 1 on the base top, with the base lane
+HANDOFF_TOP_DIR ?= $(ECO_DIR)
+HANDOFF_TOP_RTL  = $$(ls $(ECO_SRC)/rtl/*.v)
+HANDOFF_FLAT    := $(CHECKS_OUT)/flat-eco1
+handoff_dir      = $(if $(filter pcr_top,$(1)),$(HANDOFF_TOP_DIR),$(BUILD)/$(1))
+
 .PHONY: handoff handoff-sdc handoff-check handoff-check-bad-sdc integration-tables
 
 # ----------------------------------------------------------------------------
@@ -17,10 +23,10 @@ HANDOFF_CORNERS := slow typical fast
 # Each session also leaves the clock arrivals at the registers (.clocks) and
 # the port slacks under the working SDC (.slack) beside its SDC.
 define handoff_sdc_rule
-$(HANDOFF_TIMING)/$(1).$(2).$(3).sdc: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/views/$(1).lef \
+$(HANDOFF_TIMING)/$(1).$(2).$(3).sdc: $(call handoff_dir,$(1))/final.odb $(call handoff_dir,$(1))/views/$(1).lef \
         constraints/$(1).$(2).sdc scripts/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_TIMING)
-	$$(FLOW_ENV) FLOW_DESIGN=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_CORNER=$(3) HANDOFF_MODE=$(2) \
+	$$(FLOW_ENV) FLOW_DESIGN=$(1) FLOW_BUILD=$(call handoff_dir,$(1)) FLOW_CORNER=$(3) HANDOFF_MODE=$(2) \
 	    HANDOFF_OUT=$(HANDOFF_TIMING) $$(PNR_RUN) scripts/handoff_sdc.tcl \
 	    > $(HANDOFF_TIMING)/$(1).$(2).$(3).log 2>&1 || { tail -n 20 $(HANDOFF_TIMING)/$(1).$(2).$(3).log; exit 1; }
 endef
@@ -41,12 +47,16 @@ FLAT_INPUTS := $(TOP_DIR)/final.odb $(LANE_DIR)/final.odb scripts/flat_timing.tc
 $(CHECKS_OUT)/flat/%/lane_budgets.txt: $(FLAT_INPUTS)
 	$(call flat_run,$*)
 
+$(HANDOFF_FLAT)/%/lane_budgets.txt: $(HANDOFF_TOP_DIR)/final.odb $(LANE_DIR)/final.odb scripts/flat_timing.tcl
+	$(call flat_eco_run,$*)
+
 # ----------------------------------------------------------------------------
 # Gathering
 # ----------------------------------------------------------------------------
 
-HANDOFF_INPUTS := $(TOP_VIEW_LEF) $(LANE_VIEW_LEF) $(TOP_DIR)/final.gds $(LANE_DIR)/final.gds $(HANDOFF_SDC) \
-                  $(CHECKS_OUT)/flat/slow/lane_budgets.txt $(CHECKS_OUT)/flat/fast/lane_budgets.txt
+HANDOFF_INPUTS := $(HANDOFF_TOP_DIR)/views/pcr_top.lef $(LANE_VIEW_LEF) $(HANDOFF_TOP_DIR)/final.gds \
+                  $(LANE_DIR)/final.gds $(HANDOFF_SDC) \
+                  $(HANDOFF_FLAT)/slow/lane_budgets.txt $(HANDOFF_FLAT)/fast/lane_budgets.txt
 
 # RTL of a level, paths from the repository's root
 define rtl_list
@@ -58,21 +68,22 @@ handoff: $(HANDOFF_DIR)/MANIFEST
 
 $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_INPUTS) $(TOP_RTL) $(RTL_INCLUDES)
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/flat
-	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/pcr_top.gds
+	cp $(HANDOFF_TOP_DIR)/final.gds $(HANDOFF_DIR)/pcr_top.gds
 	cp $(LANE_DIR)/final.gds $(HANDOFF_DIR)/pcr_lane.gds
-	for design in $(HANDOFF_DESIGNS); do \
-	    cp $(BUILD)/$$design/views/$$design.lef $(BUILD)/$$design/views/$${design}_*.lib $(HANDOFF_DIR)/ && \
-	    cp $(BUILD)/$$design/final.v $(HANDOFF_DIR)/$$design.v && \
+	for pair in pcr_top:$(HANDOFF_TOP_DIR) pcr_lane:$(LANE_DIR); do \
+	    design=$${pair%%:*}; dir=$${pair#*:}; \
+	    cp $$dir/views/$$design.lef $$dir/views/$${design}_*.lib $(HANDOFF_DIR)/ && \
+	    cp $$dir/final.v $(HANDOFF_DIR)/$$design.v && \
 	    for corner in $(HANDOFF_CORNERS); do \
-	        cp $(BUILD)/$$design/views/$$design.$$corner.spef $(HANDOFF_DIR)/ || exit 1; \
+	        cp $$dir/views/$$design.$$corner.spef $(HANDOFF_DIR)/ || exit 1; \
 	    done || exit 1; \
 	done
 	cp $(HANDOFF_SDC) $(HANDOFF_DIR)/
 	for corner in slow fast; do \
 	    mkdir -p $(HANDOFF_DIR)/flat/$$corner && \
-	    cp $(CHECKS_OUT)/flat/$$corner/*.rpt $(CHECKS_OUT)/flat/$$corner/*.txt $(HANDOFF_DIR)/flat/$$corner/ || exit 1; \
+	    cp $(HANDOFF_FLAT)/$$corner/*.rpt $(HANDOFF_FLAT)/$$corner/*.txt $(HANDOFF_DIR)/flat/$$corner/ || exit 1; \
 	done
-	$(call rtl_list,pcr_top,$(TOP_RTL))
+	$(call rtl_list,pcr_top,$(HANDOFF_TOP_RTL))
 	$(call rtl_list,pcr_lane,$(LANE_RTL))
 	cd $(HANDOFF_DIR) && find . -type f ! -name 'MANIFEST*' | sort | xargs sha256sum > MANIFEST.tmp && mv MANIFEST.tmp MANIFEST
 	@echo "handoff: $$(wc -l < $@) files in $(HANDOFF_DIR)"

@@ -151,3 +151,19 @@ ECO_REACH_UM := 150
 eco-reach: $(ECO_DIR)/final.odb
 	$(PYTHON) scripts/eco_reach.py $(ECO_DIR)/final.def $(ECO_DIR)/reports/eco1.cells.txt $(ECO_REACH_UM) \
 	    | tee $(ECO_DIR)/reports/eco1.reach.txt
+
+# ----------------------------------------------------------------------------
+# Views of the ECO's top, one corner a session, for the hand-off
+# ----------------------------------------------------------------------------
+
+.PHONY: eco1-views
+
+eco1-views: $(ECO_DIR)/views/pcr_top.lef
+
+$(ECO_DIR)/views.stamp: $(ECO_DIR)/final.odb FORCE
+	@$(STAMP) $@ $(ECO_DIR)/final.odb flow/views.tcl $(TOP_FLOW)
+
+$(ECO_DIR)/views/pcr_top.lef: $(ECO_DIR)/views.stamp
+	$(call run_stage,pcr_top,$(ECO_DIR),views)
+	$(call run_stage,pcr_top,$(ECO_DIR),views,typical)
+	$(call run_stage,pcr_top,$(ECO_DIR),views,fast)
