@@ -29,7 +29,7 @@ plusargs  = ["+test=workload", "+period_ns=12.0"]
 [frozen]
 start  = "build/pcr_top/final.def"
 keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
-except = ["eco1_cell_*", "u_sprt_ctrl.u_bound.owed*", "FILLER_*"]
+except = ["eco1_cell_*", "u_sprt_ctrl.u_bound.owed*", "u_sprt_ctrl.u_bound.restart*", "FILLER_*"]
 reason = "ECO 1 is an all-layer functional change: its new cells, the dead cells of the changed logic and the filler cells beside them differ from the base"
 
 # ----------------------------------------------------------------------------

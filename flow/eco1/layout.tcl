@@ -151,6 +151,42 @@ dict for {name value} $before {
 }
 global_connect
 
+# Spare flip-flops go back onto the clock leaves that the base gave them,
+# which the new netlist does not name.
+set spare_clocks 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    foreach {pin net_name is_output} [lindex [dict get $before [$inst getName]] 4] {
+        if {$pin ne "CLK"} continue
+        set iterm [$inst findITerm CLK]
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} { error "eco1: clock net $net_name of [$inst getName] is gone" }
+        if {[$iterm getNet] eq $net} continue
+        set old [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        if {$old ne "NULL" && [$old getITermCount] == 0 && [llength [$old getBTerms]] == 0} {
+            odb::dbNet_destroy $old
+        }
+        incr spare_clocks
+    }
+}
+puts "eco1: $spare_clocks spare flip-flops back on their clock leaves"
+
+# The new registers get a clock buffer of their own, so that the leaf that
+# they join keeps its slew and its sinks their arrival.
+set new_clock_pins {}
+foreach name $added {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
+        lappend new_clock_pins [get_pins [$inst getName]/CLK]
+    }
+}
+if {[llength $new_clock_pins] > 0} {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $new_clock_pins \
+        -buffer_name eco1_clock_buffer -net_name eco1_clock
+}
+
 # Timing is repaired on the new cells alone: base and dead cells are held
 # from sizing while repair buffers and sizes the ECO's gates.
 set held {}
@@ -161,6 +197,7 @@ foreach inst [$block getInsts] {
     }
 }
 estimate_parasitics -global_routing
+pnr_repair_design_all -slew_margin $::slew_margin
 pnr_repair_setup $::setup_margin
 
 # Hold is repaired only where the ECO broke it. The base's own paths were
