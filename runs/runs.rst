@@ -321,3 +321,13 @@ the core. A dash means the stage does not give the figure.
      - 0
      - same layouts as pcr_lane-route-4 and pcr_top-route-5
      - records/release-4.rst
+   * - spares-1
+     - both levels
+     - spare islands at both levels, sign-off on each level
+     - +0.830 (sign-off)
+     - 0
+     - +0.095 (sign-off)
+     - 0
+     - 0
+     - top 588,906, lane 92,421 (sign-off)
+     - records/spares-1.rst
