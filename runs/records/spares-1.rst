@@ -96,9 +96,14 @@ check-floorplan-bad-spares         pass, the three faults of one broken island r
 scan-shift                         SCAN PASS, all 7 chains
 xprop-netlist                      XPROP PASS
 early-lane, early-top              SIGNOFF PARTIAL, 4 of 4 checks passed on each level
+equiv-lane, equiv-top              PROVEN, final netlists equal to the RTL, 0 points unproven
 signoff pcr_lane                   SIGNOFF PASS, 27 checks passed (with --record)
 signoff pcr_top                    SIGNOFF PASS, 29 checks passed (with --record)
 =================================  =======================================================
+
+The island checks of the placement check also pass on both final databases,
+so every island keeps its cells, ties and open outputs through the clock
+tree, repair, routing and fill.
 
 The sign-off figures are given in the following table. The top without
 spares was judged by ``--only power,placement``, which gives no slack.
@@ -129,7 +134,7 @@ Not run
 =======
 
 The lock check was not applicable in the working copy that was signed off,
-which has no lock folder beside it. ``make signoff`` as a whole, the equivalence
-checker's runs (equiv-lane, equiv-top), flat timing, the clock check, the
-matcher paths and the hand-off read-back were not run. No ECO was tried on
+which has no lock folder beside it. ``make signoff`` as a whole, ``make test``
+but for the placement checks, flat timing, the clock check, the matcher
+paths and the hand-off read-back were not run. No ECO was tried on
 the islands, and the top without spares was not signed off as a whole.
