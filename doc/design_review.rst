@@ -273,12 +273,13 @@ timing, and that change was not reviewed again.
      - ECO 1 flips bits 0 and 1 in metal and the ECO's bench reads
        0x50435202 on the final netlist (sign-off ``gatesim``)
    * - D4
-     - Spare registers have no scan pins, 152 of them have a constant clock
-       and reset, and one tie drives 26 pins.
+     - Spare registers have no scan pins, a tied clock would leave them
+       unclocked, and one tie drives 26 pins.
      - Moderate
-     - The text states that spare registers stay off the chains and that a
-       scanned ECO register is a new scan flip-flop, as in ECO 1. No change to
-       the tie.
+     - The text states that spare registers stay off the chains, that a
+       scanned ECO register is a new scan flip-flop, as in ECO 1, and that
+       each spare register is a sink of its region's clock. No change to the
+       tie.
      - Base sign-off ``electrical``, ``constrained`` and ``crossings``;
        ``make scan-shift``
    * - D5

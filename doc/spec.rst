@@ -551,23 +551,31 @@ Cell                              Count  Use
 ``sky130_fd_sc_hd__conb_1``       1      Tie of every island input
 ================================  =====  =====================================
 
-Every input of an island is tied low through its tie cell and every output is
-open, so a spare draws only leakage. The spares serve the function of later
-ECOs and no logic of the present one. Their registers are plain reset
-flip-flops and stay off the scan chains, so an ECO register that must be
-scanned is a new scan flip-flop. The logic spares and the tie cell are
-dont-touch. The spare registers are not, because the clock tree builder
-stops on a dont-touch register, and they hold no clock net, so the tree
-leaves them out. Their number is about 1% of a level's placed cells, spread
-over the units in proportion to their cells with at least one island each.
+Every input of an island is held low by the tie cell's low output and every
+output is open, so each gate rests at a known level and each flip-flop is
+held in reset with its output low. The flip-flops' clock pins are the
+exception. Each takes the clock net of the nearest flip-flop of its region,
+gated or not, and is a sink of that clock's tree, because a register with a
+tied clock pin is one that no clock reaches. The spares then draw leakage and
+the clock power of their flip-flops, 0.5 mW at the top (run spares-1). The
+gates, the tie cell and its net are dont-touch, and an ECO releases a cell
+and its island's tie net before it rewires them. The flip-flops are not
+dont-touch, because the clock tree builder stops on a dont-touch register.
+The spares serve the function of later ECOs and no logic of the present
+one. Their registers are plain reset flip-flops off the scan chains, so an
+ECO register that must be scanned is a new scan flip-flop.
+
+Their number is about 1% of a level's placed cells, spread over the units in proportion to their cells with at least one island each.
 The islands are created after the first global placement at the centroids of
 each unit's cells on a grid over the unit's region, and are legalized with
 the rest, so no island stands in an empty channel or on a macro. At the
-top, 1% of about 62,000 placed cells gives 48 islands (624 usable cells) over
-13 units, and in the lane 1% of about 9,000 gives 7 islands (91 cells). The
+top, 1% of 56,370 placed cells gives 48 islands (624 usable cells) over
+13 units, and in the lane 1% of 8,252 gives 7 islands (91 cells), counted
+when the islands are created. The
 median distance from an island to its nearest neighbour is about 140 um at
 both levels, so that a fix between two islands finds one within about
-100 um. The spares add about 0.5 points to each level's utilization. The islands of both levels are listed in the integration notes.
+100 um. The spares add 0.24 points to the top's utilization and 0.07 to the
+lane's. The islands of both levels are listed in the integration notes.
 
 ECO procedure
 -------------
