@@ -46,7 +46,7 @@ ci:
 # hand-off views gathered and read back. ECO 1 follows the base's levels with
 # its own sign-off and the same checks of its top, and its top is the one
 # handed off.
-.PHONY: signoff signoff-lane signoff-top
+.PHONY: signoff signoff-lane signoff-top signoff-tops
 signoff-lane: gds-lane views-lane
 	$(SIGNOFF) run signoff/pcr_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pcr_lane
 
@@ -56,7 +56,11 @@ signoff-lane: gds-lane views-lane
 signoff-top: gds-top
 	$(SIGNOFF) run signoff/pcr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pcr_top
 
+# The base top and ECO 1 are judged side by side, each on half the cores
+signoff-tops:
+	$(MAKE) --no-print-directory -j2 signoff-top signoff-eco1 SIGNOFF_JOBS=7
+
 signoff:
-	scripts/run_steps.sh signoff-lane signoff-top signoff-eco1 equiv-lane equiv-top equiv-eco1 equiv-fault-lane \
+	scripts/run_steps.sh signoff-lane signoff-tops equiv-lane equiv-top equiv-eco1 equiv-fault-lane \
 	    test xprop-netlist xprop-netlist-eco1 check-floorplan clock-check-top clock-check-eco1 flat-timing \
 	    flat-timing-eco1 scan-shift scan-shift-eco1 matcher-paths eco-reach handoff-check
