@@ -32,6 +32,7 @@
       "rtl/pcr_reg_bridge.v",
       "rtl/pcr_regs.v",
       "rtl/pcr_reset_sync.v",
+      "rtl/pcr_revision.v",
       "rtl/pcr_sampler.v",
       "rtl/pcr_sprt_ctrl.v",
       "rtl/pcr_sprt_ctrl_bound.v",
@@ -42,6 +43,7 @@
       "rtl/pcr_sync.v",
       "rtl/pcr_top.v",
       "rtl/pcr_solver*.v",
+      "tb/models/sky130_fd_sc_hd__conb_1.v",
       "tb/pcr_tb_monitor.sv",
       "tb/pcr_top_tb.sv"
     ],
