@@ -16,6 +16,9 @@ EQUIV        := eqcheck
 # answer
 EQUIV_RUN    := tools/equiv.sh
 
+# A changed RTL against the golden one from reset, same exit codes
+MUTANT_PROOF_RUN := tools/mutant_proof.sh
+
 # Layout stages and views, run as scripts that end the session
 PNR_RUN       = $(PNR) -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
