@@ -321,3 +321,13 @@ the core. A dash means the stage does not give the figure.
      - 0
      - same layouts as pcr_lane-route-4 and pcr_top-route-5
      - records/release-4.rst
+   * - mutant-proofs-1
+     - both levels
+     - survivors of the release 1.1 draws against the unchanged RTL from reset
+     - --
+     - --
+     - --
+     - --
+     - --
+     - lane 97 proved; lane 104, top 105 and 106 undecided; lane 99 different
+     - records/mutant-proofs-1.rst
