@@ -331,3 +331,13 @@ the core. A dash means the stage does not give the figure.
      - 0
      - top 588,906, lane 92,421 (sign-off)
      - records/spares-1.rst
+   * - mutant-proofs-1
+     - both levels
+     - survivors of the release 1.1 draws against the unchanged RTL from reset
+     - --
+     - --
+     - --
+     - --
+     - --
+     - lane 97 proved; lane 104, top 105 and 106 undecided; lane 99 different
+     - records/mutant-proofs-1.rst
