@@ -145,12 +145,14 @@ clock-check-eco1: $(ECO_DIR)/final.odb
 	    $(PNR_RUN) flow/pcr_top/clock_report.tcl > $(ECO_DIR)/logs/clock_report_final.log 2>&1; \
 	    status=$$?; tail -n 70 $(ECO_DIR)/logs/clock_report_final.log | grep -E '^(corner|  |clock_report)'; exit $$status
 
-# ECO cells against the spares within reach of them
 ECO_REACH_UM := 150
 
+# ECO cells against the spares within reach, and the nets and layers whose
+# wiring the ECO changed
 eco-reach: $(ECO_DIR)/final.odb
 	$(PYTHON) scripts/eco_reach.py $(ECO_DIR)/final.def $(ECO_DIR)/reports/eco1.cells.txt $(ECO_REACH_UM) \
 	    | tee $(ECO_DIR)/reports/eco1.reach.txt
+	$(PYTHON) scripts/eco_layers.py $(TOP_DIR)/final.def $(ECO_DIR)/final.def | tee $(ECO_DIR)/reports/eco1.layers.txt
 
 # ----------------------------------------------------------------------------
 # Views of the ECO's top, one corner a session, for the hand-off
