@@ -169,3 +169,11 @@ $(ECO_DIR)/views/pcr_top.lef: $(ECO_DIR)/views.stamp
 	$(call run_stage,pcr_top,$(ECO_DIR),views)
 	$(call run_stage,pcr_top,$(ECO_DIR),views,typical)
 	$(call run_stage,pcr_top,$(ECO_DIR),views,fast)
+
+# Picture of the ECO's cells and the spares over the final top
+runs/images/pcr_top_eco1.png: $(ECO_DIR)/final.def scripts/eco_image.tcl
+	@mkdir -p runs/images $(ECO_DIR)/logs
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(ECO_LEFS)" IMAGE_DEF=$< IMAGE_OUT=$@ \
+	    openroad -no_init -no_splash -exit scripts/eco_image.tcl > $(ECO_DIR)/logs/eco_image.log 2>&1
+
+pictures: runs/images/pcr_top_eco1.png
