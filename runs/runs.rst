@@ -341,3 +341,13 @@ the core. A dash means the stage does not give the figure.
      - --
      - lane 97 proved; lane 104, top 105 and 106 undecided; lane 99 different
      - records/mutant-proofs-1.rst
+   * - pcr_top-eco1-1
+     - ECO 1 on the top
+     - all-layer functional ECO on the base's final top, no base cell moved
+     - +0.672 (sign-off)
+     - 0
+     - +0.095 (sign-off)
+     - 0
+     - 0
+     - 190 cells added, 27 dead cells kept
+     - records/pcr_top-eco1-1.rst
