@@ -30,3 +30,20 @@ pcr_top,setup_slack_ns,0.829592
 pcr_top,synth_cells,42601
 pcr_top,timed_endpoints,40722
 pcr_top,wire_length_um,4.11182e+06
+pcr_top-eco1,bench_cycles,37166
+pcr_top-eco1,bench_reload_busy_cycles,3
+pcr_top-eco1,bench_score_cycles,520
+pcr_top-eco1,bench_solver_cycles,40
+pcr_top-eco1,cell_area_um2,590276
+pcr_top-eco1,core_area_um2,5.89593e+06
+pcr_top-eco1,die_area_um2,5.95067e+06
+pcr_top-eco1,excepted_endpoints,1236
+pcr_top-eco1,exceptions,14
+pcr_top-eco1,hold_slack_ns,0.095319
+pcr_top-eco1,max_delays_ns,12
+pcr_top-eco1,period_ns,12
+pcr_top-eco1,power_mw,132.621
+pcr_top-eco1,setup_slack_ns,0.671884
+pcr_top-eco1,synth_cells,42312
+pcr_top-eco1,timed_endpoints,40764
+pcr_top-eco1,wire_length_um,4.12364e+06
