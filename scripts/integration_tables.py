@@ -185,10 +185,23 @@ write("sdc", body, "build/handoff_timing/*.clocks")
 
 
 def signoff_config(design):
+    """The configuration with its included files merged in, and the limits."""
     with open(os.path.join("signoff", f"{design}.toml"), "rb") as handle:
         config = tomllib.load(handle)
-    with open(config["include"], "rb") as handle:
-        limits = tomllib.load(handle)
+    includes = config["include"]
+    if isinstance(includes, str):
+        includes = [includes]
+    limits = None
+    for path in includes:
+        with open(path, "rb") as handle:
+            part = tomllib.load(handle)
+        if path.endswith(".limits.toml"):
+            limits = part
+        else:
+            for key, value in part.items():
+                config.setdefault(key, value)
+    if limits is None:
+        fail(f"signoff/{design}.toml includes no limits file")
     return config, limits
 
 
