@@ -107,7 +107,7 @@ what the block's own tree leaves.
 
 .. include:: generated/clocks.rst
 
-The core clock reaches the top's registers about 5.6 ns after its pin at ss,
+The core clock reaches the top's registers about 5.2 ns after its pin at ss (ECO 1 on the base layout),
 because the trunk runs from the south edge to the centre of the band and on
 to the macros and lanes. The matcher's 99 capture registers are clocked
 about 0.4 ns ahead of the rest at ss (0.14 ns at ff), so that the matcher
@@ -333,6 +333,6 @@ The following weaknesses are known:
 * The scan check shifts only. No capture cycle or ATPG was run.
 * The hand-off SDC carries no clock reconvergence credit on its outputs, so
   their slacks lie up to 0.20 ns below sign-off's at ss (section 5.1).
-* The core clock's insertion delay of 5.6 ns at ss must be matched by the
+* The core clock's insertion delay of 5.2 ns at ss must be matched by the
   parent's tree at the matcher and pose-fusion registers, or the parent
   budgets change by the difference.
