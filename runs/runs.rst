@@ -351,3 +351,13 @@ the core. A dash means the stage does not give the figure.
      - 0
      - 190 cells added, 27 dead cells kept
      - records/pcr_top-eco1-1.rst
+   * - release-5
+     - all levels and ECO 1
+     - make signoff --release from a clean checkout of 0212c4d
+     - +0.538 lane, +0.830 base, +0.672 ECO (sign-off)
+     - 0
+     - +0.094 lane, +0.095 tops (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS on pcr_lane, pcr_top and pcr_top-eco1
+     - records/release-5.rst

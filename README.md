@@ -14,25 +14,29 @@ partition (`pcr_lane`).
 
 ## Status
 
-**Release 1.1**, commit f22c934. Both levels give SIGNOFF PASS with the
-release bars (`signoff run --release`) from a clean checkout of that commit,
-run release-4 (`runs/records/release-4.rst`): the scoring partition
-`pcr_lane` on the layout of run pcr_lane-route-4, and the top level
-`pcr_top` on layout G of run pcr_top-route-5
-(`runs/reports/pcr_lane/signoff-release-4.txt`,
-`runs/reports/pcr_top/signoff-release-4.txt`). An earlier commit of the
-release, afeedb7, had passed the same run (release-3) at 131.9 mW, before
-the lane's match register joined its clock gate. Every step of `make signoff`
-passes in the same run, the project's own checks included.
-`signoff/pending` is empty. The commits after f22c934 add run records,
-report excerpts, pictures and documents only.
+**Release 1.2** is ECO 1 on a new base layout. The base carries spare-cell
+islands at both levels and a metal-programmable revision field (bits 7:0 of
+`ID` from eight tie cells), and is signed off on its own: `pcr_lane` and
+`pcr_top` give SIGNOFF PASS (runs spares-1 and release-5). ECO 1 is
+made on the base's final top database by a scripted stage, rebuilt by make
+from the unchanged base files, and fixes review finding C5: a lane's reject
+that came while the termination controller's bound unit worked on another
+lane's new best waited up to about 140 cycles (29 in the bench run
+`reload_busy` on the base RTL), and now reloads in 3. `ID` reads 0x50435202.
+Its own sign-off configuration, `signoff/pcr_top_eco1.toml` (name
+`pcr_top-eco1`), holds the final layout to the base's cells, places, ports,
+pins and outline, and gives SIGNOFF PASS in the same run
+(`runs/reports/*/signoff-release-5.txt`, record `runs/records/release-5.rst`).
+The hand-off views of `make
+handoff` are those of the ECO'd top with the base lane.
 
-Release 1.1 lowers the power on the workload from 163.6 to 131.0 mW against
-the goal of 145 mW, with every other target held. It clocks each SRAM port
-through its own gate, clocks the register banks that hold most of the time
-through gates, and packs the top's band so that its clock tree is smaller
-and shorter. The clocking change was reviewed like the first plan (findings
-C1 to C8 in `doc/design_review.rst`).
+The change did not fit the spare cells: its 84 gates and 7 scan registers,
+of some 30 cell types, faced 163 spare cells of 9 types within 150 um, and
+spare registers have no scan pins. ECO 1 is therefore an all-layer
+functional ECO that moves no base cell: its cells stand in free sites, the
+27 base cells that it no longer needs stay where they stood as dead cells,
+and only the revision bits are changed in metal alone (run
+pcr_top-eco1-1).
 
 The releases are given in the following table. No release is tagged in
 the repository; each is named by its commit, from which make rebuilds it.
@@ -41,129 +45,111 @@ the repository; each is named by its commit, from which make rebuilds it.
 |---|---|---|---|
 | 1.0 | fa56766 | release-2 | 163.6 mW |
 | 1.1 | f22c934 | release-4 | 131.0 mW |
+| 1.2 | 0212c4d | release-5 | 132.6 mW (ECO 1; base 132.4) |
 
-The power of the top on the workload (func, tt_025C_1v80) is given by class
-in the following table, from sign-off's instance table
-(`make power-breakdown`, runs power-1 and pcr_top-route-5).
+ECO 1 against its base is given in the following table (run
+pcr_top-eco1-1, sign-off figures at ss_100C_1v60 and ff_n40C_1v95).
 
-| Class | Release 1.0 (mW) | Release 1.1 (mW) |
+| Figure | Base | ECO 1 |
 |---|---|---|
-| SRAM macros, Liberty | 30.0 | 11.3 |
-| SRAM macros, 6 mW each added | 48.0 | 48.0 |
-| Clock tree and clock gates | 12.4 | 9.6 |
-| Registers | 13.7 | 11.3 |
-| Combinational | 18.7 | 17.6 |
-| Lanes, 4 x own run | 40.9 (4 x 10.22) | 33.2 (4 x 8.29) |
-| Total | 163.6 | 131.0 |
+| Cells added | | 190 (84 gates and 7 registers of new logic, the rest repair, hold, clock and tie cells and one diode) |
+| Base cells moved or removed | | 0, and 27 dead cells kept in place |
+| Nets rerouted (frozen check) | | 463 |
+| Layers changed | | li1 to met4 with their cuts; via4 and met5 unchanged |
+| Revision bits rewired in metal | 0x01 | 0x02 (bits 0 and 1) |
+| Setup, ss / ff | +0.830 / +2.881 ns | +0.672 / +2.881 ns |
+| Hold, ss / ff | +0.485 / +0.095 ns | +0.485 / +0.095 ns |
+| Flat timing with the lanes, setup ss / hold ff | +0.247 / +0.107 ns | +0.247 / +0.088 ns |
+| Reload behind a busy bound unit | 29 cycles | 3 cycles |
 
 Closed for this release:
 
-- Each SRAM port in use is clocked only in its access cycles and the cycle
-  after each, through a gate in its wrapper (specification, section
-  Memories). The queue's SRAM power fell from 16.0 to 0.8 mW and the match
-  store's from 14.0 to 10.5 mW.
-- The lane's hypothesis input registers and hypothesis registers, the match
-  input's skid and write stage, the live configuration and served read data,
-  the pose fields and the lane result counts run on gated clocks (run
-  power-1 found them clocked in every cycle and loaded in under 10% of
-  them). A lane spends 8.29 mW, was 10.22. The lane's match register,
-  which feeds its multipliers, holds while the lane is idle; that saved
-  only 0.04 mW a lane, since most idle cycles fall where the broadcast is
-  idle too (pcr_lane-route-4).
-- The top's clock tree drove five sinks a leaf because four fifths of its
-  registers sit behind gates whose registers spread over the whole band.
-  The band is now placed at a density of 0.40, with a site of room around
-  the solver's datapath cells, and the tree built with larger leaves:
-  1,523 buffers (was 2,017), mean insertion 5.57 ns at ss (was 6.44), clock
-  power 9.6 mW (was 12.4) (pcr_top-route-4, pcr_top-route-5).
-- The stand-alone hand-off SDC now takes the reference register's early and
-  late arrival, so no hand-off port slack is above the working SDC's at any
-  level, mode or corner (handoff-2, was up to 0.32 ns).
-- Both levels' final netlists are proved equal to the RTL by the
-  equivalence checker in `make signoff` (equiv-1), where sign-off's own
-  RTL check leaves some compare points on random simulation (below).
+- Spare islands at both levels: 48 islands (624 usable cells) at the top
+  and 7 (91) in each lane, 1% of the placed cells, spread over every unit's
+  logic (spares-1, integration notes).
+- The revision field, kept through synthesis and layout, rewired in metal
+  by ECO 1.
+- The ECO path of the requirements: the patch `eco/eco1.patch`, the copy in
+  `build/eco1/src`, the ECO stage `flow/eco1/`, its sign-off configuration
+  with a `[frozen]` table and its own goals (`bench_reload_busy_cycles` at
+  most 7, no base cell moved), and the equivalence checker's proof of the
+  ECO's final netlist against the patched RTL in `make signoff`.
+- Review finding C5, with the bench run `reload_busy` (fails on the base RTL
+  with 29 cycles, passes on ECO 1 with 3).
+- The spares, the revision field, the ECO procedure and ECO 1 were reviewed
+  like the plan (findings D1 to D14 in `doc/design_review.rst`).
+- Lane mutant survivor 97 is proved equivalent at the lane's ports from
+  reset (mutant-proofs-1, `make mutant-proofs`).
 
-The targets of the specification against the measured results are given in
-the following table; each figure names the run that made it.
+The targets of the specification against the measured results of the
+released top (ECO 1) and lane are given in the following table; each
+figure names the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60 | 12.0 ns, slack >= 0 | lane +0.870 ns, top +0.727 ns (sign-off); flat top with lanes +0.460 ns (flow extraction) | release-4 |
-| Hold, all corners and modes | slack >= 0 | lane +0.089 ns, top +0.103 ns (sign-off); flat top with lanes +0.094 ns | release-4 |
-| Lane port budgets at all four instances | 8.0 ns in, 4.0 ns out | inputs 3.17 to 4.32 ns, outputs 1.69 to 1.82 ns | release-4 (flat timing) |
-| Port registers from the mean clock arrival | 0.5 ns | 0.456 ns at ss (matcher registers, early by design) | release-4 |
-| Clock-pin slew at tt | 150 ps | top 127.4 ps, lane 93.6 ps | release-4 |
-| Power on the workload | goal 145 mW | 131.0 mW (SRAMs at 6 mW each added, estimate) | release-4 |
+| Core clock, setup at ss_100C_1v60 | 12.0 ns, slack >= 0 | lane +0.538 ns, top +0.672 ns (base +0.830) (sign-off); flat top with lanes +0.247 ns | release-5 |
+| Hold, all corners and modes | slack >= 0 | lane +0.094 ns, top +0.095 ns (sign-off); flat top with lanes +0.088 ns | release-5 |
+| Lane port budgets at all four instances | 8.0 ns in, 4.0 ns out | inputs 3.39 to 4.08 ns, outputs 1.70 to 1.83 ns | release-5 (flat timing) |
+| Port registers from the mean clock arrival | 0.5 ns | 0.374 ns at ss | release-5 |
+| Clock-pin slew at tt | 150 ps | top 142.2 ps, lane 92.1 ps | release-5 |
+| Power on the workload | goal 145 mW | 132.6 mW (base 132.4; SRAMs at 6 mW each added, estimate) | release-5 |
 | Scoring, four hypotheses against 512 matches | <= 544 cycles | 520 cycles | bench run `throughput` |
 | Solver rate | <= 40 cycles per hypothesis | 40 cycles | bench run `solver` |
 | SRAM read address to lane input register | <= 5 cycles | 4 cycles | `make latency` |
 | Lane reject flag to next hypothesis in the lane, no contention | <= 7 cycles | 3 cycles | `make latency` |
-| Lane size | about 16,000 cells (limit 32,000) | 7,598 cells after synthesis, 8,915 placed without taps | release-4 |
-| Top's own size | about 17,000 cells (synthesis limit 51,000) | 42,422 cells after synthesis, 61,306 placed without taps | release-4 |
-| Placed cells, whole block | about 81,000 | 96,966 without taps (top 61,306, lanes 4 x 8,915) | release-4 |
-| Outline, top | goal 5,951,000 um2 | 5,950,672 um2 | release-4 |
-| Outline, lane | goal 176,000 um2 | 171,772 um2, 58% utilization routed | release-4 |
-| Plain channels between partitions | <= 30 um | 30 um | `make check-floorplan`, release-4 |
-| Lane routing layers | met1 to met4 | met1 to met4 | release-4 |
-| Static IR drop, top | 2% per rail | VPWR 0.406%, VGND 0.403% | release-4 |
-| Static IR drop, lane | 1% per rail | 0.006% | release-4 |
-| Mutants caught, lane | 85% of 30, 70% of 20 | 97% and 80% by the top testbench (100% and 90% with the lane testbenches) | release-4 |
-| Mutants caught, top | 85% of 30, 70% of 20 | 87% and 90% by the top testbench (93% and 90% with the SRAM port checker) | release-4 |
-| RTL coverage of the top, lines and branches | 90% | 99.2% and 97.6% | release-4 |
-| Equivalence of the final netlists with the RTL | proof | both levels proved, no point left | release-4 (`make equiv-lane equiv-top`) |
-| Scan shift through every chain | all 7 chains | pass, 3,828, 3,828, 83 and 4 x 1,087 flops | release-4 |
-| No unknown control output after reset | four-state run | pass on RTL and placed netlist | release-4 |
-
-The size plan of the specification's floorplan section is corrected by the
-measured design: the lane is about 7,600 cells after synthesis against the
-first estimate of 16,000, and the top's own logic about 43,000 against
-17,000.
+| The same, behind a busy bound unit | <= 7 cycles (goal of `pcr_top-eco1`) | 3 cycles (base RTL: 29) | bench run `reload_busy` |
+| ECO: base cells moved | 0 (goal of `pcr_top-eco1`) | 0, frozen check passes | release-5 |
+| Lane size | about 16,000 cells (limit 32,000) | 7,598 cells after synthesis, 9,000 placed without taps, spares included | release-5 |
+| Top's own size | about 17,000 cells (synthesis limit 51,000) | 42,312 cells after synthesis, 61,016 placed without taps, spares included | release-5 |
+| Placed cells, whole block | about 81,000 | 97,016 without taps (top 61,016, lanes 4 x 9,000) | release-5 |
+| Spare cells | about 1% of placed cells | top 624 in 48 islands, lane 91 in 7 | spares-1 |
+| Outline, top | goal 5,951,000 um2 | 5,950,672 um2 | release-5 |
+| Outline, lane | goal 176,000 um2 | 171,772 um2, 58% utilization routed | release-5 |
+| Static IR drop, top | 2% per rail | 0.408% (base 0.407%) | release-5 |
+| Static IR drop, lane | 1% per rail | 0.006% | release-5 |
+| Mutants caught, lane | 85% of 30, 70% of 20 | 97% and 80% by the top testbench | release-5 |
+| Mutants caught, top | 85% of 30, 70% of 20 | ECO 1 87% and 80%, base 87% and 85%, by the top testbench | release-5 |
+| RTL coverage of the top, lines and branches | 90% | ECO 1 98.3% and 96.9%, base 99.2% | release-5 |
+| Equivalence of the final netlists with the RTL | proof | lane, base top and ECO 1 proved, no point left | release-5 (`make equiv-lane equiv-top equiv-eco1`) |
+| Scan shift through every chain | all 7 chains | pass, 3,835, 3,828, 83 and 4 x 1,087 flops (ECO 1) | release-5 |
+| No unknown control output after reset | four-state run | pass on RTL, the placed base netlist and ECO 1's final netlist | release-5 |
 
 What is proven and what is simulated: sign-off's `rtl` check proves most
 compare points of each level's synthesized netlist against the RTL and
-leaves the rest (the lane's multiplier products, the top's edge-check
-squares) to 64 random runs of 20,000 cycles; its `equiv` check proves the
-final netlist against the synthesized one. The equivalence checker of the
-project's flow then proves each level's final netlist against the RTL in
-full, with the SRAMs and lanes compared at their pins and scan held off
-(run equiv-1 and `make signoff`). Not proven: scan and test mode, glitches
-and the crossings between `clk` and `reg_clk`, and the inside of the
-SRAMs.
+leaves the rest to 64 random runs of 20,000 cycles; its `equiv` check proves
+the final netlist against the synthesized one. The equivalence checker of
+the project's flow then proves the lane's, the base top's and ECO 1's final
+netlists against their RTL in full, with the SRAMs and lanes compared at
+their pins and scan held off. Not proven: scan and test mode, glitches and
+the crossings between `clk` and `reg_clk`, and the inside of the SRAMs.
 
-Known weaknesses, each written in its run record:
+Known weaknesses and open items, each written in its run record:
 
-- The mutant draw moved with the gated RTL. By the top testbench alone,
-  which is what a release counts and which is locked for this release, the
-  top catches 26 of 30 (release 1.0: 28) and the lane 29 of 30 (release
-  1.0: 30), below release 1.0's figures; the control draws (top 18 of 20,
-  lane 16 of 20) equal them. The new survivors (a match port's gate stuck
-  enabled, a port 1 chip select stuck low, an SPRT step bit) show at no
-  port of the block; the SRAM port clock checker and the wide SPRT step
-  vectors, new extra benches, catch them (pcr_lane-route-3, release-4).
-  Top survivors 3, 9, 105 and 106 and lane survivors 97 and 104 are argued
-  to show at no port, without a formal proof; lane survivors 99 and 105
-  are caught by the lane testbench.
-- A lane reload can wait for the termination controller's bound unit for up
-  to 140 cycles when another lane has just found a new best (review finding
-  C5, which predates this release). The latency limit of 7 cycles is taken
-  to hold without that contention; no test measures it.
-- Metal density is below the kit's tiled minimum (700 um windows, 35%, met5
-  45%) in every window of every layer, down to 5.3% on met3 and met4. The
-  kit's KLayout deck does not code that rule, so sign-off passes it. Fill must be added over the block before
-  tape-out (integration notes, section 7).
+- ECO 1 is not metal-only: the change did not fit the spares within reach,
+  and it was made as an all-layer ECO that moves no base cell. The spares'
+  own rewiring has not been exercised.
+- Mutants by the top testbench alone: base top 26 of 30 and 17 of 20, ECO 1
+  26 of 30 and 16 of 20, lane 29 of 30 and 16 of 20. Survivors: top 3, 9
+  (all) and 98, 105, 106 (control); ECO 1 adds 108 (the bound unit's
+  `computing` stuck at 0, which only matters if a result came within the
+  limit's 35 setup cycles, while the first result comes after at least the
+  sampler, edge check and solver); lane 97 (proved equivalent) and 104.
+  Proofs of lane 104 and top 105 and 106 were undecided within their
+  budgets; top 3, 9, 98 and ECO 108 are argued without proof.
+- Review finding D11: owed steps are still taken after a stop, so a drain
+  can take up to about 156 cycles more. The pose is unchanged.
+- After ECO 1 a stop by the bound may come up to 52 results after the result
+  that set the final best, and results counted while the bound unit catches
+  up can bring a better best than release 1.1 would have found.
+- Metal density is below the kit's tiled minimum in every window of every
+  layer; fill must be added over the block before tape-out (integration
+  notes).
 - Timing, power and IR through the SRAMs rest on their typical-only views
-  with a 10% derate. Their Liberty charges each port's clock edge alike
-  whether the port is selected or not, so the SRAM saving is a saving of
-  the modelled figure; what a deselected cycle costs in silicon is not
-  known.
+  with a 10% derate.
 - The scan check shifts only: no capture cycle or ATPG was run.
-- The matcher registers stand 0.456 ns from the mean at ss against the
-  0.5 ns allowed, the smallest margin of the clock checks.
 - The hand-off SDC's output slacks lie up to 0.20 ns below sign-off's at ss,
-  for want of the reconvergence credit that the working SDC gets from the
-  tree the launching and reference registers share. A parent's register
-  shares no tree with the block, so sign-off's output slacks may be
-  optimistic by that credit.
+  for want of reconvergence credit; sign-off's own output slacks may be
+  optimistic by that credit for a parent.
 - `solver_cycles` is exactly at its limit of 40.
 
 ## Documents
@@ -190,19 +176,28 @@ check. Only its verdict SIGNOFF PASS counts as signed off.
 | `make test` | The project's own regression: unit testbenches against the model, the top testbench at LANE_MULTS 9, 5 and 3, and the latency testbench |
 | `make bench-kit-sram` | The top testbench on the PDK's own SRAM models, read from `$PDK_ROOT`, after the SRAM model unit testbench on them |
 | `make place-lane place-top` | Synthesis, floorplan and placement of each level |
-| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command on each level and the project's own checks (equivalence of both final netlists with the RTL, regression, four-state reset, floorplan and scan targets, clock arrivals, flat timing, scan shift, matcher paths, hand-off read-back) |
+| `make signoff` | Every level from a clean checkout to GDS, ECO 1 included, then the sign-off command on the lane, the base top and ECO 1 and the project's own checks (equivalence of the three final netlists with their RTL, regression, four-state reset, floorplan, spare and scan targets, clock arrivals, flat timing, scan shift, matcher paths, spare reach and changed layers of the ECO, hand-off read-back) |
+| `make eco-source eco-bench eco-tests` | The patched copy of the sources in `build/eco1/src`, its twelve bench runs and its changed tests (`eco-reload-frozen` checks that the run `reload_busy` fails on the base RTL) |
+| `make eco1-gds` | ECO 1 on the base's final top: synthesis of the patched RTL, the base's chains and spares, the ECO stage, fill, final database and GDS |
+| `make signoff-eco1 equiv-eco1 eco-reach` | ECO 1's sign-off, its equivalence proof against the patched RTL, and its cells against the spares within reach with the layers it changed |
+| `make mutant-proofs mutant-proofs-bad` | Proofs of mutant survivors against the unchanged RTL from reset, and once on a caught mutant, which must fail |
+| `make spare-tables` | Tables of the spare islands of both final layouts in `doc/generated` |
 | `make equiv-lane equiv-top equiv-fault-lane` | The equivalence checker on each level's final netlist against the RTL, and once on a lane netlist with one gate changed, which must fail |
 | `make activity` | The workload on the RTL with a probe that counts how often each unit, register bank and SRAM port is in use |
 | `make power-breakdown` | Sign-off's power by class, SRAM port, unit and register bank (`POWER_SIGNOFF` names the sign-off folder) |
 | `make sram-port-check sram-port-check-bad` | The workload with a checker of the SRAM port clocks at every macro, and once on RTL whose gate is always enabled, which must fail |
 | `make handoff-check-bad-sdc` | The hand-off read-back on an SDC made optimistic by 0.05 ns, which must fail |
 | `make matcher-paths` | Setup, hold and hold-cell delay of the matcher inputs at both corners in both modes |
-| `make handoff` | Hand-off views of both levels in `build/handoff` (14 s on a built layout): GDS, LEF, Liberty and SPEF for each corner, routed netlists, stand-alone SDC by mode and corner, flat timing reports, RTL file lists |
+| `make handoff` | Hand-off views of ECO 1's top and the lane in `build/handoff` (14 s on a built layout): GDS, LEF, Liberty and SPEF for each corner, routed netlists, stand-alone SDC by mode and corner, flat timing reports, RTL file lists |
 | `make handoff-check` | Reads every hand-off view back into timing and the layout viewer, and fails on any read that fails (18 s) |
 | `make integration-tables` | The figure tables of the integration notes in `doc/generated`, from the layouts and their sign-off reports (1 minute) |
 
 Build results go to `build/`, which can be a link to a scratch disk. `make
-signoff SIGNOFF_FLAGS=--release` from a clean checkout (run release-4)
-rebuilt both levels and passed every step in 34.3 minutes; `SIGNOFF_FLAGS=--record`
-renews the recorded figures in `runs/signoff.csv` after a change that moves
-them. Release 1.0 stays buildable from its commit fa56766.
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of 0212c4d (run
+release-5) rebuilt the lane, the base top and ECO 1 and passed every step;
+the disk filled during the tops' first sign-off, which was run again from
+the same build (record release-5). A whole sign-off writes several GB a
+level, so keep 40 GB free. `SIGNOFF_FLAGS=--record` renews the recorded
+figures in `runs/signoff.csv` after a change that moves them; run the lane
+before the tops, whose levels and power checks read the lane's report.
+Releases 1.0 and 1.1 stay buildable from their commits fa56766 and f22c934.
