@@ -25,6 +25,9 @@ PNR_RUN       = $(PNR) -no_init -no_splash -threads $(FLOW_THREADS) -exit
 # Layout steps that need the router's own commands, sourced by flow/lib/common.tcl
 PNR_HOOKS    := tools/pnr_hooks.tcl
 
+# Steps of a metal-only ECO that need the router's own options
+PNR_ECO_HOOKS := tools/pnr_eco_hooks.tcl
+
 # Stage logs are read for constraints that match nothing
 CONSTRAINTS_LOG_CHECK := tools/check_constraints_log.sh
 
