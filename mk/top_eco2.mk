@@ -149,3 +149,16 @@ $(ECO2_DIR)/views/pcr_top.lef: $(ECO2_DIR)/views.stamp
 	$(call run_stage,pcr_top,$(ECO2_DIR),views)
 	$(call run_stage,pcr_top,$(ECO2_DIR),views,typical)
 	$(call run_stage,pcr_top,$(ECO2_DIR),views,fast)
+
+# Pictures of the spares that ECO 2 used, over the final top and around the
+# change
+ECO2_IMAGE_AREA := 2520 740 2730 800
+
+runs/images/pcr_top_eco2.png: $(ECO2_DIR)/final.def scripts/eco2_image.tcl
+	@mkdir -p runs/images $(ECO2_DIR)/logs
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(ECO2_LEFS)" IMAGE_DEF=$< IMAGE_OUT=$@ \
+	    IMAGE_ZOOM=runs/images/pcr_top_eco2_zoom.png IMAGE_AREA="$(ECO2_IMAGE_AREA)" \
+	    IMAGE_SPARES=$(ECO2_DIR)/reports/eco2.spares.txt IMAGE_NETS=$(ECO2_DIR)/reports/eco2.nets.txt \
+	    openroad -no_init -no_splash -exit scripts/eco2_image.tcl > $(ECO2_DIR)/logs/eco2_image.log 2>&1
+
+pictures: runs/images/pcr_top_eco2.png
