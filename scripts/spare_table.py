@@ -12,6 +12,10 @@ import sys
 
 DEF_FILE = sys.argv[1]
 OUT = sys.argv[2]
+# Optional: a list of spares that a metal-only ECO used (instance first on
+# each line) and the ECO's name
+USED_FILE = sys.argv[3] if len(sys.argv) > 3 else None
+USED_BY = sys.argv[4] if len(sys.argv) > 4 else "an ECO"
 DESIGN = os.path.basename(os.path.dirname(DEF_FILE))
 
 SPARE = re.compile(r"^spare_(?P<region>.+)_(?P<island>\d+)_(?P<cell>tie|[a-z0-9]+_\d+)$")
@@ -64,6 +68,21 @@ with open(DEF_FILE) as handle:
 
 if units is None:
     fail(f"{DEF_FILE} states no distance units")
+
+used = {}
+if USED_FILE:
+    if not os.path.isfile(USED_FILE):
+        fail(f"{USED_FILE} is missing")
+    with open(USED_FILE) as handle:
+        for text in handle:
+            if not text.strip():
+                continue
+            spare = SPARE.match(text.split()[0])
+            if not spare:
+                fail(f"{text.split()[0]} in {USED_FILE} is no spare cell")
+            used.setdefault((spare["region"], int(spare["island"])), []).append(spare["cell"])
+    if not used:
+        fail(f"{USED_FILE} names no spare")
 if not islands:
     fail(f"{DEF_FILE} holds no spare cells")
 
@@ -86,16 +105,28 @@ for key in sorted(islands, key=lambda key: (centres[key][1], centres[key][0])):
     region, number = key
     x, y = centres[key]
     distance = f"{nearest(key):.0f}" if len(islands) > 1 else "-"
-    rows.append([f"``spare_{region}_{number}``", f"``{region}``", f"{x:.1f}", f"{y:.1f}", len(islands[key]), distance])
+    row = [f"``spare_{region}_{number}``", f"``{region}``", f"{x:.1f}", f"{y:.1f}", len(islands[key]), distance]
+    if USED_FILE:
+        row.append(", ".join(f"``{cell}``" for cell in sorted(used.get(key, []))) or "-")
+    rows.append(row)
+
+missing = [key for key in used if key not in islands]
+if missing:
+    fail(f"used spares of islands that the layout lacks: {missing}")
 
 spacing = [nearest(key) for key in islands] if len(islands) > 1 else [0.0]
 regions = sorted({region for region, _ in islands})
 cells = sum(masters.values())
 
+header = ["Island", "Region", "x (um)", "y (um)", "Cells", "Nearest (um)"]
+used_note = ""
+if USED_FILE:
+    header.append(f"Used by {USED_BY}")
+    used_note = f" The last column names the spares that {USED_BY} connected, from {USED_FILE}."
 body = ["The spare islands of the final layout are given in the following table, south to north. "
-        "Positions are the mean of the cells' origins in um, and the last column is the distance to "
-        "the nearest other island.\n\n",
-        table(["Island", "Region", "x (um)", "y (um)", "Cells", "Nearest (um)"], rows),
+        "Positions are the mean of the cells' origins in um, and the column Nearest gives the distance to "
+        f"the nearest other island.{used_note}\n\n",
+        table(header, rows),
         f"\nThe islands hold the following cells, {cells} in all.\n\n",
         table(["Cell", "Count"], [[f"``{master}``", count] for master, count in sorted(masters.items())]),
         f"\n*Source: {DESIGN} layout {layout} (final.def), {len(islands)} islands over {len(regions)} regions, "
