@@ -332,7 +332,9 @@ timing, and that change was not reviewed again.
        by about 156 cycles.
      - Minor
      - None in ECO 1. The drain waits for them and the pose is unchanged.
-     - Open: no test measures the drain with owed steps
+     - ECO 2 RTL: controller flow test, and run ``reload_busy``
+       (``FIGURE stop_drain_cycles``), which shows no tail in either
+       release
    * - D12
      - A new register on a clock leaf raises its slew and moves its sinks.
      - Minor

@@ -153,13 +153,13 @@ following table reads 0 and ignores writes. Configuration registers (RW) are
 copied into the core at the start of each run phase, so a write during a run
 takes effect from the next frame. The access types are RO (read only), RW
 (read and write) and W1C (read, and write 1 to clear). ``ID`` reads
-0x50435202 in release 1.2 (revision 0x02, ECO 1) and 0x50435201 in the base
-layout of releases 1.0 to 1.2.
+0x50435203 after ECO 2 (revision 0x03), 0x50435202 in release 1.2 (revision
+0x02, ECO 1) and 0x50435201 in the base layout of releases 1.0 to 1.2.
 
 =======  ===============  ====  ==========  ===============================================
 Offset   Name             Type  Reset       Function
 =======  ===============  ====  ==========  ===============================================
-0x00     ID               RO    0x50435202  Block identifier, bits 7:0 the revision
+0x00     ID               RO    0x50435203  Block identifier, bits 7:0 the revision
 0x04     CONTROL          RW    0x00000001  Bit 0 ENABLE: frames are accepted while 1
 0x08     STATUS           RO    0x00000000  Bits 1:0 PHASE, bits 4:2 STOP, bit 5 BEST_VALID
 0x0C     FLAGS            W1C   0x00000000  Bit 0 OVERFLOW, bit 1 TRANSLATION_SATURATED

@@ -520,6 +520,7 @@ Revision  ``ID``          Layout
 ========  ==============  ====================================================
 0x01      ``0x50435201``  Releases 1.0 and 1.1, and the base layout of 1.2
 0x02      ``0x50435202``  ECO 1 on the base, release 1.2
+0x03      ``0x50435203``  ECO 2 on the layout of ECO 1
 ========  ==============  ====================================================
 
 The base layout of release 1.2 adds the spare cells and the revision's tie
@@ -626,3 +627,16 @@ result is applied in the cycle after its capture, whatever the bound unit
 does, and the bound unit catches up with the results that it missed. The
 behaviour is given in the termination controller's section, and revision
 0x02 is read from ``ID``.
+
+ECO 2
+-----
+
+ECO 2 ends the steps that the bound unit owes at the first stop of the run
+(review finding D11). After ECO 1 the unit still takes them after a stop, so
+the drain can end up to about 156 cycles after the last lane result with no
+change to the result. After ECO 2 the owed count is used only while drawing
+is enabled, so the drain waits only for a computation already in progress.
+The change is one new input of the bound unit and two gates on its busy and
+step terms, made in metal on the spare cells of ECO 1's layout. The
+behaviour is given in the termination controller's section, and revision
+0x03 is read from ``ID``.

@@ -328,6 +328,8 @@ Decrement                       One step taken, every third cycle while idle
 Clear                           Limit setup at the start of the run, and a
                                 restart, which keeps a step of its own cycle
 Saturation                      Holds at 63; a further step is dropped
+After the first stop            ECO 2: no step is taken, and the count no
+                                longer keeps the unit busy
 ==============================  ==============================================
 
 A dropped step leaves P higher than the count gives, which can only delay the
@@ -343,7 +345,8 @@ or more and 4 + ceil(T / 3) below, which never exceeds 52.
 The bound unit is busy while it computes, takes a step or owes one. The
 run starts in ``SETUP`` once the limit is computed, since no step is owed
 then. The run ends at the triple limit and leaves ``DRAIN_SETTLE`` only once the unit is no
-longer busy, so every owed step is taken before the pose.
+longer busy, so every owed step is taken before the pose. ECO 2 drops the
+steps still owed at the first stop, as given under ECO 2 behaviour.
 
 Stop by the bound
 ^^^^^^^^^^^^^^^^^
@@ -422,3 +425,89 @@ Release 1.2      3 cycles         ``make eco-bench``, and the sign-off bench
 In release 1.1 the reject of lane 1 comes 25 cycles after lane 0's new best
 and is applied 26 cycles late, when the 50-cycle computation for k = 1 ends.
 A later new best, with a longer computation, gives a longer wait.
+
+ECO 2 behaviour
+~~~~~~~~~~~~~~~
+
+In release 1.2 the bound unit still takes the steps that it owes after a
+stop, and the drain waits for them, so the output phase can begin up to
+about 156 cycles (52 steps of 3 cycles) after the last lane result. No result
+is counted after a stop by bound or hypothesis limit, so these steps cannot
+change the stop or the pose. ECO 2 drops them. It is made in metal on the
+spare cells of ECO 1's layout, and the ID register reads 0x50435203.
+
+Owed steps after a stop
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The bound unit takes an input ``owing``, driven by the controller's
+``draw_enable``. It is high in ``RUN`` until the first stop of the run, by
+bound, hypothesis limit or triple limit. The owed count is used only while
+``owing`` is high, so from the first stop owed steps are neither taken nor
+counted as busy. The count itself stands until the next limit setup clears
+it, as before. A computation in progress at the stop, a step or a restart,
+runs to its end, and the drain waits for it.
+
+After a triple-limit stop results are still counted. A result counted while
+the unit is idle takes its step at once, and one counted while the unit
+computes is dropped. A dropped step leaves P higher than the count gives, so
+after a triple-limit stop the bound can end counting later than in release
+1.2, or not at all. Until the first stop the unit takes every step in order,
+and the stop by the bound is as in release 1.2.
+
+Drain after the stop
+^^^^^^^^^^^^^^^^^^^^
+
+``DRAIN_SETTLE`` leaves at the first edge at which all its conditions hold,
+so ``OUTPUT`` (``PHASE`` 3, ``pose_start``) begins in the cycle after the
+last condition is met. A lane result whose ``res_valid`` is high in cycle t
+is captured at the following edge, applied in cycle t + 1 and released at
+the edge after, so the lanes are idle from cycle t + 2. The other conditions
+(solver idle, queue empty, front end idle, step unit free) are read
+directly. With the bound unit free, the output phase therefore begins
+
+* 3 cycles after the last lane result, or
+* 1 cycle after the last of the other conditions,
+
+whichever is later. The tail from the last lane result to the start of the
+output phase is at most 3 cycles when no computation of the bound unit is in
+progress at that result. This is the specification's figure for a drain with
+no step owed. A computation in progress at the stop still lengthens the
+drain by its rest, up to 141 cycles for a restart and 2 for a step, and
+ECO 2 does not change that. At the triple limit, the run ends once the front
+end, the solver, the queue and the lanes are empty and the bound unit is
+free, and the drain takes its two cycles as before.
+
+Verification
+^^^^^^^^^^^^
+
+The top testbench's run ``reload_busy`` also times the drain of each of its
+three pairs of passes. It takes the cycle at which the pose is offered less
+the cycle at which the frame's last match was accepted and less
+``RUN_CYCLES``, once with ``CONFIDENCE`` at its reset value and once at 0,
+where the bound unit does no work. Both passes of a pair must agree on
+``STATUS``, the counters, the best word and the pose. The tail is 3 cycles
+plus the difference of the two drains, and the run prints the largest as
+``FIGURE stop_drain_cycles`` and fails above 3. At ``HYP_LIMIT`` 2 the stop
+comes with lane 1's reject inside the computation for lane 0's new best,
+with one step owed in release 1.2. The restart and that step end about
+450 cycles before the last lane result, so the pairs show no tail in either
+release. The controller's flow test holds the unit to the rules above at a
+stop with three steps owed, at a new best in the stop's own cycle and at the
+next frame's limit setup.
+
+The measured tails are given in the following table.
+
+==================  ==================  =====================================
+RTL                 stop_drain_cycles   Run
+==================  ==================  =====================================
+Release 1.2         3 cycles            Testbench of ECO 2 on ECO 1's
+                                        sources, run ``reload_busy``,
+                                        BENCH PASS
+ECO 2               3 cycles            The same run on ECO 2's sources,
+                                        BENCH PASS
+==================  ==================  =====================================
+
+In the flow test, release 1.2 fails the case of the owed steps, which it
+takes in the drain. In that case the step unit, restarted by the rejections
+that were counted, is free only after the owed steps in both releases, so
+the drain ends at the same cycle.
