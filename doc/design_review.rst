@@ -333,8 +333,8 @@ timing, and that change was not reviewed again.
      - Minor
      - None in ECO 1. The drain waits for them and the pose is unchanged.
      - ECO 2 RTL: controller flow test, and run ``reload_busy``
-       (``FIGURE stop_drain_cycles``), which shows no tail in either
-       release
+       (``FIGURE stop_drain_cycles``): 6 cycles on release 1.2 (fails), 3
+       on ECO 2
    * - D12
      - A new register on a clock leaf raises its slew and moves its sinks.
      - Minor

@@ -481,31 +481,54 @@ Verification
 ^^^^^^^^^^^^
 
 The top testbench's run ``reload_busy`` also times the drain of each of its
-three pairs of passes. It takes the cycle at which the pose is offered less
+four pairs of passes. It takes the cycle at which the pose is offered less
 the cycle at which the frame's last match was accepted and less
 ``RUN_CYCLES``, once with ``CONFIDENCE`` at its reset value and once at 0,
 where the bound unit does no work. Both passes of a pair must agree on
 ``STATUS``, the counters, the best word and the pose. The tail is 3 cycles
 plus the difference of the two drains, and the run prints the largest as
-``FIGURE stop_drain_cycles`` and fails above 3. At ``HYP_LIMIT`` 2 the stop
-comes with lane 1's reject inside the computation for lane 0's new best,
-with one step owed in release 1.2. The restart and that step end about
-450 cycles before the last lane result, so the pairs show no tail in either
-release. The controller's flow test holds the unit to the rules above at a
-stop with three steps owed, at a new best in the stop's own cycle and at the
-next frame's limit setup.
+``FIGURE stop_drain_cycles`` and fails above 3. ``MIN_INLIERS`` is set to the
+frame's planted inlier count in every pass.
 
-The measured tails are given in the following table.
+The first three pairs use frame ``reload_busy`` at ``HYP_LIMIT`` 1, 2 and 6.
+At ``HYP_LIMIT`` 2 the stop comes with lane 1's reject inside the
+computation for lane 0's new best, with one step owed in release 1.2. The
+restart and that step end about 450 cycles before the last lane result, so
+these pairs show no tail in either release.
 
-==================  ==================  =====================================
-RTL                 stop_drain_cycles   Run
-==================  ==================  =====================================
-Release 1.2         3 cycles            Testbench of ECO 2 on ECO 1's
-                                        sources, run ``reload_busy``,
-                                        BENCH PASS
-ECO 2               3 cycles            The same run on ECO 2's sources,
-                                        BENCH PASS
-==================  ==================  =====================================
+The fourth pair uses frame ``owed_steps`` at its own ``HYP_LIMIT`` of 769.
+It holds 28 matches, 4 of them exact inliers. ``SPRT_DELTA`` and
+``SPRT_EPSILON`` are those of ``reload_busy`` and ``SPRT_LIMIT`` is 0x7FFF,
+so every hypothesis completes. A lane scores 28 matches in less than one
+solver frame, so one result is counted every 40 cycles in the order drawn
+and no hypothesis is in flight at the stop. The first triple of inliers is
+drawn at result 767, the only new best of the last four results. With
+k = 767 (binary 1011111111) its restart takes 93 cycles, and the steps that
+it starts take 95, because no rejection has been counted and ``SPRT_DELTA``
+is 1. Results 768 and 769 are counted during the restart, 40 and 80 cycles
+after the new best, and the second is the stop. With the bound unit free
+the steps are the last condition of the drain, one cycle after the front end.
+Release 1.2 takes the two owed steps after the restart, 6 cycles in all,
+and ends the drain 3 cycles after the steps. ECO 2 drops them, and its
+restart ends 3 cycles before the steps.
+
+The controller's flow test holds the unit to the rules above at a stop with
+three steps owed, at a new best in the stop's own cycle and at the next
+frame's limit setup.
+
+The measured tails of each pair are given in the following table, from the
+testbench of ECO 2 with run ``reload_busy`` on the sources of each release.
+
+=============================  ===========  ===========
+Pair of passes                 Release 1.2  ECO 2
+=============================  ===========  ===========
+``reload_busy``, HYP_LIMIT 1   3 cycles     3 cycles
+``reload_busy``, HYP_LIMIT 2   3 cycles     3 cycles
+``reload_busy``, HYP_LIMIT 6   3 cycles     3 cycles
+``owed_steps``, HYP_LIMIT 769  6 cycles     3 cycles
+stop_drain_cycles              6 cycles     3 cycles
+Run result                     BENCH FAIL   BENCH PASS
+=============================  ===========  ===========
 
 In the flow test, release 1.2 fails the case of the owed steps, which it
 takes in the drain. In that case the step unit, restarted by the rejections
