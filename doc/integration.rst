@@ -310,12 +310,17 @@ Specification, section Clocks, resets and modes.
 Spare cells and revision
 ========================
 
-The hand-off views of release 1.2 are those of ECO 1 on the base layout.
-``ID`` reads 0x50435202, and its revision byte comes from eight tie cells
-(``u_regs.u_revision.g_bit[0..7].u_cell``), which a later metal change can
-rewire. Spare-cell islands stand over the logic of both levels, with every
-input tied low through the island's tie cell and every output open. The
-islands of the top and then those of the lane are given below.
+The hand-off views of release 1.3 are those of ECO 2, a metal-only change
+on ECO 1's top, with the base lane. ``ID`` reads 0x50435203, and its
+revision byte comes from eight tie cells
+(``u_regs.u_revision.g_bit[0..7].u_cell``), which a metal change can
+rewire. ECO 2 moved bit 0 to the HI output of its cell. Spare-cell islands
+stand over the logic of both levels, with every input tied low through the
+island's tie cell and every output open, except the spares that ECO 2
+connected. The islands of the top, with the spare that ECO 2 used, and then
+those of the lane are given below. Table 3 and the tables of pins and
+hand-off constraints were made on ECO 1's top, whose cells, clock tree and
+pins ECO 2 keeps; it rewires nine nets of the termination controller.
 
 .. include:: generated/spares_pcr_top.rst
 

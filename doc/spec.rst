@@ -617,6 +617,26 @@ An ECO is made in the following steps, each by ``make``.
    equivalence checker proves the ECO's final netlist equal to the patched
    RTL.
 
+A metal-only ECO on the spares follows steps 1 and 5 but replaces steps 2 to
+4. Its patch applies after those of the earlier ECOs, and the patched RTL is
+synthesized only as the reference of the sign-off equivalence check. The ECO
+stage reads the final database of the layout that it changes and edits its
+netlist directly. Each new gate is mapped by hand onto a spare of the
+island mix, chosen as the nearest unused spare of its type to the middle of
+the pins that it joins. The spare's inputs leave the island's tie net, its
+output takes the new net, and the loads of the changed logic move onto it.
+Only the nets whose pins changed are routed again, and an antenna that the
+new wires break is cured by metal bridges on the wires' own layers, so no
+diode or other cell is added. The router also redraws some wiring that it
+finds out of rule although nothing near it changed, such as a clock trunk's
+bridge under its non-default rule, and such a net takes its old wiring back.
+Filler cells and metal fill stay as they are. The ECO's sign-off holds the
+final layout to the earlier one's base layers, placement, ports, pins, pin
+order and outline with no exception, and its goals allow no cell added,
+removed, moved or resized. The 150 um reach of step 3 guides the choice
+between the two paths. A change of a few gates may use a spare farther away
+where the paths through it keep their slack, as ECO 2 does.
+
 ECO 1
 -----
 
@@ -636,7 +656,9 @@ ECO 2 ends the steps that the bound unit owes at the first stop of the run
 the drain can end up to about 156 cycles after the last lane result with no
 change to the result. After ECO 2 the owed count is used only while drawing
 is enabled, so the drain waits only for a computation already in progress.
-The change is one new input of the bound unit and two gates on its busy and
-step terms, made in metal on the spare cells of ECO 1's layout. The
+In the RTL the change is one new input of the bound unit, ``draw_enable``,
+which gates the owed count in its busy and step terms. In the layout it is
+one spare NAND2 of the controller's island, with ECO 1's inverter of the
+owed count moved behind it, and no cell is added, moved or resized. The
 behaviour is given in the termination controller's section, and revision
 0x03 is read from ``ID``.

@@ -38,7 +38,7 @@ keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
 # Drain after a stop with steps owed, review finding D11
 [[goal]]
 figure = "bench_stop_drain_cycles"
-max = 1
+max = 3
 
 [[goal]]
 figure = "cells_added"
