@@ -660,5 +660,10 @@ In the RTL the change is one new input of the bound unit, ``draw_enable``,
 which gates the owed count in its busy and step terms. In the layout it is
 one spare NAND2 of the controller's island, with ECO 1's inverter of the
 owed count moved behind it, and no cell is added, moved or resized. The
+spare (``sky130_fd_sc_hd__nand2_2`` of island ``spare_sprt_ctrl_4``) stands
+87 to 179 um from its three loads, and the ``draw_enable`` net that it now
+also reads grows from 352 to 841 um. At ss the paths through the spare keep
+2.48 ns of setup slack and those through ``draw_enable`` 0.58 ns, and at ff
+their hold slack is 0.84 and 0.69 ns (run pcr_top-eco2-1). The
 behaviour is given in the termination controller's section, and revision
 0x03 is read from ``ID``.
