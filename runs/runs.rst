@@ -361,3 +361,13 @@ the core. A dash means the stage does not give the figure.
      - 0
      - SIGNOFF PASS on pcr_lane, pcr_top and pcr_top-eco1
      - records/release-5.rst
+   * - pcr_top-eco2-1
+     - ECO 2 on the top
+     - metal-only ECO on ECO 1's final top, one spare NAND2, nine nets rerouted
+     - +0.672 (sign-off)
+     - 0
+     - +0.095 (sign-off)
+     - 0
+     - 0
+     - no cell added, removed, moved or resized
+     - records/pcr_top-eco2-1.rst
