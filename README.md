@@ -176,10 +176,13 @@ check. Only its verdict SIGNOFF PASS counts as signed off.
 | `make test` | The project's own regression: unit testbenches against the model, the top testbench at LANE_MULTS 9, 5 and 3, and the latency testbench |
 | `make bench-kit-sram` | The top testbench on the PDK's own SRAM models, read from `$PDK_ROOT`, after the SRAM model unit testbench on them |
 | `make place-lane place-top` | Synthesis, floorplan and placement of each level |
-| `make signoff` | Every level from a clean checkout to GDS, ECO 1 included, then the sign-off command on the lane, the base top and ECO 1 and the project's own checks (equivalence of the three final netlists with their RTL, regression, four-state reset, floorplan, spare and scan targets, clock arrivals, flat timing, scan shift, matcher paths, spare reach and changed layers of the ECO, hand-off read-back) |
+| `make signoff` | A check of the free disk space, every level from a clean checkout to GDS, ECO 1 and ECO 2 included, then the sign-off command on the lane, the base top, ECO 1 and ECO 2 and the project's own checks (equivalence of the four final netlists with their RTL and of a miswired ECO 2, regression, four-state reset, floorplan, spare and scan targets, clock arrivals, flat timing, scan shift, matcher paths, spare reach and changed layers of the ECOs, hand-off read-back) |
 | `make eco-source eco-bench eco-tests` | The patched copy of the sources in `build/eco1/src`, its twelve bench runs and its changed tests (`eco-reload-frozen` checks that the run `reload_busy` fails on the base RTL) |
 | `make eco1-gds` | ECO 1 on the base's final top: synthesis of the patched RTL, the base's chains and spares, the ECO stage, fill, final database and GDS |
 | `make signoff-eco1 equiv-eco1 eco-reach` | ECO 1's sign-off, its equivalence proof against the patched RTL, and its cells against the spares within reach with the layers it changed |
+| `make eco2-source eco2-bench eco2-tests` | The copy with both patches in `build/eco2/src`, its twelve bench runs and its tests (`eco2-drain-eco1` checks that the run `reload_busy` fails on ECO 1's RTL) |
+| `make eco2-gds` | ECO 2 in metal on ECO 1's final top: the spare edit, the route of the changed nets, final database and GDS |
+| `make signoff-eco2 equiv-eco2 equiv-eco2-bad eco2-layers` | ECO 2's sign-off, its equivalence proof against the twice-patched RTL, the same proof on a netlist with the spare's input miswired, which must fail, and the layers it changed |
 | `make mutant-proofs mutant-proofs-bad` | Proofs of mutant survivors against the unchanged RTL from reset, and once on a caught mutant, which must fail |
 | `make spare-tables` | Tables of the spare islands of both final layouts in `doc/generated` |
 | `make equiv-lane equiv-top equiv-fault-lane` | The equivalence checker on each level's final netlist against the RTL, and once on a lane netlist with one gate changed, which must fail |
@@ -188,7 +191,7 @@ check. Only its verdict SIGNOFF PASS counts as signed off.
 | `make sram-port-check sram-port-check-bad` | The workload with a checker of the SRAM port clocks at every macro, and once on RTL whose gate is always enabled, which must fail |
 | `make handoff-check-bad-sdc` | The hand-off read-back on an SDC made optimistic by 0.05 ns, which must fail |
 | `make matcher-paths` | Setup, hold and hold-cell delay of the matcher inputs at both corners in both modes |
-| `make handoff` | Hand-off views of ECO 1's top and the lane in `build/handoff` (14 s on a built layout): GDS, LEF, Liberty and SPEF for each corner, routed netlists, stand-alone SDC by mode and corner, flat timing reports, RTL file lists |
+| `make handoff` | Hand-off views of ECO 2's top and the lane in `build/handoff` (14 s on a built layout): GDS, LEF, Liberty and SPEF for each corner, routed netlists, stand-alone SDC by mode and corner, flat timing reports, RTL file lists |
 | `make handoff-check` | Reads every hand-off view back into timing and the layout viewer, and fails on any read that fails (18 s) |
 | `make integration-tables` | The figure tables of the integration notes in `doc/generated`, from the layouts and their sign-off reports (1 minute) |
 
