@@ -54,19 +54,19 @@ index 4b76f24..3b03830 100644
          .revision (revision)
      );
 diff --git a/rtl/pcr_sprt_ctrl.v b/rtl/pcr_sprt_ctrl.v
-index 02f5c10..2ca42a1 100644
+index 02f5c10..38e770a 100644
 --- a/rtl/pcr_sprt_ctrl.v
 +++ b/rtl/pcr_sprt_ctrl.v
 @@ -244,6 +244,7 @@ module pcr_sprt_ctrl (
          .best_count   (best_count),
          .result_count (hyp_count),
          .step         (bound_step),
-+        .owing        (draw_enable),
++        .owing        (load_allow),
          .busy         (bound_busy),
          .computing    (bound_computing),
          .met          (bound_met)
 diff --git a/rtl/pcr_sprt_ctrl_bound.v b/rtl/pcr_sprt_ctrl_bound.v
-index 6515a1e..bfa4fe8 100644
+index 6515a1e..05f0e01 100644
 --- a/rtl/pcr_sprt_ctrl_bound.v
 +++ b/rtl/pcr_sprt_ctrl_bound.v
 @@ -14,6 +14,7 @@ module pcr_sprt_ctrl_bound (
@@ -77,20 +77,21 @@ index 6515a1e..bfa4fe8 100644
  
      output wire        busy,
      output wire        computing,
-@@ -62,7 +63,11 @@ module pcr_sprt_ctrl_bound (
+@@ -62,7 +63,12 @@ module pcr_sprt_ctrl_bound (
      reg         prod_one;
      reg         prod_zero;
  
 -    assign busy      = (state != IDLE) || (owed != 6'd0) || restart;
-+    // Owed steps count only until the first stop of the run. They are then
-+    // dropped, so that the drain waits for no step that can change nothing.
++    // Owed steps count only until a stop by bound or hypothesis limit. No
++    // result is counted after it, so the steps are dropped and the drain
++    // does not wait for them.
 +    wire owed_live = (owed != 6'd0) && owing;
 +
 +    assign busy      = (state != IDLE) || owed_live || restart;
      assign computing = (state != IDLE);
  
      // A new best restarts the unit in the next cycle, from the best count and
-@@ -70,7 +75,7 @@ module pcr_sprt_ctrl_bound (
+@@ -70,7 +76,7 @@ module pcr_sprt_ctrl_bound (
      // Results counted while the unit works are owed as steps. The count
      // saturates, which can only delay the stop.
      wire owe       = step && limit_valid;

@@ -3,9 +3,10 @@
 # ----------------------------------------------------------------------------
 #
 # Starts from ECO 1's final top. No cell is added, removed, moved or resized,
-# and filler cells and metal fill stay. One spare NAND2 gates the owed-step
-# count with draw_enable, revision bit 0 moves to its tie cell's other output,
-# and only the nets whose pins changed are routed again.
+# and filler cells and metal fill stay. A spare inverter and a spare NAND2
+# gate the owed-step count with load_allow, with ECO 1's inverter of the
+# count behind them, revision bit 0 moves to its tie cell's other output, and
+# only the nets whose pins changed are routed again.
 
 source flow/lib/common.tcl
 source flow/$::env(FLOW_DESIGN)/setup.tcl
@@ -50,11 +51,11 @@ set fills_before [llength [$block getFills]]
 # cell that drives it, so that a rebuilt ECO 1 with other names stops here.
 set owed_nonzero eco_net28543
 set owed_zero    eco_net28544
-set draw_enable  _00788_
+set load_held    net15467
 set expected {
     eco_net28543 eco1_cell_117 X sky130_fd_sc_hd__or3_4
     eco_net28544 eco1_cell_6   Y sky130_fd_sc_hd__inv_2
-    _00788_      remap19981    Y sky130_fd_sc_hd__inv_4
+    net15467     rebuffer15470 X sky130_fd_sc_hd__buf_6
 }
 foreach {net_name inst_name pin master} $expected {
     set net [$block findNet $net_name]
@@ -68,7 +69,8 @@ foreach {net_name inst_name pin master} $expected {
 
 # Loads of the owed count that read it as a reason to step or to stay busy:
 # the next state of the unit, its clock enable and its busy output. The
-# count's own decrement (eco1_cell_101) keeps the plain count.
+# count's own decrement (eco1_cell_101) keeps the plain count. net15467 is
+# NOT load_allow, high from a stop by bound or hypothesis limit.
 set live_loads {eco1_cell_42 A1  eco1_cell_96 B}
 set idle_loads {_42146_ B  _70950_ B}
 foreach {inst_name pin} $live_loads {
@@ -126,23 +128,38 @@ proc nearest_spares {type pins} {
     lsort -integer -index 0 $found
 }
 
-set joined [list eco1_cell_117 X remap19981 Y eco1_cell_6 A {*}$idle_loads]
-set candidates [nearest_spares nand2 $joined]
-if {[llength $candidates] == 0} { error "eco2: no unused spare NAND2" }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set spare_name [lindex $candidates 0 1]
-set spare [$block findInst $spare_name]
-set spare_tie [[$spare findITerm A] getNet]
-puts "eco2: spare $spare_name, [format %.1f [expr {double([lindex $candidates 0 0]) / $dbu}]] um from the pins that it joins"
-foreach candidate [lrange $candidates 1 3] {
-    puts "eco2:   next [lindex $candidate 1] at [format %.1f [expr {double([lindex $candidate 0]) / $dbu}]] um"
+proc choose_spare {type pins} {
+    set candidates [nearest_spares $type $pins]
+    if {[llength $candidates] == 0} { error "eco2: no unused spare $type" }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set name [lindex $candidates 0 1]
+    puts "eco2: spare $name, [format %.1f [expr {double([lindex $candidates 0 0]) / $dbu}]] um from the pins that it joins"
+    foreach candidate [lrange $candidates 1 3] {
+        puts "eco2:   next [lindex $candidate 1] at [format %.1f [expr {double([lindex $candidate 0]) / $dbu}]] um"
+    }
+    return $name
 }
+
+# The NAND2 forms NOT((owed != 0) AND load_allow), the unit's idle reason,
+# for the idle loads and for ECO 1's inverter, which then gives the live
+# count to the other loads. The spare inverter makes load_allow from the
+# design's NOT load_allow. A NOR2 of the count's inverse and NOT load_allow
+# would save a spare, but no NOR2 in reach can drive the long net to the live
+# loads within the slew limit.
+set nand_name [choose_spare nand2 [list eco1_cell_117 X eco1_cell_6 A {*}$idle_loads]]
+set inv_name [choose_spare inv [list rebuffer15470 X $nand_name B]]
+set spares [list $nand_name $inv_name]
 
 # ----------------------------------------------------------------------------
 # Netlist edit
 # ----------------------------------------------------------------------------
 
-set changed_nets [list $owed_nonzero $owed_zero $draw_enable [$spare_tie getName]]
+set changed_nets [list $owed_nonzero $owed_zero $load_held]
+foreach name $spares {
+    lappend changed_nets [[[[$block findInst $name] findITerm A] getNet] getName]
+}
+set changed_nets [lsort -unique $changed_nets]
 
 # Moves one pin to another net. Spares, their tie nets and the revision
 # cells are dont_touch, which is lifted for the move alone.
@@ -163,14 +180,14 @@ proc rewire {inst_name pin net} {
     puts "eco2: $inst_name/$pin [expr {$old eq "NULL" ? "-" : [$old getName]}] -> [$net getName]"
 }
 
-# The spare forms NOT(owed != 0 AND draw_enable), the unit's idle reason. ECO
-# 1's inverter of the count now inverts that, and gives the loads that step
-# or stay busy the live count.
+set load_allow [odb::dbNet_create $block eco2_load_allow]
 set owed_idle [odb::dbNet_create $block eco2_owed_idle]
-lappend changed_nets [$owed_idle getName]
-rewire $spare_name A [$block findNet $owed_nonzero]
-rewire $spare_name B [$block findNet $draw_enable]
-rewire $spare_name Y $owed_idle
+lappend changed_nets [$load_allow getName] [$owed_idle getName]
+rewire $inv_name A [$block findNet $load_held]
+rewire $inv_name Y $load_allow
+rewire $nand_name A [$block findNet $owed_nonzero]
+rewire $nand_name B $load_allow
+rewire $nand_name Y $owed_idle
 rewire eco1_cell_6 A $owed_idle
 foreach {inst_name pin} $idle_loads {
     rewire $inst_name $pin $owed_idle
@@ -303,7 +320,7 @@ if {$added || $removed || $moved || $resized || $fills_after != $fills_before} {
 }
 
 set channel [open $::build_dir/reports/eco2.spares.txt w]
-foreach inst_name [list $spare_name] {
+foreach inst_name $spares {
     lassign [[$block findInst $inst_name] getLocation] x y
     puts $channel "$inst_name [[[$block findInst $inst_name] getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]"
 }
@@ -326,7 +343,7 @@ puts "eco2: slack before $summary_before"
 puts "eco2: slack after  [slack_summary]"
 report_stage eco extracted [list \
     revision_bits_flipped 1 \
-    spares_used           1 \
+    spares_used           [llength $spares] \
     nets_changed          [llength $changed_nets] \
     drc_markers           [marker_count $drc_report] \
     antenna_nets          $antenna_nets]
