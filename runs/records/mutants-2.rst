@@ -33,10 +33,10 @@ bench does not count at a release, so the release figure for the lane's
 control draw stays that of the top testbench.
 
 Each mutant was also applied by hand to a copy of ``rtl/pcr_lane.v`` in
-``build/hand/mutants``, and the simulator was run with that copy in place of
-the original, for example::
+``build/hand/mutants``, and the simulator was run through the make
+variable ``SIM_RUN`` with that copy in place of the original, for example::
 
-    poppy sim --timescale 1ns/1ps -I rtl <rtl/*.v, pcr_lane.v from the copy> tb/models/*.v \
+    $(SIM_RUN) -I rtl <rtl/*.v, pcr_lane.v from the copy> tb/models/*.v \
         tb/pcr_tb_monitor.sv tb/pcr_top_tb.sv --top pcr_top_tb +test=small +period_ns=12
 
 The failing lines are given in the following table.
