@@ -15,15 +15,19 @@ changed_dir="$4"
 shift 4
 files=("$@")
 
+# A unit behind its reset synchronizer has a job of its own; the top has
+# both clocks, the SRAMs and the lanes as boxes.
 template="tools/equiv/mutant_$design.yaml"
+[[ "$design" == *_synced ]] && template="tools/equiv/mutant_synced.yaml"
 liberty="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"
 sram_dir="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib"
 threads="${FLOW_THREADS:-3}"
+budget="${PROOF_BUDGET_S:-900}"
 
 libraries=("$liberty")
 boxes=()
 clocks="'clk'"
-if [[ "$design" != pcr_lane* ]]; then
+if [[ "$design" == pcr_top ]]; then
     clocks="'clk', 'reg_clk'"
     libraries+=("$sram_dir/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
                 "$sram_dir/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib")
@@ -102,8 +106,9 @@ done
 
 run_job() {
     local name="$1" template="$2" golden="$3" side="$4"
-    sed -e "s|@LIBERTIES@|$liberties|" -e "s|@THREADS@|$threads|" -e "s|@GOLDEN@|$golden|" \
-        -e "s|@SIDE@|$side|g" -e "s|@NAME@|$name|g" -e "s|@TOP@|$design|" \
+    sed -e "s|@LIBERTIES@|$liberties|" -e "s|@THREADS@|$threads|" -e "s|@BUDGET@|$budget|" \
+        -e "s|@GOLDEN@|$golden|" \
+        -e "s|@SIDE@|$side|g" -e "s|@NAME@|$name|g" -e "s|@TOP@|$design|g" \
         -e "s|@CLOCKS@|$clocks|" "$template" > "$work/job_$name.yaml"
     local start status
     start=$(date +%s)
