@@ -17,3 +17,38 @@ mutant-proofs-bad:
 	status=0; $(MUTANT_ENV) scripts/mutant_proofs.sh tests/mutants/caught.txt $(MUTANT_BUILD) || status=$$?; \
 	if [ $$status -eq 1 ]; then echo "mutant-proofs-bad: the caught mutant was found different"; \
 	else echo "mutant-proofs-bad: FAIL, the proofs gave $$status on a caught mutant"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Tests of ECO 1's copy that catch its survivors
+# ----------------------------------------------------------------------------
+
+BOUND_TEST       := tests/eco1/bound_computing_tb.sv
+BOUND_TEST_GATE   = $(ECO_SRC)/rtl/pcr_clock_gate.v $(ECO_SRC)/tb/models/sky130_fd_sc_hd__sdlclkp_4.v
+BOUND_MUTANT_DIR := $(ECO_DIR)/mutant-108
+
+.PHONY: eco-test-bound-computing eco-test-bound-computing-mutant
+
+eco-test-bound-computing: eco-source
+	@mkdir -p $(ECO_OUT)
+	@$(SIM_RUN) $(BOUND_TEST) $(ECO_SRC)/rtl/pcr_sprt_ctrl_bound.v $(BOUND_TEST_GATE) \
+	    --top bound_computing_tb > $(ECO_OUT)/bound_computing.log 2>&1; \
+	status=$$?; grep '^bound_computing_tb:' $(ECO_OUT)/bound_computing.log | tail -n 3; \
+	test $$status -eq 0 && grep -q '^bound_computing_tb: PASS' $(ECO_OUT)/bound_computing.log
+
+# The same test on the copy with mutant 108 (computing stuck at 0) must fail
+eco-test-bound-computing-mutant: eco-source
+	@rm -rf $(BOUND_MUTANT_DIR)
+	@mkdir -p $(BOUND_MUTANT_DIR) $(ECO_OUT)
+	@cp -r $(ECO_SRC)/rtl $(BOUND_MUTANT_DIR)/rtl
+	@patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(BOUND_MUTANT_DIR) < tests/mutants/pcr_top-eco1-108.patch
+	@$(SIM_RUN) $(BOUND_TEST) $(BOUND_MUTANT_DIR)/rtl/pcr_sprt_ctrl_bound.v $(BOUND_TEST_GATE) \
+	    --top bound_computing_tb > $(ECO_OUT)/bound_computing_mutant.log 2>&1; \
+	status=$$?; grep -m 1 '^bound_computing_tb: N' $(ECO_OUT)/bound_computing_mutant.log; \
+	if [ $$status -ne 0 ] && grep -q 'bound_computing_tb: FAIL' $(ECO_OUT)/bound_computing_mutant.log; then \
+	    echo "pass  eco1 bound_computing fails on mutant 108"; \
+	else \
+	    echo "FAIL  eco1 bound_computing passed on mutant 108 ($(ECO_OUT)/bound_computing_mutant.log)"; \
+	    exit 1; \
+	fi
+
+TESTS += eco-test-bound-computing eco-test-bound-computing-mutant
