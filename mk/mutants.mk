@@ -4,19 +4,26 @@
 
 MUTANT_BUILD   := $(BUILD)/mutants
 MUTANT_THREADS ?= 3
+MUTANT_BUDGET  ?= 900
 MUTANT_LIST    ?= tests/mutants/proofs.txt
-MUTANT_ENV      = MUTANT_PROOF=$(MUTANT_PROOF_RUN) FLOW_THREADS=$(MUTANT_THREADS)
+MUTANT_ENV      = MUTANT_PROOF=$(MUTANT_PROOF_RUN) FLOW_THREADS=$(MUTANT_THREADS) PROOF_BUDGET_S=$(MUTANT_BUDGET)
 
-.PHONY: mutant-proofs mutant-proofs-bad
+.PHONY: mutant-proofs mutant-proofs-bad mutant-proofs-eco1
 
 mutant-proofs:
 	$(MUTANT_ENV) scripts/mutant_proofs.sh $(MUTANT_LIST) $(MUTANT_BUILD)
 
-# Passes only where the same script finds the difference of a caught mutant
+# Passes only where the same script finds every caught mutant different, one
+# for each kind of harness
 mutant-proofs-bad:
-	status=0; $(MUTANT_ENV) scripts/mutant_proofs.sh tests/mutants/caught.txt $(MUTANT_BUILD) || status=$$?; \
-	if [ $$status -eq 1 ]; then echo "mutant-proofs-bad: the caught mutant was found different"; \
-	else echo "mutant-proofs-bad: FAIL, the proofs gave $$status on a caught mutant"; exit 1; fi
+	status=0; $(MUTANT_ENV) scripts/mutant_proofs.sh tests/mutants/caught.txt $(MUTANT_BUILD)/caught || status=$$?; \
+	others=$$(awk 'NR > 1 && $$3 != "different"' $(MUTANT_BUILD)/caught/caught.summary | wc -l); \
+	if [ $$status -eq 1 ] && [ $$others -eq 0 ]; then echo "mutant-proofs-bad: every caught mutant was found different"; \
+	else echo "mutant-proofs-bad: FAIL, the proofs gave $$status and $$others caught mutants not found different"; exit 1; fi
+
+# ECO 1's survivors, proved against the patched copy
+mutant-proofs-eco1: eco-source
+	MUTANT_RTL=$(ECO_SRC)/rtl $(MUTANT_ENV) scripts/mutant_proofs.sh tests/mutants/eco1.txt $(MUTANT_BUILD)/eco1
 
 # ----------------------------------------------------------------------------
 # Tests of ECO 1's copy that catch its survivors

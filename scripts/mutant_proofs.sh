@@ -12,18 +12,33 @@ list="$1"
 work="$2"
 [[ -f "$list" ]] || { echo "mutant_proofs.sh: missing $list" >&2; exit 2; }
 
-LANE_FILES=(pcr_lane_synced.v pcr_reset_sync.v pcr_lane.v pcr_clock_gate.v)
-HARNESS=tests/mutants/pcr_lane_synced.v
+# The RTL that the mutants change, rtl/ or the ECO's patched copy
+source="${MUTANT_RTL:-rtl}"
+[[ -d "$source" ]] || { echo "mutant_proofs.sh: missing $source" >&2; exit 2; }
+
+# Units behind the core reset synchronizer, as the top drives them
+SYNCED=(pcr_reset_sync.v pcr_clock_gate.v)
+declare -A UNIT_FILES=(
+    [pcr_lane_synced]="pcr_lane.v"
+    [pcr_sprt_ctrl_synced]="pcr_sprt_ctrl.v pcr_sprt_ctrl_steps.v pcr_sprt_ctrl_bound.v"
+    [pcr_match_in_synced]="pcr_match_in.v"
+    [pcr_solver_synced]="pcr_solver.v pcr_solver_datapath.v pcr_solver_divide.v pcr_solver_mac.v pcr_solver_normalise.v pcr_solver_root.v"
+    [pcr_front_synced]="pcr_sampler.v pcr_edge_check.v pcr_edge_check_area.v"
+)
+
+copy_rtl() {
+    mkdir -p "$1"
+    cp -r "$source" "$1/rtl"
+    cp tests/mutants/*_synced.v "$1/rtl/"
+}
 
 # Unchanged copy, beside which every mutant is built
 mkdir -p "$work"
 rm -rf "$work/golden"
-mkdir -p "$work/golden"
-cp -r rtl "$work/golden/rtl"
-cp "$HARNESS" "$work/golden/rtl/"
+copy_rtl "$work/golden"
 
 summary="$work/$(basename "$list" .txt).summary"
-printf '%-14s %-16s %-12s %s\n' mutant top result seconds > "$summary"
+printf '%-28s %-22s %-12s %s\n' mutant top result seconds > "$summary"
 
 overall=0
 while read -r name top rest; do
@@ -31,24 +46,25 @@ while read -r name top rest; do
     patch_file="tests/mutants/$name.patch"
     dir="$work/$name"
     rm -rf "$dir"
-    mkdir -p "$dir"
-    cp -r rtl "$dir/rtl"
-    cp "$HARNESS" "$dir/rtl/"
+    copy_rtl "$dir"
 
     # A patch that does not apply exactly, or changes nothing, fails.
     if ! patch -p1 --fuzz=0 --no-backup-if-mismatch --quiet -d "$dir" < "$patch_file" \
             || diff -q -r "$work/golden/rtl" "$dir/rtl" > /dev/null; then
-        echo "mutant_proofs.sh: $patch_file does not apply to rtl/" >&2
-        printf '%-14s %-16s %-12s %s\n' "$name" "$top" "no-patch" 0 >> "$summary"
+        echo "mutant_proofs.sh: $patch_file does not apply to $source" >&2
+        printf '%-28s %-22s %-12s %s\n' "$name" "$top" "no-patch" 0 >> "$summary"
         overall=2
         continue
     fi
 
-    case "$top" in
-        pcr_lane_synced) files=("${LANE_FILES[@]}") ;;
-        pcr_top)         files=($(cd rtl && ls *.v)) ;;
-        *)               echo "mutant_proofs.sh: unknown top $top" >&2; exit 2 ;;
-    esac
+    if [[ "$top" == pcr_top ]]; then
+        files=($(cd "$source" && ls *.v))
+    elif [[ -n "${UNIT_FILES[$top]:-}" ]]; then
+        files=("$top.v" "${SYNCED[@]}" ${UNIT_FILES[$top]})
+    else
+        echo "mutant_proofs.sh: unknown top $top" >&2
+        exit 2
+    fi
 
     echo "== $name ($top)"
     start=$(date +%s)
@@ -61,7 +77,7 @@ while read -r name top rest; do
         1) result=different ;;
         *) result=undecided ;;
     esac
-    printf '%-14s %-16s %-12s %s\n' "$name" "$top" "$result" "$seconds" >> "$summary"
+    printf '%-28s %-22s %-12s %s\n' "$name" "$top" "$result" "$seconds" >> "$summary"
 
     # A difference outranks an undecided proof in the exit status.
     if [[ $status -eq 1 ]]; then
