@@ -13,8 +13,7 @@ MUTANT_ENV      = MUTANT_PROOF=$(MUTANT_PROOF_RUN) FLOW_THREADS=$(MUTANT_THREADS
 mutant-proofs:
 	$(MUTANT_ENV) scripts/mutant_proofs.sh $(MUTANT_LIST) $(MUTANT_BUILD)
 
-# Passes only where the same script finds every caught mutant different, one
-# for each kind of harness
+# Passes only where the same script finds every caught mutant different
 mutant-proofs-bad:
 	status=0; $(MUTANT_ENV) scripts/mutant_proofs.sh tests/mutants/caught.txt $(MUTANT_BUILD)/caught || status=$$?; \
 	others=$$(awk 'NR > 1 && $$3 != "different"' $(MUTANT_BUILD)/caught/caught.summary | wc -l); \

@@ -341,6 +341,16 @@ the core. A dash means the stage does not give the figure.
      - --
      - lane 97 proved; lane 104, top 105 and 106 undecided; lane 99 different
      - records/mutant-proofs-1.rst
+   * - mutant-proofs-2
+     - both levels and ECO 1
+     - survivors of the sign-off draws, each proved at its unit behind the reset synchronizer
+     - --
+     - --
+     - --
+     - --
+     - --
+     - top 98 and 105 proved; ECO 1's 108 caught by a bound unit test; lane 104, top 3, 9 and 106 open
+     - records/mutant-proofs-2.rst
    * - pcr_top-eco1-1
      - ECO 1 on the top
      - all-layer functional ECO on the base's final top, no base cell moved
