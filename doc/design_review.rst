@@ -331,10 +331,13 @@ timing, and that change was not reviewed again.
      - Owed steps are still taken after a stop, which can lengthen the drain
        by about 156 cycles.
      - Minor
-     - None in ECO 1. The drain waits for them and the pose is unchanged.
-     - ECO 2 RTL: controller flow test, and run ``reload_busy``
-       (``FIGURE stop_drain_cycles``): 6 cycles on release 1.2 (fails), 3
-       on ECO 2
+     - None in ECO 1. Closed by ECO 2 for stops by bound or hypothesis limit,
+       whose owed steps it drops. Open for a run that ends at the triple
+       limit, which still takes every owed step before the pose, as in
+       release 1.2, because results are counted there.
+     - ECO 2: controller flow test (bound, hypothesis-limit and triple-limit
+       cases), and run ``reload_busy`` (``FIGURE stop_drain_cycles``): 6
+       cycles on release 1.2 (fails), 3 on ECO 2
    * - D12
      - A new register on a clock leaf raises its slew and moves its sinks.
      - Minor
@@ -354,3 +357,142 @@ timing, and that change was not reviewed again.
      - Minor
      - The text gives their reason and their share of utilization.
      - ``make check-floorplan``
+
+ECO 2
+=====
+
+ECO 2's specification text was reviewed in the same way, by a reviewer with
+only the requirements and the changed text, who worked a stop of each kind
+with steps owed, the drain's tail, the owed count across frames, the reach
+of the metal-only path and the revision field. The findings are given in the
+following table. The text of the Specification, the termination
+controller's section and the interface was corrected as given, and the RTL
+was changed for E1 after the review, a change that was not reviewed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Gating the owed count with ``draw_enable`` also dropped the steps of
+       results counted after a triple-limit stop, so the bound could stop
+       later than the release 1.2 text allows, or not at all, and the pose
+       could differ.
+     - Serious
+     - The count is gated with ``load_allow``, which falls only at a stop by
+       bound or hypothesis limit. The triple limit keeps release 1.2's
+       counting, and the text says that the pose and registers are as in
+       release 1.2.
+     - Flow test, triple-limit case (fails on the ``draw_enable`` form);
+       run ``reload_busy`` pairs agree on every output
+   * - E2
+     - The 3-cycle tail ignored the steps computation, results in the same
+       cycle and the stopping result's own bound step.
+     - Serious
+     - The tail is defined from the last ``res_valid`` to ``OUTPUT``, with its
+       conditions, one cycle for each result applied before the last, and
+       a table of tails by case.
+     - Text, from the RTL
+   * - E3
+     - The triple-limit drain was given as 3 cycles and as two cycles.
+     - Moderate
+     - The run end takes three cycles through the drain states. Tails of 6
+       cycles, 8 with the last result's bound step, and 4 cycles after the
+       unit is free with steps owed.
+     - Flow test, triple-limit case (run end in the cycle after the unit is free)
+   * - E4
+     - The owed count after a stop disagreed with the increment, restart and
+       saturation rules.
+     - Moderate
+     - Increment while the unit is busy. After a stop by bound or hypothesis
+       limit nothing is counted, so the count stands, except that a restart
+       by the stopping result sets it to 0. The 52 bound holds over the
+       run.
+     - Flow test, bound and hypothesis-limit cases
+   * - E5
+     - Work started by the stopping result (restart, steps computation) is
+       waited for, and no worst case was given.
+     - Moderate
+     - The worst-case tail is 164 cycles, set by a steps computation started
+       by the stopping result, the same as in release 1.2. A restart gives
+       up to 144.
+     - Text, from the RTL; flow test, new best at the hypothesis limit
+   * - E6
+     - Whether a step begins after the compare that meets the bound was not
+       given.
+     - Moderate
+     - The compare is registered in the step's last cycle, and ``load_allow``
+       is low in the next, so no step follows it.
+     - Flow test, bound case (no step in the drain, one step left owed)
+   * - E7
+     - ``stop_drain_cycles`` is not the tail, and misses a single leftover
+       owed step in pair ``owed_steps``.
+     - Serious
+     - The figure is defined as the delay that the bound unit adds, plus 3,
+       and the text states what it misses. No new pass, because the bench
+       holds 12 runs, the maximum.
+     - Flow test counts every step in the drain, so one step fails it
+   * - E8
+     - The reach rule gave two answers and could not be checked for ECO 2.
+     - Serious
+     - Reach is the Manhattan distance from the spare to each pin that it
+       joins, at most 150 um, with slack no lower than the layout's worst
+       before the ECO. ECO 2's distances are listed, those beyond 150 um as
+       exceptions with their reason.
+     - Run pcr_top-eco2-1 (distances and slack)
+   * - E9
+     - Top-level verification covers only the hypothesis-limit stop.
+     - Moderate
+     - The flow test names each case's stop and adds bound and triple-limit
+       cases. No bench pair for those stops, because the bench holds 12
+       runs and no frame yet stops that way with steps owed.
+     - Flow test; the bench's gap is stated in the text
+   * - E10
+     - Slack before the ECO, the driver, slew and load of the long net, and
+       the pins of each spare were missing.
+     - Moderate
+     - The text gives slack before and after by path, the driver of
+       ``net15467``, the routed lengths, the distances by pin, and that no
+       slew or capacitance limit is broken.
+     - Run pcr_top-eco2-1
+   * - E11
+     - The metal-only steps left out the revision rewire and the RTL's
+       revision constant.
+     - Moderate
+     - Both are steps of the metal-only path, and ECO 2's RTL change names
+       the constant.
+     - Sign-off equivalence of ECO 2; bench reads ID 0x50435203
+   * - E12
+     - Base layers and the changed nets were not defined.
+     - Moderate
+     - Base layers are those up to li1. The ten nets with new wiring and the
+       layers that changed are listed.
+     - Run pcr_top-eco2-1 (changed layers and nets)
+   * - E13
+     - The clear of the count across frames and the ``u_bound`` gate enable
+       were not given.
+     - Minor
+     - Setup in ``START`` clears the count in every frame of 3 or more
+       matches, whatever ``CONFIDENCE``. The gate's enable terms are given,
+       with the limit setup among them.
+     - Flow test, ``CONFIDENCE`` 0 frame and the frame after the bound stop
+   * - E14
+     - Stopping and Stops disagreed on counting after the triple limit.
+     - Minor
+     - Stopping now says that a stop by bound or hypothesis limit ends the
+       counting after the triple limit too.
+     - Text
+   * - E15
+     - Names and wording: ``draw_enable`` against ``owing``, steps of two
+       units, the 93 cycles, the spare's name and island, release 1.3, the
+       ID in five places, ``DRAIN_FRONT`` left out.
+     - Minor
+     - Fixed in the Specification, the termination controller's section and
+       the interface. The integration notes still give nine nets and one
+       used spare.
+     - Text

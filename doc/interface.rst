@@ -152,9 +152,9 @@ bits read 0 and writes to them are ignored. An address that is not in the
 following table reads 0 and ignores writes. Configuration registers (RW) are
 copied into the core at the start of each run phase, so a write during a run
 takes effect from the next frame. The access types are RO (read only), RW
-(read and write) and W1C (read, and write 1 to clear). ``ID`` reads
-0x50435203 after ECO 2 (revision 0x03), 0x50435202 in release 1.2 (revision
-0x02, ECO 1) and 0x50435201 in the base layout of releases 1.0 to 1.2.
+(read and write) and W1C (read, and write 1 to clear). The reset value of
+``ID`` in the table is that of ECO 2. The revision in its bits 7:0 for each
+layout is given in the Atemoya-PCR Specification, section Revisions and ECOs.
 
 =======  ===============  ====  ==========  ===============================================
 Offset   Name             Type  Reset       Function

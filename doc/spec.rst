@@ -60,7 +60,8 @@ and records it in ``STATUS.STOP``.
   in section 4.8, and the stop may come up to 1% of k_max (at least 1 result)
   early or late against the exact real-valued bound. After ECO 1 it may come
   up to 52 more results late, counted from the result that set the final
-  best, as the termination controller's section gives.
+  best, as the termination controller's section gives. ECO 2 does not
+  change this.
 * Hypothesis limit. k reaches ``HYP_LIMIT``.
 * Triple limit. The number of triple attempts reaches ``TRIPLE_LIMIT``. A
   triple attempt is a triple that completes the edge check, or one that is
@@ -69,7 +70,8 @@ and records it in ``STATUS.STOP``.
 At the bound or the hypothesis limit, results reported after the stop are
 discarded. At the triple limit the hypotheses already drawn are still solved
 and scored, and their results count and can change the best, until the queue
-is empty and every lane is idle. Only results of hypotheses that completed
+is empty and every lane is idle. A stop by the bound or the hypothesis limit
+during that time ends the counting as it does before the triple limit. Only results of hypotheses that completed
 scoring against all N matches can become the best hypothesis.
 
 Scoring
@@ -520,7 +522,7 @@ Revision  ``ID``          Layout
 ========  ==============  ====================================================
 0x01      ``0x50435201``  Releases 1.0 and 1.1, and the base layout of 1.2
 0x02      ``0x50435202``  ECO 1 on the base, release 1.2
-0x03      ``0x50435203``  ECO 2 on the layout of ECO 1
+0x03      ``0x50435203``  ECO 2 on the layout of ECO 1, release 1.3
 ========  ==============  ====================================================
 
 The base layout of release 1.2 adds the spare cells and the revision's tie
@@ -618,24 +620,36 @@ An ECO is made in the following steps, each by ``make``.
    RTL.
 
 A metal-only ECO on the spares follows steps 1 and 5 but replaces steps 2 to
-4. Its patch applies after those of the earlier ECOs, and the patched RTL is
-synthesized only as the reference of the sign-off equivalence check. The ECO
-stage reads the final database of the layout that it changes and edits its
-netlist directly. Each new gate is mapped by hand onto a spare of the
-island mix, chosen as the nearest unused spare of its type to the middle of
-the pins that it joins. The spare's inputs leave the island's tie net, its
-output takes the new net, and the loads of the changed logic move onto it.
-Only the nets whose pins changed are routed again, and an antenna that the
-new wires break is cured by metal bridges on the wires' own layers, so no
-diode or other cell is added. The router also redraws some wiring that it
-finds out of rule although nothing near it changed, such as a clock trunk's
-bridge under its non-default rule, and such a net takes its old wiring back.
-Filler cells and metal fill stay as they are. The ECO's sign-off holds the
-final layout to the earlier one's base layers, placement, ports, pins, pin
-order and outline with no exception, and its goals allow no cell added,
-removed, moved or resized. The 150 um reach of step 3 guides the choice
-between the two paths. A change of a few gates may use a spare farther away
-where the paths through it keep their slack, as ECO 2 does.
+4. Its patch applies after those of the earlier ECOs and sets the RTL's
+revision constant to the ECO's revision. The patched RTL is synthesized only
+as the reference of the sign-off equivalence check. The ECO stage reads the
+final database of the layout that it changes and edits its netlist directly.
+The revision bits are rewired between the outputs of their tie cells. Each
+new gate is mapped by hand onto a spare of the island mix, chosen as the
+nearest unused spare of its type to the middle of the pins that it joins.
+The spare's inputs leave the island's tie net, its output takes the new net,
+and the loads of the changed logic move onto it. Only the nets whose pins
+changed are routed again, with the nets beside them that must make way, and
+an antenna that the new wires break is cured by metal bridges on the wires'
+own layers, so no diode or other cell is added. The router also redraws
+some wiring that it finds out of rule although nothing near it changed, such
+as a clock trunk's bridge under its non-default rule, and such a net takes
+its old wiring back. Filler cells and metal fill stay as they are.
+
+The reach of the metal-only path is measured from each spare's origin to
+every pin that the spare joins, drivers included, by Manhattan distance, and
+is at most 150 um. Every path through the changed nets must keep a slack no
+lower than the worst slack of the layout before the ECO, setup at ss and
+hold at ff on the extracted layout, and no changed net may break a slew or
+capacitance limit. A spare beyond 150 um from a pin is an exception, which
+the ECO's section records with its reason and its slack.
+
+The ECO's sign-off holds the final layout to the earlier one's base layers,
+placement, ports, pins, pin order and outline with no exception, and its
+goals allow no cell added, removed, moved or resized. The base layers are
+those that form the cells, from the wells up to li1. A
+metal-only ECO changes only the wiring above them, mcon to met5 and their
+vias, and lists the nets whose wiring changed.
 
 ECO 1
 -----
@@ -651,19 +665,90 @@ behaviour is given in the termination controller's section, and revision
 ECO 2
 -----
 
-ECO 2 ends the steps that the bound unit owes at the first stop of the run
-(review finding D11). After ECO 1 the unit still takes them after a stop, so
-the drain can end up to about 156 cycles after the last lane result with no
-change to the result. After ECO 2 the owed count is used only while drawing
-is enabled, so the drain waits only for a computation already in progress.
-In the RTL the change is one new input of the bound unit, ``draw_enable``,
-which gates the owed count in its busy and step terms. In the layout it is
-one spare NAND2 of the controller's island, with ECO 1's inverter of the
-owed count moved behind it, and no cell is added, moved or resized. The
-spare (``sky130_fd_sc_hd__nand2_2`` of island ``spare_sprt_ctrl_4``) stands
-87 to 179 um from its three loads, and the ``draw_enable`` net that it now
-also reads grows from 352 to 841 um. At ss the paths through the spare keep
-2.48 ns of setup slack and those through ``draw_enable`` 0.58 ns, and at ff
-their hold slack is 0.84 and 0.69 ns (run pcr_top-eco2-1). The
-behaviour is given in the termination controller's section, and revision
-0x03 is read from ``ID``.
+ECO 2 drops the steps that the bound unit still owes at a stop by bound or
+hypothesis limit (review finding D11). After ECO 1 the unit takes them after
+such a stop, and the drain waits for up to about 156 cycles of them after the
+end of any restart in progress, although no result is counted after the stop.
+After ECO 2 the owed count keeps the unit busy and starts its steps only
+while ``load_allow`` is high, that is in ``RUN`` until a stop by bound or
+hypothesis limit. A stop at the triple limit behaves as in release 1.2,
+because results are still counted after it, and the run still ends only
+after every owed step. For every frame the pose and every register read the
+same as in release 1.2, and only the output phase can begin earlier. The
+worst-case tail after the last lane result stays 164 cycles, set by a steps
+computation that the stopping result starts, as the termination
+controller's section gives with the other tails.
+
+In the RTL the change is one new input of the bound unit, ``owing``, driven
+by ``load_allow``, which gates the owed count in the unit's busy and step
+terms, and the revision constant of the register file, which goes from 0x02
+to 0x03. The layout (run pcr_top-eco2-1) uses two spares of island
+``spare_sprt_ctrl_4`` of the termination controller, and no cell is added,
+moved or resized. The spare inverter ``spare_sprt_ctrl_4_inv_1``
+(``sky130_fd_sc_hd__inv_2``) makes ``load_allow`` on the new net
+``eco2_load_allow`` from the design's inverse of it (``net15467``, driven by
+a ``sky130_fd_sc_hd__buf_6``). The spare NAND2 ``spare_sprt_ctrl_4_nand2_1``
+(``sky130_fd_sc_hd__nand2_2``) forms NOT((owed != 0) AND ``load_allow``) on
+the new net ``eco2_owed_idle``. That net feeds the two loads that read the
+count as a reason to stay idle (``_42146_/B`` and ``_70950_/B``) and ECO 1's
+inverter ``eco1_cell_6``, whose output ``eco_net28544`` now carries the live
+count to its two loads (``eco1_cell_42/A1`` and ``eco1_cell_96/B``). Bit 0 of
+the revision moves from the low to the high output of
+``u_regs.u_revision.g_bit[0].u_cell``, in the register file.
+
+The Manhattan distances from each spare's origin to the pins that it joins
+are given in the following table, against the 150 um reach of the ECO
+procedure.
+
+=============================  ==============================  =========  =========
+Spare                          Pin joined                      Distance   Reach
+=============================  ==============================  =========  =========
+``spare_sprt_ctrl_4_inv_1``    Driver of ``net15467``          416 um     Exception
+``spare_sprt_ctrl_4_inv_1``    Input B of the NAND2            3 um       Within
+``spare_sprt_ctrl_4_nand2_1``  Driver of the owed count        195 um     Exception
+``spare_sprt_ctrl_4_nand2_1``  Input A of ``eco1_cell_6``      179 um     Exception
+``spare_sprt_ctrl_4_nand2_1``  ``_42146_/B``, ``_70950_/B``    87, 96 um  Within
+=============================  ==============================  =========  =========
+
+ECO 1's inverter ``eco1_cell_6`` stands 34 and 248 um from its live loads.
+The pins that each spare joins lie farther apart than 300 um, so no spare can
+stand within 150 um of all of them. Each spare is the unused spare of its type
+nearest to the middle of its pins (the NAND2 127 um from it, the inverter
+206 um), and the slack through both meets the ECO procedure's rule, so the
+distances beyond 150 um stand as exceptions for that reason. A first
+variant with one spare NOR2 of the count's inverse and the inverse of
+``load_allow`` broke the slew limit on its long output net (1.93 ns against
+0.75 ns) and was dropped.
+
+Ten nets have new wiring: the seven whose pins changed (``eco_net28543``,
+``eco_net28544``, ``net15467``, ``eco2_load_allow``, ``eco2_owed_idle``,
+``spare_sprt_ctrl_4_lo`` and the revision net ``_06297_``) and three beside
+them that made way. The wiring changed on mcon to met4, and li1, via4 and met5
+are unchanged. The routed lengths change as given in the following table.
+
+===================  ======  ======
+Net                  ECO 1   ECO 2
+===================  ======  ======
+``net15467``         558 um  688 um
+``eco_net28543``     257 um  212 um
+``eco_net28544``     141 um  253 um
+``eco2_owed_idle``   --      204 um
+``eco2_load_allow``  --      4.5 um
+===================  ======  ======
+
+The slack of the paths through the change, from the flow's timer on the
+extracted layout, is given in the following table. No slew or capacitance
+limit is broken on the changed nets, and the worst slack of the top is
+unchanged (+0.672 ns setup at ss, +0.095 ns hold at ff).
+
+=========================================  ===========  ===========
+Path                                       ECO 1        ECO 2
+=========================================  ===========  ===========
+Through the NAND2 (owed count), setup ss   +3.37 ns     +2.49 ns
+Through the NAND2 (owed count), hold ff    +0.72 ns     +0.95 ns
+Through ``net15467``, setup ss             +0.98 ns     +0.94 ns
+Through ``net15467``, hold ff              +0.85 ns     +0.87 ns
+=========================================  ===========  ===========
+
+The behaviour is given in the termination controller's section, and the
+revision is 0x03.

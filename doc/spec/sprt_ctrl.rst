@@ -122,7 +122,9 @@ so that a lane still scoring after a stop sees the stream until it reports.
 
 A run at the triple limit ends, with no flush, once the front end, the solver
 and the queue are empty, no lane holds a hypothesis or a result, and the
-bound unit is free. It then passes through both drain states in two cycles.
+bound unit is free. It then passes through both drain states in three
+cycles, one in ``DRAIN_FRONT`` and two in ``DRAIN_SETTLE``, because the
+registered flush pulse holds ``DRAIN_SETTLE`` for its first cycle.
 
 Lane results
 ~~~~~~~~~~~~
@@ -260,7 +262,10 @@ Clock gates
 ~~~~~~~~~~~
 
 ``u_steps`` and ``u_bound`` each have a ``pcr_clock_gate`` that is open while
-the unit works or is started. The best word loads through a third gate,
+the unit works or is started. The gate of ``u_bound`` is enabled by the limit
+setup, by a new best or a counted step while a limit is set, and by the
+unit's busy output, which after ECO 2 includes owed steps only while they
+can still be taken. The best word loads through a third gate,
 enabled by the result that changes the best and by the clear at ``load_done``.
 The lanes' result counts load through a fourth gate, enabled while any lane
 reports a result.
@@ -323,13 +328,16 @@ Item                            Value
 ==============================  ==============================================
 Width                           6 bits, 0 to 63
 Increment                       Counted result with a best, not a new best,
-                                while the unit works or owes a step
+                                while the unit is busy
 Decrement                       One step taken, every third cycle while idle
-Clear                           Limit setup at the start of the run, and a
+Clear                           Setup in ``START`` of every frame of 3 or more
+                                matches, whatever ``CONFIDENCE``, and a
                                 restart, which keeps a step of its own cycle
-Saturation                      Holds at 63; a further step is dropped
-After the first stop            ECO 2: no step is taken, and the count no
-                                longer keeps the unit busy
+Saturation                      Holds at 63, and a further step is dropped
+After a triple-limit stop       As before the stop
+After a stop by bound or        ECO 2: no step begins, the count no longer
+hypothesis limit                keeps the unit busy, and it stands, since no
+                                result is counted
 ==============================  ==============================================
 
 A dropped step leaves P higher than the count gives, which can only delay the
@@ -346,7 +354,8 @@ The bound unit is busy while it computes, takes a step or owes one. The
 run starts in ``SETUP`` once the limit is computed, since no step is owed
 then. The run ends at the triple limit and leaves ``DRAIN_SETTLE`` only once the unit is no
 longer busy, so every owed step is taken before the pose. ECO 2 drops the
-steps still owed at the first stop, as given under ECO 2 behaviour.
+steps still owed at a stop by bound or hypothesis limit, as given under ECO 2
+behaviour.
 
 Stop by the bound
 ^^^^^^^^^^^^^^^^^
@@ -429,72 +438,141 @@ A later new best, with a longer computation, gives a longer wait.
 ECO 2 behaviour
 ~~~~~~~~~~~~~~~
 
-In release 1.2 the bound unit still takes the steps that it owes after a
-stop, and the drain waits for them, so the output phase can begin up to
-about 156 cycles (52 steps of 3 cycles) after the last lane result. No result
-is counted after a stop by bound or hypothesis limit, so these steps cannot
-change the stop or the pose. ECO 2 drops them. It is made in metal on the
-spare cells of ECO 1's layout, and the ID register reads 0x50435203.
+In release 1.2 the bound unit still takes the steps that it owes after a stop
+by bound or hypothesis limit, and the drain waits for them. That can add up
+to about 156 cycles (52 steps of 3 cycles) after the end of a restart that is
+in progress at the stop. No result is counted after such a stop, so these
+steps cannot change the stop or the pose. ECO 2 drops them and changes
+nothing else. The triple limit keeps release 1.2's behaviour, because results
+are still counted after it. For every frame the pose and every register read
+the same as in release 1.2, and only the cycle in which the output phase
+begins can come earlier. ECO 2 is made in metal on the spare cells of ECO 1's
+layout and sets the revision to 0x03.
 
 Owed steps after a stop
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 The bound unit takes an input ``owing``, driven by the controller's
-``draw_enable``. It is high in ``RUN`` until the first stop of the run, by
-bound, hypothesis limit or triple limit. The owed count is used only while
-``owing`` is high, so from the first stop owed steps are neither taken nor
-counted as busy. The count itself stands until the next limit setup clears
-it, as before. A computation in progress at the stop, a step or a restart,
-runs to its end, and the drain waits for it.
+``load_allow``, which is high in ``RUN`` until a stop by bound or hypothesis
+limit. The owed count enters the unit's busy output and its step start only
+while ``owing`` is high. An increment needs a counted result, so the count
+does not change after such a stop, except that a restart registered by the
+stopping result sets it to 0. It stands until the setup in ``START`` of the
+next frame clears it. Outside ``RUN`` ``owing`` is low, so a standing count
+keeps the unit neither busy nor clocked, and a frame that skips its run
+leaves the count unused until the next setup. Each kind of stop acts as
+follows.
 
-After a triple-limit stop results are still counted. A result counted while
-the unit is idle takes its step at once, and one counted while the unit
-computes is dropped. A dropped step leaves P higher than the count gives, so
-after a triple-limit stop the bound can end counting later than in release
-1.2, or not at all. Until the first stop the unit takes every step in order,
-and the stop by the bound is as in release 1.2.
+* Hypothesis limit. The stopping result is counted in cycle s, with
+  ``owing`` still high. A step that begins in s, whether the result's own
+  step or an owed one, is taken and ends two cycles later. From s + 1 no step
+  begins, and the steps still owed are dropped.
+* Bound. The compare that meets the bound is made in the last cycle of a
+  step or of a restart and registered. A step can begin only in the next
+  cycle, in which ``load_allow`` is already low, so no step follows the
+  compare that met the bound. A new best counted in the compare's cycle
+  restarts the unit in the next cycle, as under ECO 1 behaviour.
+* Triple limit. ``load_allow`` stays high, results are counted, and every
+  owed step is taken as in release 1.2. The run ends only once the unit is
+  free. A later stop by bound or hypothesis limit drops the steps then owed,
+  as above.
+
+A restart or a step that is in progress at the stop runs to its end, and the
+drain waits for it. A restart registered by the stopping result starts after
+the stop and is waited for in the same way, for 51 to 141 cycles. The bound
+of 52 on the owed count holds over the whole run, because no increment
+follows a stop by bound or hypothesis limit and the triple limit changes
+nothing against release 1.2.
 
 Drain after the stop
 ^^^^^^^^^^^^^^^^^^^^
 
+The tail of a frame is the number of cycles from the cycle in which the last
+lane result's ``res_valid`` is high (cycle t) to the first cycle of
+``OUTPUT`` (``PHASE`` 3). A result is captured at the edge after t and
+applied in the next cycle in which it is the oldest held result, whether it
+is counted or discarded, and its lane is idle from the cycle after that.
 ``DRAIN_SETTLE`` leaves at the first edge at which all its conditions hold,
-so ``OUTPUT`` (``PHASE`` 3, ``pose_start``) begins in the cycle after the
-last condition is met. A lane result whose ``res_valid`` is high in cycle t
-is captured at the following edge, applied in cycle t + 1 and released at
-the edge after, so the lanes are idle from cycle t + 2. The other conditions
-(solver idle, queue empty, front end idle, step unit free) are read
-directly. With the bound unit free, the output phase therefore begins
+and it cannot leave in its first cycle, which holds the flush pulse. The
+solver is idle and the queue empty from the cycle after the flush.
+``OUTPUT`` therefore begins at the latest of the following:
 
-* 3 cycles after the last lane result, or
-* 1 cycle after the last of the other conditions,
+* 3 cycles after the last lane result, plus one cycle for each result that
+  is applied before it, either still held or reported in the same cycle by
+  a lower lane,
+* 3 cycles after ``front_idle`` rises in ``DRAIN_FRONT``,
+* 1 cycle after the steps unit and the bound unit are both free.
 
-whichever is later. The tail from the last lane result to the start of the
-output phase is at most 3 cycles when no computation of the bound unit is in
-progress at that result. This is the specification's figure for a drain with
-no step owed. A computation in progress at the stop still lengthens the
-drain by its rest, up to 141 cycles for a restart and 2 for a step, and
-ECO 2 does not change that. At the triple limit, the run ends once the front
-end, the solver, the queue and the lanes are empty and the bound unit is
-free, and the drain takes its two cycles as before.
+The tails that follow from the RTL are given in the following table, each
+with the last lane result alone in its cycle and the front end idle.
+
+==========================================  ============  ================
+Case                                        ECO 2         Release 1.2      
+==========================================  ============  ================
+Last lane result discarded in the drain     3 cycles      Same
+Stopping result at the hypothesis limit     6 cycles      Same
+is the last lane result, nothing else
+running (its own bound step ends within
+those cycles)
+Restart registered by the stopping result   up to 144     Same
+Steps computation started by the stopping   up to 164     Same
+result, a rejection or a new best
+Owed steps after a stop by bound or         none          Up to about 156
+hypothesis limit                                          cycles after the
+                                                          computation
+Run end at the triple limit, nothing else   6 cycles      Same
+running
+Run end at the triple limit, last result a  8 cycles      Same
+completion below the best, the unit idle
+Run end at the triple limit with steps      4 cycles      Same
+owed                                        after the
+                                            unit is free
+==========================================  ============  ================
+
+The stopping result is counted in t + 1, and a steps computation that it
+starts begins in t + 2, the last cycle of ``RUN``. It is busy for at most 160
+cycles after that, so the worst-case tail after ECO 2 is 164 cycles, for a
+stop of any kind. It is set by the steps computation, not by the bound unit,
+and is the same figure as in release 1.2. A restart registered by the
+stopping result is busy from t + 2 for at most 141 cycles and gives up to 144.
+At the triple limit the owed steps still lengthen the tail as in release 1.2,
+by 3 cycles for each step still owed when the unit ends its computation, up
+to about 160 cycles in all. ECO 2 therefore shortens a drain only where owed
+steps outlast every other condition after a stop by bound or hypothesis
+limit.
 
 Verification
 ^^^^^^^^^^^^
 
 The top testbench's run ``reload_busy`` also times the drain of each of its
-four pairs of passes. It takes the cycle at which the pose is offered less
-the cycle at which the frame's last match was accepted and less
-``RUN_CYCLES``, once with ``CONFIDENCE`` at its reset value and once at 0,
-where the bound unit does no work. Both passes of a pair must agree on
-``STATUS``, the counters, the best word and the pose. The tail is 3 cycles
-plus the difference of the two drains, and the run prints the largest as
-``FIGURE stop_drain_cycles`` and fails above 3. ``MIN_INLIERS`` is set to the
-frame's planted inlier count in every pass.
+four pairs of passes. Each pass gives its drain as the cycle at which the
+pose is offered, less the cycle at which the frame's last match was accepted,
+less ``RUN_CYCLES``. The two passes of a pair run the same frame and limits,
+once with ``CONFIDENCE`` at its reset value and once at 0, where the bound
+unit does no work, and must agree on ``STATUS``, the counters, the best word
+and the pose. The run prints as ``FIGURE stop_drain_cycles`` the largest over
+the pairs of 3 plus the drain with the bound less the drain without it, and
+fails above 3. ``MIN_INLIERS`` is set to the frame's planted inlier count in
+every pass.
+
+The figure is the delay that the bound unit adds to the output phase, offset
+by the 3-cycle tail. It equals the tail only where the pass at ``CONFIDENCE``
+0 ends 3 cycles after its last lane result, and it misses any work of the
+bound unit that ends no later than the other conditions. In pair
+``owed_steps`` the steps computation ends last in both passes, 3 cycles after
+ECO 2's restart, so a single owed step taken after the stop would end in the
+same cycle, give 3 and pass. Only two or more steps show, as release 1.2's
+two steps do. The controller's flow test counts every step that begins in
+the drain, so it also fails on a single one. Every pair stops at the
+hypothesis limit. The bench keeps 12 runs, the maximum, and no frame of it
+stops by the bound or at the triple limit with steps owed, so those stops are
+covered only by the flow test.
 
 The first three pairs use frame ``reload_busy`` at ``HYP_LIMIT`` 1, 2 and 6.
 At ``HYP_LIMIT`` 2 the stop comes with lane 1's reject inside the
 computation for lane 0's new best, with one step owed in release 1.2. The
 restart and that step end about 450 cycles before the last lane result, so
-these pairs show no tail in either release.
+these pairs show no difference in either release.
 
 The fourth pair uses frame ``owed_steps`` at its own ``HYP_LIMIT`` of 769.
 It holds 28 matches, 4 of them exact inliers. ``SPRT_DELTA`` and
@@ -503,34 +581,57 @@ so every hypothesis completes. A lane scores 28 matches in less than one
 solver frame, so one result is counted every 40 cycles in the order drawn
 and no hypothesis is in flight at the stop. The first triple of inliers is
 drawn at result 767, the only new best of the last four results. With
-k = 767 (binary 1011111111) its restart takes 93 cycles, and the steps that
-it starts take 95, because no rejection has been counted and ``SPRT_DELTA``
-is 1. Results 768 and 769 are counted during the restart, 40 and 80 cycles
-after the new best, and the second is the stop. With the bound unit free
-the steps are the last condition of the drain, one cycle after the front end.
-Release 1.2 takes the two owed steps after the restart, 6 cycles in all,
-and ends the drain 3 cycles after the steps. ECO 2 drops them, and its
-restart ends 3 cycles before the steps.
+k = 767 (binary 1011111111) its restart takes 93 cycles from its registered
+cycle, two cycles after the new best's ``res_valid``, and the steps
+computation that the new best starts takes 95 cycles from the cycle after
+that, because no rejection has been counted and ``SPRT_DELTA`` is 1. The 93
+cycles are the 51 of k = 1, registered cycle included, and 42 more, because
+bits 8 to 0 take nine squares and eight products of 3 cycles each (51
+cycles) where k = 1 takes one cycle for each bit.
+Results 768 and 769 are counted during the restart, 40 and 80 cycles after
+the new best, and the second is the stop. Release 1.2 takes the two owed
+steps after the restart, 6 cycles in all, and ends the drain 3 cycles after
+the steps computation. ECO 2 drops them, and its restart ends 3 cycles
+before the steps computation.
 
-The controller's flow test holds the unit to the rules above at a stop with
-three steps owed, at a new best in the stop's own cycle and at the next
-frame's limit setup.
+The controller's flow test covers each kind of stop with steps owed, as
+given in the following table.
 
-The measured tails of each pair are given in the following table, from the
-testbench of ECO 2 with run ``reload_busy`` on the sources of each release.
+=====================================  ==========================================
+Case                                   Checked
+=====================================  ==========================================
+Bound, fifth result's step owed at     Stop at ``HYP_COUNT`` 5, one step still
+the compare that met the bound         owed, no step in the drain, and the next
+                                       frame's setup clears the count
+Hypothesis limit, three steps owed     The restart runs to its end, no step in
+behind a new best                      the drain, and the unit is free with
+                                       the count standing
+Next frame at ``CONFIDENCE`` 0         Setup clears the count with no limit
+Next frame with the bound              Bound met at the fourth result
+Hypothesis limit reached by a new      The drain waits for the whole restart,
+best                                   and no step follows it
+Triple limit, three steps owed         All three taken after the stop, and
+behind a new best                      the run ends in the cycle after the
+                                       unit is free
+=====================================  ==========================================
+
+The measured figures of each pair are given in the following table, from the
+testbench of ECO 2 with run ``reload_busy`` on the sources of each release
+(run pcr_top-eco2-1). The same run on the sources with the ``load_allow``
+gate gives the same figures, since every pair stops at the hypothesis limit.
 
 =============================  ===========  ===========
-Pair of passes                 Release 1.2  ECO 2
+``stop_drain_cycles``          Release 1.2  ECO 2
 =============================  ===========  ===========
 ``reload_busy``, HYP_LIMIT 1   3 cycles     3 cycles
 ``reload_busy``, HYP_LIMIT 2   3 cycles     3 cycles
 ``reload_busy``, HYP_LIMIT 6   3 cycles     3 cycles
 ``owed_steps``, HYP_LIMIT 769  6 cycles     3 cycles
-stop_drain_cycles              6 cycles     3 cycles
+Largest                        6 cycles     3 cycles
 Run result                     BENCH FAIL   BENCH PASS
 =============================  ===========  ===========
 
-In the flow test, release 1.2 fails the case of the owed steps, which it
-takes in the drain. In that case the step unit, restarted by the rejections
-that were counted, is free only after the owed steps in both releases, so
-the drain ends at the same cycle.
+In the flow test release 1.2 fails the bound and hypothesis-limit cases,
+where it takes the owed steps in the drain, and passes the triple-limit
+case. The first form of ECO 2, which gated the count with ``draw_enable``,
+fails the triple-limit case, because it dropped the owed steps there.
