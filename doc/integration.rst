@@ -317,10 +317,12 @@ revision byte comes from eight tie cells
 rewire. ECO 2 moved bit 0 to the HI output of its cell. Spare-cell islands
 stand over the logic of both levels, with every input tied low through the
 island's tie cell and every output open, except the spares that ECO 2
-connected. The islands of the top, with the spare that ECO 2 used, and then
-those of the lane are given below. Table 3 and the tables of pins and
-hand-off constraints were made on ECO 1's top, whose cells, clock tree and
-pins ECO 2 keeps; it rewires nine nets of the termination controller.
+connected. The islands of the top, with the two spares that ECO 2 used (an inverter
+and a NAND2 of ``spare_sprt_ctrl_4``), and then those of the lane are given
+below. Table 3 and the tables of pins and hand-off constraints were made on
+ECO 1's top, whose cells, clock tree and pins ECO 2 keeps. ECO 2 rewires
+six nets of the termination controller and the revision net of the
+register file, and three nets beside them were routed again.
 
 .. include:: generated/spares_pcr_top.rst
 

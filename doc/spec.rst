@@ -647,9 +647,12 @@ the ECO's section records with its reason and its slack.
 The ECO's sign-off holds the final layout to the earlier one's base layers,
 placement, ports, pins, pin order and outline with no exception, and its
 goals allow no cell added, removed, moved or resized. The base layers are
-those that form the cells, from the wells up to li1. A
-metal-only ECO changes only the wiring above them, mcon to met5 and their
-vias, and lists the nets whose wiring changed.
+taken here as those that the cells and filler cells draw, from the wells up
+to li1, which stay as they are when every cell keeps its master and place
+and the router draws no li1 wire. A metal-only ECO changes only the wiring
+from mcon to met5 with their vias, and lists the nets whose wiring changed.
+The sign-off command's own definition of its base_layers check is not
+restated here.
 
 ECO 1
 -----

@@ -1,45 +1,17 @@
 diff --git a/model/pcr_model/control.py b/model/pcr_model/control.py
-index 1805402..77f4adc 100644
+index 1805402..8c2c8f4 100644
 --- a/model/pcr_model/control.py
 +++ b/model/pcr_model/control.py
-@@ -167,12 +167,20 @@ def float_at_most(a, b):
+@@ -167,7 +167,8 @@ def float_at_most(a, b):
  
  # The controller counts results while the bound unit works and owes it their
  # steps, so it stops up to this many results after the count at which Bound
 -# is met. Every step is still taken, in order, so the count itself is exact.
-+# is met. Until the first stop every step is taken, in order, so the count
-+# itself is exact. After a triple-limit stop the design drops the steps of
-+# results counted while the unit computes, so its bound can then only come
-+# later than Bound's, or not at all.
++# is met. Every step is still taken, in order, while results count, also
++# after a triple-limit stop, so the count itself is exact.
  STOP_LATE_RESULTS = 52
  
  
- class Bound:
--    """Stopping bound of the controller, updated once per counted result."""
-+    """Stopping bound of the controller, updated once per counted result.
-+
-+    Exact up to the first stop of the run. Past a triple-limit stop it takes
-+    every step, where the design takes only those of results counted while
-+    its bound unit is idle.
-+    """
- 
-     def __init__(self, match_count, confidence):
-         self.match_count = match_count
-diff --git a/model/pcr_model/frame.py b/model/pcr_model/frame.py
-index 8f95277..52af4e8 100644
---- a/model/pcr_model/frame.py
-+++ b/model/pcr_model/frame.py
-@@ -9,7 +9,9 @@ position 0, and its result is applied before the next hypothesis is scored,
- with the steps recomputed at once. The design scores four hypotheses at a
- time, joins the stream wherever it stands, refreshes its steps some tens of
- cycles late and counts results while its bound unit works, so that it can
--stop up to control.STOP_LATE_RESULTS results after the model. A frame is
-+stop up to control.STOP_LATE_RESULTS results after the model, and after a
-+triple-limit stop drops the steps of results counted while that unit
-+computes, so that its bound can come later than the model's. A frame is
- therefore compared with the design by its properties (the pose against the
- best word, the stop rules and the counters), not result by result.
- """
 diff --git a/rtl/pcr_regs.v b/rtl/pcr_regs.v
 index 4b76f24..3b03830 100644
 --- a/rtl/pcr_regs.v
@@ -516,10 +488,10 @@ index 0f0ca19..e5271e5 100644
                      errors = errors + 1;
                  end
 diff --git a/tests/unit/sprt_ctrl_flow_tb.sv b/tests/unit/sprt_ctrl_flow_tb.sv
-index fae0459..e11b282 100644
+index fae0459..844b99f 100644
 --- a/tests/unit/sprt_ctrl_flow_tb.sv
 +++ b/tests/unit/sprt_ctrl_flow_tb.sv
-@@ -283,9 +283,43 @@ module sprt_ctrl_flow_tb;
+@@ -283,9 +283,63 @@ module sprt_ctrl_flow_tb;
          end
      end
  
@@ -529,6 +501,26 @@ index fae0459..e11b282 100644
 +    always @(posedge clk) begin
 +        if (phase == 2'd2 && dut.u_bound.state == 5'd17) begin
 +            drain_steps = drain_steps + 1;
++        end
++    end
++
++    // Steps that the bound unit starts after a triple-limit stop, and the
++    // cycle in which the run ends
++    integer triple_steps = 0;
++    integer cycle = 0;
++    integer bound_free_cycle = 0;
++    integer run_end_cycle = 0;
++
++    always @(posedge clk) begin
++        cycle = cycle + 1;
++        if (stop_code == 3'd3 && dut.u_bound.state == 5'd17) begin
++            triple_steps = triple_steps + 1;
++        end
++        if (stop_code == 3'd3 && phase == 2'd1 && dut.bound_busy) begin
++            bound_free_cycle = cycle + 1;
++        end
++        if (stop_code == 3'd3 && phase == 2'd1 && dut.state == 3'd3) begin
++            run_end_cycle = cycle + 1;
 +        end
 +    end
 +
@@ -563,7 +555,42 @@ index fae0459..e11b282 100644
      reg [155:0] word_lane1;
      reg [155:0] word_lane3;
      reg [15:0]  count_before;
-@@ -444,6 +478,79 @@ module sprt_ctrl_flow_tb;
+@@ -404,7 +458,9 @@ module sprt_ctrl_flow_tb;
+         // Results while the bound unit works are applied at once and owed
+         // as steps. With N = 10 and a best of 9 the bound is first met at the
+         // fourth result, and the fifth, counted while the unit is still on
+-        // the first best, is counted too.
++        // the first best, is counted too. The stop is by the bound, and the
++        // fifth result's step, still owed at the compare that met it, is
++        // dropped.
+         cfg_confidence = 24'h028f5c;
+         cfg_hyp_limit = 16'd100;
+         cfg_triple_limit = 16'd1000;
+@@ -412,6 +468,7 @@ module sprt_ctrl_flow_tb;
+         wait_run;
+         queued = 20;
+         wait_busy(4'hf);
++        drain_steps = 0;
+         report(4'b0001, 4'b0000, {30'd0, 10'd9}, {30'd0, 10'd10});
+         report(4'b0010, 4'b0010, {20'd0, 10'd0, 10'd0}, {20'd0, 10'd2, 10'd0});
+         @(negedge clk);
+@@ -425,12 +482,15 @@ module sprt_ctrl_flow_tb;
+         check(hyp_count == 16'd5 && stop_code == 3'd0, "results counted while the bound unit works");
+         cycles(150);
+         check(stop_code == 3'd1 && hyp_count == 16'd5 && best_count == 10'd9, "owed steps: bound at the fourth result");
++        check(dut.u_bound.owed == 6'd1 && !dut.bound_busy, "bound stop: fifth step not left owed");
+         finish_frame;
++        check(drain_steps == 0, "bound stop: step taken after the compare that met it");
+ 
+         // A new best while the unit works restarts it with the newest best
+         // and its own count, here 2, so that two owed steps meet the bound
+         frame_start(10'd10);
+         wait_run;
++        check(dut.u_bound.owed == 6'd0, "after the bound stop: owed step not cleared by setup");
+         queued = 20;
+         wait_busy(4'hf);
+         word_lane1 = lane_word[1];
+@@ -444,15 +504,136 @@ module sprt_ctrl_flow_tb;
          check(stop_code == 3'd1 && hyp_count == 16'd4, "restart: bound at the fourth result");
          check(best_word == word_lane1 && best_count == 10'd9, "restart: newest best kept");
          finish_frame;
@@ -582,28 +609,42 @@ index fae0459..e11b282 100644
 +        report(4'b0100, 4'b0100, {10'd0, 10'd0, 20'd0}, {10'd0, 10'd2, 20'd0});
 +        report(4'b1000, 4'b1000, {10'd0, 30'd0}, {10'd2, 30'd0});
 +        cycles(2);
-+        check(stop_code == 3'd2 && hyp_count == 16'd4, "owed at the stop: hypothesis limit");
-+        check(dut.u_bound.owed == 6'd3 && dut.u_bound.computing, "owed at the stop: three steps owed");
++        check(stop_code == 3'd2 && hyp_count == 16'd4, "hypothesis limit, steps owed: no stop");
++        check(dut.u_bound.owed == 6'd3 && dut.u_bound.computing, "hypothesis limit, steps owed: not three owed");
 +        drain_steps = 0;
 +        drain_lanes(4);
 +        wait_bound_done;
-+        check(!dut.bound_busy && dut.u_bound.owed != 6'd0, "owed at the stop: unit busy with steps owed");
++        check(!dut.bound_busy && dut.u_bound.owed != 6'd0, "hypothesis limit, steps owed: unit busy");
 +        while (dut.steps_busy) begin
 +            @(negedge clk);
 +        end
 +        cycles(2);
-+        check(phase == 2'd3, "owed at the stop: drain waits for the owed steps");
++        check(phase == 2'd3, "hypothesis limit, steps owed: drain waits for them");
 +        finish_frame;
-+        check(drain_steps == 0, "owed at the stop: step taken in the drain");
++        check(drain_steps == 0, "hypothesis limit, steps owed: step taken in the drain");
 +
-+        // The next frame starts with steps still counted as owed. The limit
-+        // setup clears them, and the bound is met at the fourth result as
-+        // for a fresh unit.
++        // The next frame starts with steps still counted as owed. The setup
++        // in START clears them also with CONFIDENCE 0, where no limit is
++        // formed and the unit does no work.
+         cfg_confidence = 24'd0;
++        cfg_hyp_limit = 16'd1;
++        frame_start(10'd10);
++        wait_run;
++        check(dut.u_bound.owed == 6'd0 && !dut.bound_busy && !dut.u_bound.limit_valid,
++              "CONFIDENCE 0 after the hypothesis limit: count not cleared");
++        queued = 1;
++        wait_busy(4'b0001);
++        report(4'b0001, 4'b0001, {30'd0, 10'd0}, {30'd0, 10'd2});
++        finish_frame;
++
++        // A frame with the bound then meets it at the fourth result as a
++        // fresh unit does.
++        cfg_confidence = 24'h028f5c;
 +        cfg_hyp_limit = 16'd100;
 +        frame_start(10'd10);
 +        wait_run;
 +        check(dut.u_bound.owed == 6'd0 && !dut.bound_busy && dut.u_bound.limit_valid,
-+              "next frame: owed steps not cleared or no limit");
++              "after the hypothesis limit: count not cleared or no limit");
 +        queued = 20;
 +        wait_busy(4'hf);
 +        report(4'b0001, 4'b0000, {30'd0, 10'd9}, {30'd0, 10'd10});
@@ -612,10 +653,10 @@ index fae0459..e11b282 100644
 +        cycles(4);
 +        report(4'b0100, 4'b0100, {10'd0, 10'd0, 20'd0}, {10'd0, 10'd2, 20'd0});
 +        cycles(4);
-+        check(stop_code == 3'd0 && hyp_count == 16'd3, "next frame: stopped before the fourth result");
++        check(stop_code == 3'd0 && hyp_count == 16'd3, "after the hypothesis limit: bound before the fourth result");
 +        report(4'b1000, 4'b1000, {10'd0, 30'd0}, {10'd2, 30'd0});
 +        cycles(6);
-+        check(stop_code == 3'd1 && hyp_count == 16'd4, "next frame: bound at the fourth result");
++        check(stop_code == 3'd1 && hyp_count == 16'd4, "after the hypothesis limit: no bound at the fourth result");
 +        finish_frame;
 +
 +        // A new best at the limit restarts the unit in the stop's cycle. The
@@ -630,25 +671,60 @@ index fae0459..e11b282 100644
 +        report(4'b0010, 4'b0000, {20'd0, 10'd7, 10'd0}, {20'd0, 10'd10, 10'd0});
 +        cycles(2);
 +        check(stop_code == 3'd2 && best_count == 10'd7 && dut.u_bound.computing,
-+              "restart at the stop: no restart for the new best");
++              "new best at the hypothesis limit: no restart");
 +        drain_steps = 0;
 +        drain_lanes(6);
-+        check(phase == 2'd2 && dut.u_bound.computing, "restart at the stop: drain ended during the restart");
++        check(phase == 2'd2 && dut.u_bound.computing, "new best at the hypothesis limit: drain ended in restart");
 +        wait_bound_done;
 +        cycles(2);
-+        check(phase == 2'd3, "restart at the stop: no output phase once the restart ended");
++        check(phase == 2'd3, "new best at the hypothesis limit: no output after restart");
 +        finish_frame;
-+        check(drain_steps == 0, "restart at the stop: step taken in the drain");
++        check(drain_steps == 0, "new best at the hypothesis limit: step taken in the drain");
 +
-         cfg_confidence = 24'd0;
++        // Triple-limit stop with steps owed. Results still count after it,
++        // the three rejections counted during the new best's restart are
++        // owed, and every one is taken before the run ends, as in release
++        // 1.2.
++        cfg_hyp_limit = 16'd100;
          cfg_triple_limit = 16'd5;
++        frame_start(10'd10);
++        wait_run;
++        queued = 4;
++        wait_busy(4'hf);
++        repeat (5) begin
++            @(negedge clk);
++            attempt = draw_enable;
++            @(negedge clk);
++            attempt = 1'b0;
++        end
++        cycles(2);
++        check(stop_code == 3'd3 && load_allow && !draw_enable, "triple limit, steps owed: no triple stop");
++        triple_steps = 0;
++        report(4'b0001, 4'b0000, {30'd0, 10'd5}, {30'd0, 10'd10});
++        report(4'b0010, 4'b0010, {20'd0, 10'd0, 10'd0}, {20'd0, 10'd2, 10'd0});
++        report(4'b0100, 4'b0100, {10'd0, 10'd0, 20'd0}, {10'd0, 10'd2, 20'd0});
++        report(4'b1000, 4'b1000, {10'd0, 30'd0}, {10'd2, 30'd0});
++        @(negedge clk);
++        check(hyp_count == 16'd4 && best_count == 10'd5, "triple limit, steps owed: results not counted");
++        check(dut.u_bound.owed == 6'd3 && dut.u_bound.computing, "triple limit, steps owed: not three owed");
++        while (phase == 2'd1 && triple_steps < 10) begin
++            @(negedge clk);
++        end
++        check(triple_steps == 3 && dut.u_bound.owed == 6'd0, "triple limit, steps owed: steps not all taken");
++        check(run_end_cycle == bound_free_cycle + 1, "triple limit, steps owed: run end not after the last step");
++        finish_frame;
++        $display("sprt_ctrl_flow_tb: triple limit, %0d owed steps taken, unit free in cycle %0d, drain from cycle %0d",
++                 triple_steps, bound_free_cycle, run_end_cycle);
++
++        cfg_confidence = 24'd0;
  
-@@ -452,7 +559,7 @@ module sprt_ctrl_flow_tb;
+         // Fewer than three matches
+         frame_start(10'd2);
          cycles(3);
          check(stop_code == 3'd4 && skipped && phase == 2'd3, "two matches skip the run");
          finish_frame;
 -        check(frame_count == 32'd6 && pose_starts == 6, "six frames, six poses");
-+        check(frame_count == 32'd9 && pose_starts == 9, "nine frames, nine poses");
++        check(frame_count == 32'd11 && pose_starts == 11, "eleven frames, eleven poses");
  
          // Loading stays off with ENABLE cleared until a frame starts
          control_enable = 1'b0;

@@ -373,7 +373,7 @@ the core. A dash means the stage does not give the figure.
      - records/release-5.rst
    * - pcr_top-eco2-1
      - ECO 2 on the top
-     - metal-only ECO on ECO 1's final top, one spare NAND2, nine nets rerouted
+     - metal-only ECO on ECO 1's final top, a spare inverter and NAND2, ten nets rerouted
      - +0.672 (sign-off)
      - 0
      - +0.095 (sign-off)
