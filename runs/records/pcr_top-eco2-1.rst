@@ -15,8 +15,8 @@ which ``make eco2-source`` applies after ``eco/eco1.patch`` to a copy of the
 sources in ``build/eco2/src``. ``make eco2-gds`` runs ``flow/eco2/layout.tcl``
 on ECO 1's final database, then the final stage and the GDS merge. The ECO
 stage takes about 90 seconds at 8 threads. The figures below come from
-commit 8387739 and its working tree, on ECO 1's final DEF 8618cd5850a8 and ECO 2's
-a2ad9dc8a1b5 (digests' first digits).
+commit 25d7638 and its working tree, on ECO 1's final DEF 8618cd5850a8 and ECO 2's
+1929c010e958 (digests' first digits).
 
 Test first
 ==========
@@ -52,18 +52,28 @@ covers most owed steps.
 The change
 ==========
 
-The owed count of the bound unit is used only while ``draw_enable`` is high,
-that is in ``RUN`` before the first stop. The RTL gives the unit a new input
-``owing`` and gates the owed count with it in the unit's busy output and in
-its step condition. In ECO 1's netlist the owed count's OR (``eco1_cell_117``,
-net ``eco_net28543``) fed two loads that step or stay busy, and its inverter
-``eco1_cell_6`` fed two more. The stage makes the following edit.
+The owed count of the bound unit is used only while ``load_allow`` is high,
+that is in ``RUN`` before a stop by bound or hypothesis limit, after which no
+result is counted. The RTL gives the unit a new input ``owing`` and gates the
+owed count with it in the unit's busy output and in its step condition. A
+first version gated it with ``draw_enable``, which also falls at the triple
+limit. The review of the changed specification (finding E1) showed that
+results are still counted after a triple-limit stop, so that version could
+delay a later stop by the bound and change the count and the pose. With
+``load_allow`` the triple limit keeps release 1.2's behaviour.
+
+In ECO 1's netlist the owed count's OR (``eco1_cell_117``, net
+``eco_net28543``) fed two loads that step or stay busy, and its inverter
+``eco1_cell_6`` fed two more. The netlist has ``load_allow`` only inverted,
+on ``net15467``. The stage makes the following edit.
 
 ==================================  =====================  ====================
 Pin                                 ECO 1 net              ECO 2 net
 ==================================  =====================  ====================
+``spare_sprt_ctrl_4_inv_1/A``       island tie             ``net15467``
+``spare_sprt_ctrl_4_inv_1/Y``       open                   ``eco2_load_allow``
 ``spare_sprt_ctrl_4_nand2_1/A``     island tie             ``eco_net28543``
-``spare_sprt_ctrl_4_nand2_1/B``     island tie             ``_00788_`` (draw_enable)
+``spare_sprt_ctrl_4_nand2_1/B``     island tie             ``eco2_load_allow``
 ``spare_sprt_ctrl_4_nand2_1/Y``     open                   ``eco2_owed_idle``
 ``eco1_cell_6/A``                   ``eco_net28543``       ``eco2_owed_idle``
 ``_42146_/B``, ``_70950_/B``        ``eco_net28544``       ``eco2_owed_idle``
@@ -72,43 +82,49 @@ Revision bit 0 tie cell             LO                     HI
 ==================================  =====================  ====================
 
 The count's own decrement (``eco1_cell_101``) keeps the plain count. The
-change needs one NAND2 and one inverter. The inverter is ECO 1's own, so one
-spare is used. The nets of the edit are checked against their drivers by
-name before the edit, so that a rebuilt ECO 1 with other names stops the
-stage.
+change needs an inverter, a NAND2 and a second inverter. The second is ECO
+1's own, so two spares are used. The nets of the edit are checked against
+their drivers by name before the edit, so that a rebuilt ECO 1 with other
+names stops the stage. A variant with one spare NOR2 of the count's inverse
+and ``net15467`` was routed first. Its NOR2, whose limit is 0.086 pF at ss,
+had to drive 0.11 pF over about 500 um to the live loads and the inverter,
+and its slew was 1.93 ns against the limit of 0.75 ns. No NOR2 in reach
+stands nearer to both the live loads and ``net15467``.
 
 Spares used
 ===========
 
-The spare is chosen by query as the unused NAND2 nearest to the middle of
-the pins that it joins: 204.9 um (Manhattan) from it, against 206.2 um for
-the island's other NAND2 and 299.9 um for the next island. Distances from
-the spare's origin to the pins that it reaches, also Manhattan, are given in
-the following table.
+Each spare is chosen by query as the unused spare of its type nearest to the
+middle of the pins that it joins: the NAND2 first, 127.2 um from the middle
+of its pins (the island's other NAND2 128.5 um, the next island's
+329.4 um), then the inverter, 206.3 um from the middle of ``net15467``'s
+driver and the NAND2's input. Distances from each spare's origin to the pins
+that it joins, Manhattan, are given in the following table.
 
-==============================  ==================  =========  ==============
-Spare                           Cell                Island     To its loads
-==============================  ==================  =========  ==============
-``spare_sprt_ctrl_4_nand2_1``   ``nand2_2``         sprt_ctrl  87, 96, 179 um
-==============================  ==================  =========  ==============
+==============================  ==========  ==========  ===================================
+Spare                           Cell        Island      To the pins that it joins
+==============================  ==========  ==========  ===================================
+``spare_sprt_ctrl_4_inv_1``     ``inv_2``   sprt_ctrl   416 um to its driver, 3 um to the NAND2
+``spare_sprt_ctrl_4_nand2_1``   ``nand2_2`` sprt_ctrl   195 um to the count's driver, 179, 96 and 87 um to its loads
+==============================  ==========  ==========  ===================================
 
-Its inputs come from the owed count's OR (195 um) and from the driver of
-``draw_enable`` (516 um). No island lies nearer to both. The gate is beyond
-the 150 um reach that the ECO procedure gives for choosing the metal-only
-path, and the paths through it keep their slack, as given below.
+ECO 1's inverter, which now drives the live count, stands 34 and 248 um from
+its loads. Several of these distances are beyond the 150 um reach that the
+ECO procedure gives, and the paths through the spares keep their slack, as
+given below.
 
 Route
 =====
 
-Only the six nets whose pins changed were routed again. Three nets beside
-them made way, and nine nets in all have new wiring, which is sign-off's
-``nets_rerouted`` of 9. The router also redraws a clock trunk's met5 bridge
+Only the seven nets whose pins changed were routed again. Three nets beside
+them made way, and ten nets in all have new wiring, which is sign-off's
+``nets_rerouted``. The router also redraws a clock trunk's met5 bridge
 under its non-default rule on ECO 1's database when nothing at all changes
 (a null run with no edit showed it), so the stage gives every net away from
 the change whose wiring differs its old wiring back: here
-``clknet_3_0_0_clk_trunk23698``. The detailed route cured one antenna by a
-metal bridge and ended with no violation, the router's rule check of the
-whole top after the restore found none, and the antenna check found none.
+``clknet_3_0_0_clk_trunk23698``. The detailed route ended with no
+violation, the router's rule check of the whole top after the restore found
+none, and the antenna check found none.
 
 The routing layers and cuts whose wiring changed are given in the following
 table, from ``make eco2-layers`` (``scripts/eco_layers.py`` against ECO 1's
@@ -117,13 +133,13 @@ final DEF).
 =======  ==========================  ============================
 Layer    Nets with wiring there      Nets whose wiring changed
 =======  ==========================  ============================
-li1      9                           0
-mcon     9                           7
-met1     9                           6
-via      9                           7
-met2     9                           8
-via2     6                           5
-met3     6                           6
+li1      10                          0
+mcon     10                          7
+met1     10                          6
+via      10                          7
+met2     10                          9
+via2     8                           7
+met3     8                           8
 via3     5                           4
 met4     5                           4
 via4     0                           0
@@ -132,16 +148,17 @@ met5     0                           0
 
 The routed lengths of the changed nets are given in the following table.
 
-========================  ===========  ===========
-Net                       ECO 1        ECO 2
-========================  ===========  ===========
-``_00788_`` draw_enable   352.1 um     840.7 um
-``eco_net28543``          257.2 um     213.9 um
-``eco_net28544``          140.5 um     254.7 um
-``eco2_owed_idle``        --           205.5 um
-``spare_sprt_ctrl_4_lo``  55.7 um      55.9 um
-``_06297_`` revision 0    3.5 um       3.8 um
-========================  ===========  ===========
+==========================  ===========  ===========
+Net                         ECO 1        ECO 2
+==========================  ===========  ===========
+``net15467``                557.7 um     688.4 um
+``eco_net28543``            257.2 um     211.7 um
+``eco_net28544``            140.5 um     253.3 um
+``eco2_owed_idle``          --           203.6 um
+``eco2_load_allow``         --           4.5 um
+``spare_sprt_ctrl_4_lo``    55.7 um      56.2 um
+``_06297_`` revision 0      3.5 um       3.8 um
+==========================  ===========  ===========
 
 Results
 =======
@@ -156,15 +173,16 @@ Figure                                 ECO 1            ECO 2
 =====================================  ===============  ===============
 Setup, worst, ss (sign-off)            +0.672 ns        +0.672 ns
 Hold, worst, ff (sign-off)             +0.095 ns        +0.095 ns
-Setup through the owed count, ss       +3.37 ns         +2.48 ns
-Setup through draw_enable, ss          +1.01 ns         +0.58 ns
-Hold through the owed count, ff        +0.72 ns         +0.84 ns
-Hold through draw_enable, ff           +0.61 ns         +0.69 ns
+Setup, worst, ss (flow)                +0.428 ns        +0.428 ns
+Setup through the NAND2, ss            +3.37 ns         +2.49 ns
+Setup through net15467, ss             +0.98 ns         +0.94 ns
+Hold through the NAND2, ff             +0.72 ns         +0.95 ns
+Hold through net15467, ff              +0.85 ns         +0.87 ns
 Flat setup, ss                         +0.247 ns        +0.247 ns
 Flat hold, ff                          +0.088 ns        +0.088 ns
 Cells added, removed, moved, resized   --               0, 0, 0, 0
-Spares used                            --               1 (nand2_2)
-Nets rerouted (sign-off)               --               9
+Spares used                            --               2 (inv_2, nand2_2)
+Nets rerouted (sign-off)               --               10
 Layers changed                         --               mcon to met4
 Layers unchanged                       --               li1, via4, met5
 Revision                               0x02             0x03 (bit 0)
@@ -172,8 +190,8 @@ Drain tail, owed_steps pass            6 cycles         3 cycles
 =====================================  ===============  ===============
 
 ``make equiv-eco2`` proves ECO 2's final netlist equal to the twice-patched
-RTL in 8 s (2,180 of 2,180 points, no point left). ``make equiv-eco2-bad``
-moves the spare's input B onto the net of its input A and runs the same
+RTL in 15 s (2,180 of 2,180 points, no point left). ``make equiv-eco2-bad``
+moves the NAND2's input B onto the net of its input A and runs the same
 proof, which fails: the checker names nine points of the bound unit and the
 controller's state as different, but finds no trace from reset to them,
 since the difference needs a run with steps owed, so it ends without an
@@ -181,21 +199,42 @@ answer (exit 2) rather than with a difference (exit 1). The target passes on
 that failure and on the named points. ``make xprop-netlist-eco2`` (the reset
 run reads 0x50435203 from the final netlist), ``make scan-shift-eco2``,
 ``make clock-check-eco2``, ``make flat-timing-eco2``, ``make eco2-bench``,
-``make eco2-tests`` and ``make handoff-check`` pass. Sign-off's frozen check
-passes with no exception, with every cell of ECO 1 in its place and on its
-master, fill included, and its goals pass (``bench_stop_drain_cycles`` 3,
-no cell added, removed, moved or resized). The whole sign-off of the ECO is
-in the release run's record.
+``make eco2-tests`` and ``make handoff-check`` pass.
+
+The sign-off command, run on the working tree with ``--record`` after the
+lane's own run (``signoff run signoff/pcr_top_eco2.toml -j 10 --record``),
+gives SIGNOFF PASS pcr_top-eco2 with 31 checks passed. Its frozen check
+finds 0 changes in each of base_layers, placement, ports, pins, pin_order
+and outline with no exception listed, and its goals pass: the excerpt
+follows.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        ...
+           bench_stop_drain_cycles pass 3 (at most 3)
+           cells_added pass 0 (at most 0)
+           cells_removed pass 0 (at most 0)
+           cells_moved pass 0 (at most 0)
+           cells_resized pass 0 (at most 0)
+           note: nets_rerouted = 10, with no bound
+   setup/func/ss_100C_1v60  0.67183 ns, u_sprt_ctrl.pending[3] to u_sprt_ctrl.u_bound.owed[1]
+   hold/func/ff_n40C_1v95   0.095319 ns, u_match_in.in_data[43] ...
+   SIGNOFF PASS pcr_top-eco2: 31 passed; not applicable: rebuilt, faults, record
+
+The release run's record repeats it from a clean checkout.
 
 The picture ``runs/images/pcr_top_eco2.png`` shows the spare islands in
 magenta and the changed nets in green over the final top, and
 ``runs/images/pcr_top_eco2_zoom.png`` the change around the used spare,
-which is drawn in the highlight colour of its own.
+which are drawn in the highlight colour of their own.
 
 Not checked
 ===========
 
-Only a NAND2 spare was used: the inverters, buffers, NOR2, a21oi, mux2, XOR2
-and flip-flops of the islands remain unexercised. The drain's tail is shown
+Only an inverter and a NAND2 spare were used: the buffers, NOR2, a21oi, mux2,
+XOR2 and flip-flops of the islands remain unexercised. At the triple limit
+the owed steps are still taken before the run ends, as in release 1.2, so
+review finding D11 stays open for a run that ends there. The drain's tail is shown
 by one pass with 3 cycles of margin. No metal-only ECO was made on a lane.
 The miswired netlist is caught by the proof without a decided difference.
