@@ -28,6 +28,13 @@ antenna diode, 190 cells stand in the final layout under ``eco1_cell_*`` and
 the RTL's register names. 27 base cells that the new netlist no longer needs
 stay where they stood as dead cells, with their inputs on their old nets.
 Revision bits 0 and 1 were moved between the outputs of their tie cells.
+The 190 are the instance names of the final layout that the base lacks,
+filler cells aside, from the stage's list ``eco1.cells.txt``. Sign-off's
+frozen check reads ``cells_added`` 189 and ``cells_removed`` 1 for the same
+two layouts (``signoff run signoff/pcr_top_eco1.toml --only frozen``, run
+on the rebuilt layouts of release 1.3's working tree), although no base
+instance name is missing from ECO 1's layout. How the sign-off command
+counts is its own, so both figures are given with their source.
 
 Spares within reach
 ===================
@@ -92,7 +99,7 @@ Hold, ff_n40C_1v95, func          +0.095 ns        +0.095 ns
 Flat setup, ss                    +0.247 ns        +0.247 ns
 Flat hold, ff                     +0.107 ns        +0.088 ns
 Flow setup, ss (final stage)      +0.588 ns        +0.428 ns
-Cells added                       --               190
+Cells added (stage's list)        --               190
 Base cells moved or removed       --               0
 Dead cells kept in place          --               27
 Nets rerouted (frozen check)      --               463
