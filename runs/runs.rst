@@ -381,3 +381,13 @@ the core. A dash means the stage does not give the figure.
      - 0
      - no cell added, removed, moved or resized
      - records/pcr_top-eco2-1.rst
+   * - release-6
+     - all levels, ECO 1 and ECO 2
+     - make signoff --release from a clean checkout of 910b4c3, in one go
+     - +0.538 lane, +0.830 base, +0.672 ECO 1 and ECO 2 (sign-off)
+     - 0
+     - +0.094 lane, +0.095 tops (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS on pcr_lane, pcr_top, pcr_top-eco1 and pcr_top-eco2
+     - records/release-6.rst

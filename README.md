@@ -14,133 +14,163 @@ partition (`pcr_lane`).
 
 ## Status
 
-**Release 1.2** is ECO 1 on a new base layout. The base carries spare-cell
-islands at both levels and a metal-programmable revision field (bits 7:0 of
-`ID` from eight tie cells), and is signed off on its own: `pcr_lane` and
-`pcr_top` give SIGNOFF PASS (runs spares-1 and release-5). ECO 1 is
-made on the base's final top database by a scripted stage, rebuilt by make
-from the unchanged base files, and fixes review finding C5: a lane's reject
-that came while the termination controller's bound unit worked on another
-lane's new best waited up to about 140 cycles (29 in the bench run
-`reload_busy` on the base RTL), and now reloads in 3. `ID` reads 0x50435202.
-Its own sign-off configuration, `signoff/pcr_top_eco1.toml` (name
-`pcr_top-eco1`), holds the final layout to the base's cells, places, ports,
-pins and outline, and gives SIGNOFF PASS in the same run
-(`runs/reports/*/signoff-release-5.txt`, record `runs/records/release-5.rst`).
-The hand-off views of `make
-handoff` are those of the ECO'd top with the base lane.
+**Release 1.3** is ECO 2, a metal-only change made on the spare cells of
+release 1.2's top (ECO 1 on the base layout), with the base lane. It fixes
+review finding D11 for stops by bound or hypothesis limit: after such a stop
+the termination controller's bound unit no longer takes the steps that it
+owes, so the drain no longer waits for them. `ID` reads 0x50435203. ECO 2 is
+made by a scripted stage on ECO 1's final database, rebuilt by make from the
+unchanged base and ECO 1 files: a spare inverter and a spare NAND2 of the
+controller's island are connected, ECO 1's inverter of the owed count is
+moved behind them, revision bit 0 moves to the other output of its tie cell,
+and only the changed nets are routed again. No cell is added, removed, moved
+or resized, and filler cells and metal fill stay. Its sign-off
+configuration, `signoff/pcr_top_eco2.toml` (name `pcr_top-eco2`), holds the
+final layout to ECO 1's base layers, placement, ports, pins, pin order and
+outline with no exception, and gives SIGNOFF PASS together with `pcr_lane`,
+the base `pcr_top` and `pcr_top-eco1` in one run from a clean checkout
+(record `runs/records/release-6.rst`, excerpts
+`runs/reports/*/signoff-release-6.txt`). The hand-off views of `make
+handoff` are those of ECO 2's top with the base lane. The spares that it
+used are marked in the integration notes, and the picture below shows them
+(in a highlight colour of their own, in the island at the right end of the
+changed nets, which are green) over the final top.
 
-The change did not fit the spare cells: its 84 gates and 7 scan registers,
-of some 30 cell types, faced 163 spare cells of 9 types within 150 um, and
-spare registers have no scan pins. ECO 1 is therefore an all-layer
-functional ECO that moves no base cell: its cells stand in free sites, the
-27 base cells that it no longer needs stay where they stood as dead cells,
-and only the revision bits are changed in metal alone (run
-pcr_top-eco1-1).
+![Spares used by ECO 2](runs/images/pcr_top_eco2.png)
 
 The releases are given in the following table. No release is tagged in
 the repository; each is named by its commit, from which make rebuilds it.
+The `.ci/run` of 0212c4d does not install `patch`, which the ECO's copy of
+the sources needs, so CI of release 1.2 passes only on a machine that has
+it; 668e295 added it.
 
 | Release | Commit | Sign-off run | Power on the workload |
 |---|---|---|---|
 | 1.0 | fa56766 | release-2 | 163.6 mW |
 | 1.1 | f22c934 | release-4 | 131.0 mW |
 | 1.2 | 0212c4d | release-5 | 132.6 mW (ECO 1; base 132.4) |
+| 1.3 | 910b4c3 | release-6 | 132.6 mW (ECO 2) |
 
-ECO 1 against its base is given in the following table (run
-pcr_top-eco1-1, sign-off figures at ss_100C_1v60 and ff_n40C_1v95).
+The ECOs against their start are given in the following table (runs
+pcr_top-eco1-1 and pcr_top-eco2-1, sign-off figures at ss_100C_1v60 and
+ff_n40C_1v95). ECO 1's stage lists 190 new instances other than filler
+cells (84 gates and 7 registers of new logic, the rest repair, hold, clock
+and tie cells and one antenna diode). Sign-off's frozen check reads
+`cells_added` 189 and `cells_removed` 1 for the same two layouts; the
+project does not restate how the sign-off command counts.
 
-| Figure | Base | ECO 1 |
-|---|---|---|
-| Cells added | | 190 (84 gates and 7 registers of new logic, the rest repair, hold, clock and tie cells and one diode) |
-| Base cells moved or removed | | 0, and 27 dead cells kept in place |
-| Nets rerouted (frozen check) | | 463 |
-| Layers changed | | li1 to met4 with their cuts; via4 and met5 unchanged |
-| Revision bits rewired in metal | 0x01 | 0x02 (bits 0 and 1) |
-| Setup, ss / ff | +0.830 / +2.881 ns | +0.672 / +2.881 ns |
-| Hold, ss / ff | +0.485 / +0.095 ns | +0.485 / +0.095 ns |
-| Flat timing with the lanes, setup ss / hold ff | +0.247 / +0.107 ns | +0.247 / +0.088 ns |
-| Reload behind a busy bound unit | 29 cycles | 3 cycles |
+| Figure | Base | ECO 1 | ECO 2 |
+|---|---|---|---|
+| Cells added | | 190 by the stage's list, 189 by sign-off | 0 |
+| Cells moved, removed or resized | | 0 moved, 27 dead cells kept in place | 0 |
+| Spares used | | none (did not fit) | 2: inv_2 and nand2_2 of `spare_sprt_ctrl_4` |
+| Nets rerouted (frozen check) | | 463 | 10 (7 whose pins changed, 3 beside them) |
+| Layers changed | | li1 to met4 with their cuts | mcon to met4 with their cuts |
+| Layers unchanged | | via4, met5 | li1, via4, met5 |
+| Revision bits rewired in metal | 0x01 | 0x02 (bits 0 and 1) | 0x03 (bit 0) |
+| Setup, ss / ff | +0.830 / +2.881 ns | +0.672 / +2.881 ns | +0.672 / +2.881 ns |
+| Hold, ss / ff | +0.485 / +0.095 ns | +0.485 / +0.095 ns | +0.485 / +0.095 ns |
+| Setup through the changed logic, ss (flow timer) | | +3.37 ns | +2.49 ns |
+| Flat timing with the lanes, setup ss / hold ff | +0.247 / +0.107 ns | +0.247 / +0.088 ns | +0.247 / +0.088 ns |
+| Reload behind a busy bound unit | 29 cycles | 3 cycles | 3 cycles |
+| Drain tail, bench pass `owed_steps` | | 6 cycles | 3 cycles |
 
 Closed for this release:
 
-- Spare islands at both levels: 48 islands (624 usable cells) at the top
-  and 7 (91) in each lane, 1% of the placed cells, spread over every unit's
-  logic (spares-1, integration notes).
-- The revision field, kept through synthesis and layout, rewired in metal
-  by ECO 1.
-- The ECO path of the requirements: the patch `eco/eco1.patch`, the copy in
-  `build/eco1/src`, the ECO stage `flow/eco1/`, its sign-off configuration
-  with a `[frozen]` table and its own goals (`bench_reload_busy_cycles` at
-  most 7, no base cell moved), and the equivalence checker's proof of the
-  ECO's final netlist against the patched RTL in `make signoff`.
-- Review finding C5, with the bench run `reload_busy` (fails on the base RTL
-  with 29 cycles, passes on ECO 1 with 3).
-- The spares, the revision field, the ECO procedure and ECO 1 were reviewed
-  like the plan (findings D1 to D14 in `doc/design_review.rst`).
-- Lane mutant survivor 97 is proved equivalent at the lane's ports from
-  reset (mutant-proofs-1, `make mutant-proofs`).
+- Review finding D11 for stops by bound or hypothesis limit, with the
+  bench's pass `owed_steps` (6 cycles on ECO 1's RTL, which fails, 3 on ECO
+  2's) and the controller's flow test, which checks each stop kind.
+- The metal-only ECO path on the spares: two spares chosen by query, the
+  edit in `flow/eco2/layout.tcl`, antennas cured by metal bridges alone, and
+  the equivalence checker's proof of ECO 2's final netlist against the
+  twice-patched RTL (`make equiv-eco2`), which fails on a netlist with one
+  spare input miswired (`make equiv-eco2-bad`).
+- The review of ECO 2's changed specification (findings E1 to E15 in
+  `doc/design_review.rst`): E1 changed the RTL from `draw_enable` to
+  `load_allow`, so the triple limit keeps release 1.2's counting.
+- The release 1.2 review: the cell counts of ECO 1 are given with their
+  sources above, the release table says what CI of 1.2 needs, `make
+  signoff` checks the free disk space first (`SIGNOFF_MIN_FREE_GB`, 60 GB),
+  and release-6 ran from a clean checkout to its end in one go.
+- Mutant survivors: top 98 and 105 proved equivalent at their units behind
+  the reset synchronizer, ECO 1's 108 caught by `make
+  eco-test-bound-computing` (run mutant-proofs-2).
 
 The targets of the specification against the measured results of the
-released top (ECO 1) and lane are given in the following table; each
+released top (ECO 2) and lane are given in the following table; each
 figure names the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60 | 12.0 ns, slack >= 0 | lane +0.538 ns, top +0.672 ns (base +0.830) (sign-off); flat top with lanes +0.247 ns | release-5 |
-| Hold, all corners and modes | slack >= 0 | lane +0.094 ns, top +0.095 ns (sign-off); flat top with lanes +0.088 ns | release-5 |
-| Lane port budgets at all four instances | 8.0 ns in, 4.0 ns out | inputs 3.39 to 4.08 ns, outputs 1.70 to 1.83 ns | release-5 (flat timing) |
-| Port registers from the mean clock arrival | 0.5 ns | 0.374 ns at ss | release-5 |
-| Clock-pin slew at tt | 150 ps | top 142.2 ps, lane 92.1 ps | release-5 |
-| Power on the workload | goal 145 mW | 132.6 mW (base 132.4; SRAMs at 6 mW each added, estimate) | release-5 |
+| Core clock, setup at ss_100C_1v60 | 12.0 ns, slack >= 0 | lane +0.538 ns, top +0.672 ns (ECO 1 +0.672, base +0.830) (sign-off); flat top with lanes +0.247 ns | release-6 |
+| Hold, all corners and modes | slack >= 0 | lane +0.094 ns, top +0.095 ns (sign-off); flat top with lanes +0.088 ns | release-6 |
+| Lane port budgets at all four instances | 8.0 ns in, 4.0 ns out | inputs 3.39 to 4.08 ns, outputs 1.70 to 1.83 ns | release-6 (flat timing) |
+| Port registers from the mean clock arrival | 0.5 ns | 0.375 ns at ss | release-6 |
+| Clock-pin slew at tt | 150 ps | top 142.5 ps, lane 92.1 ps | release-6 |
+| Power on the workload | goal 145 mW | 132.6 mW (base 132.4; SRAMs at 6 mW each added, estimate) | release-6 |
 | Scoring, four hypotheses against 512 matches | <= 544 cycles | 520 cycles | bench run `throughput` |
 | Solver rate | <= 40 cycles per hypothesis | 40 cycles | bench run `solver` |
 | SRAM read address to lane input register | <= 5 cycles | 4 cycles | `make latency` |
 | Lane reject flag to next hypothesis in the lane, no contention | <= 7 cycles | 3 cycles | `make latency` |
 | The same, behind a busy bound unit | <= 7 cycles (goal of `pcr_top-eco1`) | 3 cycles (base RTL: 29) | bench run `reload_busy` |
-| ECO: base cells moved | 0 (goal of `pcr_top-eco1`) | 0, frozen check passes | release-5 |
-| Lane size | about 16,000 cells (limit 32,000) | 7,598 cells after synthesis, 9,000 placed without taps, spares included | release-5 |
-| Top's own size | about 17,000 cells (synthesis limit 51,000) | 42,312 cells after synthesis, 61,016 placed without taps, spares included | release-5 |
-| Placed cells, whole block | about 81,000 | 97,016 without taps (top 61,016, lanes 4 x 9,000) | release-5 |
+| Drain after a stop with steps owed | <= 3 cycles (goal of `pcr_top-eco2`, the specification's tail with the bound unit free) | 3 cycles (ECO 1's RTL: 6) | bench run `reload_busy`, pass `owed_steps` |
+| ECO 1: base cells moved | 0 (goal of `pcr_top-eco1`) | 0, frozen check passes | release-6 |
+| ECO 2: cells added, removed, moved, resized | 0 each (goals of `pcr_top-eco2`) | 0 each, frozen check passes with no exception | release-6 |
+| Lane size | about 16,000 cells (limit 32,000) | 7,598 cells after synthesis, 9,000 placed without taps, spares included | release-6 |
+| Top's own size | about 17,000 cells (synthesis limit 51,000) | 42,726 cells after synthesis of ECO 2's RTL (42,443 without buffers and ties), 61,016 placed without taps, spares included | release-6 |
+| Placed cells, whole block | about 81,000 | 97,016 without taps (top 61,016, lanes 4 x 9,000) | release-6 |
 | Spare cells | about 1% of placed cells | top 624 in 48 islands, lane 91 in 7 | spares-1 |
-| Outline, top | goal 5,951,000 um2 | 5,950,672 um2 | release-5 |
-| Outline, lane | goal 176,000 um2 | 171,772 um2, 58% utilization routed | release-5 |
-| Static IR drop, top | 2% per rail | 0.408% (base 0.407%) | release-5 |
-| Static IR drop, lane | 1% per rail | 0.006% | release-5 |
-| Mutants caught, lane | 85% of 30, 70% of 20 | 97% and 80% by the top testbench | release-5 |
-| Mutants caught, top | 85% of 30, 70% of 20 | ECO 1 87% and 80%, base 87% and 85%, by the top testbench | release-5 |
-| RTL coverage of the top, lines and branches | 90% | ECO 1 98.3% and 96.9%, base 99.2% | release-5 |
-| Equivalence of the final netlists with the RTL | proof | lane, base top and ECO 1 proved, no point left | release-5 (`make equiv-lane equiv-top equiv-eco1`) |
-| Scan shift through every chain | all 7 chains | pass, 3,835, 3,828, 83 and 4 x 1,087 flops (ECO 1) | release-5 |
-| No unknown control output after reset | four-state run | pass on RTL, the placed base netlist and ECO 1's final netlist | release-5 |
+| Outline, top | goal 5,951,000 um2 | 5,950,672 um2 | release-6 |
+| Outline, lane | goal 176,000 um2 | 171,772 um2, 58% utilization routed | release-6 |
+| Static IR drop, top | 2% per rail | 0.408% (base 0.407%) | release-6 |
+| Static IR drop, lane | 1% per rail | 0.006% | release-6 |
+| Mutants caught, lane | 85% of 30, 70% of 20 | 97% and 80% by the top testbench | release-6 |
+| Mutants caught, top | 85% of 30, 70% of 20 | ECO 2 87% and 85%, ECO 1 87% and 80%, base 87% and 85%, by the top testbench | release-6 |
+| RTL coverage of the top, lines and branches | 90% | ECO 2 99.2% and 97.9%, ECO 1 98.3% and 96.9% | release-6 |
+| Equivalence of the final netlists with the RTL | proof | lane, base top, ECO 1 and ECO 2 proved, no point left | release-6 (`make equiv-lane equiv-top equiv-eco1 equiv-eco2`) |
+| Scan shift through every chain | all 7 chains | pass, 3,835, 3,828, 83 and 4 x 1,087 flops (ECO 2, as ECO 1) | release-6 |
+| No unknown control output after reset | four-state run | pass on RTL, the placed base netlist and the final netlists of ECO 1 and ECO 2 | release-6 |
 
 What is proven and what is simulated: sign-off's `rtl` check proves most
 compare points of each level's synthesized netlist against the RTL and
 leaves the rest to 64 random runs of 20,000 cycles; its `equiv` check proves
 the final netlist against the synthesized one. The equivalence checker of
-the project's flow then proves the lane's, the base top's and ECO 1's final
-netlists against their RTL in full, with the SRAMs and lanes compared at
-their pins and scan held off. Not proven: scan and test mode, glitches and
-the crossings between `clk` and `reg_clk`, and the inside of the SRAMs.
+the project's flow then proves the lane's, the base top's, ECO 1's and ECO
+2's final netlists against their RTL in full, with the SRAMs and lanes
+compared at their pins and scan held off. Not proven: scan and test mode,
+glitches and the crossings between `clk` and `reg_clk`, and the inside of
+the SRAMs.
 
 Known weaknesses and open items, each written in its run record:
 
-- ECO 1 is not metal-only: the change did not fit the spares within reach,
-  and it was made as an all-layer ECO that moves no base cell. The spares'
-  own rewiring has not been exercised.
-- Mutants by the top testbench alone: base top 26 of 30 and 17 of 20, ECO 1
-  26 of 30 and 16 of 20, lane 29 of 30 and 16 of 20. Survivors: top 3, 9
-  (all) and 98, 105, 106 (control); ECO 1 adds 108 (the bound unit's
-  `computing` stuck at 0, which only matters if a result came within the
-  limit's 35 setup cycles, while the first result comes after at least the
-  sampler, edge check and solver); lane 97 (proved equivalent) and 104.
-  Proofs of lane 104 and top 105 and 106 were undecided within their
-  budgets; top 3, 9, 98 and ECO 108 are argued without proof.
-- Review finding D11: owed steps are still taken after a stop, so a drain
-  can take up to about 156 cycles more. The pose is unchanged.
+- Review finding D11 stays open for a run that ends at the triple limit:
+  results are still counted there, so every owed step is taken and the run
+  ends after them, as in release 1.2 (up to about 156 cycles). The worst
+  drain tail after any stop is 164 cycles, set by a steps computation that
+  the stopping result starts, as before ECO 2.
+- The drain tail of ECO 2 is shown by one bench pass with 3 cycles of margin
+  either way, and a single owed step left after a stop would not show in it
+  (the controller's flow test counts every step). No top-bench pass stops by
+  the bound or at the triple limit with steps owed: the bench holds 12 runs,
+  its maximum.
+- ECO 2's spares stand up to 195 um from the pins that they join and its
+  inverter 416 um from its driver, beyond the 150 um reach of the ECO
+  procedure, recorded as exceptions with their slack. Only an inverter and
+  a NAND2 of the island mix have been rewired.
+- The proof of ECO 2's netlist with a miswired spare fails without a
+  decided difference (no answer, exit 2), since no trace from reset reaches
+  the difference within the checker's search.
+- Mutants by the top testbench alone: ECO 2 26 of 30 and 17 of 20, ECO 1
+  26 of 30 and 16 of 20, base top 26 of 30 and 17 of 20, lane 29 of 30 and
+  16 of 20. Top 98 and 105 are proved equivalent at their units and ECO 1's
+  108 is caught by `make eco-test-bound-computing` (mutant-proofs-2). Lane
+  104 and top 3 and 106 are still undecided at 2,400 s; top 9 is unproved,
+  and the checker found it different only under a control reset shorter
+  than the specification's 4 cycles.
 - After ECO 1 a stop by the bound may come up to 52 results after the result
   that set the final best, and results counted while the bound unit catches
   up can bring a better best than release 1.1 would have found.
+- ECO 1 is an all-layer ECO, not metal-only.
 - Metal density is below the kit's tiled minimum in every window of every
   layer; fill must be added over the block before tape-out (integration
   notes).
@@ -150,6 +180,8 @@ Known weaknesses and open items, each written in its run record:
 - The hand-off SDC's output slacks lie up to 0.20 ns below sign-off's at ss,
   for want of reconvergence credit; sign-off's own output slacks may be
   optimistic by that credit for a parent.
+- The integration notes' clock, pin and constraint tables were made on ECO
+  1's top, which ECO 2 keeps but for ten nets.
 - `solver_cycles` is exactly at its limit of 40.
 
 ## Documents
@@ -183,7 +215,8 @@ check. Only its verdict SIGNOFF PASS counts as signed off.
 | `make eco2-source eco2-bench eco2-tests` | The copy with both patches in `build/eco2/src`, its twelve bench runs and its tests (`eco2-drain-eco1` checks that the run `reload_busy` fails on ECO 1's RTL) |
 | `make eco2-gds` | ECO 2 in metal on ECO 1's final top: the spare edit, the route of the changed nets, final database and GDS |
 | `make signoff-eco2 equiv-eco2 equiv-eco2-bad eco2-layers` | ECO 2's sign-off, its equivalence proof against the twice-patched RTL, the same proof on a netlist with the spare's input miswired, which must fail, and the layers it changed |
-| `make mutant-proofs mutant-proofs-bad` | Proofs of mutant survivors against the unchanged RTL from reset, and once on a caught mutant, which must fail |
+| `make mutant-proofs mutant-proofs-bad` | Proofs of mutant survivors against the unchanged RTL from reset, unit by unit behind the reset synchronizer, and on caught mutants, which must fail |
+| `make mutant-proofs-eco1 eco-test-bound-computing eco-test-bound-computing-mutant` | Proofs of ECO 1's survivors against its copy, and the bound unit test that catches mutant 108, once on that mutant, which must fail |
 | `make spare-tables` | Tables of the spare islands of both final layouts in `doc/generated` |
 | `make equiv-lane equiv-top equiv-fault-lane` | The equivalence checker on each level's final netlist against the RTL, and once on a lane netlist with one gate changed, which must fail |
 | `make activity` | The workload on the RTL with a probe that counts how often each unit, register bank and SRAM port is in use |
@@ -196,11 +229,12 @@ check. Only its verdict SIGNOFF PASS counts as signed off.
 | `make integration-tables` | The figure tables of the integration notes in `doc/generated`, from the layouts and their sign-off reports (1 minute) |
 
 Build results go to `build/`, which can be a link to a scratch disk. `make
-signoff SIGNOFF_FLAGS=--release` from a clean checkout of 0212c4d (run
-release-5) rebuilt the lane, the base top and ECO 1 and passed every step;
-the disk filled during the tops' first sign-off, which was run again from
-the same build (record release-5). A whole sign-off writes several GB a
-level, so keep 40 GB free. `SIGNOFF_FLAGS=--record` renews the recorded
-figures in `runs/signoff.csv` after a change that moves them; run the lane
-before the tops, whose levels and power checks read the lane's report.
-Releases 1.0 and 1.1 stay buildable from their commits fa56766 and f22c934.
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of 910b4c3 (run
+release-6) rebuilt the lane, the base top, ECO 1 and ECO 2 and passed every
+step in one go, in about an hour on 8 layout threads, with 15 GB in the build
+folder at the end. It stops at its start unless 60 GB are free under the
+build folder and the temporary folder (`SIGNOFF_MIN_FREE_GB`).
+`SIGNOFF_FLAGS=--record` renews the recorded figures in `runs/signoff.csv`
+after a change that moves them; run the lane before the tops, whose levels
+and power checks read the lane's report. Releases 1.0, 1.1 and 1.2 stay
+buildable from their commits fa56766, f22c934 and 0212c4d.
