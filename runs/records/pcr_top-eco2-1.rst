@@ -122,7 +122,9 @@ them made way, and ten nets in all have new wiring, which is sign-off's
 under its non-default rule on ECO 1's database when nothing at all changes
 (a null run with no edit showed it), so the stage gives every net away from
 the change whose wiring differs its old wiring back: here
-``clknet_3_0_0_clk_trunk23698``. The detailed route ended with no
+``clknet_3_0_0_clk_trunk23698``. The router found one antenna violation
+on a new wire and cured it with one metal bridge (``GRT-0012``,
+``GRT-0302``: 1 jumper for 1 net). The detailed route ended with no
 violation, the router's rule check of the whole top after the restore found
 none, and the antenna check found none.
 
