@@ -42,7 +42,8 @@ The releases are given in the following table. No release is tagged in
 the repository; each is named by its commit, from which make rebuilds it.
 The `.ci/run` of 0212c4d does not install `patch`, which the ECO's copy of
 the sources needs, so CI of release 1.2 passes only on a machine that has
-it; 668e295 added it.
+it; 668e295 added it. CI (`.ci/run`) of release 1.3's commit 910b4c3
+passed on a fresh clone with an empty HOME in 446 s.
 
 | Release | Commit | Sign-off run | Power on the workload |
 |---|---|---|---|
