@@ -53,7 +53,8 @@
       "+test=backpressure",
       "+test=small",
       "+test=counts",
-      "+test=geometry"
+      "+test=geometry",
+      "+test=reload_busy"
     ]
   },
   "spec": "doc/spec.rst",

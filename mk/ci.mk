@@ -43,11 +43,9 @@ ci:
 # netlist, floorplan and scan targets of both levels, clock arrivals at the
 # macros and lanes, flat timing of the top with its lanes at both corners,
 # the scan shift through every chain, the matcher input paths, and the
-# hand-off views gathered and read back. ECO 1 and then ECO 2 follow the
-# base's levels, each with its own sign-off and the same checks of its top,
-# and ECO 2's top is the one handed off. The run first checks that the disk
+# hand-off views gathered and read back. The run first checks that the disk
 # has room for it.
-.PHONY: signoff signoff-lane signoff-top signoff-tops
+.PHONY: signoff signoff-lane signoff-top
 signoff-lane: gds-lane views-lane
 	$(SIGNOFF) run signoff/pcr_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pcr_lane
 
@@ -57,15 +55,11 @@ signoff-lane: gds-lane views-lane
 signoff-top: gds-top
 	$(SIGNOFF) run signoff/pcr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pcr_top
 
-# The base top and ECO 1 are judged side by side, each on half the cores
-signoff-tops:
-	$(MAKE) --no-print-directory -j2 signoff-top signoff-eco1 SIGNOFF_JOBS=7
-
 # A sign-off run writes some tens of GB under the build folder and the
 # temporary folder; it stops at once where less than this is free.
 SIGNOFF_MIN_FREE_GB ?= 60
 
-.PHONY: disk-space signoff-eco2-alone
+.PHONY: disk-space
 disk-space:
 	@for dir in $$(readlink -f $(BUILD)) $${TMPDIR:-/tmp}; do \
 	    free=$$(df -Pk $$dir | awk 'NR == 2 {print int($$4 / 1048576)}'); \
@@ -73,12 +67,6 @@ disk-space:
 	    [ $$free -ge $(SIGNOFF_MIN_FREE_GB) ] || { echo "disk-space: FAIL, too little free space for sign-off"; exit 1; }; \
 	done
 
-# ECO 2 is judged once the two tops are done, on every core
-signoff-eco2-alone:
-	$(MAKE) --no-print-directory signoff-eco2 SIGNOFF_JOBS=14
-
 signoff: disk-space
-	scripts/run_steps.sh signoff-lane signoff-tops signoff-eco2-alone equiv-lane equiv-top equiv-eco1 equiv-eco2 \
-	    equiv-fault-lane equiv-eco2-bad test xprop-netlist xprop-netlist-eco1 xprop-netlist-eco2 check-floorplan \
-	    clock-check-top clock-check-eco1 clock-check-eco2 flat-timing flat-timing-eco1 flat-timing-eco2 scan-shift \
-	    scan-shift-eco1 scan-shift-eco2 matcher-paths eco-reach eco2-layers handoff-check
+	scripts/run_steps.sh signoff-lane signoff-top equiv-lane equiv-top equiv-fault-lane test xprop-netlist \
+	    check-floorplan clock-check-top flat-timing scan-shift matcher-paths handoff-check

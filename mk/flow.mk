@@ -315,10 +315,6 @@ spare-tables: doc/generated/spares_pcr_top.rst doc/generated/spares_pcr_lane.rst
 doc/generated/spares_%.rst: $(BUILD)/%/final.odb scripts/spare_table.py
 	$(PYTHON) scripts/spare_table.py $(BUILD)/$*/final.def $@
 
-# The top's table marks the spares that ECO 2 used
-doc/generated/spares_pcr_top.rst: $(TOP_DIR)/final.odb $(ECO2_DIR)/fill.odb scripts/spare_table.py
-	$(PYTHON) scripts/spare_table.py $(TOP_DIR)/final.def $@ $(ECO2_DIR)/reports/eco2.spares.txt "ECO 2"
-
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets of the placed levels
 # ----------------------------------------------------------------------------

@@ -8,10 +8,9 @@ HANDOFF_DESIGNS := pcr_top pcr_lane
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := slow typical fast
 
-# Release 1.3 hands off ECO 2 on ECO 1's top, with the base lane
-HANDOFF_TOP_DIR ?= $(ECO2_DIR)
-HANDOFF_TOP_RTL  = $$(ls $(ECO2_SRC)/rtl/*.v)
-HANDOFF_FLAT    := $(CHECKS_OUT)/flat-eco2
+HANDOFF_TOP_DIR ?= $(TOP_DIR)
+HANDOFF_TOP_RTL  = $$(ls rtl/*.v)
+HANDOFF_FLAT    := $(CHECKS_OUT)/flat
 handoff_dir      = $(if $(filter pcr_top,$(1)),$(HANDOFF_TOP_DIR),$(BUILD)/$(1))
 
 .PHONY: handoff handoff-sdc handoff-check handoff-check-bad-sdc integration-tables
@@ -46,9 +45,6 @@ FLAT_INPUTS := $(TOP_DIR)/final.odb $(LANE_DIR)/final.odb scripts/flat_timing.tc
 
 $(CHECKS_OUT)/flat/%/lane_budgets.txt: $(FLAT_INPUTS)
 	$(call flat_run,$*)
-
-$(HANDOFF_FLAT)/%/lane_budgets.txt: $(HANDOFF_TOP_DIR)/final.odb $(LANE_DIR)/final.odb scripts/flat_timing.tcl
-	$(call flat_eco2_run,$*)
 
 # ----------------------------------------------------------------------------
 # Gathering

@@ -20,41 +20,44 @@ mutant-proofs-bad:
 	if [ $$status -eq 1 ] && [ $$others -eq 0 ]; then echo "mutant-proofs-bad: every caught mutant was found different"; \
 	else echo "mutant-proofs-bad: FAIL, the proofs gave $$status and $$others caught mutants not found different"; exit 1; fi
 
-# ECO 1's survivors, proved against the patched copy
-mutant-proofs-eco1: eco-source
-	MUTANT_RTL=$(ECO_SRC)/rtl $(MUTANT_ENV) scripts/mutant_proofs.sh tests/mutants/eco1.txt $(MUTANT_BUILD)/eco1
+# Survivors of ECO 1's mutant draw on the bound unit, proved against the
+# RTL
+mutant-proofs-eco1:
+	$(MUTANT_ENV) scripts/mutant_proofs.sh tests/mutants/eco1.txt $(MUTANT_BUILD)/eco1
 
 # ----------------------------------------------------------------------------
-# Tests of ECO 1's copy that catch its survivors
+# Tests that catch survivors of the bound unit
 # ----------------------------------------------------------------------------
 
-BOUND_TEST       := tests/eco1/bound_computing_tb.sv
-BOUND_TEST_GATE   = $(ECO_SRC)/rtl/pcr_clock_gate.v $(ECO_SRC)/tb/models/sky130_fd_sc_hd__sdlclkp_4.v
-BOUND_MUTANT_DIR := $(ECO_DIR)/mutant-108
+BOUND_TEST       := tests/unit/bound_computing_tb.sv
+BOUND_TEST_GATE  := rtl/pcr_clock_gate.v tb/models/sky130_fd_sc_hd__sdlclkp_4.v
+BOUND_OUT        := $(BUILD)/tests/bound
+BOUND_MUTANT_DIR := $(BOUND_OUT)/mutant-108
 
-.PHONY: eco-test-bound-computing eco-test-bound-computing-mutant
+.PHONY: test-bound-computing test-bound-computing-mutant
 
-eco-test-bound-computing: eco-source
-	@mkdir -p $(ECO_OUT)
-	@$(SIM_RUN) $(BOUND_TEST) $(ECO_SRC)/rtl/pcr_sprt_ctrl_bound.v $(BOUND_TEST_GATE) \
-	    --top bound_computing_tb > $(ECO_OUT)/bound_computing.log 2>&1; \
-	status=$$?; grep '^bound_computing_tb:' $(ECO_OUT)/bound_computing.log | tail -n 3; \
-	test $$status -eq 0 && grep -q '^bound_computing_tb: PASS' $(ECO_OUT)/bound_computing.log
+test-bound-computing:
+	@mkdir -p $(BOUND_OUT)
+	@$(SIM_RUN) $(BOUND_TEST) rtl/pcr_sprt_ctrl_bound.v $(BOUND_TEST_GATE) \
+	    --top bound_computing_tb > $(BOUND_OUT)/bound_computing.log 2>&1; \
+	status=$$?; grep '^bound_computing_tb:' $(BOUND_OUT)/bound_computing.log | tail -n 3; \
+	test $$status -eq 0 && grep -q '^bound_computing_tb: PASS' $(BOUND_OUT)/bound_computing.log
 
-# The same test on the copy with mutant 108 (computing stuck at 0) must fail
-eco-test-bound-computing-mutant: eco-source
+# The same test on a copy of the RTL with mutant 108 (computing stuck at 0)
+# must fail
+test-bound-computing-mutant:
 	@rm -rf $(BOUND_MUTANT_DIR)
-	@mkdir -p $(BOUND_MUTANT_DIR) $(ECO_OUT)
-	@cp -r $(ECO_SRC)/rtl $(BOUND_MUTANT_DIR)/rtl
+	@mkdir -p $(BOUND_MUTANT_DIR) $(BOUND_OUT)
+	@cp -r rtl $(BOUND_MUTANT_DIR)/rtl
 	@patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(BOUND_MUTANT_DIR) < tests/mutants/pcr_top-eco1-108.patch
 	@$(SIM_RUN) $(BOUND_TEST) $(BOUND_MUTANT_DIR)/rtl/pcr_sprt_ctrl_bound.v $(BOUND_TEST_GATE) \
-	    --top bound_computing_tb > $(ECO_OUT)/bound_computing_mutant.log 2>&1; \
-	status=$$?; grep -m 1 '^bound_computing_tb: N' $(ECO_OUT)/bound_computing_mutant.log; \
-	if [ $$status -ne 0 ] && grep -q 'bound_computing_tb: FAIL' $(ECO_OUT)/bound_computing_mutant.log; then \
-	    echo "pass  eco1 bound_computing fails on mutant 108"; \
+	    --top bound_computing_tb > $(BOUND_OUT)/bound_computing_mutant.log 2>&1; \
+	status=$$?; grep -m 1 '^bound_computing_tb: N' $(BOUND_OUT)/bound_computing_mutant.log; \
+	if [ $$status -ne 0 ] && grep -q 'bound_computing_tb: FAIL' $(BOUND_OUT)/bound_computing_mutant.log; then \
+	    echo "pass  bound_computing fails on mutant 108"; \
 	else \
-	    echo "FAIL  eco1 bound_computing passed on mutant 108 ($(ECO_OUT)/bound_computing_mutant.log)"; \
+	    echo "FAIL  bound_computing passed on mutant 108 ($(BOUND_OUT)/bound_computing_mutant.log)"; \
 	    exit 1; \
 	fi
 
-TESTS += eco-test-bound-computing eco-test-bound-computing-mutant
+TESTS += test-bound-computing test-bound-computing-mutant

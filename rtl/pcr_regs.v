@@ -239,7 +239,7 @@ module pcr_regs (
     wire [7:0] revision;
 
     pcr_revision #(
-        .REVISION (8'h01)
+        .REVISION (8'h03)
     ) u_revision (
         .revision (revision)
     );

@@ -89,6 +89,7 @@ module pcr_sprt_ctrl (
 
     wire        steps_busy;
     wire        bound_busy;
+    wire        bound_computing;
     wire        bound_met;
 
     // ------------------------------------------------------------------------
@@ -101,7 +102,8 @@ module pcr_sprt_ctrl (
     assign stream_enable = (state == RUN) || (state == DRAIN_FRONT) || (state == DRAIN_SETTLE);
     assign draw_enable   = (state == RUN) && !discard && !triple_stop;
     assign load_allow    = (state == RUN) && !discard;
-    assign run_start     = (state == SETUP) && !steps_busy && !bound_busy;
+    // No step is owed before the run, so the run waits only for the limit
+    assign run_start     = (state == SETUP) && !steps_busy && !bound_computing;
     assign llr_limit     = cfg_sprt_limit;
 
     // ------------------------------------------------------------------------
@@ -123,9 +125,10 @@ module pcr_sprt_ctrl (
     assign candidate[2] = pending[2] && !(|(older[2] & pending));
     assign candidate[3] = pending[3] && !(|(older[3] & pending));
 
+    // A result is applied in the cycle after it arrives, also while the
+    // bound unit works, since the bound unit owes itself the steps it misses.
     wire       counting  = (state == RUN) && !discard;
-    wire       apply_ok  = !counting || !bound_busy;
-    wire [3:0] apply_now = apply_ok ? candidate : 4'd0;
+    wire [3:0] apply_now = candidate;
     wire       applying  = |apply_now;
 
     assign shadow_select = candidate[1] ? 2'd1 : candidate[2] ? 2'd2 : candidate[3] ? 2'd3 : 2'd0;
@@ -238,10 +241,12 @@ module pcr_sprt_ctrl (
         .match_count  (match_count),
         .confidence   (cfg_confidence),
         .best_start   (bound_best),
-        .best_count   (apply_inliers),
-        .result_count (count_next),
+        .best_count   (best_count),
+        .result_count (hyp_count),
         .step         (bound_step),
+        .owing        (load_allow),
         .busy         (bound_busy),
+        .computing    (bound_computing),
         .met          (bound_met)
     );
 

@@ -14,8 +14,10 @@ module pcr_sprt_ctrl_bound (
     input  wire [9:0]  best_count,
     input  wire [15:0] result_count,
     input  wire        step,
+    input  wire        owing,
 
     output wire        busy,
+    output wire        computing,
     output reg         met
 );
 
@@ -47,6 +49,8 @@ module pcr_sprt_ctrl_bound (
     reg  [9:0]  best;
     reg  [15:0] power_bits;
     reg  [28:0] remainder;
+    reg  [5:0]  owed;
+    reg         restart;
 
     // Floating values, mantissa / 2^25 * 2^-exponent
     reg  [25:0] limit_mantissa;
@@ -59,13 +63,26 @@ module pcr_sprt_ctrl_bound (
     reg         prod_one;
     reg         prod_zero;
 
-    assign busy = (state != IDLE);
+    // Owed steps count only until a stop by bound or hypothesis limit. No
+    // result is counted after it, so the steps are dropped and the drain
+    // does not wait for them.
+    wire owed_live = (owed != 6'd0) && owing;
+
+    assign busy      = (state != IDLE) || owed_live || restart;
+    assign computing = (state != IDLE);
+
+    // A new best restarts the unit in the next cycle, from the best count and
+    // the hypothesis count that it left in the controller's registers.
+    // Results counted while the unit works are owed as steps. The count
+    // saturates, which can only delay the stop.
+    wire owe       = step && limit_valid;
+    wire take_step = (state == IDLE) && !setup && !restart && (owe || owed_live);
 
     wire work_clk;
 
     pcr_clock_gate u_clock_gate (
         .clk       (clk),
-        .enable    (setup | ((best_start | step) & limit_valid) | busy),
+        .enable    (setup | (best_start & limit_valid) | owe | busy),
         .scan_en   (scan_en),
         .gated_clk (work_clk)
     );
@@ -181,7 +198,22 @@ module pcr_sprt_ctrl_bound (
             prod_one       <= 1'b1;
             prod_zero      <= 1'b0;
             met            <= 1'b0;
+            owed           <= 6'd0;
+            restart        <= 1'b0;
         end else begin
+            restart <= best_start && limit_valid;
+
+            // Owed steps
+            if (setup) begin
+                owed <= 6'd0;
+            end else if (restart) begin
+                owed <= {5'd0, owe};
+            end else if (owe && !take_step && (owed != 6'h3f)) begin
+                owed <= owed + 6'd1;
+            end else if (!owe && take_step) begin
+                owed <= owed - 6'd1;
+            end
+
             case (state)
                 IDLE: begin
                     if (setup) begin
@@ -192,14 +224,7 @@ module pcr_sprt_ctrl_bound (
                         prod_zero      <= 1'b0;
                         met            <= 1'b0;
                         state          <= N_SQ_ISSUE;
-                    end else if (best_start && limit_valid) begin
-                        best       <= best_count;
-                        power_bits <= result_count;
-                        count      <= 5'd15;
-                        prod_one   <= 1'b1;
-                        prod_zero  <= (best_count == match_count);
-                        state      <= (best_count == match_count) ? CHECK : B_SQ_ISSUE;
-                    end else if (step && limit_valid) begin
+                    end else if (take_step) begin
                         state <= STEP_HIGH;
                     end
                 end
@@ -356,6 +381,19 @@ module pcr_sprt_ctrl_bound (
                     state <= IDLE;
                 end
             endcase
+
+            // A new best restarts the unit from any state with the newest best. Only
+            // the registers that it loads take it first, so that it stays off the
+            // paths of the others.
+            if (restart) begin
+                best       <= best_count;
+                power_bits <= result_count;
+                count      <= 5'd15;
+                mul_second <= 1'b0;
+                prod_one   <= 1'b1;
+                prod_zero  <= (best_count == match_count);
+                state      <= (best_count == match_count) ? CHECK : B_SQ_ISSUE;
+            end
         end
     end
 

@@ -391,3 +391,13 @@ the core. A dash means the stage does not give the figure.
      - 0
      - SIGNOFF PASS on pcr_lane, pcr_top, pcr_top-eco1 and pcr_top-eco2
      - records/release-6.rst
+   * - fold-1
+     - top
+     - synthesis of the folded RTL, equivalence with release 1.3's twice-patched RTL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - records/fold-1.rst

@@ -34,7 +34,7 @@ module pcr_top_tb;
     localparam logic [7:0] ADDR_RUN_CYCLES     = 8'h70;
     localparam logic [7:0] ADDR_FRAME_COUNT    = 8'h74;
 
-    localparam logic [31:0] ID_VALUE = 32'h50435201;
+    localparam logic [31:0] ID_VALUE = 32'h50435203;
 
     // Register kinds and read masks, by word address
     localparam int KIND_UNMAPPED = 0;
@@ -59,6 +59,7 @@ module pcr_top_tb;
     localparam int  QUEUE_TRIPLES        = 300 + 120 / STREAM_STEP;
     localparam int  SOLVER_CYCLES_LIMIT  = 40;
     localparam int  ACCESS_CYCLES_LIMIT  = 12;
+    localparam int  STOP_LATE_RESULTS    = 52;
     localparam real UNIT_TOLERANCE       = 1.0 / 512.0;
     localparam real ROTATION_TOLERANCE   = 4.0 / 1024.0;
 
@@ -264,6 +265,19 @@ module pcr_top_tb;
     longint reset_release_cycle = -1000;
     int     slowest_first_access = 0;
     always @(posedge rst_n or posedge reg_rst_n) reset_release_cycle = reg_cycle;
+
+    // Last match of a frame accepted, and the pose offered
+    longint last_match_cycle = 0;
+    longint pose_offer_cycle = 0;
+    logic   pose_valid_before = 1'b0;
+
+    always @(posedge clk) begin
+        pose_valid_before <= pose_valid;
+        if (match_valid && match_ready && match_last)
+            last_match_cycle <= core_cycle;
+        if (pose_valid && !pose_valid_before)
+            pose_offer_cycle <= core_cycle;
+    end
 
     task automatic wait_core(input int cycles);
         repeat (cycles) @(negedge clk);
@@ -1020,9 +1034,11 @@ module pcr_top_tb;
                 fail($sformatf("%s: %0d results, above HYP_LIMIT %0d", tag, hyps, run_hyp_limit));
 
             // Once the final best was seen, the bound must stop the search
-            // no later than k_max or that sample, whichever is later.
+            // no later than k_max or that sample, whichever is later, plus
+            // the results counted while the bound unit catches up.
             if ((stop == 1 || stop == 2) && required >= 0 && first_seen >= 0
-                    && int'(hyps) > ((first_seen > required + tolerance) ? first_seen : required + tolerance))
+                    && int'(hyps) > ((first_seen > required + tolerance) ? first_seen : required + tolerance)
+                                    + STOP_LATE_RESULTS)
                 fail($sformatf("%s: %0d results, but the best count %0d was reached by result %0d and k_max is %0d",
                                tag, hyps, best_inliers, first_seen, required));
         end
@@ -1809,6 +1825,190 @@ module pcr_top_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Run: reload behind a busy bound unit
+    // ------------------------------------------------------------------------
+    // In frame reload_busy the first hypothesis (lane 0) completes as the
+    // first best, and the second (lane 1) is rejected a few tens of cycles
+    // later, after the same number of matches from wherever it joins. Every later hypothesis
+    // up to the sixth also completes or is rejected after a fixed count,
+    // and the queue is full by then. RUN_CYCLES ends at the stop, so runs
+    // with HYP_LIMIT 1, 2 and 6 time the application of the first, the
+    // second and the sixth result, which is lane 1's next one. The same runs
+    // with CONFIDENCE 0, where the bound unit does no work, give the
+    // reference. The lanes score the same hypotheses in both until the
+    // second result, so any difference is the wait behind the bound unit.
+    //
+    // The same pairs time the drain after the stop. Runs and results being
+    // equal, the pose is offered later with the bound only while the bound
+    // unit is still busy after the last of the other drain conditions. With
+    // the unit free the output phase begins 3 cycles after the last lane
+    // result, so the tail is 3 plus the difference. At HYP_LIMIT 2 the stop
+    // comes with lane 1's reject inside the computation for lane 0's new best
+    // (k = 1, 51 cycles), one step owed, and the restart and the step end
+    // some 450 cycles before lanes 0 and 1 report the hypotheses loaded
+    // just before the stop.
+    //
+    // A fourth pair, on frame owed_steps, shows the steps owed at the stop.
+    // Its 28 matches take a lane less than one solver frame and every
+    // hypothesis completes, so results come every 40 cycles in the order
+    // drawn and none is in flight at the stop. Result 767 is the one new
+    // best of the last four. Its restart (k = 1011111111b) takes 93 cycles
+    // and the steps that it starts take 95. Results 768 and 769 are counted
+    // during the restart and the second is the stop, so with the bound unit
+    // free the drain ends with the steps. Release 1.2 then takes two owed
+    // steps and ends the drain 3 cycles later, while ECO 2 drops them and its
+    // restart ends 3 cycles before the steps.
+    localparam int BUSY_GAP_MIN       = 8;
+    localparam int BUSY_GAP_MAX       = 48;
+    localparam int FREE_RELOAD_CYCLES = 3;
+    localparam int RELOAD_LIMIT       = 7;
+    localparam int FREE_DRAIN_CYCLES  = 3;
+    localparam int STOP_DRAIN_LIMIT   = 3;
+
+    // Outputs of a reload_busy pass that must not depend on the bound
+    typedef struct {
+        int           run_cycles;
+        int           drain_cycles;
+        int           status;
+        int           best;
+        int           hyps;
+        int           triples;
+        int           solved;
+        logic [155:0] hyp;
+        logic [111:0] pose;
+        logic [9:0]   pose_inliers;
+    } busy_pass_t;
+
+    task automatic reload_busy_frame(input string name, input logic [31:0] confidence, input int hyp_limit,
+                                     output busy_pass_t pass);
+        bit ok;
+        load_frame(name);
+        reg_write_word(ADDR_SEED, frame_result[0][31:0]);
+        reg_write_word(ADDR_RESIDUAL_LIMIT, frame_result[0][63:32]);
+        reg_write_word(ADDR_EDGE_TOLERANCE, {24'h0, frame_result[0][87:80]});
+        reg_write_word(ADDR_SPRT_DELTA, {16'h0, frame_result[1][39:24]});
+        reg_write_word(ADDR_SPRT_EPSILON, {16'h0, frame_result[1][55:40]});
+        reg_write_word(ADDR_SPRT_LIMIT, {16'h0, frame_result[1][71:56]});
+        reg_write_word(ADDR_EDGE_MIN, frame_result[4][31:0]);
+        reg_write_word(ADDR_AREA_MIN, {16'h0, frame_result[4][47:32]});
+        // The planted inliers are enough for the known pose
+        reg_write_word(ADDR_MIN_INLIERS, frame_planted);
+        reg_write_word(ADDR_CONFIDENCE, confidence);
+        reg_write_word(ADDR_HYP_LIMIT, hyp_limit);
+        expect_stop = 2;
+        start_frame(name, 0);
+
+        // The expected result is the one at the frame's own HYP_LIMIT
+        if (hyp_limit != int'(frame_result[0][79:64]))
+            frame_expected = 1'b0;
+        finish_run(EXPECT_POSE, 1'b0, ok);
+        pass.run_cycles = last_run_cycles;
+        pass.drain_cycles = int'(pose_offer_cycle - last_match_cycle) - last_run_cycles;
+        pass.status = last_status;
+        pass.best = last_best;
+        pass.hyps = last_hyps;
+        pass.triples = last_triples;
+        pass.solved = last_solved;
+        pass.hyp = last_hyp;
+        pass.pose = seen_pose;
+        pass.pose_inliers = seen_inliers;
+        if (ok)
+            release_pose(100, 0);
+        $display("%s: CONFIDENCE 0x%06x, HYP_LIMIT %0d: RUN_CYCLES %0d, SOLVED_COUNT %0d, pose %0d cycles after the last match",
+                 name, confidence, hyp_limit, pass.run_cycles, pass.solved, pass.run_cycles + pass.drain_cycles);
+    endtask
+
+    // Both passes of a pair must agree on every output but the timing
+    task automatic compare_busy_passes(input string name, input int hyp_limit, input busy_pass_t free,
+                                       input busy_pass_t busy);
+        string tag;
+        tag = $sformatf("%s at HYP_LIMIT %0d with and without the bound", name, hyp_limit);
+        if (busy.status != free.status)
+            fail($sformatf("%s: STATUS 0x%02x and 0x%02x", tag, busy.status, free.status));
+        if (busy.best != free.best || busy.hyps != free.hyps || busy.triples != free.triples
+                || busy.solved != free.solved)
+            fail($sformatf("%s: BEST_INLIERS, HYP_COUNT, TRIPLE_COUNT, SOLVED_COUNT %0d %0d %0d %0d and %0d %0d %0d %0d",
+                           tag, busy.best, busy.hyps, busy.triples, busy.solved,
+                           free.best, free.hyps, free.triples, free.solved));
+        if (busy.hyp !== free.hyp || busy.pose !== free.pose || busy.pose_inliers !== free.pose_inliers)
+            fail($sformatf("%s: best word or pose differ", tag));
+    endtask
+
+    task automatic test_reload_busy();
+        string names [0:3];
+        int limits [0:3];
+        busy_pass_t free [0:3];
+        busy_pass_t busy [0:3];
+        int free_cycles [0:2];
+        int busy_cycles [0:2];
+        int free_solved [0:2];
+        int gap;
+        int wait_applied;
+        int wait_reloaded;
+        int reload;
+        int tail;
+        int stop_drain;
+        power_on_reset();
+        load_frame("owed_steps");
+        names = '{"reload_busy", "reload_busy", "reload_busy", "owed_steps"};
+        limits = '{1, 2, 6, int'(frame_result[0][79:64])};
+        for (int run = 0; run < 4; run++) begin
+            reload_busy_frame(names[run], 32'h0, limits[run], free[run]);
+            reload_busy_frame(names[run], reset_value(ADDR_CONFIDENCE), limits[run], busy[run]);
+        end
+        for (int run = 0; run < 3; run++) begin
+            free_cycles[run] = free[run].run_cycles;
+            busy_cycles[run] = busy[run].run_cycles;
+            free_solved[run] = free[run].solved;
+        end
+        for (int word = 0; word < 16; word++)
+            if (register_kind(8'(word * 4)) == KIND_RW && word != ADDR_CONTROL[7:2])
+                reg_write_word(8'(word * 4), reset_value(8'(word * 4)));
+
+        gap = free_cycles[1] - free_cycles[0];
+        wait_applied = busy_cycles[1] - free_cycles[1];
+        wait_reloaded = busy_cycles[2] - free_cycles[2];
+        reload = FREE_RELOAD_CYCLES + wait_reloaded;
+        $display("reload_busy: lane 1 rejects %0d cycles after lane 0's new best; behind the bound unit its result is applied %0d cycles and its next hypothesis loaded %0d cycles later than with no bound",
+                 gap, wait_applied, wait_reloaded);
+        $display("FIGURE reload_busy_cycles %0d", reload);
+
+        // The situation must have arisen as planned
+        if (busy_cycles[0] != free_cycles[0])
+            fail($sformatf("the first result is applied at RUN_CYCLES %0d with a bound and %0d without",
+                           busy_cycles[0], free_cycles[0]));
+        if (gap < BUSY_GAP_MIN || gap > BUSY_GAP_MAX)
+            fail($sformatf("the reject came %0d cycles after the new best, outside %0d to %0d",
+                           gap, BUSY_GAP_MIN, BUSY_GAP_MAX));
+        if (free_solved[0] < 9)
+            fail($sformatf("only %0d hypotheses solved by the first result, the queue may be empty", free_solved[0]));
+        if (wait_reloaded != wait_applied)
+            fail($sformatf("lane 1's next result moved by %0d cycles, its reject by %0d",
+                           wait_reloaded, wait_applied));
+        if (reload > RELOAD_LIMIT)
+            fail($sformatf("reload behind the new best took %0d cycles, limit %0d", reload, RELOAD_LIMIT));
+
+        // Drain after the stop
+        stop_drain = 0;
+        if (busy[3].run_cycles != free[3].run_cycles)
+            fail($sformatf("owed_steps stops at RUN_CYCLES %0d with the bound and %0d without",
+                           busy[3].run_cycles, free[3].run_cycles));
+        for (int run = 0; run < 4; run++) begin
+            compare_busy_passes(names[run], limits[run], free[run], busy[run]);
+            tail = FREE_DRAIN_CYCLES + busy[run].drain_cycles - free[run].drain_cycles;
+            $display("%s: HYP_LIMIT %0d: drain %0d cycles with the bound and %0d without, tail %0d cycles",
+                     names[run], limits[run], busy[run].drain_cycles, free[run].drain_cycles, tail);
+            if (tail > stop_drain)
+                stop_drain = tail;
+        end
+        $display("FIGURE stop_drain_cycles %0d", stop_drain);
+        $display("LIMIT stop_drain_cycles %0d", STOP_DRAIN_LIMIT);
+        if (stop_drain > STOP_DRAIN_LIMIT)
+            fail($sformatf("the drain ended %0d cycles after its last other condition, limit %0d",
+                           stop_drain, STOP_DRAIN_LIMIT));
+    endtask
+
+    // ------------------------------------------------------------------------
     // Run: fewer than four matches and frames without a good triple
     // ------------------------------------------------------------------------
     task automatic test_small();
@@ -1967,6 +2167,7 @@ module pcr_top_tb;
             "small":       test_small();
             "counts":      test_counts();
             "geometry":    test_geometry();
+            "reload_busy": test_reload_busy();
             default:       fail($sformatf("unknown test %s", test_name));
         endcase
         wait_core(20);

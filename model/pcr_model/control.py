@@ -165,6 +165,13 @@ def float_at_most(a, b):
     return a.mantissa <= b.mantissa
 
 
+# The controller counts results while the bound unit works and owes it their
+# steps, so it stops up to this many results after the count at which Bound
+# is met. Every step is still taken, in order, while results count, also
+# after a triple-limit stop, so the count itself is exact.
+STOP_LATE_RESULTS = 52
+
+
 class Bound:
     """Stopping bound of the controller, updated once per counted result."""
 

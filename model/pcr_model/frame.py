@@ -7,10 +7,11 @@ Triples come from the cycle model of the sampler and edge check with the
 solver always ready. Each hypothesis is solved, then scored alone from stream
 position 0, and its result is applied before the next hypothesis is scored,
 with the steps recomputed at once. The design scores four hypotheses at a
-time, joins the stream wherever it stands and refreshes its steps some tens of
-cycles late, so a frame is compared with the design by its properties (the
-pose against the best word, the stop rules and the counters), not result by
-result.
+time, joins the stream wherever it stands, refreshes its steps some tens of
+cycles late and counts results while its bound unit works, so that it can
+stop up to control.STOP_LATE_RESULTS results after the model. A frame is
+therefore compared with the design by its properties (the pose against the
+best word, the stop rules and the counters), not result by result.
 """
 
 from . import control

@@ -453,15 +453,16 @@ def sampler_triples(memory, registers, wanted, ready=None, cycles=4000):
     return None, None, None
 
 
-def steady_triples(memory, registers, wanted):
+def steady_triples(memory, registers, wanted, cycles=4000):
     """The first triples, provided that no acceptance delay of the solver up
     to one solver frame changes them."""
-    triples, taken, read = sampler_triples(memory, registers, wanted)
+    triples, taken, read = sampler_triples(memory, registers, wanted, cycles=cycles)
     if triples is None:
         return None, None, None
     for phase in range(SOLVER_FRAME_CYCLES):
         late, _, _ = sampler_triples(memory, registers, wanted,
-                                     lambda cycle, phase=phase: cycle % SOLVER_FRAME_CYCLES == phase)
+                                     lambda cycle, phase=phase: cycle % SOLVER_FRAME_CYCLES == phase,
+                                     cycles)
         if late != triples:
             return None, None, None
     return triples, taken, read
@@ -886,6 +887,152 @@ def saturation_frame(rng):
     return frame
 
 
+def reload_busy_frame(rng):
+    # With the edge check opened up every triple passes, so the first six
+    # triples follow from the seed alone. Their points decide the kinds:
+    # hypotheses 1, 3 and 4 from exact inliers complete with equal counts,
+    # and 2, 5 and 6 each hold a random point and have no inlier at all. With
+    # SPRT_DELTA at 1 the steps never change, and the rejections come after
+    # the same number of matches from any start.
+    inliers = 64
+    while True:
+        registers = dict(REGISTER_DEFAULTS, SEED=rng.getrandbits(32) | 1, RESIDUAL_LIMIT=16,
+                         HYP_LIMIT=6, EDGE_TOLERANCE=0xFF, EDGE_MIN=0, AREA_MIN=0,
+                         SPRT_DELTA=1, SPRT_EPSILON=0x2A00, SPRT_LIMIT=0x7FFF)
+        q = random_quaternion(rng)
+        rotation = matrix(q)
+        translation = [rng.uniform(-1500, 1500), rng.uniform(-1500, 1500), rng.uniform(6000, 8000)]
+        points = [box_volume(rng, [1000, 1000, 600], [0, 0, 0]) for _ in range(512)]
+        exact = [pack_match(p, round_point(transform(rotation, p, translation))) for p in points]
+        triples, _, _ = steady_triples(exact, registers, 6)
+        if triples is None:
+            continue
+        good = set(triples[0]) | set(triples[2]) | set(triples[3])
+        bad = [set(triples[number]) - good for number in (1, 4, 5)]
+        if not all(bad):
+            continue
+        rest = [index for index in range(512) if index not in good and not any(index in b for b in bad)]
+        good |= set(rng.sample(rest, inliers - len(good)))
+        memory = [exact[index] if index in good
+                  else pack_match(points[index], box_volume(rng, [1200, 1200, 900], translation))
+                  for index in range(512)]
+        if len(set(memory)) != 512 or steady_triples(memory, registers, 6)[0] != triples:
+            continue
+        try:
+            words = solve_all(memory, triples)
+        except solver.RangeFault:
+            continue
+
+        # Steps from the registers, and the same after a best and a rejection
+        delta, epsilon = control.sprt_ratios(1, registers["SPRT_EPSILON"], 0, 0, False, 0, 512)
+        counts = [inlier_count(word, memory, registers["RESIDUAL_LIMIT"]) for word in words]
+        if control.sprt_ratios(1, registers["SPRT_EPSILON"], 0, 512, True, max(counts), 512) != (delta, epsilon):
+            continue
+        inlier_step, outlier_step = control.sprt_steps(delta, epsilon)
+        outcomes = []
+        for word in words:
+            outcomes.append(set(lane.score(word, memory, start, 512, inlier_step & 0xFFFF, outlier_step & 0xFFFF,
+                                           registers["SPRT_LIMIT"], registers["RESIDUAL_LIMIT"])
+                                for start in range(512)))
+        if any(len(outcome) != 1 for outcome in outcomes):
+            continue
+        kinds = [next(iter(outcome)) for outcome in outcomes]
+        if [kind[0] for kind in kinds] != [False, True, False, False, True, True]:
+            continue
+        if kinds[2][1] > kinds[0][1] or kinds[3][1] > kinds[0][1]:
+            continue
+        break
+    frame = Frame("reload_busy", "first best in lane 0, then a rejection in lane 1 after %d matches"
+                  % kinds[1][2])
+    frame.set_pose(q, translation)
+    frame.exact = True
+    frame.matches = memory
+    frame.inliers = inliers
+    frame.expected = Expected(registers, words[0], kinds[0][1], 6, 2, True)
+    return frame
+
+
+def owed_steps_frame(rng):
+    # The drain after a stop with steps owed. Every hypothesis completes, and
+    # 28 matches take a lane less than one solver frame, so results come one
+    # per solver frame in the order drawn and none is in flight at the stop.
+    # The first triple of exact inliers is drawn at result 767 (binary
+    # 1011111111), whose restart of the bound unit takes 93 cycles against
+    # 95 for the steps that the same best starts. The two results after it
+    # are counted during the restart, and the second is the stop.
+    count = 28
+    inliers = 4
+    best_result = 767
+    results = best_result + 2
+    cycles = (results + 25) * SOLVER_FRAME_CYCLES
+    while True:
+        registers = dict(REGISTER_DEFAULTS, SEED=rng.getrandbits(32) | 1, RESIDUAL_LIMIT=16,
+                         HYP_LIMIT=results, EDGE_TOLERANCE=0xFF, EDGE_MIN=0, AREA_MIN=0,
+                         SPRT_DELTA=1, SPRT_EPSILON=0x2A00, SPRT_LIMIT=0x7FFF)
+        q = random_quaternion(rng)
+        rotation = matrix(q)
+        translation = [rng.uniform(-1500, 1500), rng.uniform(-1500, 1500), rng.uniform(6000, 8000)]
+        points = [box_volume(rng, [1000, 1000, 600], [0, 0, 0]) for _ in range(count)]
+        exact = [pack_match(p, round_point(transform(rotation, p, translation))) for p in points]
+        triples, _, _ = sampler_triples(exact, registers, results, cycles=cycles)
+        if triples is None:
+            continue
+
+        # Inliers: the best triple and more points, holding no earlier triple
+        best = set(triples[best_result - 1])
+        earlier = [set(triple) for triple in triples[:best_result - 1]]
+        if best in earlier:
+            continue
+        rest = [index for index in range(count) if index not in best]
+        extra = [index for index in rest if not any(triple <= best | {index} for triple in earlier)]
+        if len(extra) < inliers - 3:
+            continue
+        good = best | set(rng.sample(extra, inliers - 3))
+        if any(triple <= good for triple in earlier):
+            continue
+        memory = [exact[index] if index in good
+                  else pack_match(points[index], box_volume(rng, [1200, 1200, 900], translation))
+                  for index in range(count)]
+        if len(set(memory)) != count:
+            continue
+        if steady_triples(memory, registers, results, cycles)[0] != triples:
+            continue
+        try:
+            words = solve_all(memory, triples)
+        except solver.RangeFault:
+            continue
+        if not no_rejection(memory, registers):
+            continue
+
+        # One new best late in the run, no earlier one within four results,
+        # and no stop by the bound
+        counts = [inlier_count(word, memory, registers["RESIDUAL_LIMIT"]) for word in words]
+        if counts[best_result - 1] != inliers or max(counts[:best_result - 1]) >= inliers:
+            continue
+        if max(counts[best_result:]) > inliers:
+            continue
+        bound = control.Bound(count, registers["CONFIDENCE"])
+        best_count = -1
+        new_best = []
+        met = False
+        for number, inlier_total in enumerate(counts, 1):
+            better = inlier_total > best_count
+            if better:
+                best_count = inlier_total
+                new_best.append(number)
+            met = met or bound.result(number, better, best_count)
+        if met or new_best[-2] > best_result - 4:
+            continue
+        break
+    frame = Frame("owed_steps", "new best at result %d of %d, every hypothesis completes" % (best_result, results))
+    frame.set_pose(q, translation)
+    frame.exact = True
+    frame.matches = memory
+    frame.inliers = inliers
+    frame.expected = Expected(registers, words[best_result - 1], inliers, results, 2, True)
+    return frame
+
+
 def main():
     directory = sys.argv[1] if len(sys.argv) > 1 else OUT_DIR
     os.makedirs(directory, exist_ok=True)
@@ -900,6 +1047,10 @@ def main():
                + [mixed_rejection_frame(more_rng)])
     limit_rng = random.Random(20261229)
     frames += [completion_frame(limit_rng), saturation_frame(limit_rng)]
+    reload_rng = random.Random(4471)
+    frames += [reload_busy_frame(reload_rng)]
+    owed_rng = random.Random(5501)
+    frames += [owed_steps_frame(owed_rng)]
     for frame in frames:
         frame.write(directory)
     print("%d frames written to %s" % (len(frames), os.path.normpath(directory)))

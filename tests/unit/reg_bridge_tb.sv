@@ -172,7 +172,7 @@ module reg_bridge_tb;
             reset_value[index] = 32'd0;
             write_mask[index]  = 32'd0;
         end
-        reset_value[6'h00] = 32'h50435201;
+        reset_value[6'h00] = 32'h50435203;
         reset_value[6'h01] = 32'h00000001;  write_mask[6'h01] = 32'h00000001;
         reset_value[6'h04] = 32'h00000400;  write_mask[6'h04] = 32'hffffffff;
         reset_value[6'h05] = 32'h00000010;  write_mask[6'h05] = 32'h000000ff;
@@ -468,7 +468,7 @@ module reg_bridge_tb;
                 join
                 hold_cycles = 0;
                 access(1'b0, 8'h00, 32'd0, 400);
-                if (read_data !== 32'h50435201) begin
+                if (read_data !== 32'h50435203) begin
                     $display("reg_bridge_tb: read after a served-again request got %h (hold %0d, offset %0d)",
                              read_data, hold, offset);
                     errors = errors + 1;
@@ -569,7 +569,7 @@ module reg_bridge_tb;
             begin
                 #15;
                 access(1'b0, 8'h00, 32'd0, 400);
-                if (read_data !== 32'h50435201) begin
+                if (read_data !== 32'h50435203) begin
                     $display("reg_bridge_tb: request during both resets got %h", read_data);
                     errors = errors + 1;
                 end

@@ -283,9 +283,63 @@ module sprt_ctrl_flow_tb;
         end
     end
 
+    // Steps that the bound unit starts in the drain
+    integer drain_steps = 0;
+
+    always @(posedge clk) begin
+        if (phase == 2'd2 && dut.u_bound.state == 5'd17) begin
+            drain_steps = drain_steps + 1;
+        end
+    end
+
+    // Steps that the bound unit starts after a triple-limit stop, and the
+    // cycle in which the run ends
+    integer triple_steps = 0;
+    integer cycle = 0;
+    integer bound_free_cycle = 0;
+    integer run_end_cycle = 0;
+
+    always @(posedge clk) begin
+        cycle = cycle + 1;
+        if (stop_code == 3'd3 && dut.u_bound.state == 5'd17) begin
+            triple_steps = triple_steps + 1;
+        end
+        if (stop_code == 3'd3 && phase == 2'd1 && dut.bound_busy) begin
+            bound_free_cycle = cycle + 1;
+        end
+        if (stop_code == 3'd3 && phase == 2'd1 && dut.state == 3'd3) begin
+            run_end_cycle = cycle + 1;
+        end
+    end
+
+    // Lanes report in the drain until the output phase or a cycle limit
+    task drain_lanes(input integer count);
+        begin
+            repeat (count) begin
+                @(negedge clk);
+                res_valid = lane_busy & {4{phase == 2'd2}};
+                res_rejected = 4'hf;
+            end
+            res_valid = 4'd0;
+        end
+    endtask
+
+    task wait_bound_done;
+        integer waited;
+        begin
+            waited = 0;
+            while (dut.u_bound.computing && waited < 200) begin
+                @(negedge clk);
+                waited = waited + 1;
+            end
+            check(waited < 200, "bound unit never finished");
+        end
+    endtask
+
     // ------------------------------------------------------------------------
     // Scenarios
     // ------------------------------------------------------------------------
+    integer     frames_before;
     reg [155:0] word_lane1;
     reg [155:0] word_lane3;
     reg [15:0]  count_before;
@@ -401,12 +455,185 @@ module sprt_ctrl_flow_tb;
         check(!skipped, "skipped set");
         finish_frame;
 
+        // Results while the bound unit works are applied at once and owed
+        // as steps. With N = 10 and a best of 9 the bound is first met at the
+        // fourth result, and the fifth, counted while the unit is still on
+        // the first best, is counted too. The stop is by the bound, and the
+        // fifth result's step, still owed at the compare that met it, is
+        // dropped.
+        cfg_confidence = 24'h028f5c;
+        cfg_hyp_limit = 16'd100;
+        cfg_triple_limit = 16'd1000;
+        frame_start(10'd10);
+        wait_run;
+        queued = 20;
+        wait_busy(4'hf);
+        drain_steps = 0;
+        report(4'b0001, 4'b0000, {30'd0, 10'd9}, {30'd0, 10'd10});
+        report(4'b0010, 4'b0010, {20'd0, 10'd0, 10'd0}, {20'd0, 10'd2, 10'd0});
+        @(negedge clk);
+        check(hyp_count == 16'd2, "reject behind a new best not applied at once");
+        @(negedge clk);
+        check(lane_busy[1], "lane behind a new best not reloaded within 3 cycles");
+        report(4'b0100, 4'b0100, {10'd0, 10'd0, 20'd0}, {10'd0, 10'd2, 20'd0});
+        report(4'b1000, 4'b1000, {10'd0, 30'd0}, {10'd2, 30'd0});
+        report(4'b0010, 4'b0010, {20'd0, 10'd0, 10'd0}, {20'd0, 10'd2, 10'd0});
+        @(negedge clk);
+        check(hyp_count == 16'd5 && stop_code == 3'd0, "results counted while the bound unit works");
+        cycles(150);
+        check(stop_code == 3'd1 && hyp_count == 16'd5 && best_count == 10'd9, "owed steps: bound at the fourth result");
+        check(dut.u_bound.owed == 6'd1 && !dut.bound_busy, "bound stop: fifth step not left owed");
+        finish_frame;
+        check(drain_steps == 0, "bound stop: step taken after the compare that met it");
+
+        // A new best while the unit works restarts it with the newest best
+        // and its own count, here 2, so that two owed steps meet the bound
+        frame_start(10'd10);
+        wait_run;
+        check(dut.u_bound.owed == 6'd0, "after the bound stop: owed step not cleared by setup");
+        queued = 20;
+        wait_busy(4'hf);
+        word_lane1 = lane_word[1];
+        report(4'b0001, 4'b0000, {30'd0, 10'd5}, {30'd0, 10'd10});
+        report(4'b0010, 4'b0000, {20'd0, 10'd9, 10'd0}, {20'd0, 10'd10, 10'd0});
+        cycles(2);
+        report(4'b0100, 4'b0100, {10'd0, 10'd0, 20'd0}, {10'd0, 10'd2, 20'd0});
+        cycles(2);
+        report(4'b1000, 4'b1000, {10'd0, 30'd0}, {10'd2, 30'd0});
+        cycles(150);
+        check(stop_code == 3'd1 && hyp_count == 16'd4, "restart: bound at the fourth result");
+        check(best_word == word_lane1 && best_count == 10'd9, "restart: newest best kept");
+        finish_frame;
+
+        // Stop by the hypothesis limit with three steps owed behind a new
+        // best. The restart runs to its end and the owed steps are dropped,
+        // so the drain ends with the step unit, whose computation for the
+        // rejections outlasts the restart.
+        cfg_hyp_limit = 16'd4;
+        frame_start(10'd10);
+        wait_run;
+        queued = 20;
+        wait_busy(4'hf);
+        report(4'b0001, 4'b0000, {30'd0, 10'd5}, {30'd0, 10'd10});
+        report(4'b0010, 4'b0010, {20'd0, 10'd0, 10'd0}, {20'd0, 10'd2, 10'd0});
+        report(4'b0100, 4'b0100, {10'd0, 10'd0, 20'd0}, {10'd0, 10'd2, 20'd0});
+        report(4'b1000, 4'b1000, {10'd0, 30'd0}, {10'd2, 30'd0});
+        cycles(2);
+        check(stop_code == 3'd2 && hyp_count == 16'd4, "hypothesis limit, steps owed: no stop");
+        check(dut.u_bound.owed == 6'd3 && dut.u_bound.computing, "hypothesis limit, steps owed: not three owed");
+        drain_steps = 0;
+        drain_lanes(4);
+        wait_bound_done;
+        check(!dut.bound_busy && dut.u_bound.owed != 6'd0, "hypothesis limit, steps owed: unit busy");
+        while (dut.steps_busy) begin
+            @(negedge clk);
+        end
+        cycles(2);
+        check(phase == 2'd3, "hypothesis limit, steps owed: drain waits for them");
+        finish_frame;
+        check(drain_steps == 0, "hypothesis limit, steps owed: step taken in the drain");
+
+        // The next frame starts with steps still counted as owed. The setup
+        // in START clears them also with CONFIDENCE 0, where no limit is
+        // formed and the unit does no work.
+        cfg_confidence = 24'd0;
+        cfg_hyp_limit = 16'd1;
+        frame_start(10'd10);
+        wait_run;
+        check(dut.u_bound.owed == 6'd0 && !dut.bound_busy && !dut.u_bound.limit_valid,
+              "CONFIDENCE 0 after the hypothesis limit: count not cleared");
+        queued = 1;
+        wait_busy(4'b0001);
+        report(4'b0001, 4'b0001, {30'd0, 10'd0}, {30'd0, 10'd2});
+        finish_frame;
+
+        // A frame with the bound then meets it at the fourth result as a
+        // fresh unit does.
+        cfg_confidence = 24'h028f5c;
+        cfg_hyp_limit = 16'd100;
+        frame_start(10'd10);
+        wait_run;
+        check(dut.u_bound.owed == 6'd0 && !dut.bound_busy && dut.u_bound.limit_valid,
+              "after the hypothesis limit: count not cleared or no limit");
+        queued = 20;
+        wait_busy(4'hf);
+        report(4'b0001, 4'b0000, {30'd0, 10'd9}, {30'd0, 10'd10});
+        cycles(60);
+        report(4'b0010, 4'b0010, {20'd0, 10'd0, 10'd0}, {20'd0, 10'd2, 10'd0});
+        cycles(4);
+        report(4'b0100, 4'b0100, {10'd0, 10'd0, 20'd0}, {10'd0, 10'd2, 20'd0});
+        cycles(4);
+        check(stop_code == 3'd0 && hyp_count == 16'd3, "after the hypothesis limit: bound before the fourth result");
+        report(4'b1000, 4'b1000, {10'd0, 30'd0}, {10'd2, 30'd0});
+        cycles(6);
+        check(stop_code == 3'd1 && hyp_count == 16'd4, "after the hypothesis limit: no bound at the fourth result");
+        finish_frame;
+
+        // A new best at the limit restarts the unit in the stop's cycle. The
+        // drain waits for the whole computation, and no step follows it.
+        cfg_hyp_limit = 16'd2;
+        frame_start(10'd10);
+        wait_run;
+        queued = 20;
+        wait_busy(4'hf);
+        report(4'b0001, 4'b0000, {30'd0, 10'd5}, {30'd0, 10'd10});
+        cycles(60);
+        report(4'b0010, 4'b0000, {20'd0, 10'd7, 10'd0}, {20'd0, 10'd10, 10'd0});
+        cycles(2);
+        check(stop_code == 3'd2 && best_count == 10'd7 && dut.u_bound.computing,
+              "new best at the hypothesis limit: no restart");
+        drain_steps = 0;
+        drain_lanes(6);
+        check(phase == 2'd2 && dut.u_bound.computing, "new best at the hypothesis limit: drain ended in restart");
+        wait_bound_done;
+        cycles(2);
+        check(phase == 2'd3, "new best at the hypothesis limit: no output after restart");
+        finish_frame;
+        check(drain_steps == 0, "new best at the hypothesis limit: step taken in the drain");
+
+        // Triple-limit stop with steps owed. Results still count after it,
+        // the three rejections counted during the new best's restart are
+        // owed, and every one is taken before the run ends, as in release
+        // 1.2.
+        cfg_hyp_limit = 16'd100;
+        cfg_triple_limit = 16'd5;
+        frame_start(10'd10);
+        wait_run;
+        queued = 4;
+        wait_busy(4'hf);
+        repeat (5) begin
+            @(negedge clk);
+            attempt = draw_enable;
+            @(negedge clk);
+            attempt = 1'b0;
+        end
+        cycles(2);
+        check(stop_code == 3'd3 && load_allow && !draw_enable, "triple limit, steps owed: no triple stop");
+        triple_steps = 0;
+        report(4'b0001, 4'b0000, {30'd0, 10'd5}, {30'd0, 10'd10});
+        report(4'b0010, 4'b0010, {20'd0, 10'd0, 10'd0}, {20'd0, 10'd2, 10'd0});
+        report(4'b0100, 4'b0100, {10'd0, 10'd0, 20'd0}, {10'd0, 10'd2, 20'd0});
+        report(4'b1000, 4'b1000, {10'd0, 30'd0}, {10'd2, 30'd0});
+        @(negedge clk);
+        check(hyp_count == 16'd4 && best_count == 10'd5, "triple limit, steps owed: results not counted");
+        check(dut.u_bound.owed == 6'd3 && dut.u_bound.computing, "triple limit, steps owed: not three owed");
+        while (phase == 2'd1 && triple_steps < 10) begin
+            @(negedge clk);
+        end
+        check(triple_steps == 3 && dut.u_bound.owed == 6'd0, "triple limit, steps owed: steps not all taken");
+        check(run_end_cycle == bound_free_cycle + 1, "triple limit, steps owed: run end not after the last step");
+        finish_frame;
+        $display("sprt_ctrl_flow_tb: triple limit, %0d owed steps taken, unit free in cycle %0d, drain from cycle %0d",
+                 triple_steps, bound_free_cycle, run_end_cycle);
+
+        cfg_confidence = 24'd0;
+
         // Fewer than three matches
         frame_start(10'd2);
         cycles(3);
         check(stop_code == 3'd4 && skipped && phase == 2'd3, "two matches skip the run");
         finish_frame;
-        check(frame_count == 32'd4 && pose_starts == 4, "four frames, four poses");
+        check(frame_count == 32'd11 && pose_starts == 11, "eleven frames, eleven poses");
 
         // Loading stays off with ENABLE cleared until a frame starts
         control_enable = 1'b0;

@@ -231,7 +231,7 @@ module top_smoke_tb;
         end
 
         register(1'b0, 8'h00, 32'd0);
-        if (read_data !== 32'h50435201) begin
+        if (read_data !== 32'h50435203) begin
             $display("top_smoke_tb: ID reads %h", read_data);
             errors = errors + 1;
         end

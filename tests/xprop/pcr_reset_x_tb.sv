@@ -89,7 +89,7 @@ module pcr_reset_x_tb;
             @(negedge clk);
             check_known("during a read");
         end
-        if (reg_ack !== 1'b1 || reg_rdata !== 32'h50435201) begin
+        if (reg_ack !== 1'b1 || reg_rdata !== 32'h50435203) begin
             $display("ERROR: ID read gave ack %b data %h", reg_ack, reg_rdata);
             errors = errors + 1;
         end

@@ -1,6 +1,85 @@
 # ----------------------------------------------------------------------------
-# wires.tcl   read and redraw the routed wiring of a net
+# eco.tcl   reusable steps of a metal-only ECO on a final database
 # ----------------------------------------------------------------------------
+#
+# Spare choice by query, pin moves past dont_touch, and the wiring of a net
+# read and drawn again, as ECO 2 of release 1.3 used them. The route of the
+# changed nets with metal bridges only is the hook pnr_route_metal_only.
+
+# Middle of an instance pin, or of the instance where the pin has no shape
+proc eco_iterm_center {inst_name pin} {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    set box [$inst getBBox]
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getAvgXY] ne "0"} {
+        lassign [$iterm getAvgXY] found x y
+        return [list $x $y]
+    }
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Unused spares of a type, nearest first to the middle of the pins that the
+# spare joins, as {distance name} in database units. A spare is unused while
+# every input is on its island's tie.
+proc eco_nearest_spares {type pins} {
+    set sum_x 0
+    set sum_y 0
+    foreach {inst_name pin} $pins {
+        lassign [eco_iterm_center $inst_name $pin] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [expr {[llength $pins] / 2}]
+    set middle_x [expr {$sum_x / $count}]
+    set middle_y [expr {$sum_y / $count}]
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match "spare_*_${type}_*" [$inst getName]]} continue
+        set used 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![string match "spare_*_lo" [$net getName]]} { set used 1 }
+        }
+        if {$used} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+        lappend found [list $distance [$inst getName]]
+    }
+    lsort -integer -index 0 $found
+}
+
+# The nearest unused spare of a type, reported with the next three
+proc eco_choose_spare {type pins} {
+    set candidates [eco_nearest_spares $type $pins]
+    if {[llength $candidates] == 0} { error "eco: no unused spare $type" }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set name [lindex $candidates 0 1]
+    puts "eco: spare $name, [format %.1f [expr {double([lindex $candidates 0 0]) / $dbu}]] um from the pins that it joins"
+    foreach candidate [lrange $candidates 1 3] {
+        puts "eco:   next [lindex $candidate 1] at [format %.1f [expr {double([lindex $candidate 0]) / $dbu}]] um"
+    }
+    return $name
+}
+
+# Moves one pin to another net. Spares, their tie nets and the revision
+# cells are dont_touch, which is lifted for the move alone.
+proc eco_rewire {inst_name pin net} {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    set held {}
+    foreach object [list $inst $old $net] {
+        if {$object ne "NULL" && [$object isDoNotTouch]} {
+            $object setDoNotTouch 0
+            lappend held $object
+        }
+    }
+    if {$old ne "NULL"} { $iterm disconnect }
+    $iterm connect $net
+    foreach object $held { $object setDoNotTouch 1 }
+    puts "eco: $inst_name/$pin [expr {$old eq "NULL" ? "-" : [$old getName]}] -> [$net getName]"
+}
 
 # Wiring of a net as a list of steps that wire_write draws again
 proc wire_read {wire} {

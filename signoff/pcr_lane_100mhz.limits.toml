@@ -1,0 +1,30 @@
+# pcr_lane_100mhz: limits from the specification of the scoring partition in
+# the registration engine's 100 MHz speed grade
+kind = "block"
+kit = "sky130hd"
+cells = 32000                      # twice the 16,000 estimate
+
+# Clocks: core 100 MHz in func, 25 MHz scan shift
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.36]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.36]
+
+[limits]
+ir_drop_pct = 1.0                  # lane's share of 3% per rail; the top holds 2%
+
+[routing]
+top_layer = "met4"
+top_supply_layer = "met4"
+
+# The outline of the 83.33 MHz grade: 367.5 um by 478.7 um
+[[goal]]
+figure = "die_area_um2"
+max = 176000

@@ -14,6 +14,15 @@ partition (`pcr_lane`).
 
 ## Status
 
+The mainline holds release 1.3's function: both ECO patches are folded into
+the RTL, testbench, model and tests, and the equivalence checker proves the
+folded top's netlist equal to release 1.3's twice-patched RTL (`make
+equiv-fold`, run fold-1). Work on the 100 MHz speed grade, release 1.4,
+continues from here. Release 1.3 and its ECOs are rebuilt and signed off
+from their commit by `make release-signoff RELEASE_COMMIT=910b4c3`, in a
+folder of their own; releases up to 1.3 were signed off with the testbench
+of their commit.
+
 **Release 1.3** is ECO 2, a metal-only change made on the spare cells of
 release 1.2's top (ECO 1 on the base layout), with the base lane. It fixes
 review finding D11 for stops by bound or hypothesis limit: after such a stop
@@ -209,15 +218,11 @@ check. Only its verdict SIGNOFF PASS counts as signed off.
 | `make test` | The project's own regression: unit testbenches against the model, the top testbench at LANE_MULTS 9, 5 and 3, and the latency testbench |
 | `make bench-kit-sram` | The top testbench on the PDK's own SRAM models, read from `$PDK_ROOT`, after the SRAM model unit testbench on them |
 | `make place-lane place-top` | Synthesis, floorplan and placement of each level |
-| `make signoff` | A check of the free disk space, every level from a clean checkout to GDS, ECO 1 and ECO 2 included, then the sign-off command on the lane, the base top, ECO 1 and ECO 2 and the project's own checks (equivalence of the four final netlists with their RTL and of a miswired ECO 2, regression, four-state reset, floorplan, spare and scan targets, clock arrivals, flat timing, scan shift, matcher paths, spare reach and changed layers of the ECOs, hand-off read-back) |
-| `make eco-source eco-bench eco-tests` | The patched copy of the sources in `build/eco1/src`, its twelve bench runs and its changed tests (`eco-reload-frozen` checks that the run `reload_busy` fails on the base RTL) |
-| `make eco1-gds` | ECO 1 on the base's final top: synthesis of the patched RTL, the base's chains and spares, the ECO stage, fill, final database and GDS |
-| `make signoff-eco1 equiv-eco1 eco-reach` | ECO 1's sign-off, its equivalence proof against the patched RTL, and its cells against the spares within reach with the layers it changed |
-| `make eco2-source eco2-bench eco2-tests` | The copy with both patches in `build/eco2/src`, its twelve bench runs and its tests (`eco2-drain-eco1` checks that the run `reload_busy` fails on ECO 1's RTL) |
-| `make eco2-gds` | ECO 2 in metal on ECO 1's final top: the spare edit, the route of the changed nets, final database and GDS |
-| `make signoff-eco2 equiv-eco2 equiv-eco2-bad eco2-layers` | ECO 2's sign-off, its equivalence proof against the twice-patched RTL, the same proof on a netlist with the spare's input miswired, which must fail, and the layers it changed |
+| `make signoff` | A check of the free disk space, both levels from a clean checkout to GDS, then the sign-off command on the lane and the top and the project's own checks (equivalence of both final netlists with their RTL, regression, four-state reset, floorplan, spare and scan targets, clock arrivals, flat timing, scan shift, matcher paths, hand-off read-back) |
+| `make release-signoff RELEASE_COMMIT=910b4c3` | Release 1.3 with ECO 1 and ECO 2 rebuilt and signed off from its commit in `build/release/910b4c3`, with that commit's testbench, limits and flow |
+| `make equiv-fold` | The equivalence checker on the top's synthesized netlist against release 1.3's RTL with both ECO patches, from its commit; the lane's RTL compared as text |
+| `make mutant-proofs-eco1 test-bound-computing test-bound-computing-mutant` | Proofs of ECO 1's survivors, and the bound unit test that catches mutant 108, once on that mutant, which must fail |
 | `make mutant-proofs mutant-proofs-bad` | Proofs of mutant survivors against the unchanged RTL from reset, unit by unit behind the reset synchronizer, and on caught mutants, which must fail |
-| `make mutant-proofs-eco1 eco-test-bound-computing eco-test-bound-computing-mutant` | Proofs of ECO 1's survivors against its copy, and the bound unit test that catches mutant 108, once on that mutant, which must fail |
 | `make spare-tables` | Tables of the spare islands of both final layouts in `doc/generated` |
 | `make equiv-lane equiv-top equiv-fault-lane` | The equivalence checker on each level's final netlist against the RTL, and once on a lane netlist with one gate changed, which must fail |
 | `make activity` | The workload on the RTL with a probe that counts how often each unit, register bank and SRAM port is in use |
