@@ -9,8 +9,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 12.0,
-      "target_ns": 12.0
+      "period_ns": 10.0,
+      "target_ns": 10.0
     },
     {
       "port": "reg_clk",

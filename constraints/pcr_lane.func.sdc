@@ -6,7 +6,7 @@
 # Clock
 # ----------------------------------------------------------------------------
 
-create_clock -name clk -period 12.0 [get_ports clk]
+create_clock -name clk -period 10.0 [get_ports clk]
 
 set_clock_uncertainty -setup 0.36 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
@@ -50,17 +50,17 @@ set core_edge [at_mean_arrival clk]
 
 # Broadcast, hypothesis, configuration and reset, each into a flop at the edge
 set lane_inputs [get_ports {rst_n bc_* hyp_* cfg_*}]
-set_input_delay {*}$core_edge -max 8.0 $lane_inputs
+set_input_delay {*}$core_edge -max 6.5 $lane_inputs
 set_input_delay {*}$core_edge -min 0.0 $lane_inputs
 
 # Results, each from a flop at the edge
 set lane_outputs [get_ports res_*]
-set_output_delay {*}$core_edge -max 8.0 $lane_outputs
+set_output_delay {*}$core_edge -max 6.5 $lane_outputs
 set_output_delay {*}$core_edge -min 0.0 $lane_outputs
 
 # Scan and test pins
 set test_inputs [get_ports {scan_in* scan_en test_mode}]
-set_input_delay  {*}$core_edge -max 6.0 $test_inputs
+set_input_delay  {*}$core_edge -max 5.0 $test_inputs
 set_input_delay  {*}$core_edge -min 0.0 $test_inputs
-set_output_delay {*}$core_edge -max 6.0 [get_ports scan_out*]
+set_output_delay {*}$core_edge -max 5.0 [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]

@@ -6,7 +6,7 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk     -period 12.0 [get_ports clk]
+create_clock -name clk     -period 10.0 [get_ports clk]
 create_clock -name reg_clk -period 20.0 [get_ports reg_clk]
 
 set_clock_uncertainty -setup 0.36 [all_clocks]
@@ -70,24 +70,24 @@ set control_edge [at_mean_arrival reg_clk]
 
 # Matcher, 65% of the period
 set match_inputs [get_ports {match_valid match_data* match_last}]
-set_input_delay  {*}$core_edge -max 7.8 $match_inputs
+set_input_delay  {*}$core_edge -max 6.5 $match_inputs
 set_input_delay  {*}$core_edge -min 0.0 $match_inputs
-set_output_delay {*}$core_edge -max 7.8 [get_ports match_ready]
+set_output_delay {*}$core_edge -max 6.5 [get_ports match_ready]
 set_output_delay {*}$core_edge -min 0.0 [get_ports match_ready]
 
 # Pose fusion
 set pose_outputs [get_ports {pose_valid pose_data* pose_inliers*}]
-set_input_delay  {*}$core_edge -max 5.4 [get_ports pose_ready]
+set_input_delay  {*}$core_edge -max 4.5 [get_ports pose_ready]
 set_input_delay  {*}$core_edge -min 0.0 [get_ports pose_ready]
-set_output_delay {*}$core_edge -max 5.4 $pose_outputs
+set_output_delay {*}$core_edge -max 4.5 $pose_outputs
 set_output_delay {*}$core_edge -min 0.0 $pose_outputs
 
 # Scan and test pins of the core chains
 set core_test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay  {*}$core_edge -max 6.0 $core_test_inputs
+set_input_delay  {*}$core_edge -max 5.0 $core_test_inputs
 set_input_delay  {*}$core_edge -min 0.0 $core_test_inputs
-set_output_delay {*}$core_edge -max 6.0 $core_test_outputs
+set_output_delay {*}$core_edge -max 5.0 $core_test_outputs
 set_output_delay {*}$core_edge -min 0.0 $core_test_outputs
 
 # ----------------------------------------------------------------------------
@@ -103,9 +103,9 @@ set_output_delay {*}$control_edge -max 10.0 $register_outputs
 set_output_delay {*}$control_edge -min 0.0  $register_outputs
 
 # Scan chain 2
-set_input_delay  {*}$control_edge -max 6.0 [get_ports {scan_in[2]}]
+set_input_delay  {*}$control_edge -max 5.0 [get_ports {scan_in[2]}]
 set_input_delay  {*}$control_edge -min 0.0 [get_ports {scan_in[2]}]
-set_output_delay {*}$control_edge -max 6.0 [get_ports {scan_out[2]}]
+set_output_delay {*}$control_edge -max 5.0 [get_ports {scan_out[2]}]
 set_output_delay {*}$control_edge -min 0.0 [get_ports {scan_out[2]}]
 
 # ----------------------------------------------------------------------------
@@ -115,14 +115,14 @@ set_output_delay {*}$control_edge -min 0.0 [get_ports {scan_out[2]}]
 # Request and acknowledge cross through two-flop synchronizers, and address,
 # data and read data are held stable before the synchronized edge samples
 # them. The bound keeps every crossing within one core period.
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk]     -to [get_clocks reg_clk]
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk]     -to [get_clocks reg_clk]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # Crossings have no common edge to hold against.
 set_false_path -hold -from [get_clocks clk]     -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # Both resets assert asynchronously at any time and are released through
 # their own synchronizers, so they are bounded like a crossing.
-set_max_delay 12.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # An asynchronous assertion has no edge to hold against.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -89,8 +89,8 @@ set_output_delay {*}$control_edge -min 0.0  $control_outputs
 # Each chain stays within one clock, but the two scan clocks come from
 # separate pins with no set phase, so any path between them is bounded like
 # a functional crossing.
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk]     -to [get_clocks reg_clk]
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk]     -to [get_clocks reg_clk]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # Crossings have no common edge to hold against.
 set_false_path -hold -from [get_clocks clk]     -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

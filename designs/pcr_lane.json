@@ -10,8 +10,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 12.0,
-      "target_ns": 12.0
+      "period_ns": 10.0,
+      "target_ns": 10.0
     }
   ],
   "reset": {

@@ -7,7 +7,7 @@ BENCH_MODELS  := $(sort $(wildcard tb/models/*.v))
 BENCH_FILES   := tb/pcr_tb_monitor.sv tb/pcr_top_tb.sv
 BENCH_TESTS   := workload throughput solver reset_core reset_reg reset_both registers \
                  backpressure small counts geometry reload_busy
-BENCH_PERIOD  := 12
+BENCH_PERIOD  := 10
 BENCH_OUT     := $(BUILD)/bench
 FRAMES_DIR    := tests/cases/frames
 

@@ -12,21 +12,21 @@ SIGNOFF_FLAGS ?=
 
 # Function checks on the sources, each level in a folder of its own
 signoff-function-top:
-	$(SIGNOFF) run signoff/pcr_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	$(SIGNOFF) run signoff/pcr_top_100mhz.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	    --out $(SIGNOFF_OUT)/ci-top-function
 
 signoff-function-lane:
-	$(SIGNOFF) run signoff/pcr_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	$(SIGNOFF) run signoff/pcr_lane_100mhz.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	    --out $(SIGNOFF_OUT)/ci-lane-function
 
 # Constraints and taps before routing: the lane on its placed DEF, the top on
 # its placed DEF
 early-lane: $(BUILD)/pcr_lane/place.odb
-	$(SIGNOFF) run signoff/pcr_lane.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/pcr_lane/place.def \
+	$(SIGNOFF) run signoff/pcr_lane_100mhz.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/pcr_lane/place.def \
 	    --out $(SIGNOFF_OUT)/ci-lane-early
 
 early-top: $(BUILD)/pcr_top/place.odb
-	$(SIGNOFF) run signoff/pcr_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/pcr_top/place.def \
+	$(SIGNOFF) run signoff/pcr_top_100mhz.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/pcr_top/place.def \
 	    --out $(SIGNOFF_OUT)/ci-top-early
 
 # Steps of one landing
@@ -47,13 +47,13 @@ ci:
 # has room for it.
 .PHONY: signoff signoff-lane signoff-top
 signoff-lane: gds-lane views-lane
-	$(SIGNOFF) run signoff/pcr_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pcr_lane
+	$(SIGNOFF) run signoff/pcr_lane_100mhz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pcr_lane_100mhz
 
 # The top's levels check reads the lane's report, and fails where the lane
 # has no passing run on its present files, so the lane's run is not
 # repeated here.
 signoff-top: gds-top
-	$(SIGNOFF) run signoff/pcr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pcr_top
+	$(SIGNOFF) run signoff/pcr_top_100mhz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pcr_top_100mhz
 
 # A sign-off run writes some tens of GB under the build folder and the
 # temporary folder; it stops at once where less than this is free.

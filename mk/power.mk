@@ -33,7 +33,7 @@ power-breakdown: scripts/power_breakdown.py
 	@mkdir -p $(POWER_OUT)
 	@$(PYTHON) scripts/power_breakdown.py --power $(POWER_SIGNOFF)/pcr_top --lane-power $(POWER_SIGNOFF)/pcr_lane \
 	    --liberty $(CELL_LIB_TT) $(addprefix --liberty ,$(wildcard $(POWER_SIGNOFF)/pcr_top/power/macro*.lib)) \
-	    --design design.json --limits signoff/pcr_top.limits.toml $(BREAKDOWN_ARGS) \
+	    --design design.json --limits signoff/pcr_top_100mhz.limits.toml $(BREAKDOWN_ARGS) \
 	    > $(POWER_OUT)/breakdown.txt; \
 	status=$$?; tail -n 1 $(POWER_OUT)/breakdown.txt; \
 	if [ $$status -eq 0 ]; then echo "pass  power-breakdown ($(POWER_OUT)/breakdown.txt)"; else exit 1; fi

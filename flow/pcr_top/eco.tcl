@@ -14,7 +14,7 @@ buffer_bare_inputs input_port_buffer
 # the core reset 0.7 ns short at the slow corner, since the synchronizers'
 # clock comes late from the tree. A delay cell in front of both stages of
 # each covers that, and the functional mode bounds both pins only by their
-# 12 ns crossing limit.
+# 10 ns crossing limit.
 # Repair may have split a reset net already, so the pins go by net.
 foreach {sync name} {u_reg_reset_sync reg_reset u_core_reset_sync core_reset} {
     set by_net [dict create]

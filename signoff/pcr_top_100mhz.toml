@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
-# pcr_top.toml   sign-off configuration of the registration engine
+# pcr_top_100mhz.toml   registration engine, 100 MHz grade
 # ----------------------------------------------------------------------------
-include  = ["signoff/pcr_top.limits.toml", "signoff/pcr_top.common.toml"]
+include  = ["signoff/pcr_top_100mhz.limits.toml", "signoff/pcr_top.common.toml"]
 design   = "design.json"
 patience = 4
 
@@ -18,5 +18,5 @@ top       = "pcr_top_tb"
 files     = ["tb/pcr_tb_monitor.sv", "tb/pcr_top_tb.sv", "tests/checks/pcr_sram_port_check.sv"]
 inc       = ["rtl"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=workload", "+period_ns=12.0"]
+plusargs  = ["+test=workload", "+period_ns=10.0"]
 

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
-# pcr_lane.toml   sign-off configuration of the scoring partition
+# pcr_lane_100mhz.toml   scoring partition, 100 MHz grade
 # ----------------------------------------------------------------------------
-include = "signoff/pcr_lane.limits.toml"
+include = "signoff/pcr_lane_100mhz.limits.toml"
 design  = "designs/pcr_lane.json"
 
 [files]
@@ -13,14 +13,14 @@ gds   = "build/pcr_lane/final.gds"
 [[timing.port]]
 name      = ["rst_n", "bc_*", "hyp_*", "cfg_*", "res_*"]
 modes     = ["func"]
-input_ns  = [0.0, 8.0]
-output_ns = [0.0, 8.0]
+input_ns  = [0.0, 6.5]
+output_ns = [0.0, 6.5]
 
 [[timing.port]]
 name      = ["scan_*", "test_mode"]
 modes     = ["func"]
-input_ns  = [0.0, 6.0]
-output_ns = [0.0, 6.0]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name      = ["*"]
