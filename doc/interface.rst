@@ -14,7 +14,7 @@ the rising edge of the clock named in the table.
 ================  ===  =========  ========  ===================================================
 Port              Dir  Width      Clock     Function
 ================  ===  =========  ========  ===================================================
-``clk``           in   1          --        Core clock, 83.33 MHz
+``clk``           in   1          --        Core clock, 100 MHz
 ``rst_n``         in   1          --        Core reset, active low, asynchronous assert
 ``reg_clk``       in   1          --        Control clock, 50 MHz, asynchronous to ``clk``
 ``reg_rst_n``     in   1          --        Control reset, active low, asynchronous assert

@@ -17,7 +17,9 @@ stops once enough hypotheses have been scored for the best inlier ratio seen,
 and the best pose leaves for the pose-fusion block with its inlier count.
 
 The block is built in the sky130 PDK (sky130_fd_sc_hd) for a core clock of
-83.33 MHz. The top level ``pcr_top`` holds the interfaces, eight SRAM macros,
+100 MHz. This speed grade, release 1.4, keeps the function, outline and pin
+plan of the 83.33 MHz grade of release 1.3, from which section 8 derives its
+figures. The top level ``pcr_top`` holds the interfaces, eight SRAM macros,
 the sampler, edge check, solver, hypothesis queue, termination controller and
 register file. The scoring partition ``pcr_lane`` is hardened once and placed
 four times as ``u_lane0`` to ``u_lane3``. Ports, registers and data formats are
@@ -204,7 +206,7 @@ Timing analysis checks this as a clock-gating check at the gate, in addition
 to the chip select's own setup and hold at the macro. The match selects come
 from registers through a multiplexer, and the queue's from the solver's
 valid, the queue's ready, its count compare and the refill logic, a few
-levels of AND-OR logic with about 9 ns to spare at ss. The gate adds its
+levels of AND-OR logic with about 7 ns to spare at ss. The gate adds its
 delay to the port's clock, and the clock tree balances the macro's clock pin
 to the mean arrival at the registers as before.
 
@@ -313,11 +315,12 @@ Whole block, placed          81,000 cells    about 100,000 cells, no taps
 Timing budgets
 --------------
 
-The core period of 12.0 ns leaves the logic of one stage about 9.7 ns: a scan
+The core period of 10.0 ns leaves the logic of one stage about 7.8 ns: a scan
 flop with reset at ss_100C_1v60 takes up to 0.74 ns from clock to output and
 0.65 ns of setup, the setup uncertainty is 0.36 ns, and 5% of on-chip
 variation takes the rest. SRAM read data is valid after the falling edge, so a
-capture register beside the macros has about 4.2 ns.
+capture register beside the macros has about 3.2 ns. Section 8.2 gives the
+arithmetic.
 
 The budgets of the ports are given in the following table. Each counts from
 the mean clock arrival at the block's registers, so the clock insertion delay
@@ -326,36 +329,45 @@ belongs to the parent.
 ==================  ==============  =========================================
 Interface           External delay  Left inside the block (after uncertainty)
 ==================  ==============  =========================================
-Matcher inputs      7.8 ns          3.84 ns, pin to the first flop only
-match_ready         7.8 ns          3.84 ns, from a flop beside the pins
-Pose outputs        5.4 ns          6.24 ns, from flops beside the pins
+Matcher inputs      6.5 ns          3.14 ns, pin to the first flop only
+match_ready         6.5 ns          3.14 ns, from a flop beside the pins
+Pose ports          4.5 ns          5.14 ns, to and from flops beside the pins
 Register port       10.0 ns         9.64 ns of the 20.0 ns control period
-Lane inputs         8.0 ns          3.64 ns inside the lane, pin to flop
-Lane outputs        8.0 ns          3.64 ns inside the lane, flop to pin
+Scan and test pins  5.0 ns          4.64 ns, at both levels
+Lane inputs         6.5 ns          3.14 ns inside the lane, pin to flop
+Lane outputs        6.5 ns          3.14 ns inside the lane, flop to pin
 ==================  ==============  =========================================
+
+Scan chain 2 and the register port are timed on ``reg_clk``, the other scan
+and test pins on ``clk``. In scan shift every port of the top has 10.0 ns and
+every port of the lane 12.0 ns of the 40.0 ns period.
 
 The matcher's capture registers are clocked 0.35 ns ahead of the rest of
 the tree. The inputs' minimum delay of 0.0 ns is timed against the mean
 arrival with the derates on both clock paths, which asked for hold delay
 that cost the setup side several times as much at ss. The advance stays
 inside the 0.5 ns by which a port register may stand from the mean, and
-leaves the matcher inputs about 3.5 ns inside the block.
+leaves the matcher inputs about 2.8 ns inside the block (3.14 ns less the
+0.35 ns).
 
-The lane budget leaves the top 8.0 ns to bring the broadcast and hypothesis
+The lane budget leaves the top 6.5 ns to bring the broadcast and hypothesis
 buses from their repeater registers at the centre of the band to the farthest
 lane pin, about 1.2 mm away, and to take the results back. Every lane input
 goes straight into a flop and every output leaves from one, so the lane needs
 only a short pin-to-flop path. ``hyp_load`` also enables the clock gate of
 the lane's hypothesis input registers, which closes at the gate's own clock
-edge, about 0.5 ns ahead of the registers', and is well inside the 3.64 ns.
-All four instances see the same budget.
+edge, about 0.5 ns ahead of the registers', and is well inside the 3.14 ns.
+All four instances see the same budget, which section 8.3 derives from the
+flat timing of release 1.3.
 
 Power
 -----
 
-The static IR-drop limit of 3% per rail is shared as 2% for the top level and
-1% for each lane, because the drops of the two levels add. Each SRAM macro is
-counted at 6 mW.
+The power on the workload at tt_025C_1v80 has a goal of 174 mW. The static
+IR-drop limit of 3% per rail is shared as 2% for the top level and 1% for
+each lane, because the drops of the two levels add. In both figures each
+SRAM macro is counted at 7.2 mW. Section 8.5 derives them from the 83.33 MHz
+grade.
 
 Clocks, resets and modes
 ========================
@@ -368,14 +380,16 @@ The clocks are given in the following table.
 =========  =========  ===================  ===================  ====================
 Clock      Port       Period, functional   Period, scan shift   Domain
 =========  =========  ===================  ===================  ====================
-clk        clk        12.0 ns              40.0 ns              Core, lanes, macros
+clk        clk        10.0 ns              40.0 ns              Core, lanes, macros
 reg_clk    reg_clk    20.0 ns              40.0 ns              Register port
 =========  =========  ===================  ===================  ====================
 
 The two clocks are asynchronous. The only paths between them are the register
 bridge's request and acknowledge, each through a two-flop synchronizer, and
 the held address, data and read-data registers that are sampled only after a
-synchronized edge.
+synchronized edge. Every path between the two clocks is bounded to one
+functional core period, 10.0 ns, in both modes, and so is every path from an
+asynchronous reset input in functional mode.
 
 Clock gating
 ------------
@@ -433,8 +447,9 @@ The core clock enters at the south pin and runs up the channel between the
 second and third lanes to a buffer at the channel's mouth and one at the
 centre of the band, from which the tree spreads. The lanes' clock pins are
 sinks of the same tree, and the tree balances the insertion delay that the
-lane's timing views carry (about 1.9 ns at ss) against the top's registers,
-so that the lane's registers and the top's are clocked together.
+lane's timing views carry (about 1.9 ns at ss in release 1.3) against the
+top's registers, so that the lane's registers and the top's are clocked
+together.
 
 About four fifths of the top's registers sit behind clock gates, and the
 registers of one gate spread over up to 1.2 mm of the band. The tree builds a
@@ -497,6 +512,241 @@ Clock gates of the type ``sky130_fd_sc_hd__sdlclkp`` switch off lanes, idle
 units, SRAM ports and register banks that hold most of the time, and open
 while ``scan_en`` is high.
 
+Speed grades
+============
+
+The block is built in the two speed grades of the following table, with one
+function. The 100 MHz grade serves a depth sensor with a 50 MHz pixel clock,
+with the core at twice the pixel clock as before.
+
+=========  ============  ==============  ===============================================
+Grade      Releases      ``clk`` period  Implementation
+=========  ============  ==============  ===============================================
+83.33 MHz  1.0 to 1.3    12.0 ns         Release 1.3 is ECO 2 on ECO 1 on the base
+                                         layout of release 1.2 (section 9)
+100 MHz    1.4           10.0 ns         A new full-layer implementation of release
+                                         1.3's function
+=========  ============  ==============  ===============================================
+
+Release 1.3 met setup with +0.538 ns in the lane and +0.672 ns at the top at
+12.0 ns (run release-6), less than the 2.0 ns by which the period shortens,
+so the 100 MHz grade is synthesized, placed and routed anew rather than
+changed on release 1.3's layout. Its RTL is release 1.3's with both ECO
+patches folded in, and the equivalence checker proves the folded top's
+netlist equal to release 1.3's twice-patched RTL (run fold-1). It keeps
+release 1.3's outline, macro places and pin plan, so it drops into the
+parent's slot of release 1.3 unchanged. Each figure of the grade is derived
+below from the 83.33 MHz grade, and the check that measures it on the
+grade's layout is named in section 8.7.
+
+What stays the same
+-------------------
+
+Release 1.4 keeps the features of release 1.3 that the following table
+gives.
+
+=======================  =============================================================
+Feature                  Releases 1.3 and 1.4
+=======================  =============================================================
+Function                 Release 1.3's at every port and register, judged by the
+                         locked top testbench
+Cycle schedule           Unchanged, so every cycle figure of section 8.4 holds in both
+``ID``                   0x50435203, revision 0x03 from the tie cells of section 9.1
+Registers                The register map and reset values of the Atemoya-PCR
+                         Interface Description, section 2
+Outline, top             3,085.7 um by 1,928.5 um, goal 5,951,000 um2
+Outline, lane            367.5 um by 478.7 um, goal 176,000 um2
+Macro places             The regions and macro places of section 6.1
+Pin plan                 Release 1.3's edge, order, position and layer of every pin
+Spare cells              The island mix of section 9.2
+``reg_clk``              20.0 ns (50 MHz) in functional mode
+Scan shift               40.0 ns (25 MHz) on both clocks
+Corners                  Setup at ss_100C_1v60, hold at ss_100C_1v60 and ff_n40C_1v95
+On-chip variation        5% early and late on cells and nets, 10% on the SRAMs
+Clock uncertainty        0.36 ns for setup, 0.05 ns for hold
+Static IR drop           3% per rail, shared as 2% at the top and 1% in each lane
+Cell ceilings            32,000 for the lane and 34,000 for the top's own logic,
+                         synthesized cells at most 1.5 times these
+=======================  =============================================================
+
+Clocks and stage time
+---------------------
+
+Only the core clock and the bound on the crossings, which is one core period,
+change with the grade, as the following table gives.
+
+==============================================  =========  =========
+Figure                                          83.33 MHz  100 MHz
+==============================================  =========  =========
+``clk`` period, functional                      12.0 ns    10.0 ns
+``reg_clk`` period, functional                  20.0 ns    20.0 ns
+Both clocks, scan shift                         40.0 ns    40.0 ns
+Crossings and asynchronous inputs, max delay    12.0 ns    10.0 ns
+==============================================  =========  =========
+
+The logic of one stage has the period less the setup time of the capturing
+flop and the setup uncertainty, after the 5% late derate on the launching
+flop's clock-to-output time and on the logic. For a scan flop with reset at
+ss_100C_1v60, with up to 0.74 ns from clock to output and 0.65 ns of setup,
+the arithmetic is given in the following table.
+
+==============================================  =========  =========
+Step                                            83.33 MHz  100 MHz
+==============================================  =========  =========
+Period T                                        12.00 ns   10.00 ns
+Less setup 0.65 ns and uncertainty 0.36 ns      10.99 ns   8.99 ns
+Divided by the late derate of 1.05              10.47 ns   8.56 ns
+Less clock to output 0.74 ns                    9.73 ns    7.82 ns
+Logic of one stage                              9.7 ns     7.8 ns
+==============================================  =========  =========
+
+SRAM read data leaves the macro after the falling edge at T/2, so the capture
+register beside the macros has only the second half of the cycle. The macro's
+typical view gives up to 0.53 ns from the falling edge to read data, 0.58 ns
+with its 10% derate. The same arithmetic then gives the time for the wire to
+the capture register, as the following table gives.
+
+============================================================  =========  =========
+Step                                                          83.33 MHz  100 MHz
+============================================================  =========  =========
+Half period T/2                                               6.00 ns    5.00 ns
+Less read data 0.58 ns, setup 0.65 ns, uncertainty 0.36 ns    4.41 ns    3.41 ns
+Divided by the late derate of 1.05                            4.20 ns    3.25 ns
+Time at the capture register                                  4.2 ns     3.2 ns
+============================================================  =========  =========
+
+Every deduction is a fixed time, so a stage loses 2.0 / 1.05 = 1.9 ns and the
+SRAM capture 1.0 / 1.05 = 0.95 ns.
+
+Port budgets
+------------
+
+The port budgets of the functional mode are scaled with the period, at the
+share of the period that the 83.33 MHz grade gave each interface, as the
+following table gives. Each counts from the mean clock arrival at the
+registers of its level, and the time left inside is after the 0.36 ns setup
+uncertainty.
+
+================================  =========  =========  =========  ================
+Ports                             83.33 MHz  100 MHz    Share      Left inside at
+                                                                   100 MHz
+================================  =========  =========  =========  ================
+Matcher inputs, ``match_ready``   7.8 ns     6.5 ns     65%        3.14 ns
+Pose ports                        5.4 ns     4.5 ns     45%        5.14 ns
+Register port, on ``reg_clk``     10.0 ns    10.0 ns    50%        9.64 ns
+Scan and test pins, top           6.0 ns     5.0 ns     50%        4.64 ns
+Lane inputs and outputs           8.0 ns     6.5 ns     67%, 65%   3.14 ns
+Scan and test pins, lane          6.0 ns     5.0 ns     50%        4.64 ns
+Every top port, scan shift        10.0 ns    10.0 ns    25%        29.64 ns
+Every lane port, scan shift       12.0 ns    12.0 ns    30%        27.64 ns
+================================  =========  =========  =========  ================
+
+The shares of the scan and test pins are of the core period. Scan chain 2,
+which is timed on ``reg_clk``, takes the same 5.0 ns of its 20.0 ns period.
+
+The matcher's path from its pins through the handshake to the write ports of
+the match macros has 10.0 - 6.5 = 3.5 ns inside the block before the
+uncertainty, against 12.0 - 7.8 = 4.2 ns in release 1.3. Every matcher input
+goes straight into a flop beside the west pins and the macros are written a
+cycle later (section 4.1), so the 3.5 ns serves only the paths from pin to
+flop. The matcher's capture registers are clocked 0.35 ns early, which
+leaves those paths about 2.8 ns.
+
+The lane budgets are derived again for 10 ns from release 1.3's flat timing at
+ss (run release-6). There the top brought the lane inputs to their pins 3.39
+to 4.08 ns after the mean clock arrival at the instance's registers, against
+the 8.0 ns budget. The lane outputs reached their pins 1.70 to 1.83 ns after
+that arrival, against the 4.0 ns (12.0 - 8.0) left to the lane. Every lane
+input goes straight into a flop and every output leaves from one, so the lane
+needs little time of its own. At 6.5 ns in and out, the lane keeps
+10.0 - 6.5 - 0.36 = 3.14 ns for its paths from pin to flop and from flop to
+pin, and its outputs' 1.83 ns lie 1.67 ns inside the 3.5 ns (10.0 - 6.5) now
+left to them. The top keeps 6.5 ns for the buses, 2.42 ns above the 4.08 ns
+that release 1.3 used. Flat timing holds every instance to both, with each
+input at most 6.5 ns and each output at most 3.5 ns after the mean clock
+arrival at that instance's registers. The lane's scan and test pins take half the period, and every
+lane port keeps 12.0 ns in scan shift, whose period is unchanged.
+
+Function and cycles
+-------------------
+
+The grade has release 1.3's function at every port and register, ``ID``
+included, and its cycle schedule is unchanged. Its cycle limits are
+therefore those of the 83.33 MHz grade, as the following table gives with
+release 1.3's figures. The locked top testbench judges them at the grade's
+10 ns period, and the lane's locked unit testbench runs at its own 12 ns
+period. A time in seconds, such as the length of a frame, falls to 10/12 of
+its value at 83.33 MHz.
+
+=============================================  ============  ===========  ===============================
+Figure                                         Limit         Release 1.3  Measured by
+=============================================  ============  ===========  ===============================
+Scoring, four hypotheses against 512 matches   544 cycles    520 cycles   Testbench run ``throughput``
+Solver, per hypothesis                         40 cycles     40 cycles    Testbench run ``solver``
+SRAM read address to lane input register       5 cycles      4 cycles     ``make latency``
+Lane reject to next hypothesis, no contention  7 cycles      3 cycles     ``make latency``
+The same, behind a busy bound unit             7 cycles      3 cycles     Testbench run ``reload_busy``
+Drain tail after a stop with steps owed        3 cycles      3 cycles     Testbench run ``reload_busy``,
+                                                                          pass ``owed_steps``
+=============================================  ============  ===========  ===============================
+
+Power and IR drop
+-----------------
+
+The power figures scale with the clock by 100 / 83.33 = 1.2, as the following
+table gives.
+
+=======================================  =========  =========  ====================================
+Figure                                   83.33 MHz  100 MHz    Derivation
+=======================================  =========  =========  ====================================
+Each SRAM macro at tt_025C_1v80          6.0 mW     7.2 mW     6.0 x 1.2
+Power on the workload at tt, goal        145 mW     174 mW     145 x 100 / 83.33, from release
+                                                               1.1's budget
+Static IR drop per rail, top             2%         2%         Share of 3%, with the SRAMs at the
+                                                               grade's figure
+Static IR drop per rail, each lane       1%         1%         The rest of the 3%
+=======================================  =========  =========  ====================================
+
+Release 1.3 drew 132.6 mW on the workload (run release-6). Scaled in full
+with the clock, that is about 159 mW, 15 mW inside the goal. This is an
+estimate, not a figure of the grade's layout.
+
+Size
+----
+
+The specification's cell ceilings do not change with the grade. They are
+32,000 cells for the lane and 34,000 for the top's own logic, each twice the
+first estimate, and sign-off holds the synthesized cells of a level to 1.5
+times its ceiling, 48,000 for the lane and 51,000 for the top. Section 6.1
+gives the first estimates against the sizes measured on the frozen RTL.
+Release 1.3 synthesized to 7,598 lane cells and 42,726 top cells of its own
+(run release-6), so the top stood above 34,000 and 8,274 cells (16%) below
+51,000. Synthesis for 10.0 ns may add cells on the longest paths, and
+sign-off's size check measures the grade's count.
+
+Checks
+------
+
+The grade's figures are measured on its layout by the checks of the
+following table.
+
+==============================  ===========================================================
+Check                           Figures
+==============================  ===========================================================
+Sign-off timing                 Setup and hold of both levels in each mode at each corner,
+                                port budgets, crossings, clock slew and port registers
+Sign-off power and IR drop      Power on the workload, static IR drop per rail
+Sign-off size and outline       Synthesized cells, outline goals of both levels
+``make flat-timing``            Flat setup and hold of the top with its four lanes, and the
+                                lane budgets at every instance
+``make matcher-paths``          Setup and hold of the matcher inputs at both corners
+``make pin-check``              Pins of both levels against a committed pin list of
+                                release 1.3
+``make spare-reach``            Distance from every logic cell to a spare of each type of
+                                the island mix, against the 150 um of section 9.3
+Top testbench                   Function and cycle figures at 10 ns
+==============================  ===========================================================
+
 Revisions and ECOs
 ==================
 
@@ -522,7 +772,8 @@ Revision  ``ID``          Layout
 ========  ==============  ====================================================
 0x01      ``0x50435201``  Releases 1.0 and 1.1, and the base layout of 1.2
 0x02      ``0x50435202``  ECO 1 on the base, release 1.2
-0x03      ``0x50435203``  ECO 2 on the layout of ECO 1, release 1.3
+0x03      ``0x50435203``  ECO 2 on the layout of ECO 1, release 1.3, and the
+                          new layout of release 1.4
 ========  ==============  ====================================================
 
 The base layout of release 1.2 adds the spare cells and the revision's tie
@@ -560,8 +811,8 @@ held in reset with its output low. The flip-flops' clock pins are the
 exception. Each takes the clock net of the nearest flip-flop of its region,
 gated or not, and is a sink of that clock's tree, because a register with a
 tied clock pin is one that no clock reaches. The spares then draw leakage and
-the clock power of their flip-flops, 0.5 mW at the top (run spares-1). The
-gates, the tie cell and its net are dont-touch, and an ECO releases a cell
+the clock power of their flip-flops, 0.5 mW at the top at 83.33 MHz (run
+spares-1). The gates, the tie cell and its net are dont-touch, and an ECO releases a cell
 and its island's tie net before it rewires them. The flip-flops are not
 dont-touch, because the clock tree builder stops on a dont-touch register.
 The spares serve the function of later ECOs and no logic of the present
@@ -571,9 +822,9 @@ ECO register that must be scanned is a new scan flip-flop.
 Their number is about 1% of a level's placed cells, spread over the units in proportion to their cells with at least one island each.
 The islands are created after the first global placement at the centroids of
 each unit's cells on a grid over the unit's region, and are legalized with
-the rest, so no island stands in an empty channel or on a macro. At the
-top, 1% of 56,370 placed cells gives 48 islands (624 usable cells) over
-13 units, and in the lane 1% of 8,252 gives 7 islands (91 cells), counted
+the rest, so no island stands in an empty channel or on a macro. In release
+1.3 at the top, 1% of 56,370 placed cells gives 48 islands (624 usable cells)
+over 13 units, and in the lane 1% of 8,252 gives 7 islands (91 cells), counted
 when the islands are created. The
 median distance from an island to its nearest neighbour is about 140 um at
 both levels, so that a fix between two islands finds one within about
@@ -755,3 +1006,17 @@ Through ``net15467``, hold ff              +0.85 ns     +0.87 ns
 
 The behaviour is given in the termination controller's section, and the
 revision is 0x03.
+
+Release 1.4
+-----------
+
+Release 1.4 is the 100 MHz grade of section 8, a new full-layer
+implementation of release 1.3's function and not an ECO. Both ECO patches of
+release 1.3 are folded into the RTL, testbench, model and tests, and the
+equivalence checker proves the folded top's netlist equal to release 1.3's
+twice-patched RTL (run fold-1). The layout is built from that RTL in full,
+with spare islands of the same mix and the revision's tie cells, in release
+1.3's outline with its macro places and pin plan. The revision constant
+stays 0x03, so ``ID`` reads 0x50435203 as in release 1.3, and the two are
+told apart by their release commits. The layout of release 1.4 is the base
+of any later ECO of the grade.

@@ -193,9 +193,9 @@ the flow. ``test_mode`` has no function inside the lane.
 Size and timing
 ~~~~~~~~~~~~~~~
 
-A trial synthesis at ss, 1.60 V, 100 C for the 12.0 ns clock gives the figures
-in the following table. They are before scan insertion, placement and clock
-tree, so they are estimates.
+A trial synthesis at ss, 1.60 V, 100 C for the 12.0 ns clock of the 83.33 MHz
+grade gives the figures in the following table. They are before scan
+insertion, placement and clock tree, so they are estimates.
 
 ============  =====  =========  ============
 LANE_MULTS    Cells  Registers  Area (um^2)
@@ -207,5 +207,5 @@ LANE_MULTS    Cells  Registers  Area (um^2)
 
 Synthesis trades the spare time for area, so every stage ends close to the
 period. Built for speed at 9 multipliers, the lane reaches a period of about
-6.0 ns with the multiply stage the latest, which leaves the logic budget of
-about 9.7 ns per stage with a wide margin.
+6.0 ns with the multiply stage the latest, which leaves the 100 MHz grade's
+logic budget of about 7.8 ns per stage with a margin.

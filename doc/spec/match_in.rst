@@ -3,8 +3,8 @@ pcr_match_in
 
 The match input terminates the matcher port at the west pins. Every
 matcher-side input goes straight into a flip-flop and ``match_ready`` is driven
-from a flip-flop, so the only paths inside the 4.2 ns left by the matcher's
-7.8 ns input delay run from pin to flip-flop. A transfer is decoded one cycle
+from a flip-flop, so the only paths inside the 3.5 ns left by the matcher's
+6.5 ns input delay run from pin to flip-flop. A transfer is decoded one cycle
 after it happens, from the registered copies of ``match_valid`` and
 ``match_ready``. A two-entry skid buffer (the input register and one skid
 register) absorbs the transfer that the registered ready cannot prevent, and a

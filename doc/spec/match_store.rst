@@ -58,8 +58,8 @@ Read data taken by the reader's capture register       rising edge at the end of
 The read data is valid only around the rising edge at the end of cycle
 c + 1 (section 5.2), and is unknown in a cycle without a read. The reader
 therefore has one capture register clocked at that edge with no logic before
-it, which leaves about 4.2 ns for the macro output, the wire and the setup
-time.
+it. After the macro's output delay, the register's setup time and the
+uncertainty, about 3.2 ns are left for the wire to it (section 8.2).
 
 Port 0 performs at most one access per cycle, and port 1 one read, in every
 cycle. ``run`` may change in any cycle, and takes effect for the requests of
