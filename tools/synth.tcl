@@ -6,7 +6,7 @@
 # Arguments
 # ----------------------------------------------------------------------------
 
-set settings [dict create blackbox "" blackbox_lib "" threads 8]
+set settings [dict create blackbox "" blackbox_lib "" threads 8 effort high]
 foreach word $argv {
     if {![regexp {^([a-z_]+)=(.*)$} $word -> key value]} {
         error "synth.tcl: expected key=value, got '$word'"
@@ -95,7 +95,9 @@ read_sdc -read_dir /opt/signoff [dict get $settings sdc]
 # Build and write
 # ----------------------------------------------------------------------------
 
-synthesize -stages $out/stages
+# High effort keeps the better of two builds; at 10 ns the medium build left
+# the top's solver and pose paths about 0.1 ns short after routing.
+synthesize -effort [dict get $settings effort] -stages $out/stages
 
 write_netlist $out/netlist.v
 write_register_record $out/registers.tsv
