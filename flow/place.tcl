@@ -12,9 +12,10 @@ load_stage floorplan
 # First placement and scan chains
 # ----------------------------------------------------------------------------
 
-# Logic that the global route can't cross gets a site of room on each side
+# Logic that the global route can't cross gets room on each side
 if {[info exists ::padded_instances]} {
-    set_placement_padding -instances [get_cells $::padded_instances] -left 1 -right 1
+    set_placement_padding -instances [get_cells $::padded_instances] \
+        -left $::padded_sites -right $::padded_sites
 }
 global_placement -density $::place_density -skip_routability
 

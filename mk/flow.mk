@@ -45,7 +45,8 @@ $(VIEWS_DIR)/%.lib: $(SRAM_LIB_DIR)/%.lib
 # Lane
 # ----------------------------------------------------------------------------
 
-LANE_FLOW := flow/pcr_lane/setup.tcl flow/pcr_lane/floorplan.tcl constraints/pcr_lane.func.sdc $(FLOW_LIB)
+LANE_FLOW := flow/pcr_lane/setup.tcl flow/pcr_lane/floorplan.tcl constraints/pcr_lane.func.sdc $(FLOW_LIB) \
+             doc/generated/pins_pcr_lane_release_1.3.csv
 
 floorplan-lane: $(LANE_DIR)/floorplan.odb
 place-lane: $(LANE_DIR)/place.odb
@@ -133,7 +134,8 @@ $(LANE_VIEW_LEF): $(LANE_DIR)/views.stamp
 # Top
 # ----------------------------------------------------------------------------
 
-TOP_FLOW := flow/pcr_top/setup.tcl flow/pcr_top/floorplan.tcl constraints/pcr_top.func.sdc $(FLOW_LIB)
+TOP_FLOW := flow/pcr_top/setup.tcl flow/pcr_top/floorplan.tcl constraints/pcr_top.func.sdc $(FLOW_LIB) \
+            doc/generated/pins_pcr_top_release_1.3.csv
 
 # The kit's SRAM LEFs give their inputs no antenna gate area, so the top reads
 # copies that give each input pin 0.06 um2 and let the flow repair.

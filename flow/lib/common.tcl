@@ -124,6 +124,45 @@ proc extract_corners {spef_stem} {
 }
 
 # ----------------------------------------------------------------------------
+# Pin plan
+# ----------------------------------------------------------------------------
+
+# The outline and signal pins of release 1.3, from its committed pin list,
+# so that every grade drops into the same slot
+proc pin_list_outline {list_file} {
+    set handle [open $list_file]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^# macro \S+ size ([0-9.]+) by ([0-9.]+) origin 0\.000 0\.000$} $text -> width height]} {
+        error "pin list $list_file: no outline line"
+    }
+    list $width $height
+}
+
+proc place_pins_from_list {list_file} {
+    set block [ord::get_db_block]
+    set handle [open $list_file]
+    set placed [dict create]
+    while {[gets $handle line] >= 0} {
+        if {$line eq "" || [string index $line 0] eq "#" || [string match "pin,*" $line]} continue
+        set fields [split $line ,]
+        if {[llength $fields] != 10} { close $handle; error "pin list $list_file: bad line '$line'" }
+        lassign $fields name direction use layer edge order x y width height
+        if {$use ni {SIGNAL CLOCK}} continue
+        if {[$block findBTerm $name] eq "NULL"} { close $handle; error "pin list $list_file: no port $name" }
+        if {[dict exists $placed $name]} { close $handle; error "pin list $list_file: $name has two shapes" }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        dict set placed $name 1
+    }
+    close $handle
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {![dict exists $placed [$bterm getName]]} { error "pin list $list_file: port [$bterm getName] is not listed" }
+    }
+    puts "pins: [dict size $placed] signal pins placed from $list_file"
+}
+
+# ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 

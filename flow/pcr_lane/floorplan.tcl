@@ -6,8 +6,7 @@
 # Outline
 # ----------------------------------------------------------------------------
 
-# The core is sized for the cells once they are scan flops, at the starting
-# utilization, with the plan's height over width.
+# The outline is release 1.3's, so that the lane keeps its slot in the top.
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -16,15 +15,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
-set row_height 2.72
-set site_width 0.46
-set core_area  [expr {$cell_area / $::utilization}]
-set core_width [expr {$site_width * ceil(sqrt($core_area / $::aspect_ratio) / $site_width)}]
-set core_height [expr {$row_height * ceil($core_width * $::aspect_ratio / $row_height)}]
+lassign [pin_list_outline $::pin_list] die_width die_height
 lassign $::core_margin margin_x margin_y
-set die_width  [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-puts "floorplan: cells [format %.0f $cell_area] um2 with scan, core [format %.2f $core_width] x [format %.2f $core_height] um"
+set core_width  [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+puts "floorplan: cells [format %.0f $cell_area] um2 with scan, core [format %.2f $core_width] x [format %.2f $core_height] um,\
+ [format %.1f [expr {100.0 * $cell_area / ($core_width * $core_height)}]]% filled"
 
 initialize_floorplan -site unithd \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -37,18 +33,8 @@ set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
 # ----------------------------------------------------------------------------
 
 # Data and clock on the north edge toward the band, reset and scan on the
-# south edge toward the die's test pins.
-set north_pins {}
-foreach pattern {clk bc_* hyp_* cfg_* res_*} {
-    foreach port [get_ports $pattern] { lappend north_pins [get_name $port] }
-}
-set south_pins {}
-foreach pattern {rst_n scan_en test_mode scan_in* scan_out*} {
-    foreach port [get_ports $pattern] { lappend south_pins [get_name $port] }
-}
-set_io_pin_constraint -pin_names $north_pins -region top:*
-set_io_pin_constraint -pin_names $south_pins -region bottom:*
-place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 10
+# south edge toward the die's test pins, each where release 1.3 has it
+place_pins_from_list $::pin_list
 
 # ----------------------------------------------------------------------------
 # Taps and supply grid

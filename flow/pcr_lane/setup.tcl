@@ -11,9 +11,8 @@ set ::block_libs {}
 # Inputs bounded by set_max_delay alone
 set ::async_inputs {}
 
-# Floorplan
-set ::utilization       0.50
-set ::aspect_ratio      1.31
+# Floorplan, with the outline and pins of release 1.3
+set ::pin_list          doc/generated/pins_pcr_lane_release_1.3.csv
 set ::core_margin       {5.52 5.44}
 set ::min_routing_layer met1
 set ::max_routing_layer met4

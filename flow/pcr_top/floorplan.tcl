@@ -55,6 +55,10 @@ set die_height  [expr {$core_height + 2 * $margin_y}]
 set core_width  [expr {$site_width * ceil(($::aspect_ratio * $die_height - 2 * $margin_x) / $site_width)}]
 set die_width   [expr {$core_width + 2 * $margin_x}]
 puts "floorplan: die [format %.2f $die_width] x [format %.2f $die_height] um"
+lassign [pin_list_outline $::pin_list] listed_width listed_height
+if {abs($die_width - $listed_width) > 0.005 || abs($die_height - $listed_height) > 0.005} {
+    error "floorplan: die differs from release 1.3's $listed_width x $listed_height um"
+}
 
 initialize_floorplan -site unithd \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -202,15 +206,9 @@ proc port_names {patterns} {
     return $names
 }
 
-set_io_pin_constraint -pin_names [port_names {match_*}] -region left:*
-set_io_pin_constraint -pin_names [port_names {pose_* reg_req reg_ack reg_write reg_addr* reg_wdata* reg_rdata*}] -region right:*
-# The core clock enters below the channel between the second and third
-# lanes, where its trunk runs north to the band.
-set trunk_west [microns [[[lindex $lanes 1] getBBox] xMax]]
-set trunk_east [microns [[[lindex $lanes 2] getBBox] xMin]]
-set_io_pin_constraint -pin_names clk -region bottom:[expr {$trunk_west + 5}]-[expr {$trunk_east - 5}]
-set_io_pin_constraint -pin_names [port_names {reg_clk rst_n reg_rst_n scan_en test_mode scan_in* scan_out*}] -region bottom:*
-place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 50
+# Matcher on the west edge, pose and register port on the east, clock,
+# resets and test pins on the south, each where release 1.3 has it
+place_pins_from_list $::pin_list
 
 # ----------------------------------------------------------------------------
 # Taps and supply grid

@@ -28,7 +28,8 @@ lappend ::block_libs $::lane_views/pcr_lane_slow.lib
 # Inputs bounded by set_max_delay alone
 set ::async_inputs {rst_n reg_rst_n}
 
-# Floorplan, in um
+# Floorplan, in um, with the outline and pins of release 1.3
+set ::pin_list          doc/generated/pins_pcr_top_release_1.3.csv
 set ::aspect_ratio      1.6
 set ::core_margin       {5.52 5.44}
 set ::west_channel      70.0
@@ -61,8 +62,10 @@ set ::place_routability 1
 
 # The solver's multipliers and their operand buses are the densest logic of
 # the band, and the only place where the packed band left gcell edges over
-# capacity.
+# capacity. Synthesized for 10 ns they are about a tenth larger, and one
+# site on each side still left two edges there one track over.
 set ::padded_instances  u_solver.u_datapath.*
+set ::padded_sites      2
 
 # Clock tree. The matcher's capture registers are asked 0.35 ns ahead of
 # the tree, which keeps them within the 0.5 ns that port registers may stand
