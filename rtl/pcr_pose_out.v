@@ -46,13 +46,18 @@ module pcr_pose_out (
     wire signed [14:0] term_y = 15'sd1024 - r00 + r11 - r22;
     wire signed [14:0] term_z = 15'sd1024 - r00 - r11 + r22;
 
-    // Largest term, the first on a tie
-    wire               pick_x     = term_x > term_w;
-    wire signed [14:0] best_wx    = pick_x ? term_x : term_w;
-    wire               pick_y     = term_y > best_wx;
-    wire signed [14:0] best_wxy   = pick_y ? term_y : best_wx;
-    wire               pick_z     = term_z > best_wxy;
-    wire signed [14:0] term_large = pick_z ? term_z : best_wxy;
+    // Largest term, the first on a tie. The six compares run side by side,
+    // since a chain of compare and select missed the 10 ns period.
+    wire               x_over_w   = term_x > term_w;
+    wire               y_over_w   = term_y > term_w;
+    wire               y_over_x   = term_y > term_x;
+    wire               z_over_w   = term_z > term_w;
+    wire               z_over_x   = term_z > term_x;
+    wire               z_over_y   = term_z > term_y;
+    wire               pick_z     = z_over_w & z_over_x & z_over_y;
+    wire               pick_y     = y_over_w & y_over_x;
+    wire               pick_x     = x_over_w;
+    wire signed [14:0] term_large = pick_z ? term_z : pick_y ? term_y : pick_x ? term_x : term_w;
     wire [1:0]         largest    = pick_z ? 2'd3 : pick_y ? 2'd2 : pick_x ? 2'd1 : 2'd0;
 
     // Off-diagonal sums and differences
