@@ -71,3 +71,21 @@ scan-shift:
 	    > $(CHECKS_OUT)/scan-shift.log 2>&1; \
 	grep -E '^(chain|SCAN|ERROR)' $(CHECKS_OUT)/scan-shift.log; \
 	grep -qx 'SCAN PASS' $(CHECKS_OUT)/scan-shift.log
+
+# Worst setup slack and failing endpoints by unit at the slow corner, for
+# any saved STAGE of either level (place by default)
+.PHONY: unit-slack-lane unit-slack-top
+STAGE ?= place
+
+define unit_slack_run
+	@$(FLOW_ENV) FLOW_DESIGN=$(1) FLOW_BUILD=$(2) FLOW_CORNER=slow FLOW_STAGE=$(STAGE) \
+	    UNIT_SLACK_OUT=$(2)/reports/$(STAGE).endpoints.txt $(PNR_RUN) scripts/unit_slack.tcl \
+	    > $(2)/logs/unit_slack_$(STAGE).log 2>&1 || { tail -n 5 $(2)/logs/unit_slack_$(STAGE).log; exit 1; }
+	@$(PYTHON) scripts/unit_slack.py $(2)/reports/$(STAGE).endpoints.txt | tee $(2)/reports/$(STAGE).units.txt
+endef
+
+unit-slack-lane:
+	$(call unit_slack_run,pcr_lane,$(LANE_DIR))
+
+unit-slack-top:
+	$(call unit_slack_run,pcr_top,$(TOP_DIR))

@@ -64,11 +64,18 @@ foreach name {setup_into_lanes setup_out_of_lanes hold_into_lanes} {
 # Lane port budgets
 # ----------------------------------------------------------------------------
 
-# The lane was closed with 8.0 ns of input and output delay against the mean
+# The lane is closed with its SDC's input and output delay against the mean
 # clock arrival at its own registers. Each instance must see its inputs no
-# later than that and deliver its outputs within the 4.0 ns left.
-set budget_ns   [expr {[info exists ::env(FLAT_BUDGET_NS)] ? $::env(FLAT_BUDGET_NS) : 8.0}]
-set period_ns   12.0
+# later than that and deliver its outputs within the rest of the period.
+set lane_sdc [open constraints/pcr_lane.func.sdc]
+set lane_sdc_text [read $lane_sdc]
+close $lane_sdc
+if {![regexp {create_clock -name clk -period ([0-9.]+)} $lane_sdc_text -> period_ns]
+    || ![regexp {set_input_delay \{\*\}\$core_edge -max ([0-9.]+) \$lane_inputs} $lane_sdc_text -> sdc_budget_ns]} {
+    error "flat_timing: no period or lane input budget in constraints/pcr_lane.func.sdc"
+}
+set budget_ns [expr {[info exists ::env(FLAT_BUDGET_NS)] ? $::env(FLAT_BUDGET_NS) : $sdc_budget_ns}]
+puts "flat_timing: lane budget $budget_ns ns of a $period_ns ns period"
 # Mean clock arrival at the registers of one lane instance
 proc mean_clock_arrival_of {prefix} {
     set total 0.0

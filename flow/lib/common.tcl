@@ -139,19 +139,41 @@ proc pin_list_outline {list_file} {
     list $width $height
 }
 
+# Pins are drawn as fixed shapes on the die edge. The list gives centres to
+# a nanometre, so an odd size is put back flush with its edge.
 proc place_pins_from_list {list_file} {
     set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [$tech getDbUnitsPerMicron]
+    set die [$block getDieArea]
     set handle [open $list_file]
     set placed [dict create]
     while {[gets $handle line] >= 0} {
         if {$line eq "" || [string index $line 0] eq "#" || [string match "pin,*" $line]} continue
         set fields [split $line ,]
         if {[llength $fields] != 10} { close $handle; error "pin list $list_file: bad line '$line'" }
-        lassign $fields name direction use layer edge order x y width height
+        lassign $fields name direction use layer_name edge order x y width height
         if {$use ni {SIGNAL CLOCK}} continue
-        if {[$block findBTerm $name] eq "NULL"} { close $handle; error "pin list $list_file: no port $name" }
+        set bterm [$block findBTerm $name]
+        set layer [$tech findLayer $layer_name]
+        if {$bterm eq "NULL" || $layer eq "NULL"} { close $handle; error "pin list $list_file: no port $name or layer $layer_name" }
         if {[dict exists $placed $name]} { close $handle; error "pin list $list_file: $name has two shapes" }
-        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        set half_width  [expr {round($width * $dbu) / 2.0}]
+        set half_height [expr {round($height * $dbu) / 2.0}]
+        set x_low  [expr {int(round($x * $dbu - $half_width))}]
+        set x_high [expr {$x_low + int(round($width * $dbu))}]
+        set y_low  [expr {int(round($y * $dbu - $half_height))}]
+        set y_high [expr {$y_low + int(round($height * $dbu))}]
+        switch -- $edge {
+            south { set y_low 0; set y_high [expr {int(round($height * $dbu))}] }
+            north { set y_high [$die yMax]; set y_low [expr {$y_high - int(round($height * $dbu))}] }
+            west  { set x_low 0; set x_high [expr {int(round($width * $dbu))}] }
+            east  { set x_high [$die xMax]; set x_low [expr {$x_high - int(round($width * $dbu))}] }
+            default { close $handle; error "pin list $list_file: $name is on no edge ($edge)" }
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer $x_low $y_low $x_high $y_high
+        $bpin setPlacementStatus FIRM
         dict set placed $name 1
     }
     close $handle

@@ -59,10 +59,13 @@ set ::slew_margin    20
 # 1 to 24 gcell edges over capacity in three placements, so the lane takes
 # the lighter set of 0.45, 0.35 and 0.10, which routed all three clean. The
 # match register on the gated clock left one gcell one track over in both
-# directions, so met3 and met4, which carry no cell pins, keep 0.05.
+# directions, so met3 and met4, which carry no cell pins, keep 0.05. In
+# release 1.3's outline the 10 ns lane fills 60% of the core after repair,
+# and met2 at 0.35 left one vertical edge one track over in the middle of
+# the datapath; at 0.30 it routed with no violation.
 set ::layer_adjustments {
     met1 0.45
-    met2 0.35
+    met2 0.30
     met3 0.05
     met4 0.05
 }

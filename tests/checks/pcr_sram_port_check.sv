@@ -10,7 +10,7 @@ module pcr_sram_port_check #(
     input wire csb
 );
 
-    real period_ns = 12.0;
+    real period_ns = 10.0;
     real last_edge = -1.0e9;
     bit  last_selected = 1'b0;
     bit  started = 1'b0;

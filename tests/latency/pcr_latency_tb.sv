@@ -245,7 +245,7 @@ module pcr_latency_tb;
         logic [31:0] results;
 
         if (!$value$plusargs("period_ns=%f", clk_period_ns))
-            clk_period_ns = 12.0;
+            clk_period_ns = 10.0;
         void'($value$plusargs("match_read_limit=%d", MATCH_READ_LIMIT));
         void'($value$plusargs("reload_limit=%d", RELOAD_LIMIT));
         for (int address = 0; address < 512; address++)
