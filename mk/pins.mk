@@ -70,3 +70,34 @@ endef
 pin-check-bad: $(PIN_CHECK_TOP_LEF) $(PIN_CHECK_LANE_LEF) $(PINS_TOP_LIST) $(PINS_LANE_LIST) scripts/pin_check.py
 	$(call pin_check_bad,pcr_top,$(PIN_CHECK_TOP_LEF),$(PIN_BAD_TOP),$(PINS_TOP_LIST))
 	$(call pin_check_bad,pcr_lane,$(PIN_CHECK_LANE_LEF),$(PIN_BAD_LANE),$(PINS_LANE_LIST))
+
+# ----------------------------------------------------------------------------
+# Macro places
+# ----------------------------------------------------------------------------
+
+# The SRAMs and lanes of the grade's top stand where release 1.3 has them.
+# macro-check-bad moves one lane by one site in a copy of the DEF and passes
+# only if the check fails on it alone.
+MACROS_TOP_LIST := doc/generated/macros_pcr_top_release_1.3.csv
+MACRO_CHECK_DEF ?= $(TOP_DIR)/final.def
+
+.PHONY: macro-list-release macro-check macro-check-bad
+
+macro-list-release: scripts/macro_list.py
+	$(PYTHON) scripts/macro_list.py --source "build/eco2/final.def of release 1.3 at $(PINS_RELEASE)" \
+	    $(PINS_RELEASE_BUILD)/eco2/final.def $(MACROS_TOP_LIST)
+
+macro-check: $(MACRO_CHECK_DEF) scripts/macro_list.py
+	$(PYTHON) scripts/macro_list.py --check $(MACROS_TOP_LIST) $(MACRO_CHECK_DEF)
+
+macro-check-bad: $(MACRO_CHECK_DEF) scripts/macro_list.py
+	@mkdir -p $(PINS_OUT)
+	@sed -E '/^ *- u_lane1 pcr_lane/ s/\( ([0-9]+) ([0-9]+) \)/( \1 \2 ) ;MOVED/' $(MACRO_CHECK_DEF) | \
+	    awk '/;MOVED/ { match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3) + 460; \
+	        sub(/\( [0-9]+ /, "( " x " "); sub(/ ;MOVED/, "") } { print }' > $(PINS_OUT)/pcr_top.moved.def
+	@status=0; $(PYTHON) scripts/macro_list.py --check $(MACROS_TOP_LIST) $(PINS_OUT)/pcr_top.moved.def \
+	    > $(PINS_OUT)/macro_check_bad.txt || status=$$?; cat $(PINS_OUT)/macro_check_bad.txt; \
+	if [ $$status -eq 1 ] && [ $$(grep -c '^FAIL' $(PINS_OUT)/macro_check_bad.txt) -eq 1 ] && \
+	    grep -q '^FAIL  u_lane1 ' $(PINS_OUT)/macro_check_bad.txt; then \
+	    echo "macro-check-bad: the top with u_lane1 moved fails on that macro alone"; \
+	else echo "macro-check-bad: FAIL, the check did not fail on the moved lane alone"; exit 1; fi
