@@ -36,15 +36,16 @@ CI_STEPS ?= test signoff-function-top signoff-function-lane place-top check-floo
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
 
-# Every level from its sources to GDS, then the sign-off command on each
-# level, lane first, and the project's own checks: both final netlists proved
-# equal to the RTL, with the check seen to fail on a changed lane, the
-# regression with the latency bench, the four-state reset run on the placed
-# netlist, floorplan and scan targets of both levels, clock arrivals at the
+# Both levels of the grade from their sources to GDS, then the sign-off
+# command on each level, lane first, and the project's own checks: both
+# final netlists proved equal to the RTL and the check seen to fail on a
+# changed gate of each, the top's synthesized netlist proved equal to release
+# 1.3's RTL, the regression with the latency bench, the four-state reset run
+# on the placed netlist, floorplan and scan targets, clock arrivals at the
 # macros and lanes, flat timing of the top with its lanes at both corners,
-# the scan shift through every chain, the matcher input paths, and the
-# hand-off views gathered and read back. The run first checks that the disk
-# has room for it.
+# the scan shift through every chain, the matcher input paths, the pins,
+# outline and macro places against release 1.3, and the hand-off views
+# gathered and read back. The run first checks that the disk has room.
 .PHONY: signoff signoff-lane signoff-top
 signoff-lane: gds-lane views-lane
 	$(SIGNOFF) run signoff/pcr_lane_100mhz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pcr_lane_100mhz
@@ -68,5 +69,6 @@ disk-space:
 	done
 
 signoff: disk-space
-	scripts/run_steps.sh signoff-lane signoff-top equiv-lane equiv-top equiv-fault-lane test xprop-netlist \
-	    check-floorplan clock-check-top flat-timing scan-shift matcher-paths handoff-check
+	scripts/run_steps.sh signoff-lane signoff-top equiv-lane equiv-top equiv-fault-lane equiv-fault-top equiv-fold \
+	    test xprop-netlist check-floorplan clock-check-top flat-timing scan-shift matcher-paths pin-check pin-check-bad \
+	    macro-check macro-check-bad handoff-check

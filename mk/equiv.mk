@@ -5,7 +5,7 @@
 EQUIV_ENV        = FLOW_THREADS=$(FLOW_THREADS)
 EQUIV_MACRO_LIBS = $(foreach name,$(SRAM_NAMES),--macro-lib $(SRAM_LIB_DIR)/$(name)_TT_1p8V_25C.lib)
 
-.PHONY: equiv equiv-place-lane equiv-lane equiv-top equiv-fault-lane
+.PHONY: equiv equiv-place-lane equiv-lane equiv-top equiv-fault-lane equiv-fault-top
 
 equiv: equiv-lane equiv-top
 
@@ -44,3 +44,12 @@ equiv-fault-lane: $(BUILD)/pcr_lane/final.odb
 	    $(LANE_DIR)/equiv-fault $(LANE_RTL) || status=$$?; \
 	if [ $$status -eq 1 ]; then echo "equiv-fault-lane: the changed gate was found"; \
 	else echo "equiv-fault-lane: FAIL, the check gave $$status on a changed netlist"; exit 1; fi
+
+# The same on the top's final netlist, with the lanes and SRAMs at their pins
+equiv-fault-top: $(BUILD)/pcr_top/final.odb
+	$(PYTHON) scripts/netlist_fault.py $(TOP_DIR)/final.v $(TOP_DIR)/final.fault.v
+	status=0; $(EQUIV_ENV) $(EQUIV_RUN) --box pcr_lane $(EQUIV_MACRO_LIBS) pcr_top $(TOP_DIR)/final.fault.v \
+	    $(TOP_DIR)/synth/stages $(TOP_DIR)/equiv-fault $(TOP_RTL) || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "equiv-fault-top: the changed gate was found"; \
+	else echo "equiv-fault-top: FAIL, the check gave $$status on a changed netlist"; exit 1; fi
+

@@ -31,8 +31,8 @@ activity: $(POWER_PROBE)
 # BREAKDOWN_ARGS adds options of the script, such as --banks 40.
 power-breakdown: scripts/power_breakdown.py
 	@mkdir -p $(POWER_OUT)
-	@$(PYTHON) scripts/power_breakdown.py --power $(POWER_SIGNOFF)/pcr_top --lane-power $(POWER_SIGNOFF)/pcr_lane \
-	    --liberty $(CELL_LIB_TT) $(addprefix --liberty ,$(wildcard $(POWER_SIGNOFF)/pcr_top/power/macro*.lib)) \
+	@$(PYTHON) scripts/power_breakdown.py --power $(POWER_SIGNOFF)/pcr_top_100mhz --lane-power $(POWER_SIGNOFF)/pcr_lane_100mhz \
+	    --liberty $(CELL_LIB_TT) $(addprefix --liberty ,$(wildcard $(POWER_SIGNOFF)/pcr_top_100mhz/power/macro*.lib)) \
 	    --design design.json --limits signoff/pcr_top_100mhz.limits.toml $(BREAKDOWN_ARGS) \
 	    > $(POWER_OUT)/breakdown.txt; \
 	status=$$?; tail -n 1 $(POWER_OUT)/breakdown.txt; \

@@ -184,9 +184,13 @@ write("sdc", body, "build/handoff_timing/*.clocks")
 # ----------------------------------------------------------------------------
 
 
+# Sign-off level of each design in the grade that the layouts implement
+LEVEL = {"pcr_top": "pcr_top_100mhz", "pcr_lane": "pcr_lane_100mhz"}
+
+
 def signoff_config(design):
     """The configuration with its included files merged in, and the limits."""
-    with open(os.path.join("signoff", f"{design}.toml"), "rb") as handle:
+    with open(os.path.join("signoff", f"{LEVEL[design]}.toml"), "rb") as handle:
         config = tomllib.load(handle)
     includes = config["include"]
     if isinstance(includes, str):
@@ -201,14 +205,14 @@ def signoff_config(design):
             for key, value in part.items():
                 config.setdefault(key, value)
     if limits is None:
-        fail(f"signoff/{design}.toml includes no limits file")
+        fail(f"signoff/{LEVEL[design]}.toml includes no limits file")
     return config, limits
 
 
 top_config, top_limits = signoff_config("pcr_top")
 sources = top_config.get("power", {}).get("sources", {})
 if not sources:
-    fail("signoff/pcr_top.toml has no power.sources")
+    fail(f"signoff/{LEVEL['pcr_top']}.toml has no power.sources")
 
 rows = []
 for net in sorted(sources):
@@ -220,9 +224,9 @@ for net in sorted(sources):
     rows.append([net, len(points), ", ".join(layers), ", ".join(f"{x:.2f}" for x in xs),
                  f"{ys[0]:.2f} to {ys[-1]:.2f}", ", ".join(f"{p:.2f}" for p in pitches)])
 body = table(["Net", "Points", "Layer", "x (um)", "y (um)", "Strap pitch (um)"], rows)
-body += source_note("power.sources of signoff/pcr_top.toml, the points at which sign-off's IR "
+body += source_note(f"power.sources of signoff/{LEVEL['pcr_top']}.toml, the points at which sign-off's IR "
                     "analysis holds each supply ideal")
-write("supply", body, "signoff/pcr_top.toml")
+write("supply", body, f"signoff/{LEVEL['pcr_top']}.toml")
 
 rows = []
 total_share = 0.0
@@ -232,13 +236,13 @@ for design in ("pcr_top", "pcr_lane"):
     share = limits.get("limits", {}).get("ir_drop_pct")
     if share is None:
         fail(f"no ir_drop_pct in the limits of {design}")
-    report = json.loads(read(os.path.join(BUILD, "signoff", design, "report.json")))
+    report = json.loads(read(os.path.join(BUILD, "signoff", LEVEL[design], "report.json")))
     signed_def = report.get("inputs", {}).get(f"build/{design}/final.def")
     if signed_def != LAYOUT[design]:
-        fail(f"build/signoff/{design}/report.json was made on another layout of {design}")
+        fail(f"build/signoff/{LEVEL[design]}/report.json was made on another layout of {design}")
     check = report.get("checks", {}).get("ir")
     if not check or check.get("status") != "pass":
-        fail(f"build/signoff/{design}/report.json has no passing ir check")
+        fail(f"build/signoff/{LEVEL[design]}/report.json has no passing ir check")
     worst = 0.0
     for item in check["items"]:
         net = item["name"].split("/")[-1]
@@ -246,10 +250,10 @@ for design in ("pcr_top", "pcr_lane"):
         if not found:
             fail(f"unread IR item '{item['text']}' of {design}")
         percent, limit, millivolts, where, place = found.groups()
-        log = read(os.path.join(BUILD, "signoff", design, "ir", f"{net}.log"))
+        log = read(os.path.join(BUILD, "signoff", LEVEL[design], "ir", f"{net}.log"))
         average = re.search(r"Average IR drop\s*:\s*(\S+) V", log)
         if not average:
-            fail(f"no average drop in build/signoff/{design}/ir/{net}.log")
+            fail(f"no average drop in build/signoff/{LEVEL[design]}/ir/{net}.log")
         rows.append([f"``{design}``", net, f"{share:.1f}", f"{float(average.group(1)) * 1e3:.2f}",
                      f"{float(millivolts):.2f}", f"{float(percent):.3f}", f"``{where}`` ({place})"])
         worst = max(worst, float(percent))
@@ -257,9 +261,12 @@ for design in ("pcr_top", "pcr_lane"):
     total_drop += worst
 rows.append(["Top with one lane", "both", f"{total_share:.1f}", "", "", f"{total_drop:.3f}", "sum of the worst rails"])
 body = table(["Level", "Net", "Share (%)", "Average (mV)", "Worst (mV)", "Worst (%)", "Worst at"], rows)
-body += source_note(f"sign-off IR check (build/signoff/pcr_top and build/signoff/pcr_lane, ir/ and "
-                    f"report.json) on {layout_name('pcr_top')} and {layout_name('pcr_lane')}, "
-                    f"1.80 V supply, static, 6 mW for each SRAM macro")
+macro_mw = sorted(set(top_limits.get("power", {}).get("macro_mw", {}).values()))
+if len(macro_mw) != 1:
+    fail("the top's limits give no single SRAM power")
+body += source_note(f"sign-off IR check (build/signoff/{LEVEL['pcr_top']} and build/signoff/{LEVEL['pcr_lane']}, "
+                    f"ir/ and report.json) on {layout_name('pcr_top')} and {layout_name('pcr_lane')}, "
+                    f"1.80 V supply, static, {macro_mw[0]:g} mW for each SRAM macro")
 write("ir", body, "build/signoff/*/report.json and ir/*.log")
 
 # ----------------------------------------------------------------------------
