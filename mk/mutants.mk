@@ -26,6 +26,36 @@ mutant-proofs-eco1:
 	$(MUTANT_ENV) scripts/mutant_proofs.sh tests/mutants/eco1.txt $(MUTANT_BUILD)/eco1
 
 # ----------------------------------------------------------------------------
+# Mutant patches against the RTL
+# ----------------------------------------------------------------------------
+
+PATCHES_BAD := $(MUTANT_BUILD)/patches-bad
+
+.PHONY: mutant-patches mutant-patches-bad
+
+mutant-patches:
+	@scripts/mutant_patches.sh .
+
+# A line added at the top of the lane moves the lane's patches, and exactly
+# those must fail
+mutant-patches-bad:
+	@rm -rf $(PATCHES_BAD)
+	@mkdir -p $(PATCHES_BAD)
+	@cp -r rtl $(PATCHES_BAD)/rtl
+	@sed -i '1i // moved' $(PATCHES_BAD)/rtl/pcr_lane.v
+	@status=0; scripts/mutant_patches.sh $(PATCHES_BAD) > $(PATCHES_BAD)/check.txt 2>&1 || status=$$?; \
+	expected=$$(grep -l '^+++ b/rtl/pcr_lane.v' tests/mutants/*.patch | xargs -n 1 basename | sed 's/\.patch$$//' | sort); \
+	failed=$$(awk '$$1 == "FAIL" {print $$2}' $(PATCHES_BAD)/check.txt | sort); \
+	if [ $$status -eq 1 ] && [ -n "$$expected" ] && [ "$$failed" = "$$expected" ]; then \
+	    echo "pass  mutant-patches fails on the moved lane alone:" $$failed; \
+	else \
+	    echo "FAIL  mutant-patches-bad: the check gave $$status and failed on:" $$failed; \
+	    exit 1; \
+	fi
+
+TESTS += mutant-patches mutant-patches-bad
+
+# ----------------------------------------------------------------------------
 # Tests that catch survivors of the bound unit
 # ----------------------------------------------------------------------------
 
