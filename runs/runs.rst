@@ -401,3 +401,13 @@ the core. A dash means the stage does not give the figure.
      - --
      - --
      - records/fold-1.rst
+   * - mutants-grade-1
+     - both levels
+     - RTL mutants of the 100 MHz grade's draws, survivors proved, tested or open
+     - --
+     - --
+     - --
+     - --
+     - --
+     - top 28 of 30, 17 of 20 (26 and 17 by the top testbench); lane 30 of 30, 18 of 20 (29 and 16); lane 97, top 105 proved, top 108 caught by a unit test, lane 104, top 3, 9 and 106 open
+     - records/mutants-grade-1.rst
