@@ -342,13 +342,14 @@ Scan chain 2 and the register port are timed on ``reg_clk``, the other scan
 and test pins on ``clk``. In scan shift every port of the top has 10.0 ns and
 every port of the lane 12.0 ns of the 40.0 ns period.
 
-The matcher's capture registers are clocked 0.35 ns ahead of the rest of
+The matcher's capture registers are clocked 0.25 ns ahead of the rest of
 the tree. The inputs' minimum delay of 0.0 ns is timed against the mean
 arrival with the derates on both clock paths, which asked for hold delay
 that cost the setup side several times as much at ss. The advance stays
 inside the 0.5 ns by which a port register may stand from the mean, and
-leaves the matcher inputs about 2.8 ns inside the block (3.14 ns less the
-0.35 ns).
+leaves the matcher inputs about 2.9 ns inside the block (3.14 ns less the
+0.25 ns). Release 1.3 advanced them by 0.35 ns; on the 10 ns top's tree
+that put 26 of them up to 0.503 ns from the mean at ss.
 
 The lane budget leaves the top 6.5 ns to bring the broadcast and hypothesis
 buses from their repeater registers at the centre of the band to the farthest
@@ -457,10 +458,10 @@ subtree below each gate, so the leaves of these subtrees drive few sinks
 unless the band is compact and the leaves are allowed to be large. The band's
 logic is therefore placed at a target density of 0.50, in about half of the
 band, and each leaf drives up to 32 sinks within 100 um, built from 4x, 8x
-and 16x clock buffers. The skew bound of 0.25 ns, the 0.35 ns advance of the
-matcher's capture registers and the limit of 0.5 ns on port registers stay
-as before. The skew bound applies to the tree's own balancing. The matcher's
-capture registers are asked 0.35 ns early as a latency target, which the
+and 16x clock buffers. The skew bound of 0.25 ns, the advance of the
+matcher's capture registers (0.25 ns, section 6.2) and the limit of 0.5 ns
+on port registers apply. The skew bound applies to the tree's own balancing. The matcher's
+capture registers are asked 0.25 ns early as a latency target, which the
 tree meets within about 0.1 ns, so that they stay within the 0.5 ns
 allowed to port registers. The clock slew at a register pin must stay
 within the specification's 150 ps at tt, which sign-off's clock check
@@ -649,8 +650,8 @@ the match macros has 10.0 - 6.5 = 3.5 ns inside the block before the
 uncertainty, against 12.0 - 7.8 = 4.2 ns in release 1.3. Every matcher input
 goes straight into a flop beside the west pins and the macros are written a
 cycle later (section 4.1), so the 3.5 ns serves only the paths from pin to
-flop. The matcher's capture registers are clocked 0.35 ns early, which
-leaves those paths about 2.8 ns.
+flop. The matcher's capture registers are clocked 0.25 ns early, which
+leaves those paths about 2.9 ns.
 
 The lane budgets are derived again for 10 ns from release 1.3's flat timing at
 ss (run release-6). There the top brought the lane inputs to their pins 3.39

@@ -53,24 +53,26 @@ set ::scan_chains {
 set ::scan_band        20.0
 set ::sync_first_stage *stage1*
 
-# Placement. At 0.40 the band's logic packs into about half of the band,
-# which shortens the clock tree and the data wires that the workload
+# Placement. At 0.37 the band's logic packs into a little over half of the
+# band, which shortens the clock tree and the data wires that the workload
 # switches. Routability-driven placement keeps the packed band from
-# overflowing.
-set ::place_density     0.40
+# overflowing. Release 1.3 packed it at 0.40; the 10 ns netlist is about a
+# tenth larger, and at 0.40 its global route left one to three edges one
+# track over in the solver datapath, in each of three placements.
+set ::place_density     0.37
 set ::place_routability 1
 
 # The solver's multipliers and their operand buses are the densest logic of
 # the band, and the only place where the packed band left gcell edges over
-# capacity. Synthesized for 10 ns they are about a tenth larger, and one
-# site on each side still left two edges there one track over.
+# capacity.
 set ::padded_instances  u_solver.u_datapath.*
 set ::padded_sites      2
 
-# Clock tree. The matcher's capture registers are asked 0.35 ns ahead of
+# Clock tree. The matcher's capture registers are asked 0.25 ns ahead of
 # the tree, which keeps them within the 0.5 ns that port registers may stand
-# from the mean at ss.
-set ::matcher_clock_advance -0.35
+# from the mean at ss. At 0.35 ns the 10 ns top's tree put 26 of them up to
+# 0.503 ns ahead at sign-off.
+set ::matcher_clock_advance -0.25
 
 # Clock tree and repair, both corners in one session
 set ::repair_corners {slow fast}
