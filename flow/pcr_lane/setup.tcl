@@ -48,6 +48,12 @@ set ::spare_regions {
     control  {*}
 }
 
+# Spare islands serve every placed cell and pin, and every free site within
+# the gap of a cell, within the reach less the margin, as at the top.
+set ::spare_reach      150.0
+set ::spare_margin     25.0
+set ::spare_gap        100.0
+
 # Clock tree and repair, both corners in one session
 set ::repair_corners {slow fast}
 set ::setup_margin   0.05

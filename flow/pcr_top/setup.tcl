@@ -68,6 +68,18 @@ set ::place_routability 1
 set ::padded_instances  u_solver.u_datapath.*
 set ::padded_sites      2
 
+# Spare islands serve every placed cell and pin within the reach less the
+# margin, which leaves room for the island's own size, its legalization and
+# the clock and repair buffers that later stages add. On release 1.3's
+# layout a margin of 20 um left leaf clock buffers at the west edge up to
+# 6 um beyond the reach. Free sites within the gap of a placed cell are
+# served too, since the timing repair after the islands put buffers up to
+# 232 um from them in the empty north-east corner, and a gap of 60 um still
+# left one buffer of the clock tree stage 0.6 um beyond.
+set ::spare_reach       150.0
+set ::spare_margin      25.0
+set ::spare_gap         100.0
+
 # Clock tree. The matcher's capture registers are asked 0.25 ns ahead of
 # the tree, which keeps them within the 0.5 ns that port registers may stand
 # from the mean at ss. At 0.35 ns the 10 ns top's tree put 26 of them up to
