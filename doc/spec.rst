@@ -820,17 +820,31 @@ The spares serve the function of later ECOs and no logic of the present
 one. Their registers are plain reset flip-flops off the scan chains, so an
 ECO register that must be scanned is a new scan flip-flop.
 
-Their number is about 1% of a level's placed cells, spread over the units in proportion to their cells with at least one island each.
-The islands are created after the first global placement at the centroids of
-each unit's cells on a grid over the unit's region, and are legalized with
-the rest, so no island stands in an empty channel or on a macro. In release
-1.3 at the top, 1% of 56,370 placed cells gives 48 islands (624 usable cells)
-over 13 units, and in the lane 1% of 8,252 gives 7 islands (91 cells), counted
-when the islands are created. The
-median distance from an island to its nearest neighbour is about 140 um at
-both levels, so that a fix between two islands finds one within about
-100 um. The spares add 0.24 points to the top's utilization and 0.07 to the
-lane's. The islands of both levels are listed in the integration notes.
+In the 100 MHz grade the islands are placed by logic density, so that every
+logic cell has a spare of each type of the island mix within the 150 um
+reach of the ECO procedure (section 9.3). They are planned on the legalized
+placement: every placed cell, every signal pin of the level and of its
+macros, and every free site within 100 um of a placed cell must lie within
+125 um of an island, which leaves 25 um for the island's own size, its
+legalization and the clock and repair buffers of later stages. Sites are
+taken from a diamond lattice first and a greedy cover for the rest, and an
+island that others make redundant is dropped. An island may stand in a
+channel that a soft blockage keeps clear, but not within 60 um of the open
+band, where it crowds the channel's mouth. Each island keeps the mix, the
+tie and the naming above, and takes the unit that holds most of the cells
+that it serves.
+
+The reach is measured over every logic cell of a layout by ``make
+spare-reach`` (Manhattan distance between cell centres, spares, ties,
+fillers, taps, diodes and decaps excluded), which fails on any cell beyond
+150 um. The islands' count follows from the reach, not from a share of the
+cells: the plan gives about 165 islands at the top and 10 in each lane, so
+the spares are about 3% of the placed cells, where release 1.3 had 1% (48
+islands at the top, 7 in the lane). On release 1.3's layout the 1% share
+left logic cells up to 852 um from a spare at the top and 175 um in the
+lane. A reach of 250 um would have kept the share near 1.3% (about 63
+islands at the top). The islands of both levels are listed in the
+integration notes, and run spares-2 gives the measured figures.
 
 ECO procedure
 -------------

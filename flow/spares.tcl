@@ -90,7 +90,9 @@ proc nearest {points x y} {
 # An island may stand on any 10 um bin whose middle lies on a row, off every
 # macro and hard blockage. Soft blockages, which keep channels clear for the
 # wires of macro pins, are open to it, since the buffers that repair puts on
-# those wires there must be served too.
+# those wires there must be served too, but not within the clearance of an
+# open bin: an island at a channel's mouth left four gcell edges one track
+# over there on the 10 ns top.
 set bin [ord::microns_to_dbu 10.0]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -103,8 +105,9 @@ set blocked {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend blocked [$inst getBBox] }
 }
+set soft {}
 foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} { lappend blocked [$blockage getBBox] }
+    if {![$blockage isSoft]} { lappend blocked [$blockage getBBox] } else { lappend soft [$blockage getBBox] }
 }
 
 array set site_at {}
@@ -123,8 +126,25 @@ for {set column 0} {$column * $bin < [$die xMax]} {incr column} {
         foreach box $blocked {
             if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { set free 0 }
         }
-        if {$free} { set site_at($column,$row) [list [expr {$x + $y}] [expr {$x - $y}]] }
+        if {$free} {
+            set site_at($column,$row) [list [expr {$x + $y}] [expr {$x - $y}]]
+            foreach box $soft {
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { set in_channel($column,$row) 1 }
+            }
+        }
     }
+}
+set clearance [expr {int(ceil($::spare_channel_clearance / 10.0))}]
+foreach key [array names in_channel] {
+    lassign [split $key ,] column row
+    set near_open 0
+    for {set i [expr {-$clearance}]} {$i <= $clearance && !$near_open} {incr i} {
+        for {set j [expr {-$clearance}]} {$j <= $clearance} {incr j} {
+            set other [expr {$column + $i}],[expr {$row + $j}]
+            if {[info exists site_at($other)] && ![info exists in_channel($other)]} { set near_open 1; break }
+        }
+    }
+    if {$near_open} { unset site_at($key) }
 }
 set sites [lmap {key site} [array get site_at] { set site }]
 

@@ -71,4 +71,4 @@ disk-space:
 signoff: disk-space
 	scripts/run_steps.sh signoff-lane signoff-top equiv-lane equiv-top equiv-fault-lane equiv-fault-top equiv-fold \
 	    test xprop-netlist check-floorplan clock-check-top flat-timing scan-shift matcher-paths pin-check pin-check-bad \
-	    macro-check macro-check-bad handoff-check
+	    macro-check macro-check-bad spare-reach spare-reach-bad handoff-check

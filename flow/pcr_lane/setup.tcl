@@ -53,6 +53,7 @@ set ::spare_regions {
 set ::spare_reach      150.0
 set ::spare_margin     25.0
 set ::spare_gap        100.0
+set ::spare_channel_clearance 60.0
 
 # Clock tree and repair, both corners in one session
 set ::repair_corners {slow fast}

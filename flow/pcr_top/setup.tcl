@@ -79,6 +79,7 @@ set ::padded_sites      2
 set ::spare_reach       150.0
 set ::spare_margin      25.0
 set ::spare_gap         100.0
+set ::spare_channel_clearance 60.0
 
 # Clock tree. The matcher's capture registers are asked 0.25 ns ahead of
 # the tree, which keeps them within the 0.5 ns that port registers may stand
