@@ -496,3 +496,262 @@ was changed for E1 after the review, a change that was not reviewed again.
        the interface. The integration notes still give nine nets and one
        used spare.
      - Text
+
+100 MHz speed grade
+===================
+
+The specification of the 100 MHz speed grade, release 1.4, was reviewed in
+the same way. The review read the requirements, the Specification's
+sections on the floorplan and budgets, clocks, resets and modes, speed
+grades, spare cells, the ECO procedure and release 1.4, the Interface
+Description where those sections refer to it, the constraints of both
+levels in both modes, the grade's sign-off limits and configurations, the
+record of run fold-1, the make rules of the fold's proof, and the subjects
+and file lists of the grade's commits. No RTL, layout, flow script or other
+run result was read. The cases worked were every port budget at 10 ns at
+both levels and in both modes, the lane budgets against the top's side of
+each path and flat timing, what run fold-1 proves, the spare plan's reach,
+count and check, scan shift against the faster core clock, and the SRAM
+capture, clock-gate enables, the matcher's clock advance, power, IR drop and
+``ID``. The matcher, pose, register-port and scan-shift budgets, the bound on
+the crossings and the reset bound agree with the specification's limits and
+the tables, each on the right clock and from the mean clock arrival at the
+registers, and hold in shift at ff is among the sign-off checks. The
+findings are given in the following table. None of them is fixed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Sections 8 and 9.6 say that the grade's RTL is release 1.3's with both
+       ECO patches folded in, and cite run fold-1 as the proof of its
+       function. Run fold-1 found the two RTL texts equal by ``diff -r`` and
+       proved a netlist synthesized from them with release 1.3's script and
+       12 ns constraints, "before any change for speed". The pose output has
+       since been changed for speed (the largest quaternion term found by
+       six side-by-side compares, commit 9a5efd5), so the RTL is no longer
+       release 1.3's text and run fold-1 says nothing about the grade's
+       netlist. The record names no commit for the netlist proved, does not
+       say what the 2,180 compare points are, and does not name the 5 of the
+       RTL's 7,806 registers that have no counterpart among the netlist's
+       7,801.
+     - Serious
+     - Say that the grade's RTL is release 1.3's with both patches and the
+       pose output's change. Rest the function on ``make equiv-fold`` run on
+       the grade's own top netlist against the twice-patched RTL of release
+       1.3 (commit 910b4c3), record that run with its commit and counts, and
+       list it among the checks of section 8.7. The record gives the classes
+       of compare points (157 outputs, the SRAMs' 462 input pins, the boxed
+       lanes' pins, the rest) and names the unmatched registers.
+     - ``make equiv-fold`` on the grade's netlist in ``make signoff``, with
+       no run recorded, so open
+   * - G2
+     - Section 8.1 gives release 1.3's function "at every port and
+       register". The proof holds ``scan_en`` and ``test_mode`` at 0 and
+       proves 157 outputs, which are the Interface Description's 164 less
+       ``scan_out[6:0]``, on a netlist before scan insertion. The grade's
+       chains are stitched anew on a new placement, and nothing holds their
+       lengths and order, what ``scan_out`` shifts out or release 1.3's test
+       patterns to release 1.3's. The reset bypass of ``test_mode`` and the gates'
+       scan enable lie outside the proof.
+     - Moderate
+     - Give the claim for functional mode, with ``scan_en`` and
+       ``test_mode`` low. Give the grade's length of each chain in the
+       Interface Description's scan chains section, and say that release
+       1.3's test patterns do not apply.
+     - The scan shift simulation through every chain, for the shift itself.
+       Test patterns open
+   * - G3
+     - In func the top times ``scan_in`` and ``scan_out`` of chains 3 to 6 at
+       5.0 ns at its pins, and the lane times its scan and test pins at
+       5.0 ns at its own pins, from the same mean clock arrival. The top's
+       repeaters between its south pins and the lanes' south edges then have
+       0.0 ns. A lane that uses its 10.0 - 5.0 - 0.36 = 4.64 ns from its last
+       flop to ``scan_out`` leaves nothing for the top, whose pin needs the
+       bit by the same 4.64 ns, yet section 6.2 gives "4.64 ns, at both
+       levels". In shift, 10.0 ns at the top's pins against 12.0 ns at the
+       lane's leaves the top 2.0 ns from a pin to a lane pin, for chains 3 to
+       6 and, with ``test_mode`` high, for ``rst_n`` to all four lanes. That
+       is consistent but stated nowhere.
+     - Moderate
+     - Give the lane's scan and test pins in func the top's 5.0 ns plus the
+       top's share of the path (for example 6.0 ns at the lane, which leaves
+       the top 1.0 ns), and state the top's 2.0 ns in shift in section 8.3.
+     - Open. Neither level's sign-off sees the sum, and ``make flat-timing``
+       does not hold these pins (G5)
+   * - G4
+     - Both levels hold ``scan_en`` and ``test_mode`` by
+       ``set_case_analysis`` in both modes (0 in func, 1 in shift), so their
+       5.0 ns budget in func and the 10.0 and 12.0 ns budgets in shift time
+       no path. The scan-enable tree to every scan flop and every clock gate,
+       and the reset bypass of ``test_mode``, are timed in no mode, and no
+       capture mode is constrained. Sections 6.2 and 8.3 still give these
+       pins 4.64 ns inside the block.
+     - Moderate
+     - State in section 7.5 how long ``scan_en`` and ``test_mode`` must be
+       settled before the first capture edge and the first shift edge (for
+       example one 40 ns cycle), and time them, in shift without case
+       analysis on ``scan_en`` or by a maximum delay from the pins to the
+       scan-enable and gate pins. Drop the 4.64 ns for these two pins.
+     - Open
+   * - G5
+     - Section 8.3 has flat timing hold each lane output to at most 3.5 ns
+       (10.0 - 6.5) after the mean clock arrival at the instance's
+       registers, but the lane's output delay of 6.5 ns leaves the lane
+       10.0 - 6.5 - 0.36 = 3.14 ns. The inputs charge the 0.36 ns uncertainty
+       to the lane and the outputs charge it to the top, so an output at
+       3.3 ns under the top's real load passes flat timing and breaks the
+       lane's budget. The section gives the top's side of the input buses
+       from release 1.3 (3.39 to 4.08 ns of 6.5 ns) but not the top's side of
+       the results. It gives no flat rule for the lane's scan and test pins
+       in func, for any lane port in shift (12.0 ns in, 27.64 ns out) or for
+       hold (minimum delay 0.0 ns at ff).
+     - Moderate
+     - Hold the outputs to 3.14 ns, or say that the top's side of the
+       results has 6.14 ns and derive it from release 1.3's flat timing.
+       Give the flat rules for the scan and test pins, for shift and for
+       hold at every instance in sections 8.3 and 8.7.
+     - ``make flat-timing``, once its rules follow the text
+   * - G6
+     - Section 9.2 places a spare of each type "within the 150 um reach of
+       the ECO procedure", and ``make spare-reach`` measures it from each
+       logic cell's centre to a spare's centre. Section 9.3 gives two other
+       reaches, centre to centre from the new gate's place in step 3, and
+       from the spare's origin to every pin that it joins, drivers
+       included, on the metal-only path. The check does not bound the
+       second. A new gate joins a driver and its loads, and ECO 2's pins lay
+       more than 300 um apart, so its spares stood 416, 195 and 179 um from
+       pins that they joined. The plan also covers the signal pins of the
+       level and of its macros, which the check leaves out.
+     - Moderate
+     - Define one reach in section 9.3 and measure the same in the check,
+       or restate section 9.2 as what the check measures (a spare of each
+       type within 150 um, centre to centre, of every logic cell) and say
+       that the metal-only reach to every joined pin is judged for each ECO.
+       Measure the pins of the level and of the macros as well.
+     - ``make spare-reach`` after the change, and the metal-only reach in
+       each ECO's record
+   * - G7
+     - The islands are planned at 125 um on the legalized placement, and the
+       25 um that is left must take the island's own spread, legalization and
+       every cell that the clock tree and repair add later, including
+       buffers on sites more than 100 um from any cell placed at planning.
+       The 150 um is therefore met only as measured on the final layout, not
+       by construction. The text gives the plan's 165 and 10 islands (205 islands
+       of 14 cells, 2,870 cells, about 3% of 100,000) but not the figures of
+       run spares-2, and does not say what follows when the check fails.
+     - Minor
+     - Quote run spares-2's island counts, share and worst reach at each
+       level. State that a failure adds or moves islands on the routed
+       layout, or stands as a listed miss with its figure.
+     - ``make spare-reach``, run spares-2
+   * - G8
+     - The 3.2 ns at the SRAM capture register (section 8.2) rests on the
+       macro's typical view, 0.53 ns from the falling edge to read data with
+       a 10% derate at ss, and is not marked as an estimate. At twice the
+       typical read time (1.06 ns) the wire has (5.00 - 1.06 - 0.65 - 0.36) /
+       1.05 = 2.79 ns. The macros' minimum period and pulse widths against a
+       10 ns period with 5 ns high, after the clock gate, are not given.
+     - Moderate
+     - Mark the SRAM figures as estimates on a typical-only view, give the
+       read time at which the capture fails, and give the view's minimum
+       period and pulse widths against 10 ns and the gated clock's high time
+       at ss.
+     - Sign-off timing on the typical view with its 10% derate. The read
+       time at ss is open
+   * - G9
+     - Section 5.3 gives the SRAM port gates' enables "about 7 ns to spare
+       at ss". The figure is release 1.3's 9 ns less the 2.0 ns by which
+       the period shortens, and names no run of the grade. The gate's clock
+       leads the registers' by about 0.5 ns (section 6.2), which the enable
+       also loses, and the grade's new placement and tree change both.
+     - Minor
+     - Give the grade's worst clock-gating slack of each gate group from a
+       named run.
+     - Sign-off timing, clock-gating checks
+   * - G10
+     - Section 7.3 says that the tree meets the 0.25 ns advance of the
+       matcher's capture registers within about 0.1 ns, but section 6.2
+       reports that a 0.35 ns advance put 26 of them up to 0.503 ns from the
+       mean on the same tree, 0.153 ns beyond the target. The same
+       overshoot at 0.25 ns gives about 0.40 ns, inside the 0.5 ns limit,
+       and leaves the matcher inputs 3.14 - 0.40 = 2.74 ns, not about
+       2.9 ns, while the table of section 6.2 still gives 3.14 ns. No run is
+       named for either figure. The advance also takes the same time from
+       the hold margin of the paths that these registers launch, their scan
+       links included.
+     - Minor
+     - Quote the measured spread of the advanced registers from a named
+       run, give the inputs' time after the advance in the table, and note
+       the hold cost.
+     - Sign-off port-register check, ``make matcher-paths``
+   * - G11
+     - Scan chain 2 is timed on ``reg_clk`` at 5.0 ns of 20.0 ns, which is
+       25% and leaves 20.0 - 5.0 - 0.36 = 14.64 ns, where its row of section
+       8.3 gives 50% and 4.64 ns. Release 1.3 gave it 6.0 ns, and
+       ``reg_clk`` has not changed, while the register port on the same
+       clock keeps 10.0 ns. The parent loses 1.0 ns on chain 2 with no change
+       of its clock.
+     - Minor
+     - Give chain 2 its own row, with the reason (the specification's
+       limits give one 5.0 ns figure for every scan pin).
+     - Sign-off port budgets
+   * - G12
+     - Section 8.4 runs the lane's locked unit testbench at 12 ns, and the
+       lane's sign-off configuration gives its two extra benches no period,
+       where the top's bench is given 10.0 ns. The lane's netlist runs then
+       stand at the old period, and the text does not say whether they carry
+       timing.
+     - Minor
+     - State that the netlist runs are without timing, so the period does
+       not matter, or run the lane's benches at 10.0 ns as well.
+     - Sign-off bench of the lane
+   * - G13
+     - Both grades read ``ID`` 0x50435203 (sections 9.1 and 9.6), so
+       software cannot tell an 83.33 MHz block from a 100 MHz one, and the
+       next ECO of either grade would take revision 0x04, which gives two
+       different layouts one ``ID``.
+     - Minor
+     - Give the rule for later revisions of each grade (for example the
+       100 MHz grade's ECOs from 0x10), and say in the integration notes
+       that the grade is known only from the parent's configuration.
+     - Open, text
+   * - G14
+     - Section 8.5 scales release 1.3's 132.6 mW to about 159 mW, but the
+       grade has about 165 islands at the top where release 1.3 had 48. The
+       spares' 0.5 mW at the top (run spares-1) grows to about
+       0.5 x 165 / 48 x 1.2 = 2.1 mW, 1.5 mW more than the scaled figure.
+       No release 1.3 figure of IR drop is given, and the static drop grows
+       with the current by about 1.2, so a rail that stood above 1.67% at the
+       top or 0.83% in a lane in release 1.3 fails the grade.
+     - Minor
+     - Add the spares to the estimate, and give release 1.3's worst static
+       drop per rail at each level with its scaled value, marked as
+       estimates.
+     - Sign-off power and IR drop
+   * - G15
+     - The specification's limits for the top give every ``reg_*`` port
+       10.0 ns in func, which takes in ``reg_rst_n``, while the functional
+       constraints give it no input delay and bound it by
+       ``set_max_delay 10.0`` from the pin, and ``rst_n`` matches no
+       functional budget. Section 8.3 has no row for the resets.
+     - Minor
+     - Give the resets a row in section 8.3 (a maximum delay of 10.0 ns
+       from the pin in func, an input delay of 10.0 ns in shift) and say that
+       the register-port budget does not apply to ``reg_rst_n``.
+     - Sign-off port budgets, which show whether ``reg_rst_n`` is counted
+   * - G16
+     - Section 7.3 places the band's logic at a target density of 0.50,
+       where the placement change that came with the 0.25 ns advance
+       (commit a1033d6) gives 0.37. Section 8.3 scales each budget at the
+       83.33 MHz grade's share, but the lane's row moves from 67% to 65%.
+     - Minor
+     - Correct the density, and say that the lane's budget is derived
+       again and not scaled.
+     - Text
