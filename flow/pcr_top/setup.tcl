@@ -96,10 +96,14 @@ set ::slew_margin    20
 # Global and detailed routing. The lane's reserves of 0.45 and 0.35 on met1
 # and met2 hold space for pin access at 53% utilization. The band's cells
 # stand at about 40%, so the top keeps about a third of that. met3 to met5
-# carry no cell pins and keep only a small reserve for vias.
+# carry no cell pins and keep only a small reserve for vias. With the
+# grade's spare islands, met2 at 0.10 left one to four vertical edges one
+# track over that reserve, each with free tracks, at the mouths of the match
+# channels, above the lane strip and in the solver datapath, so met2 keeps
+# 0.05 like the layers above.
 set ::layer_adjustments {
     met1 0.15
-    met2 0.10
+    met2 0.05
     met3 0.05
     met4 0.05
     met5 0.05
