@@ -100,9 +100,11 @@ set ::slew_margin    20
 # grade's spare islands, met2 at 0.10 left one to four vertical edges one
 # track over that reserve, each with free tracks, at the mouths of the match
 # channels, above the lane strip and in the solver datapath, so met2 keeps
-# 0.05 like the layers above.
+# 0.05 like the layers above. A horizontal edge in the solver datapath then
+# stayed one track over met1's 0.15 after repair, and at 0.10 the route was
+# clean; three sites of padding there in place of two left eight edges over.
 set ::layer_adjustments {
-    met1 0.15
+    met1 0.10
     met2 0.05
     met3 0.05
     met4 0.05
