@@ -144,6 +144,12 @@ Chain       Clock       Contents
 3 to 6      clk         Lane 0 to lane 3, through the lane's own chain
 ==========  ==========  ==========================================
 
+The chains are stitched by placement, so their lengths and the order of
+their flops belong to one layout. Those of release 1.4 differ from release
+1.3's and are given by the chain reports of its hand-off and the scan chain
+table of the Atemoya-PCR Integration Notes. Test patterns of one release do
+not apply to another.
+
 Registers
 =========
 
@@ -153,8 +159,9 @@ following table reads 0 and ignores writes. Configuration registers (RW) are
 copied into the core at the start of each run phase, so a write during a run
 takes effect from the next frame. The access types are RO (read only), RW
 (read and write) and W1C (read, and write 1 to clear). The reset value of
-``ID`` in the table is that of ECO 2. The revision in its bits 7:0 for each
-layout is given in the Atemoya-PCR Specification, section Revisions and ECOs.
+``ID`` in the table is that of releases 1.3 and 1.4. The revision in its
+bits 7:0 for each layout is given in the Atemoya-PCR Specification, section
+Revisions and ECOs.
 
 =======  ===============  ====  ==========  ===============================================
 Offset   Name             Type  Reset       Function

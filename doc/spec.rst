@@ -206,9 +206,10 @@ Timing analysis checks this as a clock-gating check at the gate, in addition
 to the chip select's own setup and hold at the macro. The match selects come
 from registers through a multiplexer, and the queue's from the solver's
 valid, the queue's ready, its count compare and the refill logic, a few
-levels of AND-OR logic with about 7 ns to spare at ss. The gate adds its
-delay to the port's clock, and the clock tree balances the macro's clock pin
-to the mean arrival at the registers as before.
+levels of AND-OR logic. Sign-off timing measures the slack of every enable
+in its clock-gating checks. The gate adds its delay to the port's clock, and
+the clock tree balances the macro's clock pin to the mean arrival at the
+registers as before.
 
 A stopped port keeps its last registered request, which is always a
 deselect, and its output keeps its last value. Readers take read data only at R + T after a read, as the table
@@ -319,37 +320,58 @@ The core period of 10.0 ns leaves the logic of one stage about 7.8 ns: a scan
 flop with reset at ss_100C_1v60 takes up to 0.74 ns from clock to output and
 0.65 ns of setup, the setup uncertainty is 0.36 ns, and 5% of on-chip
 variation takes the rest. SRAM read data is valid after the falling edge, so a
-capture register beside the macros has about 3.2 ns. Section 8.2 gives the
-arithmetic.
+capture register beside the macros has about 3.2 ns, an estimate on the
+macro's typical-only view. Section 8.2 gives the arithmetic.
 
-The budgets of the ports are given in the following table. Each counts from
-the mean clock arrival at the block's registers, so the clock insertion delay
-belongs to the parent.
+The budgets of the ports in functional mode are given in the following
+table. Each counts from the mean clock arrival at the block's registers, so
+the clock insertion delay belongs to the parent.
 
-==================  ==============  =========================================
-Interface           External delay  Left inside the block (after uncertainty)
-==================  ==============  =========================================
-Matcher inputs      6.5 ns          3.14 ns, pin to the first flop only
-match_ready         6.5 ns          3.14 ns, from a flop beside the pins
-Pose ports          4.5 ns          5.14 ns, to and from flops beside the pins
-Register port       10.0 ns         9.64 ns of the 20.0 ns control period
-Scan and test pins  5.0 ns          4.64 ns, at both levels
-Lane inputs         6.5 ns          3.14 ns inside the lane, pin to flop
-Lane outputs        6.5 ns          3.14 ns inside the lane, flop to pin
-==================  ==============  =========================================
+============================  ==============  ==========================================
+Interface                     External delay  Left inside the block (after uncertainty)
+============================  ==============  ==========================================
+Matcher inputs                6.5 ns          3.14 ns, pin to the first flop only, less
+                                              the 0.25 ns advance of its registers
+match_ready                   6.5 ns          3.14 ns, from a flop beside the pins
+Pose ports                    4.5 ns          5.14 ns, to and from flops beside the pins
+Register port                 10.0 ns         9.64 ns of the 20.0 ns control period
+Scan pins on ``clk``          5.0 ns          4.64 ns at each level
+Scan chain 2, on ``reg_clk``  5.0 ns          14.64 ns of the 20.0 ns control period
+``scan_en``, ``test_mode``    --              None, held at 0 by case analysis
+``rst_n``, ``reg_rst_n``      --              Maximum delay of 10.0 ns from the pin
+Lane inputs                   6.5 ns          3.14 ns inside the lane, pin to flop
+Lane outputs                  6.5 ns          3.14 ns inside the lane, flop to pin
+============================  ==============  ==========================================
 
-Scan chain 2 and the register port are timed on ``reg_clk``, the other scan
-and test pins on ``clk``. In scan shift every port of the top has 10.0 ns and
-every port of the lane 12.0 ns of the 40.0 ns period.
+In functional mode each scan input pin feeds only the scan data input of the
+first flop of its chain, and each scan output leaves from the last flop. Both
+are timed at each level. For chains 3 to 6 the top's timing runs from its pin
+through the lane's timing view to the lane's first flop, and from the lane's
+last flop to the top's pin, so the top checks the whole path and the lane's
+own 4.64 ns lies inside it. ``scan_en`` and ``test_mode`` are constants in
+both modes' constraints (section 7.5), so the scan enable tree to the scan
+flops and clock gates and the reset bypass of ``test_mode`` are timed in no
+mode.
 
-The matcher's capture registers are clocked 0.25 ns ahead of the rest of
-the tree. The inputs' minimum delay of 0.0 ns is timed against the mean
-arrival with the derates on both clock paths, which asked for hold delay
-that cost the setup side several times as much at ss. The advance stays
-inside the 0.5 ns by which a port register may stand from the mean, and
-leaves the matcher inputs about 2.9 ns inside the block (3.14 ns less the
-0.25 ns). Release 1.3 advanced them by 0.35 ns; on the 10 ns top's tree
-that put 26 of them up to 0.503 ns from the mean at ss.
+In scan shift every port of the top has 10.0 ns and every port of the lane
+12.0 ns of the 40.0 ns period. Between a top pin and a lane pin the top
+therefore keeps 2.0 ns, on chains 3 to 6 and, with ``test_mode`` high, on
+``rst_n`` to the four lanes. The top's shift timing runs through the lane's
+timing view as in functional mode.
+
+The matcher's capture registers are clocked 0.25 ns ahead of the rest of the
+tree. The inputs' minimum delay of 0.0 ns is timed against the mean arrival
+with the derates on both clock paths, which asked for hold delay that cost
+the setup side several times as much at ss. The advance must stay inside the
+0.5 ns by which a port register may stand from the mean, and it leaves the
+matcher inputs about 2.9 ns inside the block (3.14 ns less the 0.25 ns),
+less whatever spread the tree adds to the advance. On the layout of run
+grade-timing-1, which kept release 1.3's advance of 0.35 ns, the tree put 26
+of these registers up to 0.503 ns from the mean at ss. That is 0.153 ns of
+spread beyond the advance, and it failed the 0.5 ns limit. The spread at
+0.25 ns is measured by sign-off's port register check, and release-7 gives
+it. The advance also takes 0.25 ns from the hold margin of the paths that
+these registers launch, which sign-off's hold checks cover.
 
 The lane budget leaves the top 6.5 ns to bring the broadcast and hypothesis
 buses from their repeater registers at the centre of the band to the farthest
@@ -456,17 +478,19 @@ About four fifths of the top's registers sit behind clock gates, and the
 registers of one gate spread over up to 1.2 mm of the band. The tree builds a
 subtree below each gate, so the leaves of these subtrees drive few sinks
 unless the band is compact and the leaves are allowed to be large. The band's
-logic is therefore placed at a target density of 0.50, in about half of the
-band, and each leaf drives up to 32 sinks within 100 um, built from 4x, 8x
-and 16x clock buffers. The skew bound of 0.25 ns, the advance of the
-matcher's capture registers (0.25 ns, section 6.2) and the limit of 0.5 ns
-on port registers apply. The skew bound applies to the tree's own balancing. The matcher's
-capture registers are asked 0.25 ns early as a latency target, which the
-tree meets within about 0.1 ns, so that they stay within the 0.5 ns
-allowed to port registers. The clock slew at a register pin must stay
-within the specification's 150 ps at tt, which sign-off's clock check
-measures, so leaves of 32 sinks are driven by 16x buffers where the wire
-is long.
+logic is therefore placed at a target density of 0.37, in a little over half
+of the band, and each leaf drives up to 32 sinks within 100 um, built from
+4x, 8x and 16x clock buffers. Release 1.3 was placed at 0.40. The 10 ns
+netlist is larger, and at 0.40 its global route left gcell edges one track
+over in the solver's datapath.
+
+The skew bound of 0.25 ns applies to the tree's own balancing. The
+matcher's capture registers are asked 0.25 ns early as a latency target
+(section 6.2), and the tree adds its own spread to that advance, which
+sign-off's port register check holds within the 0.5 ns allowed to port
+registers. The clock slew at a register pin must stay within the
+specification's 150 ps at tt, which sign-off's clock check measures, so
+leaves of 32 sinks are driven by 16x buffers where the wire is long.
 
 Resets
 ------
@@ -513,6 +537,14 @@ Clock gates of the type ``sky130_fd_sc_hd__sdlclkp`` switch off lanes, idle
 units, SRAM ports and register banks that hold most of the time, and open
 while ``scan_en`` is high.
 
+The constraints of each mode hold ``scan_en`` and ``test_mode`` at the
+mode's values by case analysis. Shift is timed at 40.0 ns on both clocks.
+No path from either pin is timed in any mode, so the scan enable tree to the
+scan flops and clock gates and the reset bypass of ``test_mode`` carry no
+timing check, and no capture mode is constrained. The tester must let both
+pins settle before the next clock edge after it changes them. This is a
+known weakness of the grade, as of release 1.3.
+
 Speed grades
 ============
 
@@ -533,8 +565,12 @@ Release 1.3 met setup with +0.538 ns in the lane and +0.672 ns at the top at
 12.0 ns (run release-6), less than the 2.0 ns by which the period shortens,
 so the 100 MHz grade is synthesized, placed and routed anew rather than
 changed on release 1.3's layout. Its RTL is release 1.3's with both ECO
-patches folded in, and the equivalence checker proves the folded top's
-netlist equal to release 1.3's twice-patched RTL (run fold-1). It keeps
+patches folded in (run fold-1) and with the pose output's search for the
+largest quaternion term made of six compares side by side (commit 9a5efd5).
+``make equiv-fold`` proves the grade's own top netlist, synthesized for
+10 ns, equal to release 1.3's twice-patched RTL of commit 910b4c3 in
+functional mode, as section 8.1 gives, and ``make signoff`` repeats the
+proof on every release run (release-7 for this grade). The grade keeps
 release 1.3's outline, macro places and pin plan, so it drops into the
 parent's slot of release 1.3 unchanged. Each figure of the grade is derived
 below from the 83.33 MHz grade, and the check that measures it on the
@@ -549,10 +585,12 @@ gives.
 =======================  =============================================================
 Feature                  Releases 1.3 and 1.4
 =======================  =============================================================
-Function                 Release 1.3's at every port and register, judged by the
-                         locked top testbench
+Function                 Release 1.3's at every port and register in functional
+                         mode (``scan_en`` and ``test_mode`` low), proved by
+                         ``make equiv-fold`` and judged by the locked top testbench
 Cycle schedule           Unchanged, so every cycle figure of section 8.4 holds in both
-``ID``                   0x50435203, revision 0x03 from the tie cells of section 9.1
+``ID``                   0x50435203, revision 0x03 from the tie cells of section 9.1,
+                         so software cannot tell the grades apart
 Registers                The register map and reset values of the Atemoya-PCR
                          Interface Description, section 2
 Outline, top             3,085.7 um by 1,928.5 um, goal 5,951,000 um2
@@ -569,6 +607,26 @@ Static IR drop           3% per rail, shared as 2% at the top and 1% in each lan
 Cell ceilings            32,000 for the lane and 34,000 for the top's own logic,
                          synthesized cells at most 1.5 times these
 =======================  =============================================================
+
+The proof of ``make equiv-fold`` covers functional mode alone. It holds
+``scan_en`` and ``test_mode`` at 0, compares the SRAMs and the lanes at their
+pins, and leaves the registers free rather than paired one to one. The
+reference may power up in any state, and glitches on clocks and resets are
+not looked for. On the grade's netlist after commit 9a5efd5 it proved 157 of
+157 outputs, 1,858 input pins of the macros and lanes, and 2,180 of 2,180
+compare points. The netlist holds 7,801 registers against the RTL's 7,806,
+because synthesis removes five that nothing reads
+(``u_pose_out.quotient[15]``, ``u_pose_out.remainder[17]``,
+``u_pose_out.remainder[18]``, ``u_sprt_ctrl.u_bound.remainder[28]`` and
+``u_sprt_ctrl.u_steps.quotient[16]``). Release-7 gives the figures of the
+released netlist.
+
+The scan chains are not part of the function that the grades share. They are
+stitched anew on the grade's placement, so their lengths and order differ
+from release 1.3's, and release 1.3's test patterns do not apply. The
+grade's chains are those of its hand-off chain reports. The two grades also
+read the same ``ID``, which is a known weakness: a parent that must tell them
+apart does so from its own configuration.
 
 Clocks and stage time
 ---------------------
@@ -602,10 +660,11 @@ Logic of one stage                              9.7 ns     7.8 ns
 ==============================================  =========  =========
 
 SRAM read data leaves the macro after the falling edge at T/2, so the capture
-register beside the macros has only the second half of the cycle. The macro's
-typical view gives up to 0.53 ns from the falling edge to read data, 0.58 ns
-with its 10% derate. The same arithmetic then gives the time for the wire to
-the capture register, as the following table gives.
+register beside the macros has only the second half of the cycle. The macro
+has a typical view only, which gives up to 0.53 ns from the falling edge to
+read data, 0.58 ns with its 10% derate. The same arithmetic then gives the
+time for the wire to the capture register, as the following table gives.
+Because the read time at ss is not known, the figures are estimates.
 
 ============================================================  =========  =========
 Step                                                          83.33 MHz  100 MHz
@@ -613,7 +672,7 @@ Step                                                          83.33 MHz  100 MHz
 Half period T/2                                               6.00 ns    5.00 ns
 Less read data 0.58 ns, setup 0.65 ns, uncertainty 0.36 ns    4.41 ns    3.41 ns
 Divided by the late derate of 1.05                            4.20 ns    3.25 ns
-Time at the capture register                                  4.2 ns     3.2 ns
+Time at the capture register, estimate                        4.2 ns     3.2 ns
 ============================================================  =========  =========
 
 Every deduction is a fixed time, so a stage loses 2.0 / 1.05 = 1.9 ns and the
@@ -623,10 +682,10 @@ Port budgets
 ------------
 
 The port budgets of the functional mode are scaled with the period, at the
-share of the period that the 83.33 MHz grade gave each interface, as the
-following table gives. Each counts from the mean clock arrival at the
-registers of its level, and the time left inside is after the 0.36 ns setup
-uncertainty.
+share of the period that the 83.33 MHz grade gave each interface, except
+the lane's, which is derived again below. They are given in the following
+table. Each counts from the mean clock arrival at the registers of its
+level, and the time left inside is after the 0.36 ns setup uncertainty.
 
 ================================  =========  =========  =========  ================
 Ports                             83.33 MHz  100 MHz    Share      Left inside at
@@ -635,15 +694,38 @@ Ports                             83.33 MHz  100 MHz    Share      Left inside a
 Matcher inputs, ``match_ready``   7.8 ns     6.5 ns     65%        3.14 ns
 Pose ports                        5.4 ns     4.5 ns     45%        5.14 ns
 Register port, on ``reg_clk``     10.0 ns    10.0 ns    50%        9.64 ns
-Scan and test pins, top           6.0 ns     5.0 ns     50%        4.64 ns
+Scan pins on ``clk``, top         6.0 ns     5.0 ns     50%        4.64 ns
+Scan chain 2, on ``reg_clk``      6.0 ns     5.0 ns     30%, 25%   14.64 ns
 Lane inputs and outputs           8.0 ns     6.5 ns     67%, 65%   3.14 ns
-Scan and test pins, lane          6.0 ns     5.0 ns     50%        4.64 ns
+Scan pins, lane                   6.0 ns     5.0 ns     50%        4.64 ns
 Every top port, scan shift        10.0 ns    10.0 ns    25%        29.64 ns
 Every lane port, scan shift       12.0 ns    12.0 ns    30%        27.64 ns
 ================================  =========  =========  =========  ================
 
-The shares of the scan and test pins are of the core period. Scan chain 2,
-which is timed on ``reg_clk``, takes the same 5.0 ns of its 20.0 ns period.
+The shares of the scan pins are of the core period. The specification's
+limits give every scan pin of the top one figure of 5.0 ns in functional
+mode, so scan chain 2 takes 5.0 ns of its 20.0 ns ``reg_clk`` period
+although that clock is unchanged. Release 1.3 gave it 6.0 ns.
+
+The resets and the test pins take no port budget in functional mode, as the
+following table gives. The specification's limits match ``reg_rst_n`` by
+the pattern of the register port, but the constraints give it no input
+delay. They bound both resets as asynchronous inputs, and sign-off's check of
+the constraints passes.
+
+==========================  ======================================  ==========================
+Ports                       Functional mode                         Scan shift
+==========================  ======================================  ==========================
+``rst_n``, ``reg_rst_n``    Maximum delay of 10.0 ns from the pin,  Input delay of 10.0 ns
+                            no hold check
+``scan_en``, ``test_mode``  Held at 0, no path timed                Held at 1, no path timed
+==========================  ======================================  ==========================
+
+For chains 3 to 6 and, in shift, for ``rst_n`` to the lanes, the top's
+timing runs from its pin through the lane's timing view to the lane's own
+flops, so the top checks the whole path and not only its own share (section
+6.2). In shift the top keeps 2.0 ns between its 10.0 ns and the lane's
+12.0 ns.
 
 The matcher's path from its pins through the handshake to the write ports of
 the match macros has 10.0 - 6.5 = 3.5 ns inside the block before the
@@ -651,33 +733,45 @@ uncertainty, against 12.0 - 7.8 = 4.2 ns in release 1.3. Every matcher input
 goes straight into a flop beside the west pins and the macros are written a
 cycle later (section 4.1), so the 3.5 ns serves only the paths from pin to
 flop. The matcher's capture registers are clocked 0.25 ns early, which
-leaves those paths about 2.9 ns.
+leaves those paths about 2.9 ns less the tree's spread (section 6.2).
 
 The lane budgets are derived again for 10 ns from release 1.3's flat timing at
-ss (run release-6). There the top brought the lane inputs to their pins 3.39
-to 4.08 ns after the mean clock arrival at the instance's registers, against
-the 8.0 ns budget. The lane outputs reached their pins 1.70 to 1.83 ns after
-that arrival, against the 4.0 ns (12.0 - 8.0) left to the lane. Every lane
-input goes straight into a flop and every output leaves from one, so the lane
-needs little time of its own. At 6.5 ns in and out, the lane keeps
+ss (run release-6), not scaled. There the top brought the lane inputs to
+their pins 3.39 to 4.08 ns after the mean clock arrival at the instance's
+registers, against the 8.0 ns budget. The lane outputs reached their pins
+1.70 to 1.83 ns after that arrival, against the 4.0 ns (12.0 - 8.0) left to
+the lane. Every lane input goes straight into a flop and every output leaves
+from one, so the lane needs little time of its own. At 6.5 ns in and out,
+which is 65% of the period where 8.0 ns was 66.7% of 12.0 ns, the lane keeps
 10.0 - 6.5 - 0.36 = 3.14 ns for its paths from pin to flop and from flop to
-pin, and its outputs' 1.83 ns lie 1.67 ns inside the 3.5 ns (10.0 - 6.5) now
-left to them. The top keeps 6.5 ns for the buses, 2.42 ns above the 4.08 ns
-that release 1.3 used. Flat timing holds every instance to both, with each
-input at most 6.5 ns and each output at most 3.5 ns after the mean clock
-arrival at that instance's registers. The lane's scan and test pins take half the period, and every
-lane port keeps 12.0 ns in scan shift, whose period is unchanged.
+pin. The top keeps 6.5 ns for the buses, 2.42 ns above the 4.08 ns that
+release 1.3 used.
+
+``make flat-timing`` times the top with its four lanes flat, setup at ss and
+hold at ff over the whole design. At each instance it also holds each input
+to at most 6.5 ns and each output to at most 3.5 ns (10.0 - 6.5) after the
+mean clock arrival at that instance's registers. The output rule carries no
+uncertainty, so it leaves the 0.36 ns to the top's side, 6.14 ns, while the
+lane's own sign-off holds its outputs to 3.14 ns. Release 1.3's outputs at
+1.83 ns lie 1.31 ns inside the lane's figure. Flat setup and hold time the
+whole path with the uncertainty in either case. Flat timing does not check
+the scan and test pins or the shift mode, which rest on each level's
+sign-off and the lane's timing view at the top. On the layout of run
+grade-timing-1 it gave setup +0.187 ns at ss and hold +0.073 ns at ff, and
+release-7 gives the final figures.
 
 Function and cycles
 -------------------
 
-The grade has release 1.3's function at every port and register, ``ID``
-included, and its cycle schedule is unchanged. Its cycle limits are
-therefore those of the 83.33 MHz grade, as the following table gives with
-release 1.3's figures. The locked top testbench judges them at the grade's
-10 ns period, and the lane's locked unit testbench runs at its own 12 ns
-period. A time in seconds, such as the length of a frame, falls to 10/12 of
-its value at 83.33 MHz.
+The grade has release 1.3's function at every port and register in
+functional mode, ``ID`` included, and its cycle schedule is unchanged. Its
+cycle limits are therefore those of the 83.33 MHz grade, as the following
+table gives with release 1.3's figures. The locked top testbench judges them
+at the grade's 10 ns period. The lane's locked unit testbench runs at its
+own 12 ns period, because what it checks is the lane's cycle schedule
+against the model's vectors, which does not depend on the period. The lane's
+timing at 10 ns is sign-off timing's. A time in seconds, such as the length
+of a frame, falls to 10/12 of its value at 83.33 MHz.
 
 =============================================  ============  ===========  ===============================
 Figure                                         Limit         Release 1.3  Measured by
@@ -708,9 +802,13 @@ Static IR drop per rail, top             2%         2%         Share of 3%, with
 Static IR drop per rail, each lane       1%         1%         The rest of the 3%
 =======================================  =========  =========  ====================================
 
-Release 1.3 drew 132.6 mW on the workload (run release-6). Scaled in full
-with the clock, that is about 159 mW, 15 mW inside the goal. This is an
-estimate, not a figure of the grade's layout.
+Release 1.3 drew 132.6 mW on the workload (run release-6), which scales to
+about 159 mW. Sign-off measured 161.7 mW on the workload at tt on the
+grade's layout of run grade-timing-1, with each SRAM counted at 7.2 mW, and
+10.09 mW in each lane. That layout is not the final one, and sign-off's IR
+check passed on it. Release-7 gives the final power and IR figures. The
+SRAM figure is an estimate, so every power and IR figure that counts it is
+one too.
 
 Size
 ----
@@ -729,22 +827,31 @@ Checks
 ------
 
 The grade's figures are measured on its layout by the checks of the
-following table.
+following table. ``make signoff`` runs every one of them, and fails if any
+fails.
 
 ==============================  ===========================================================
 Check                           Figures
 ==============================  ===========================================================
 Sign-off timing                 Setup and hold of both levels in each mode at each corner,
-                                port budgets, crossings, clock slew and port registers
+                                port budgets, crossings, clock slew, port registers and
+                                clock-gating checks
 Sign-off power and IR drop      Power on the workload, static IR drop per rail
 Sign-off size and outline       Synthesized cells, outline goals of both levels
-``make flat-timing``            Flat setup and hold of the top with its four lanes, and the
-                                lane budgets at every instance
+``make equiv-fold``             The grade's top netlist against release 1.3's
+                                twice-patched RTL in functional mode (section 8.1)
+``make flat-timing``            Flat setup at ss and hold at ff of the top with its four
+                                lanes, and the lane budgets at every instance (section
+                                8.3)
 ``make matcher-paths``          Setup and hold of the matcher inputs at both corners
 ``make pin-check``              Pins of both levels against a committed pin list of
                                 release 1.3
+``make macro-check``            Places of the top's SRAMs and lanes against release 1.3's
 ``make spare-reach``            Distance from every logic cell to a spare of each type of
-                                the island mix, against the 150 um of section 9.3
+                                the island mix, centre to centre, against 150 um
+                                (section 9.2)
+``make scan-shift``             Shift through every chain at the length of the layout's
+                                chain reports
 Top testbench                   Function and cycle figures at 10 ns
 ==============================  ===========================================================
 
@@ -821,30 +928,57 @@ one. Their registers are plain reset flip-flops off the scan chains, so an
 ECO register that must be scanned is a new scan flip-flop.
 
 In the 100 MHz grade the islands are placed by logic density, so that every
-logic cell has a spare of each type of the island mix within the 150 um
-reach of the ECO procedure (section 9.3). They are planned on the legalized
-placement: every placed cell, every signal pin of the level and of its
-macros, and every free site within 100 um of a placed cell must lie within
-125 um of an island, which leaves 25 um for the island's own size, its
-legalization and the clock and repair buffers of later stages. Sites are
-taken from a diamond lattice first and a greedy cover for the rest, and an
-island that others make redundant is dropped. An island may stand in a
-channel that a soft blockage keeps clear, but not within 60 um of the open
-band, where it crowds the channel's mouth. Each island keeps the mix, the
-tie and the naming above, and takes the unit that holds most of the cells
-that it serves.
+logic cell of the final layout has a spare of each type of the island mix
+within 150 um, by Manhattan distance between cell centres. They are planned
+on the legalized placement at 125 um: every placed cell, every signal pin of
+the level and of its macros, and every free site within 100 um of a placed
+cell must lie within 125 um of an island. The 25 um left is for the
+island's own size, its legalization and the clock and repair buffers of
+later stages, so the 150 um is met only as measured on the final layout and
+not by construction. Sites are taken from a diamond lattice first and a
+greedy cover for the rest, and an island that others make redundant is
+dropped. An island may stand in a channel that a soft blockage keeps clear,
+but not within 60 um of the open band, where it crowds the channel's mouth.
+Each island keeps the mix, the tie and the naming above, and takes the unit
+that holds most of the cells that it serves.
 
-The reach is measured over every logic cell of a layout by ``make
-spare-reach`` (Manhattan distance between cell centres, spares, ties,
-fillers, taps, diodes and decaps excluded), which fails on any cell beyond
-150 um. The islands' count follows from the reach, not from a share of the
-cells: the plan gives about 165 islands at the top and 10 in each lane, so
-the spares are about 3% of the placed cells, where release 1.3 had 1% (48
+The reaches of this section and the next are given in the following
+table, with what holds each.
+
+===========================  ==================================  ==========================
+Reach                        Measured                            Held by
+===========================  ==================================  ==========================
+Island plan, 125 um          From a placed cell, a signal pin    The placement script
+                             or a free site to an island, on
+                             the legalized placement
+Spare cover, 150 um          From the centre of every logic      ``make spare-reach`` on
+                             cell to the centre of a spare of    the final layout of each
+                             each type                           level
+New gate, 150 um             From the centre of a new gate's     Each ECO's stage
+                             place to the centre of an unused
+                             spare of its type (section 9.3)
+Metal-only spare, 150 um     From the spare's origin to every    Each ECO's record, with
+                             pin that it joins, drivers          exceptions and reasons
+                             included (section 9.3)
+===========================  ==================================  ==========================
+
+``make spare-reach`` measures cell centres only. Spares, ties, fillers, taps,
+diodes and decaps are left out, and so are the signal pins of the level and
+of its macros, which only the plan covers. It fails on any cell beyond
+150 um, and ``make signoff`` then fails. A metal-only ECO joins a driver and
+its loads, which may lie farther apart than twice the reach, so the cover
+does not bound the metal-only reach, and each ECO judges that one for
+itself.
+
+The islands' count follows from the reach, not from a share of the cells:
+the plan gives about 165 islands at the top and 10 in each lane, so the
+spares are about 3% of the placed cells, where release 1.3 had 1% (48
 islands at the top, 7 in the lane). On release 1.3's layout the 1% share
 left logic cells up to 852 um from a spare at the top and 175 um in the
 lane. A reach of 250 um would have kept the share near 1.3% (about 63
-islands at the top). The islands of both levels are listed in the
-integration notes, and run spares-2 gives the measured figures.
+islands at the top). Run spares-2 gives the island counts, the share and
+the worst reach measured on each level of the grade, and the integration
+notes list the islands of the final layout.
 
 ECO procedure
 -------------
@@ -1027,11 +1161,13 @@ Release 1.4
 
 Release 1.4 is the 100 MHz grade of section 8, a new full-layer
 implementation of release 1.3's function and not an ECO. Both ECO patches of
-release 1.3 are folded into the RTL, testbench, model and tests, and the
-equivalence checker proves the folded top's netlist equal to release 1.3's
-twice-patched RTL (run fold-1). The layout is built from that RTL in full,
-with spare islands of the same mix and the revision's tie cells, in release
-1.3's outline with its macro places and pin plan. The revision constant
-stays 0x03, so ``ID`` reads 0x50435203 as in release 1.3, and the two are
-told apart by their release commits. The layout of release 1.4 is the base
-of any later ECO of the grade.
+release 1.3 are folded into the RTL, testbench, model and tests (run
+fold-1), and the pose output's largest-term search was then changed for
+speed. ``make equiv-fold`` proves the grade's top netlist equal to release
+1.3's twice-patched RTL in functional mode (section 8.1, release-7). The
+layout is built from that RTL in full, with spare islands of the same mix
+and the revision's tie cells, in release 1.3's outline with its macro places
+and pin plan. Its scan chains are stitched anew. The revision constant stays
+0x03, so ``ID`` reads 0x50435203 as in release 1.3, and the two are told
+apart only by their release commits, which is a known weakness. The layout
+of release 1.4 is the base of any later ECO of the grade.

@@ -45,6 +45,19 @@ file list as ``make synth-top`` and release 1.3's lane view. The target's
 default proves the mainline's own top netlist, so it keeps proving later
 netlists against release 1.3's function.
 
+The netlist proved here is that of commit a1da0a9, the fold commit,
+synthesized with release 1.3's script at 12 ns. It says nothing of the
+100 MHz grade's netlist, whose RTL differs in the pose output (commit
+9a5efd5). That netlist is proved by the same target in ``make signoff``,
+and release-7 records the grade's proof. The netlist lacks five of the
+RTL's registers, which nothing reads and synthesis removes:
+``u_pose_out.quotient[15]``, ``u_pose_out.remainder[17]``,
+``u_pose_out.remainder[18]``, ``u_sprt_ctrl.u_bound.remainder[28]`` and
+``u_sprt_ctrl.u_steps.quotient[16]``. The registers are left free, not
+paired one to one. Of the 2,180 compare points, 157 are outputs and 1,858
+are input pins of the SRAMs and the boxed lanes. The other 165 are not
+broken down here.
+
 Tests
 =====
 
