@@ -17,19 +17,47 @@ scoring lane ``pcr_lane``. Ports, registers and data formats are given in the
 Atemoya-PCR Interface Description, and behaviour in the Atemoya-PCR
 Specification.
 
-Every figure in the tables of this document is written by
+The hand-off is the 100 MHz speed grade, release 1.4, with a core clock of
+10.0 ns. It is a new layout of release 1.3's function, and its pins, outline
+and macro places are those of release 1.3, so it takes release 1.3's slot
+in the parent. What changes for the parent is given in Table 1.
+
+**Table 1.** Release 1.4 against release 1.3
+
+=================================  ======================  ==========================================
+Figure                             Release 1.3             Release 1.4
+=================================  ======================  ==========================================
+``clk`` period, functional         12.0 ns (83.33 MHz)     10.0 ns (100 MHz)
+``reg_clk`` period, functional     20.0 ns                 20.0 ns
+Both clocks, scan shift            40.0 ns                 40.0 ns
+Matcher port delays                7.8 ns                  6.5 ns
+Pose port delays                   5.4 ns                  4.5 ns
+Register port delays               10.0 ns                 10.0 ns
+Scan pin delays, functional        6.0 ns                  5.0 ns
+Crossings and resets, max delay    12.0 ns                 10.0 ns
+Each SRAM in power and IR drop     6 mW                    7.2 mW
+Spare islands                      48 at the top, 7 in     Placed by reach, about 165 at the top and
+                                   each lane               10 in each lane
+Scan chains                        Release 1.3's           Stitched anew, lengths in Table 10
+``ID``                             0x50435203              0x50435203
+Pins, outline, macro places        Release 1.3's           The same, held by ``make pin-check`` and
+                                                           ``make macro-check``
+=================================  ======================  ==========================================
+
+The figures of the layout in Tables 3 to 10 are written by
 ``make integration-tables`` from the routed layouts, their sign-off reports
-and the hand-off timing sessions. Each table names the layout that made it by
-the first digits of the SHA-256 of its final DEF.
+and the hand-off timing sessions, and the spare tables of section 10 by
+``make spare-tables``. Each table names the layout that made it by the first
+digits of the SHA-256 of its final DEF.
 
 Views
 =====
 
 ``make handoff`` builds the views of both levels and gathers them in
 ``build/handoff``, with a ``MANIFEST`` of their SHA-256 sums. None of them is
-committed. The files are given in Table 1.
+committed. The files are given in Table 2.
 
-**Table 1.** Hand-off files
+**Table 2.** Hand-off files
 
 ==========================================  ====================================================
 File                                        Contents
@@ -76,16 +104,19 @@ Placement and pins
 The abstract blocks li1 to met5 over the whole outline, so the parent routes
 no wire across the block. The lanes are
 routed on met1 to met4 and the top on met1 to met5. The pins are given in
-Table 2, in order along each edge.
+Table 3, in order along each edge.
 
-**Table 2.** Pin plan of ``pcr_top``
+**Table 3.** Pin plan of ``pcr_top``
 
 .. include:: generated/pins.rst
 
 The matcher interface lies on the west edge and the pose and register ports
 on the east edge, on met3. Clocks, resets and scan pins lie on the south
 edge, on met2. Sign-off's electrical check finds a buffer at every port that
-switches.
+switches. ``make pin-check`` holds the edge, order, centre, size and layer of
+every pin of both levels, and the outline, to committed lists of release
+1.3, and ``make macro-check`` holds the places of the top's SRAMs and lanes
+to release 1.3's.
 
 Clocks
 ======
@@ -93,29 +124,28 @@ Clocks
 Insertion delay
 ---------------
 
-``clk`` (83.33 MHz) and ``reg_clk`` (50 MHz) are asynchronous and enter on
+``clk`` (100 MHz) and ``reg_clk`` (50 MHz) are asynchronous and enter on
 the south edge. In scan shift both run at 25 MHz. The port budgets count from
 the mean clock arrival at the block's registers, so a parent register that
 talks to the block must be clocked with that insertion delay, or the parent
 must move its own budget by the difference. The arrivals are given in
-Table 3, midway between early and late arrival with the specification's 5%
+Table 4, midway between early and late arrival with the specification's 5%
 derates. The port registers are those that take a data port or drive one.
 The skew is the spread of arrival over every register of the clock, which is
 what the block's own tree leaves.
 
-**Table 3.** Clock arrival at the registers, in ns from the clock pin
+**Table 4.** Clock arrival at the registers, in ns from the clock pin
 
 .. include:: generated/clocks.rst
 
-The core clock reaches the top's registers about 5.2 ns after its pin at ss (ECO 1 on the base layout),
+The core clock's insertion delay at the top is long, as Table 4 gives,
 because the trunk runs from the south edge to the centre of the band and on
-to the macros and lanes. The matcher's 99 capture registers are clocked
-about 0.4 ns ahead of the rest at ss (0.14 ns at ff), so that the matcher
-inputs need little hold delay at their 0.0 ns minimum input delay. They are
-the earliest port registers of Table 3, and every port register lies within
-0.5 ns of the mean. Each lane instance meets its own budgets from the mean
-arrival at its own registers, which the flat timing of section 5.3
-measures.
+to the macros and lanes. The matcher's capture registers are clocked 0.25 ns
+ahead of the rest, so that the matcher inputs need little hold delay at
+their 0.0 ns minimum input delay. They are the earliest port registers of
+Table 4, and sign-off holds every port register within 0.5 ns of the mean.
+Each lane instance meets its own budgets from the mean arrival at its own
+registers, which the flat timing of section 5.3 measures.
 
 Parent requirements
 -------------------
@@ -123,10 +153,11 @@ Parent requirements
 The parent must meet the following for the clocks:
 
 * Deliver ``clk`` to its matcher and pose-fusion registers, and ``reg_clk``
-  to its control registers, with the block's mean arrival of Table 3 at each
+  to its control registers, with the block's mean arrival of Table 4 at each
   corner, or tighten the block's port budgets by the difference.
 * Treat the two clocks as asynchronous. The block's SDC bounds every
-  crossing between them to 12.0 ns.
+  crossing between them, and every path from ``rst_n`` and ``reg_rst_n``,
+  to 10.0 ns.
 * Drive both clocks at 25 MHz in scan shift.
 
 Timing constraints
@@ -153,9 +184,9 @@ with the specification's 5% derates. The plain figures carry the same
 arrivals. The late arrival is added to a maximum input delay and taken from
 a minimum output delay, and the early arrival is added to a minimum input
 delay and taken from a maximum output delay. Each figure is rounded to the
-picosecond on the pessimistic side. The arrivals are given in Table 4.
+picosecond on the pessimistic side. The arrivals are given in Table 5.
 
-**Table 4.** Reference register arrival in each hand-off SDC
+**Table 5.** Reference register arrival in each hand-off SDC
 
 .. include:: generated/sdc.rst
 
@@ -164,18 +195,21 @@ slacks are lower under the hand-off SDC, because the timer credits the
 working SDC with the clock reconvergence pessimism of the tree that the
 launching register shares with the reference register. An ideal edge at the
 port shares no tree with the block, and neither does a register of the
-parent, so the hand-off SDC carries no such credit. On layout G (run
-release-4) the worst output slacks at ss are 0.09 to 0.18 ns lower at the
-top and 0.20 ns lower at the lane, and 0.02 to 0.07 ns lower at ff. The
+parent, so the hand-off SDC carries no such credit. On release 1.1's layout
+(run release-4) the worst output slacks at ss were 0.09 to 0.18 ns lower at
+the top and 0.20 ns lower at the lane, and 0.02 to 0.07 ns lower at ff. No
+such figure is given for the grade, where ``make handoff-check`` holds only
+that the hand-off SDC never promises more than the working SDC. The
 parent's own tree derates belong to the parent's analysis.
 
 Budgets of the lane
 -------------------
 
-The lane was closed with 8.0 ns of input and output delay, counted from the
+The lane is closed with 6.5 ns of input and output delay, counted from the
 mean clock arrival at its own registers, on the broadcast, hypothesis,
-configuration, reset and result ports, and 6.0 ns on its scan and test pins.
-In scan shift every port has 12.0 ns of the 40.0 ns period. The
+configuration, reset and result ports, and 5.0 ns on its scan pins. Its
+``scan_en`` and ``test_mode`` are held by case analysis, as at the top. In
+scan shift every port has 12.0 ns of the 40.0 ns period. The
 ``pcr_lane.*.sdc`` files of the hand-off state these budgets with the arrival
 of the lane's reference register resolved in the same way.
 
@@ -185,12 +219,16 @@ Flat timing
 The top with its four lanes is timed flat at ss and ff by
 ``make flat-timing``, with both routed netlists, the top's SPEF and the
 lane's SPEF read at each instance. The lane budgets that each instance uses
-are given in Table 5. An input's figure is the latest arrival at the
-instance's pins less the mean clock arrival at that instance's registers, and
-an output's is the latest arrival at its output pins less the same mean,
-against the 4.0 ns left to the top.
+are given in Table 6. An input's figure is the latest arrival at the
+instance's pins less the mean clock arrival at that instance's registers,
+against the lane's input budget. An output's is the latest arrival at its
+output pins less the same mean, against the period less that budget, with no
+uncertainty. The same run times setup at ss and hold at ff over the whole
+flat design, and its worst slacks stand under Table 6. Flat timing does not
+check the scan and test pins or the shift mode. There the top's own
+sign-off times each path through the lane's timing view.
 
-**Table 5.** Lane port budgets in flat timing
+**Table 6.** Lane port budgets in flat timing
 
 .. include:: generated/budgets.rst
 
@@ -203,23 +241,24 @@ Supply feeds
 The block has one supply pair, VPWR and VGND at 1.8 V, on met5 straps that
 run across the whole width and carry the block's supply pins. The parent must
 feed every strap from its ring at both ends. The feed points at which
-sign-off held each supply ideal are given in Table 6.
+sign-off held each supply ideal are given in Table 7.
 
-**Table 6.** Supply feed points of ``pcr_top``
+**Table 7.** Supply feed points of ``pcr_top``
 
 .. include:: generated/supply.rst
 
 IR drop
 -------
 
-The static IR-drop limit of 3% per rail is shared as 2% for the top level and
-1% for each lane, because the drops of the two levels add. The drops
-measured by sign-off are given in Table 7. Each SRAM macro is counted at
-6 mW, and the SRAMs carry most of the top's 131 mW, so the figures are
-estimates. The drop from the parent's supply to the feed points comes on top
-of these figures and is not part of the block's 3%.
+The static IR-drop limit of 3% per rail is shared as 2% for the top level
+and 1% for each lane, because the drops of the two levels add. The drops
+measured by sign-off are given in Table 8. Each SRAM macro is counted at
+7.2 mW, the 83.33 MHz grade's 6 mW scaled with the clock, and the SRAMs
+carry most of the top's power, so the figures are estimates. The drop from the
+parent's supply to the feed points comes on top of these figures and is not
+part of the block's 3%.
 
-**Table 7.** Static IR drop by level and rail
+**Table 8.** Static IR drop by level and rail
 
 .. include:: generated/ir.rst
 
@@ -233,21 +272,19 @@ The KLayout density deck bounds the whole area at 60% on li1 and met1 to
 met4, and at 76% on met5. The kit's tiled density check takes 700 um windows
 stepped by 70 um and asks for 35% to 60% on li1 and met1 to met4 and 45% to
 76% on met5. Windows at the north and east edges are clipped to the outline.
-The results are given in Table 8.
+The results are given in Table 9.
 
-**Table 8.** Metal density of ``pcr_top``
+**Table 9.** Metal density of ``pcr_top``
 
 .. include:: generated/density.rst
 
-No window exceeds a maximum, but every window of every layer is below the
-tiled minimum. The emptiest windows hold 5.3% on met3 and on met4. The
-KLayout deck leaves the minimum rules uncoded, so sign-off's DRC does not
-see them. Before tape-out, fill must be added over
-the block's area on li1 and met1 to met5 until the tiled minimum is met,
-keeping the kit's spacing to the block's own shapes. The block's timing views
-do not include the coupling of that fill. The margin for it is the flat
-setup slack of +0.460 ns at ss and hold slack of +0.094 ns at ff (run
-release-4).
+Table 9 gives the windows below the tiled minimum and above the maximum on
+each layer. The KLayout deck leaves the minimum rules uncoded, so sign-off's
+DRC does not see them. Before tape-out, fill must be added over the block's
+area on li1 and met1 to met5 until the tiled minimum is met, keeping the
+kit's spacing to the block's own shapes. The block's timing views do not
+include the coupling of that fill. The margin for it is the flat setup slack
+at ss and hold slack at ff given under Table 6.
 
 Test
 ====
@@ -256,27 +293,32 @@ Scan chains
 -----------
 
 Full scan uses two chains on the core clock and one on the control clock in
-the top, and one chain in each lane on ports of its own. The chains are given in
-Table 9.
+the top, and one chain in each lane on ports of its own. The chains are
+stitched anew on the grade's placement, so their lengths and order differ
+from release 1.3's, and release 1.3's test patterns do not apply. The
+chains are given in Table 10, from the chain reports of the hand-off's
+layouts.
 
-**Table 9.** Scan chains
+**Table 10.** Scan chains
 
 .. include:: generated/scan.rst
 
 Test pins
 ---------
 
-The parent drives the test pins as given in Table 10. ``scan_en`` opens every
+The parent drives the test pins as given in Table 11. ``scan_en`` opens every
 clock gate and selects each flop's scan input. ``test_mode`` takes both
 resets straight from the ``rst_n`` and ``reg_rst_n`` pins, so the tester
-controls them during the whole scan session.
+controls them during the whole scan session. Both pins are held by case
+analysis in each mode, so no path from them is timed, and no capture mode is
+constrained.
 
-**Table 10.** Test pins by mode
+**Table 11.** Test pins by mode
 
 =========  ===========  =============  ============  ====================================
 Mode       ``scan_en``  ``test_mode``  Clocks        Port timing
 =========  ===========  =============  ============  ====================================
-func       0            0              12 and 20 ns  Scan pins at 6.0 ns of their clock
+func       0            0              10 and 20 ns  Scan pins at 5.0 ns of their clock
 shift      1            1              40 ns         Every port at 10.0 ns of 40.0 ns
 =========  ===========  =============  ============  ====================================
 
@@ -290,9 +332,9 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-flop reset
 synchronizer in its own domain, so its clock must run for the release. The
-requirements are given in Table 11.
+requirements are given in Table 12.
 
-**Table 11.** Reset requirements
+**Table 12.** Reset requirements
 
 =============  ====================  ==================================================
 Reset          Minimum low time      Behaviour at the ports
@@ -305,24 +347,24 @@ Reset          Minimum low time      Behaviour at the ports
 
 Both resets together return the whole block to its reset state. What each
 reset alone does to a transfer in flight is given in the Atemoya-PCR
-Specification, section Clocks, resets and modes.
+Specification, section Clocks, resets and modes. In functional mode both
+resets are bounded by a maximum delay of 10.0 ns from their pins, as
+asynchronous inputs, and take no input delay.
 
 Spare cells and revision
 ========================
 
-The hand-off views of release 1.3 are those of ECO 2, a metal-only change
-on ECO 1's top, with the base lane. ``ID`` reads 0x50435203, and its
-revision byte comes from eight tie cells
-(``u_regs.u_revision.g_bit[0..7].u_cell``), which a metal change can
-rewire. ECO 2 moved bit 0 to the HI output of its cell. Spare-cell islands
-stand over the logic of both levels, with every input tied low through the
-island's tie cell and every output open, except the spares that ECO 2
-connected. The islands of the top, with the two spares that ECO 2 used (an inverter
-and a NAND2 of ``spare_sprt_ctrl_4``), and then those of the lane are given
-below. Table 3 and the tables of pins and hand-off constraints were made on
-ECO 1's top, whose cells, clock tree and pins ECO 2 keeps. ECO 2 rewires
-six nets of the termination controller and the revision net of the
-register file, and three nets beside them were routed again.
+``ID`` reads 0x50435203, as in release 1.3, so software cannot tell the two
+grades apart, and the parent must know the grade from its own
+configuration. The revision byte comes from eight tie cells
+(``u_regs.u_revision.g_bit[0..7].u_cell``), which a metal change can rewire.
+Spare-cell islands stand over the logic of both levels, with every input
+tied low through the island's tie cell and every output open. They are
+placed so that every logic cell of the final layout has a spare of each type
+within 150 um, which the plan meets with about 165 islands at the top and
+10 in each lane, and ``make spare-reach`` measures it on the final layout.
+No spare is used in this release. The islands of the top and then those of
+the lane are given below.
 
 .. include:: generated/spares_pcr_top.rst
 
@@ -333,13 +375,17 @@ Known weaknesses
 
 The following weaknesses are known:
 
-* The tiled metal density is below the kit's minimum on every layer, as
-  section 7 gives. Fill must be added before tape-out.
+* ``ID`` is the same in both grades, so the grade is known only from the
+  parent's configuration.
+* The tiled metal density is below the kit's minimum, as section 7 gives.
+  Fill must be added before tape-out.
 * Timing through the SRAMs rests on their typical-only views with a 10%
   derate, so those paths and the IR and power figures are estimates.
-* The scan check shifts only. No capture cycle or ATPG was run.
+* ``scan_en`` and ``test_mode`` are timed in no mode, and no capture mode is
+  constrained. The scan check shifts only. No capture cycle or ATPG was run.
+* Flat timing does not check the scan and test pins or the shift mode.
 * The hand-off SDC carries no clock reconvergence credit on its outputs, so
-  their slacks lie up to 0.20 ns below sign-off's at ss (section 5.1).
-* The core clock's insertion delay of 5.2 ns at ss must be matched by the
+  their slacks lie below sign-off's (section 5.1).
+* The core clock's insertion delay of Table 4 must be matched by the
   parent's tree at the matcher and pose-fusion registers, or the parent
   budgets change by the difference.
