@@ -517,7 +517,8 @@ capture, clock-gate enables, the matcher's clock advance, power, IR drop and
 the crossings and the reset bound agree with the specification's limits and
 the tables, each on the right clock and from the mean clock arrival at the
 registers, and hold in shift at ff is among the sign-off checks. The
-findings are given in the following table. None of them is fixed yet.
+findings are given in the following table with the change made to the
+documents and the check that covers each.
 
 .. list-table::
    :header-rows: 1
@@ -542,15 +543,18 @@ findings are given in the following table. None of them is fixed yet.
        RTL's 7,806 registers that have no counterpart among the netlist's
        7,801.
      - Serious
-     - Say that the grade's RTL is release 1.3's with both patches and the
-       pose output's change. Rest the function on ``make equiv-fold`` run on
-       the grade's own top netlist against the twice-patched RTL of release
-       1.3 (commit 910b4c3), record that run with its commit and counts, and
-       list it among the checks of section 8.7. The record gives the classes
-       of compare points (157 outputs, the SRAMs' 462 input pins, the boxed
-       lanes' pins, the rest) and names the unmatched registers.
-     - ``make equiv-fold`` on the grade's netlist in ``make signoff``, with
-       no run recorded, so open
+     - Sections 8, 8.1 and 9.6 say that the grade's RTL is release 1.3's with
+       both patches and the pose output's change of commit 9a5efd5, and rest
+       the function on ``make equiv-fold``, which proved the grade's top
+       netlist, synthesized for 10 ns, equal to the twice-patched RTL of
+       commit 910b4c3: 157 of 157 outputs, 1,858 input pins of the SRAMs and
+       lanes, 2,180 of 2,180 compare points, with the five registers that
+       synthesis removes named. Section 8.7 lists the check. The record of run
+       fold-1 names the netlist that it proved (commit a1da0a9, release 1.3's
+       script at 12 ns) and the five registers, and says that it does not
+       cover the grade.
+     - ``make equiv-fold`` in every release run of ``make signoff`` (release-7
+       for the grade), run fold-1 for the fold
    * - G2
      - Section 8.1 gives release 1.3's function "at every port and
        register". The proof holds ``scan_en`` and ``test_mode`` at 0 and
@@ -561,12 +565,14 @@ findings are given in the following table. None of them is fixed yet.
        patterns to release 1.3's. The reset bypass of ``test_mode`` and the gates'
        scan enable lie outside the proof.
      - Moderate
-     - Give the claim for functional mode, with ``scan_en`` and
-       ``test_mode`` low. Give the grade's length of each chain in the
-       Interface Description's scan chains section, and say that release
-       1.3's test patterns do not apply.
-     - The scan shift simulation through every chain, for the shift itself.
-       Test patterns open
+     - Section 8.1 gives the function in functional mode, with ``scan_en`` and
+       ``test_mode`` at 0, and states the proof's scope. It says that the
+       chains are stitched anew, so their lengths and order differ from
+       release 1.3's and come from the hand-off's chain reports, and that
+       release 1.3's test patterns do not apply. The Interface Description and
+       the integration notes say the same.
+     - ``make scan-shift`` at the lengths of the chain reports. Test patterns
+       open, since no capture cycle or ATPG is run
    * - G3
      - In func the top times ``scan_in`` and ``scan_out`` of chains 3 to 6 at
        5.0 ns at its pins, and the lane times its scan and test pins at
@@ -580,11 +586,14 @@ findings are given in the following table. None of them is fixed yet.
        6 and, with ``test_mode`` high, for ``rst_n`` to all four lanes. That
        is consistent but stated nowhere.
      - Moderate
-     - Give the lane's scan and test pins in func the top's 5.0 ns plus the
-       top's share of the path (for example 6.0 ns at the lane, which leaves
-       the top 1.0 ns), and state the top's 2.0 ns in shift in section 8.3.
-     - Open. Neither level's sign-off sees the sum, and ``make flat-timing``
-       does not hold these pins (G5)
+     - Sections 6.2 and 8.3 say that the scan pins are timed in functional
+       mode at each level, and that the top times chains 3 to 6 from its pin
+       through the lane's timing view to the lane's flops, so the top checks
+       the whole path. The top's timing of run grade-timing-1 reports these
+       paths in both modes. The 4.64 ns is kept for the scan pins on ``clk``
+       only, and the top's 2.0 ns in shift is stated.
+     - Sign-off timing of the top in both modes, through the lane's view. Flat
+       timing of these pins open (G5)
    * - G4
      - Both levels hold ``scan_en`` and ``test_mode`` by
        ``set_case_analysis`` in both modes (0 in func, 1 in shift), so their
@@ -594,12 +603,12 @@ findings are given in the following table. None of them is fixed yet.
        capture mode is constrained. Sections 6.2 and 8.3 still give these
        pins 4.64 ns inside the block.
      - Moderate
-     - State in section 7.5 how long ``scan_en`` and ``test_mode`` must be
-       settled before the first capture edge and the first shift edge (for
-       example one 40 ns cycle), and time them, in shift without case
-       analysis on ``scan_en`` or by a maximum delay from the pins to the
-       scan-enable and gate pins. Drop the 4.64 ns for these two pins.
-     - Open
+     - Sections 6.2, 7.5 and 8.3 say that ``scan_en`` and ``test_mode`` are
+       held by case analysis in both modes, so the scan enable tree and the
+       reset bypass of ``test_mode`` are timed in no mode, and drop their 4.64
+       ns. Shift is timed at 40 ns. No settling time is given.
+     - Open. No capture mode is constrained and neither pin is timed, a
+       weakness stated in section 7.5 and the integration notes
    * - G5
      - Section 8.3 has flat timing hold each lane output to at most 3.5 ns
        (10.0 - 6.5) after the mean clock arrival at the instance's
@@ -613,11 +622,15 @@ findings are given in the following table. None of them is fixed yet.
        in func, for any lane port in shift (12.0 ns in, 27.64 ns out) or for
        hold (minimum delay 0.0 ns at ff).
      - Moderate
-     - Hold the outputs to 3.14 ns, or say that the top's side of the
-       results has 6.14 ns and derive it from release 1.3's flat timing.
-       Give the flat rules for the scan and test pins, for shift and for
-       hold at every instance in sections 8.3 and 8.7.
-     - ``make flat-timing``, once its rules follow the text
+     - Section 8.3 gives the rules of ``make flat-timing`` as it applies them:
+       inputs at most 6.5 ns and outputs at most 3.5 ns at each instance
+       without uncertainty, which leaves the 0.36 ns to the top's side (6.14
+       ns) while the lane's own sign-off holds its outputs to 3.14 ns, and
+       setup at ss and hold at ff over the whole flat design. It says that the
+       scan and test pins and the shift mode are not checked flat.
+     - ``make flat-timing``: setup +0.187 ns at ss and hold +0.073 ns at ff on
+       the layout of run grade-timing-1, final figures in release-7. Scan pins
+       and shift in flat timing open
    * - G6
      - Section 9.2 places a spare of each type "within the 150 um reach of
        the ECO procedure", and ``make spare-reach`` measures it from each
@@ -630,13 +643,14 @@ findings are given in the following table. None of them is fixed yet.
        pins that they joined. The plan also covers the signal pins of the
        level and of its macros, which the check leaves out.
      - Moderate
-     - Define one reach in section 9.3 and measure the same in the check,
-       or restate section 9.2 as what the check measures (a spare of each
-       type within 150 um, centre to centre, of every logic cell) and say
-       that the metal-only reach to every joined pin is judged for each ECO.
-       Measure the pins of the level and of the macros as well.
-     - ``make spare-reach`` after the change, and the metal-only reach in
-       each ECO's record
+     - Section 9.2 gives each reach in a table with what it measures and what
+       holds it. ``make spare-reach`` measures centre to centre over every
+       logic cell and no pins. The metal-only reach from a spare's origin to
+       every pin that it joins stays a rule of each ECO, since the cover
+       cannot bound it.
+     - ``make spare-reach`` and run spares-2, the metal-only reach in each
+       ECO's record. The pins of the level and its macros are held by the plan
+       only
    * - G7
      - The islands are planned at 125 um on the legalized placement, and the
        25 um that is left must take the island's own spread, legalization and
@@ -647,10 +661,11 @@ findings are given in the following table. None of them is fixed yet.
        of 14 cells, 2,870 cells, about 3% of 100,000) but not the figures of
        run spares-2, and does not say what follows when the check fails.
      - Minor
-     - Quote run spares-2's island counts, share and worst reach at each
-       level. State that a failure adds or moves islands on the routed
-       layout, or stands as a listed miss with its figure.
-     - ``make spare-reach``, run spares-2
+     - Section 9.2 says that the islands are planned at 125 um, that the 150
+       um is met only as measured on the final layout, and that ``make
+       signoff`` fails when ``make spare-reach`` fails. It refers to run
+       spares-2 for the island counts, share and worst reach of each level.
+     - ``make spare-reach`` in ``make signoff``, run spares-2
    * - G8
      - The 3.2 ns at the SRAM capture register (section 8.2) rests on the
        macro's typical view, 0.53 ns from the falling edge to read data with
@@ -659,12 +674,11 @@ findings are given in the following table. None of them is fixed yet.
        1.05 = 2.79 ns. The macros' minimum period and pulse widths against a
        10 ns period with 5 ns high, after the clock gate, are not given.
      - Moderate
-     - Mark the SRAM figures as estimates on a typical-only view, give the
-       read time at which the capture fails, and give the view's minimum
-       period and pulse widths against 10 ns and the gated clock's high time
-       at ss.
-     - Sign-off timing on the typical view with its 10% derate. The read
-       time at ss is open
+     - Sections 6.2 and 8.2 mark the 3.2 ns as an estimate from the macro's
+       typical-only view with its 10% derate.
+     - Sign-off timing on the typical view with its 10% derate. The read time
+       at ss, the read time at which the capture fails and the macros' minimum
+       period and pulse widths open
    * - G9
      - Section 5.3 gives the SRAM port gates' enables "about 7 ns to spare
        at ss". The figure is release 1.3's 9 ns less the 2.0 ns by which
@@ -672,9 +686,10 @@ findings are given in the following table. None of them is fixed yet.
        leads the registers' by about 0.5 ns (section 6.2), which the enable
        also loses, and the grade's new placement and tree change both.
      - Minor
-     - Give the grade's worst clock-gating slack of each gate group from a
-       named run.
-     - Sign-off timing, clock-gating checks
+     - The 7 ns, which no run of the grade measured, is removed from section
+       5.3, which refers to sign-off's clock-gating checks instead.
+     - Sign-off timing, clock-gating checks at every gate. No slack per gate
+       group is quoted
    * - G10
      - Section 7.3 says that the tree meets the 0.25 ns advance of the
        matcher's capture registers within about 0.1 ns, but section 6.2
@@ -687,10 +702,13 @@ findings are given in the following table. None of them is fixed yet.
        the hold margin of the paths that these registers launch, their scan
        links included.
      - Minor
-     - Quote the measured spread of the advanced registers from a named
-       run, give the inputs' time after the advance in the table, and note
-       the hold cost.
-     - Sign-off port-register check, ``make matcher-paths``
+     - Section 6.2 says that the 0.503 ns was measured with release 1.3's 0.35
+       ns advance on the layout of run grade-timing-1, which is 0.153 ns of
+       tree spread, gives the matcher inputs about 2.9 ns less the tree's
+       spread in the text and the table, and notes the cost to hold. Section
+       7.3 no longer says that the tree meets the advance within about 0.1 ns.
+     - Sign-off's port register check at 0.25 ns (release-7), sign-off hold
+       checks, ``make matcher-paths``
    * - G11
      - Scan chain 2 is timed on ``reg_clk`` at 5.0 ns of 20.0 ns, which is
        25% and leaves 20.0 - 5.0 - 0.36 = 14.64 ns, where its row of section
@@ -699,8 +717,9 @@ findings are given in the following table. None of them is fixed yet.
        clock keeps 10.0 ns. The parent loses 1.0 ns on chain 2 with no change
        of its clock.
      - Minor
-     - Give chain 2 its own row, with the reason (the specification's
-       limits give one 5.0 ns figure for every scan pin).
+     - Section 8.3 gives chain 2 a row of its own: 5.0 ns of 20.0 ns, 25%,
+       14.64 ns left, because the specification's limits give one 5.0 ns
+       figure to every scan pin. Release 1.3 gave it 6.0 ns.
      - Sign-off port budgets
    * - G12
      - Section 8.4 runs the lane's locked unit testbench at 12 ns, and the
@@ -709,19 +728,21 @@ findings are given in the following table. None of them is fixed yet.
        stand at the old period, and the text does not say whether they carry
        timing.
      - Minor
-     - State that the netlist runs are without timing, so the period does
-       not matter, or run the lane's benches at 10.0 ns as well.
-     - Sign-off bench of the lane
+     - Section 8.4 says that the lane's locked unit testbench runs at its own
+       12 ns period because it checks the lane's cycle schedule against the
+       model's vectors, and that the top testbench runs at 10 ns.
+     - Sign-off bench of the lane, and sign-off timing at 10 ns. Whether the
+       lane's netlist runs carry delays is not stated
    * - G13
      - Both grades read ``ID`` 0x50435203 (sections 9.1 and 9.6), so
        software cannot tell an 83.33 MHz block from a 100 MHz one, and the
        next ECO of either grade would take revision 0x04, which gives two
        different layouts one ``ID``.
      - Minor
-     - Give the rule for later revisions of each grade (for example the
-       100 MHz grade's ECOs from 0x10), and say in the integration notes
-       that the grade is known only from the parent's configuration.
-     - Open, text
+     - No change to the revision. Sections 8.1 and 9.6 and the integration
+       notes state the shared ``ID`` as a known weakness, with the grade known
+       from the parent's configuration. No rule for later revisions is given.
+     - Open, weakness
    * - G14
      - Section 8.5 scales release 1.3's 132.6 mW to about 159 mW, but the
        grade has about 165 islands at the top where release 1.3 had 48. The
@@ -731,10 +752,11 @@ findings are given in the following table. None of them is fixed yet.
        with the current by about 1.2, so a rail that stood above 1.67% at the
        top or 0.83% in a lane in release 1.3 fails the grade.
      - Minor
-     - Add the spares to the estimate, and give release 1.3's worst static
-       drop per rail at each level with its scaled value, marked as
-       estimates.
-     - Sign-off power and IR drop
+     - Section 8.5 gives sign-off's figures on the layout of run grade-
+       timing-1 in place of the scaled estimate: 161.7 mW at tt with 7.2 mW
+       for each SRAM, 10.09 mW in each lane, and the IR check passing. Release
+       1.3's drop per rail is not restated.
+     - Sign-off power and IR drop, final figures in release-7
    * - G15
      - The specification's limits for the top give every ``reg_*`` port
        10.0 ns in func, which takes in ``reg_rst_n``, while the functional
@@ -742,16 +764,34 @@ findings are given in the following table. None of them is fixed yet.
        ``set_max_delay 10.0`` from the pin, and ``rst_n`` matches no
        functional budget. Section 8.3 has no row for the resets.
      - Minor
-     - Give the resets a row in section 8.3 (a maximum delay of 10.0 ns
-       from the pin in func, an input delay of 10.0 ns in shift) and say that
-       the register-port budget does not apply to ``reg_rst_n``.
-     - Sign-off port budgets, which show whether ``reg_rst_n`` is counted
+     - Sections 6.2 and 8.3 give the resets a row: a maximum delay of 10.0 ns
+       from the pin in functional mode with no input delay, 10.0 ns of input
+       delay in shift. Section 8.3 says that the limits' ``reg_*`` pattern
+       takes in ``reg_rst_n`` while the constraints bound it as an
+       asynchronous reset.
+     - Sign-off's check of the constraints, which passes
    * - G16
      - Section 7.3 places the band's logic at a target density of 0.50,
        where the placement change that came with the 0.25 ns advance
        (commit a1033d6) gives 0.37. Section 8.3 scales each budget at the
        83.33 MHz grade's share, but the lane's row moves from 67% to 65%.
      - Minor
-     - Correct the density, and say that the lane's budget is derived
-       again and not scaled.
+     - Section 7.3 gives the density of 0.37 from the placement settings, with
+       release 1.3's 0.40. Section 6.1 gives no density. Section 8.3 says that
+       the lane's budget is derived again and not scaled, at 65% of the period
+       where 8.0 of 12.0 ns was 66.7%.
      - Text
+
+Every finding changed the documents. G1, G2, G5, G10, G11, G12, G15 and G16
+changed the Specification's figures or rules to match the constraints,
+checks and records, G3 and G4 the account of what is timed in each mode, G6
+and G7 the spare reaches, G8, G9 and G14 the estimates and measured figures,
+and G13 the weaknesses. Open are release 1.3's test patterns and any capture
+cycle (G2), the timing of ``scan_en``, ``test_mode`` and a capture mode
+(G4), the flat timing of the scan pins and of the shift mode (G3, G5), the
+pins of a level in the spare check (G6), the SRAMs' read time at ss and
+their minimum period and pulse widths (G8), the gate-enable slack by group
+(G9), delays in the lane's netlist runs (G12) and the shared ``ID`` (G13).
+The figures of release-7 (proof counts, flat slack, the spread of the
+advance, power and IR drop) are cited here by run and are not yet
+recorded.
