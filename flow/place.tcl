@@ -59,6 +59,13 @@ source flow/spares.tcl
 
 set_placement_padding -masters $::padded_masters -left 1 -right 1
 detailed_placement
+
+# The islands stay where they were legalized. Left placed, the clock tree
+# stage's legalization moved the lane's islands by up to 70 um, and cells
+# then stood up to 182 um from a spare.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "spare_*" [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
 source flow/$::design/eco.tcl
 
 # ----------------------------------------------------------------------------

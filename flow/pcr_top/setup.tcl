@@ -75,10 +75,12 @@ set ::padded_sites      2
 # 6 um beyond the reach. Free sites within the gap of a placed cell are
 # served too, since the timing repair after the islands put buffers up to
 # 232 um from them in the empty north-east corner, and a gap of 60 um still
-# left one buffer of the clock tree stage 0.6 um beyond.
+# left one buffer of the clock tree stage 0.6 um beyond. At 100 um a reg_clk
+# tree buffer in the empty corner east of the lanes stood 170 um from the
+# nearest island.
 set ::spare_reach       150.0
 set ::spare_margin      25.0
-set ::spare_gap         100.0
+set ::spare_gap         150.0
 set ::spare_channel_clearance 60.0
 
 # Clock tree. The matcher's capture registers are asked 0.25 ns ahead of
