@@ -411,3 +411,23 @@ the core. A dash means the stage does not give the figure.
      - --
      - top 28 of 30, 17 of 20 (26 and 17 by the top testbench); lane 30 of 30, 18 of 20 (29 and 16); lane 97, top 105 proved, top 108 caught by a unit test, lane 104, top 3, 9 and 106 open
      - records/mutants-grade-1.rst
+   * - grade-timing-1
+     - lane and top
+     - 10 ns synthesis to final layout in three attempts, then the spare islands and routing reserves
+     - +0.166 lane, +0.209 top (flow, final); +0.281 lane, +0.444 top (sign-off)
+     - 0
+     - +0.087 lane, +0.092 top (flow, ff); +0.098 lane, +0.080 top (sign-off)
+     - 0
+     - 0
+     - 97,679 lane (60%), 3,185,905 top (54%)
+     - records/grade-timing-1.rst
+   * - spares-2
+     - lane and top
+     - spare islands by the 150 um reach
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - --
+     - records/spares-2.rst

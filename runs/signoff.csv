@@ -14,6 +14,21 @@ pcr_lane,setup_slack_ns,0.537602
 pcr_lane,synth_cells,7598
 pcr_lane,timed_endpoints,4460
 pcr_lane,wire_length_um,338706
+pcr_lane_100mhz,bench_cycles,37366
+pcr_lane_100mhz,bench_score_cycles,520
+pcr_lane_100mhz,bench_solver_cycles,40
+pcr_lane_100mhz,cell_area_um2,94988.6
+pcr_lane_100mhz,core_area_um2,162719
+pcr_lane_100mhz,die_area_um2,171772
+pcr_lane_100mhz,excepted_endpoints,0
+pcr_lane_100mhz,exceptions,4
+pcr_lane_100mhz,hold_slack_ns,0.097885
+pcr_lane_100mhz,period_ns,10
+pcr_lane_100mhz,power_mw,10.0194
+pcr_lane_100mhz,setup_slack_ns,0.2811
+pcr_lane_100mhz,synth_cells,8123
+pcr_lane_100mhz,timed_endpoints,4460
+pcr_lane_100mhz,wire_length_um,346806
 pcr_top,bench_cycles,37530
 pcr_top,bench_score_cycles,520
 pcr_top,bench_solver_cycles,40
@@ -65,3 +80,21 @@ pcr_top-eco2,setup_slack_ns,0.671834
 pcr_top-eco2,synth_cells,42726
 pcr_top-eco2,timed_endpoints,40764
 pcr_top-eco2,wire_length_um,4.12404e+06
+pcr_top_100mhz,bench_cycles,37366
+pcr_top_100mhz,bench_reload_busy_cycles,3
+pcr_top_100mhz,bench_score_cycles,520
+pcr_top_100mhz,bench_solver_cycles,40
+pcr_top_100mhz,bench_stop_drain_cycles,3
+pcr_top_100mhz,cell_area_um2,640638
+pcr_top_100mhz,core_area_um2,5.89593e+06
+pcr_top_100mhz,die_area_um2,5.95067e+06
+pcr_top_100mhz,excepted_endpoints,1236
+pcr_top_100mhz,exceptions,14
+pcr_top_100mhz,hold_slack_ns,0.080288
+pcr_top_100mhz,max_delays_ns,10
+pcr_top_100mhz,period_ns,10
+pcr_top_100mhz,power_mw,164.412
+pcr_top_100mhz,setup_slack_ns,0.444091
+pcr_top_100mhz,synth_cells,46978
+pcr_top_100mhz,timed_endpoints,40764
+pcr_top_100mhz,wire_length_um,4.51608e+06
