@@ -31,7 +31,9 @@ release-signoff: release-source
 
 # Release 1.3's function is its RTL with eco/eco1.patch and then
 # eco/eco2.patch applied, as its own make target eco2-source writes them. The
-# present RTL holds both patches. Its top netlist is proved equal to that
+# present RTL holds both patches and, for the 100 MHz grade, a pose output
+# that finds its largest term by parallel compares. Its top netlist is
+# proved equal to that
 # RTL, with the lanes and the SRAMs compared at their pins; the lane's RTL is
 # compared as text, since neither patch touches it.
 FOLD_BASE    := 910b4c3
