@@ -36,7 +36,7 @@ Register port delays               10.0 ns                 10.0 ns
 Scan pin delays, functional        6.0 ns                  5.0 ns
 Crossings and resets, max delay    12.0 ns                 10.0 ns
 Each SRAM in power and IR drop     6 mW                    7.2 mW
-Spare islands                      48 at the top, 7 in     Placed by reach, about 165 at the top and
+Spare islands                      48 at the top, 7 in     Placed by reach, 176 at the top and
                                    each lane               10 in each lane
 Scan chains                        Release 1.3's           Stitched anew, lengths in Table 10
 ``ID``                             0x50435203              0x50435203
@@ -361,8 +361,8 @@ configuration. The revision byte comes from eight tie cells
 Spare-cell islands stand over the logic of both levels, with every input
 tied low through the island's tie cell and every output open. They are
 placed so that every logic cell of the final layout has a spare of each type
-within 150 um, which the plan meets with about 165 islands at the top and
-10 in each lane, and ``make spare-reach`` measures it on the final layout.
+within 150 um, which the final layouts meet with 176 islands at the top and
+10 in each lane (run spares-2), and ``make spare-reach`` measures it.
 No spare is used in this release. The islands of the top and then those of
 the lane are given below.
 

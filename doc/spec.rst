@@ -971,8 +971,8 @@ does not bound the metal-only reach, and each ECO judges that one for
 itself.
 
 The islands' count follows from the reach, not from a share of the cells:
-the plan gives about 165 islands at the top and 10 in each lane, so the
-spares are about 3% of the placed cells, where release 1.3 had 1% (48
+the grade's final layouts have 176 islands at the top and 10 in each lane,
+3.55% and 1.44% of the placed cells, where release 1.3 had 1% (48
 islands at the top, 7 in the lane). On release 1.3's layout the 1% share
 left logic cells up to 852 um from a spare at the top and 175 um in the
 lane. A reach of 250 um would have kept the share near 1.3% (about 63
