@@ -431,3 +431,13 @@ the core. A dash means the stage does not give the figure.
      - 0
      - --
      - records/spares-2.rst
+   * - release-7
+     - lane and top
+     - make signoff --release from a clean checkout of effb096, in one go
+     - +0.281 lane, +0.444 top (sign-off); flat +0.166
+     - 0
+     - +0.098 lane, +0.080 top (sign-off); flat +0.092
+     - 0
+     - 0
+     - SIGNOFF PASS on pcr_lane_100mhz and pcr_top_100mhz
+     - records/release-7.rst
