@@ -39,7 +39,9 @@ Releases up to 1.3 were signed off with the testbench of their commit.
 Release 1.3 and its ECOs are rebuilt and signed off from their commit by
 `make release-signoff RELEASE_COMMIT=910b4c3`, in `build/release/910b4c3`;
 that rebuild was not run in this release's work. The `.ci/run` of 0212c4d
-does not install `patch`, which its ECO copy needs; 668e295 added it.
+does not install `patch`, which its ECO copy needs; 668e295 added it. CI
+(`.ci/run`) of commit ba0bcb6, which records release 1.4, passed on a fresh
+clone with an empty HOME in 610 s.
 
 | Release | Commit | Grade | Sign-off run | Power on the workload |
 |---|---|---|---|---|
