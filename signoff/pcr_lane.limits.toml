@@ -3,10 +3,10 @@ kind = "block"
 kit = "sky130hd"
 cells = 32000                      # twice the 16,000 estimate
 
-# Clocks: core 83.33 MHz in func, 25 MHz scan shift
+# Clocks: core 83.33 MHz in func and in at-speed capture, 25 MHz scan shift
 [[timing.clock]]
 name = ["clk"]
-modes = ["func"]
+modes = ["func", "capture"]
 period_ns = 12.0
 uncertainty_ns = [0.05, 0.36]
 

@@ -4,10 +4,10 @@ kind = "block"
 kit = "sky130hd"
 cells = 32000                      # twice the 16,000 estimate
 
-# Clocks: core 100 MHz in func, 25 MHz scan shift
+# Clocks: core 100 MHz in func and in at-speed capture, 25 MHz scan shift
 [[timing.clock]]
 name = ["clk"]
-modes = ["func"]
+modes = ["func", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.05, 0.36]
 

@@ -6,16 +6,18 @@ cells = 34000                      # top's own cells, twice the 17,000 estimate
 [timing]
 max_delay_ns = 12.0                # crossings between clk and reg_clk, asynchronous inputs
 
-# Clocks: core 83.33 MHz and control 50 MHz in func, 25 MHz scan shift
+# Clocks: core 83.33 MHz and control 50 MHz in func and in at-speed capture
+# (scan_en low, test_mode high, launch and capture at the functional
+# period), 25 MHz scan shift
 [[timing.clock]]
 name = ["clk"]
-modes = ["func"]
+modes = ["func", "capture"]
 period_ns = 12.0
 uncertainty_ns = [0.05, 0.36]
 
 [[timing.clock]]
 name = ["reg_clk"]
-modes = ["func"]
+modes = ["func", "capture"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.36]
 
@@ -25,31 +27,32 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.36]
 
-# Matcher interface, 65% of the core period
+# Matcher interface, 65% of the core period; in capture the parent's own
+# scan registers launch and capture at speed, so the budgets stay
 [[timing.port]]
 name = ["match_*"]
-modes = ["func"]
+modes = ["func", "capture"]
 input_ns = [0.0, 7.8]
 output_ns = [0.0, 7.8]
 
 # Pose output
 [[timing.port]]
 name = ["pose_*"]
-modes = ["func"]
+modes = ["func", "capture"]
 input_ns = [0.0, 5.4]
 output_ns = [0.0, 5.4]
 
 # Register port, on reg_clk
 [[timing.port]]
 name = ["reg_*"]
-modes = ["func"]
+modes = ["func", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
-# Scan and test pins while the design runs functionally
+# Scan and test pins while the design runs functionally or captures
 [[timing.port]]
 name = ["scan_*", "test_mode"]
-modes = ["func"]
+modes = ["func", "capture"]
 input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 

@@ -8,16 +8,18 @@ cells = 34000                      # top's own cells, twice the 17,000 estimate
 [timing]
 max_delay_ns = 10.0                # crossings between clk and reg_clk, asynchronous inputs
 
-# Clocks: core 100 MHz and control 50 MHz in func, 25 MHz scan shift
+# Clocks: core 100 MHz and control 50 MHz in func and in at-speed capture
+# (scan_en low, test_mode high, launch and capture at the functional
+# period), 25 MHz scan shift
 [[timing.clock]]
 name = ["clk"]
-modes = ["func"]
+modes = ["func", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.05, 0.36]
 
 [[timing.clock]]
 name = ["reg_clk"]
-modes = ["func"]
+modes = ["func", "capture"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.36]
 
@@ -27,31 +29,33 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.36]
 
-# Matcher interface, 65% of the core period
+# Matcher interface, 65% of the core period; in capture the parent's own
+# scan registers launch and capture at speed, so the budgets stay
 [[timing.port]]
 name = ["match_*"]
-modes = ["func"]
+modes = ["func", "capture"]
 input_ns = [0.0, 6.5]
 output_ns = [0.0, 6.5]
 
 # Pose output, 45% of the core period as in the 83.33 MHz grade
 [[timing.port]]
 name = ["pose_*"]
-modes = ["func"]
+modes = ["func", "capture"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
 # Register port, on reg_clk
 [[timing.port]]
 name = ["reg_*"]
-modes = ["func"]
+modes = ["func", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
-# Scan and test pins while the design runs functionally, half the core period
+# Scan and test pins while the design runs functionally or captures, half
+# the core period
 [[timing.port]]
 name = ["scan_*", "test_mode"]
-modes = ["func"]
+modes = ["func", "capture"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
