@@ -19,10 +19,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ----------------------------------------------------------------------------
 
-# Scan shift: every scan flop takes its scan input and every clock gate is
-# held open, so only the chain is timed.
-set_case_analysis 1 [get_ports scan_en]
-# test_mode is high for the whole scan session, as the top holds it.
+# scan_en is left free, so the chain, the functional paths and the scan
+# enable tree to every scan flop and clock gate are all timed at the shift
+# clock. test_mode is a static pin, high for the whole scan session.
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
@@ -48,10 +47,13 @@ set_timing_derate -late  1.05 -net_delay
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 
+# Half the shift period at every pin: the top's own quarter period at its
+# pins and up to another quarter across the top, which the scan enable
+# needs to reach the farthest lane.
 set lane_inputs [all_inputs -no_clocks]
-set_input_delay {*}$core_edge -max 12.0 $lane_inputs
+set_input_delay {*}$core_edge -max 20.0 $lane_inputs
 set_input_delay {*}$core_edge -min 0.0  $lane_inputs
 
 set lane_outputs [all_outputs]
-set_output_delay {*}$core_edge -max 12.0 $lane_outputs
+set_output_delay {*}$core_edge -max 20.0 $lane_outputs
 set_output_delay {*}$core_edge -min 0.0  $lane_outputs

@@ -20,11 +20,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ----------------------------------------------------------------------------
 
-# Scan shift: every scan flop takes its scan input and every clock gate is
-# held open, so only the chains are timed.
-set_case_analysis 1 [get_ports scan_en]
-# test_mode takes both resets straight from their pins for the whole scan
-# session.
+# scan_en is left free, so the chains, the functional paths and the scan
+# enable tree to every scan flop and clock gate are all timed at the shift
+# clock. test_mode is a static pin, high for the whole scan session, so
+# both resets come straight from their pins to every reset pin.
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
@@ -70,7 +69,7 @@ set control_edge [at_mean_arrival reg_clk]
 
 set control_inputs  [get_ports {reg_rst_n reg_req reg_write reg_addr* reg_wdata* scan_in[2]}]
 set control_outputs [get_ports {reg_ack reg_rdata* scan_out[2]}]
-set core_inputs     [get_ports {rst_n scan_en test_mode match_valid match_data* match_last pose_ready scan_in[0] scan_in[1] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_inputs     [get_ports {rst_n test_mode match_valid match_data* match_last pose_ready scan_in[0] scan_in[1] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_outputs    [get_ports {match_ready pose_valid pose_data* pose_inliers* scan_out[0] scan_out[1] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 set_input_delay  {*}$core_edge    -max 10.0 $core_inputs
@@ -82,15 +81,22 @@ set_input_delay  {*}$control_edge -min 0.0  $control_inputs
 set_output_delay {*}$control_edge -max 10.0 $control_outputs
 set_output_delay {*}$control_edge -min 0.0  $control_outputs
 
+# Scan enable, into the registers and clock gates of both clocks. It changes
+# within a quarter period of a shift edge, and a whole shift period passes
+# between the last shift edge and the launch edge, so its tree has the rest
+# of that period.
+set_input_delay  {*}$core_edge    -max 10.0 [get_ports scan_en]
+set_input_delay  {*}$core_edge    -min 0.0  [get_ports scan_en]
+set_input_delay  {*}$control_edge -max 10.0 [get_ports scan_en] -add_delay
+set_input_delay  {*}$control_edge -min 0.0  [get_ports scan_en] -add_delay
+
 # ----------------------------------------------------------------------------
-# Crossings
+# Between the clocks
 # ----------------------------------------------------------------------------
 
-# Each chain stays within one clock, but the two scan clocks come from
-# separate pins with no set phase, so any path between them is bounded like
-# a functional crossing.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk]     -to [get_clocks reg_clk]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-# Crossings have no common edge to hold against.
+# The tester shifts both clocks on one edge, so paths between them are timed
+# for setup at the shift period. Every register takes its scan input in
+# shift, no chain changes clock, and capture pulses one clock at a time, so
+# no register ever holds data launched by the other clock on a shared edge.
 set_false_path -hold -from [get_clocks clk]     -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

@@ -45,7 +45,7 @@ $(VIEWS_DIR)/%.lib: $(SRAM_LIB_DIR)/%.lib
 # Lane
 # ----------------------------------------------------------------------------
 
-LANE_FLOW := flow/pcr_lane/setup.tcl flow/pcr_lane/floorplan.tcl constraints/pcr_lane.func.sdc $(FLOW_LIB) \
+LANE_FLOW := flow/pcr_lane/setup.tcl flow/pcr_lane/floorplan.tcl constraints/pcr_lane.flow.sdc $(FLOW_LIB) \
              doc/generated/pins_pcr_lane_release_1.3.csv
 
 floorplan-lane: $(LANE_DIR)/floorplan.odb
@@ -134,7 +134,7 @@ $(LANE_VIEW_LEF): $(LANE_DIR)/views.stamp
 # Top
 # ----------------------------------------------------------------------------
 
-TOP_FLOW := flow/pcr_top/setup.tcl flow/pcr_top/floorplan.tcl constraints/pcr_top.func.sdc $(FLOW_LIB) \
+TOP_FLOW := flow/pcr_top/setup.tcl flow/pcr_top/floorplan.tcl constraints/pcr_top.flow.sdc $(FLOW_LIB) \
             doc/generated/pins_pcr_top_release_1.3.csv
 
 # The kit's SRAM LEFs give their inputs no antenna gate area, so the top reads

@@ -12,21 +12,21 @@ gds   = "build/pcr_lane/final.gds"
 # Port budgets from the top floorplan
 [[timing.port]]
 name      = ["rst_n", "bc_*", "hyp_*", "cfg_*", "res_*"]
-modes     = ["func"]
+modes     = ["func", "capture"]
 input_ns  = [0.0, 6.5]
 output_ns = [0.0, 6.5]
 
 [[timing.port]]
 name      = ["scan_*", "test_mode"]
-modes     = ["func"]
+modes     = ["func", "capture"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
-input_ns  = [0.0, 12.0]
-output_ns = [0.0, 12.0]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
 
 [[timing.port]]
 name    = ["*"]
@@ -41,6 +41,10 @@ sdc  = ["constraints/pcr_lane.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/pcr_lane.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/pcr_lane.capture.sdc"]
 
 # Scan inserted by the flow
 [[inserted]]

@@ -1,15 +1,6 @@
 # ----------------------------------------------------------------------------
-# pcr_top.common.toml   modes, macros, exceptions and supplies of the top
+# pcr_top.common.toml   macros, exceptions and supplies of the top
 # ----------------------------------------------------------------------------
-
-# Modes
-[[mode]]
-name = "func"
-sdc  = ["constraints/pcr_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/pcr_top.shift.sdc"]
 
 # Macros
 [[macro]]
@@ -21,12 +12,6 @@ lef   = "build/pcr_top/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 lef   = "build/pcr_top/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-
-[[macro]]
-name = "pcr_lane"
-lef  = "build/pcr_top/lef/pcr_lane.lef"
-gds  = "build/pcr_lane/final.gds"
-lib  = { slow = "build/pcr_lane/views/pcr_lane_slow.lib", typical = "build/pcr_lane/views/pcr_lane_typical.lib", fast = "build/pcr_lane/views/pcr_lane_fast.lib" }
 
 # The SRAMs ask for 0.04 ns on these pins, which no cell of the library can
 # drive. Their setup and hold tables are flat in slew, and the SDC holds them
@@ -50,6 +35,12 @@ scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "each reset has its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift", "capture"]
+reason = "test_mode takes both resets past their synchronizers to every reset pin; in shift they are timed there for recovery and removal against the shift clock, and in capture the test protocol holds them inactive"
 
 # Register bridge between reg_clk and clk
 [[crossing]]

@@ -5,6 +5,27 @@ include  = ["signoff/pcr_top_100mhz.limits.toml", "signoff/pcr_top.common.toml"]
 design   = "design.json"
 patience = 4
 
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/pcr_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pcr_top.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/pcr_top.capture.sdc"]
+
+# The lane as signed off in the same grade
+[[macro]]
+name   = "pcr_lane"
+lef    = "build/pcr_top/lef/pcr_lane.lef"
+gds    = "build/pcr_lane/final.gds"
+lib    = { slow = "build/pcr_lane/views/pcr_lane_slow.lib", typical = "build/pcr_lane/views/pcr_lane_typical.lib", fast = "build/pcr_lane/views/pcr_lane_fast.lib" }
+report = "build/signoff/pcr_lane_100mhz/report.json"
+
 [files]
 synth = "build/pcr_top/synth/netlist.v"
 def   = "build/pcr_top/final.def"

@@ -4,7 +4,7 @@
 
 set ::design     pcr_lane
 set ::netlist    $::build_dir/synth/netlist.v
-set ::sdc_file   constraints/pcr_lane.func.sdc
+set ::sdc_file   constraints/pcr_lane.flow.sdc
 set ::block_lefs {}
 set ::block_libs {}
 

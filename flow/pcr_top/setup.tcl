@@ -4,7 +4,7 @@
 
 set ::design     pcr_top
 set ::netlist    $::build_dir/synth/netlist.v
-set ::sdc_file   constraints/pcr_top.func.sdc
+set ::sdc_file   constraints/pcr_top.flow.sdc
 set ::lane_views $::env(FLOW_LANE_VIEWS)
 
 # The SRAMs are read as blocks of the top, from run-time copies of their LEFs

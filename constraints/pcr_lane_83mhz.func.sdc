@@ -1,0 +1,66 @@
+# ----------------------------------------------------------------------------
+# pcr_lane_83mhz.func.sdc   scoring lane at 83.33 MHz, functional
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+create_clock -name clk -period 12.0 [get_ports clk]
+
+set_clock_uncertainty -setup 0.36 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Functional mode holds scan shift off, so the scan flops take their data
+# inputs and the clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+# test_mode is low in operation, as the top holds it.
+set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 [all_inputs]
+set_load 0.020 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Port budgets, from the mean clock arrival at the lane's registers
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+
+# Broadcast, hypothesis, configuration and reset, each into a flop at the edge
+set lane_inputs [get_ports {rst_n bc_* hyp_* cfg_*}]
+set_input_delay {*}$core_edge -max 8.0 $lane_inputs
+set_input_delay {*}$core_edge -min 0.0 $lane_inputs
+
+# Results, each from a flop at the edge
+set lane_outputs [get_ports res_*]
+set_output_delay {*}$core_edge -max 8.0 $lane_outputs
+set_output_delay {*}$core_edge -min 0.0 $lane_outputs
+
+# Scan and test pins
+set test_inputs [get_ports {scan_in* scan_en test_mode}]
+set_input_delay  {*}$core_edge -max 6.0 $test_inputs
+set_input_delay  {*}$core_edge -min 0.0 $test_inputs
+set_output_delay {*}$core_edge -max 6.0 [get_ports scan_out*]
+set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]
