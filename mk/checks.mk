@@ -4,7 +4,7 @@
 
 CHECKS_OUT := $(BUILD)/checks
 
-.PHONY: xprop-rtl xprop-netlist flat-timing flat-timing-slow flat-timing-fast matcher-paths
+.PHONY: xprop-rtl xprop-netlist flat-timing matcher-paths
 
 # Four-state run: no control output is unknown after the resets
 define xprop_run
@@ -24,21 +24,31 @@ xprop-netlist: $(BUILD)/pcr_top/place.odb $(BUILD)/pcr_lane/final.odb
 TESTS += xprop-rtl
 
 # Flat timing of the routed top with the four routed lanes, each lane's SPEF
-# read at its instance, at the slow and the fast corner
+# read at its instance, in every mode at both corners and both operating
+# points. Shift is the same 25 MHz mode at both points.
+FLAT_POINTS  := 100mhz 83mhz
+FLAT_MODES   := func shift capture
+FLAT_CORNERS := slow fast
+FLAT_RUNS    := $(foreach point,$(FLAT_POINTS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(point)/$(mode)/$(corner))))
+flat_sdc      = constraints/$(1)$(if $(and $(filter 83mhz,$(2)),$(filter-out shift,$(3))),_83mhz).$(3).sdc
+FLAT_JOBS    ?= 4
+
+# One run: point, mode, corner
 define flat_run
-	@mkdir -p $(CHECKS_OUT)/flat
-	@FLAT_CORNER=$(1) FLAT_BUILD=$(BUILD) FLAT_OUT=$(CHECKS_OUT)/flat/$(1) FLAT_VIEWS=$(BUILD)/views \
-	    $(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS_OUT)/flat/$(1).log 2>&1; status=$$?; \
-	tail -n 1 $(CHECKS_OUT)/flat/$(1).log; cat $(CHECKS_OUT)/flat/$(1)/lane_budgets.txt; exit $$status
+	@mkdir -p $(CHECKS_OUT)/flat/$(1)/$(2)
+	@FLAT_CORNER=$(3) FLAT_MODE=$(2) FLAT_TOP_SDC=$(call flat_sdc,pcr_top,$(1),$(2)) \
+	    FLAT_LANE_SDC=$(call flat_sdc,pcr_lane,$(1),$(2)) FLAT_BUILD=$(BUILD) \
+	    FLAT_OUT=$(CHECKS_OUT)/flat/$(1)/$(2)/$(3) FLAT_VIEWS=$(BUILD)/views \
+	    $$(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS_OUT)/flat/$(1)/$(2)/$(3).log 2>&1; status=$$$$?; \
+	echo "$(1) $(2) $(3): $$$$(tail -n 1 $(CHECKS_OUT)/flat/$(1)/$(2)/$(3).log)"; exit $$$$status
 endef
 
-flat-timing: flat-timing-slow flat-timing-fast
+$(foreach run,$(FLAT_RUNS),$(eval .PHONY: flat-$(subst /,-,$(run))))
+$(foreach run,$(FLAT_RUNS),$(eval flat-$(subst /,-,$(run)): ; $(call flat_run,$(word 1,$(subst /, ,$(run))),$(word 2,$(subst /, ,$(run))),$(word 3,$(subst /, ,$(run))))))
 
-flat-timing-slow:
-	$(call flat_run,slow)
-
-flat-timing-fast:
-	$(call flat_run,fast)
+flat-timing:
+	@$(MAKE) --no-print-directory -k -j $(FLAT_JOBS) $(foreach run,$(FLAT_RUNS),flat-$(subst /,-,$(run)))
+	@for run in $(FLAT_RUNS); do cat $(CHECKS_OUT)/flat/$$run/lane_budgets.txt | grep -c FAIL | grep -qx 0 || exit 1; done
 
 # Setup and hold of the matcher inputs at both corners in both modes
 MATCHER_OUT = $(CHECKS_OUT)/matcher

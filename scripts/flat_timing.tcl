@@ -3,6 +3,9 @@
 # ----------------------------------------------------------------------------
 
 set corner    $::env(FLAT_CORNER)
+set mode      $::env(FLAT_MODE)
+set top_sdc   $::env(FLAT_TOP_SDC)
+set lane_sdc_file $::env(FLAT_LANE_SDC)
 set build     $::env(FLAT_BUILD)
 set out       $::env(FLAT_OUT)
 set lib_dir   $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -26,7 +29,7 @@ read_verilog $top_dir/final.v
 link_design pcr_top
 
 set ::clock_tree_built 1
-read_sdc constraints/pcr_top.func.sdc
+read_sdc $top_sdc
 
 # ----------------------------------------------------------------------------
 # Parasitics of both levels
@@ -67,15 +70,38 @@ foreach name {setup_into_lanes setup_out_of_lanes hold_into_lanes} {
 # The lane is closed with its SDC's input and output delay against the mean
 # clock arrival at its own registers. Each instance must see its inputs no
 # later than that and deliver its outputs within the rest of the period.
-set lane_sdc [open constraints/pcr_lane.func.sdc]
+# In shift one budget covers every port.
+set lane_sdc [open $lane_sdc_file]
 set lane_sdc_text [read $lane_sdc]
 close $lane_sdc
-if {![regexp {create_clock -name clk -period ([0-9.]+)} $lane_sdc_text -> period_ns]
-    || ![regexp {set_input_delay \{\*\}\$core_edge -max ([0-9.]+) \$lane_inputs} $lane_sdc_text -> sdc_budget_ns]} {
-    error "flat_timing: no period or lane input budget in constraints/pcr_lane.func.sdc"
+proc sdc_budget {text pattern} {
+    if {![regexp "set_(?:input|output)_delay\\s+\\{\\*\\}\\\$core_edge\\s+-max\\s+(\[0-9.\]+)\\s+$pattern" $text -> value]} {
+        error "flat_timing: no budget for '$pattern' in $::lane_sdc_file"
+    }
+    return $value
 }
-set budget_ns [expr {[info exists ::env(FLAT_BUDGET_NS)] ? $::env(FLAT_BUDGET_NS) : $sdc_budget_ns}]
-puts "flat_timing: lane budget $budget_ns ns of a $period_ns ns period"
+if {![regexp {create_clock -name clk -period ([0-9.]+)} $lane_sdc_text -> period_ns]} {
+    error "flat_timing: no period in $lane_sdc_file"
+}
+set data_budget_ns [sdc_budget $lane_sdc_text {\$lane_inputs}]
+if {$mode eq "shift"} {
+    set output_limit_ns [expr {$period_ns - [sdc_budget $lane_sdc_text {\$lane_outputs}]}]
+    set groups [list \
+        input  {bc_* hyp_* cfg_*} $data_budget_ns \
+        input  {scan_in*} $data_budget_ns \
+        input  {scan_en} $data_budget_ns \
+        output {res_*} $output_limit_ns \
+        output {scan_out*} $output_limit_ns]
+} else {
+    # scan_en is low here, so scan_in and scan_en reach no timed path inside
+    # the lane, and only scan_out, a register's output, is judged.
+    set groups [list \
+        input  {bc_* hyp_* cfg_*} $data_budget_ns \
+        output {res_*} [expr {$period_ns - [sdc_budget $lane_sdc_text {\$lane_outputs}]}] \
+        output {scan_out*} [expr {$period_ns - [sdc_budget $lane_sdc_text {\[get_ports scan_out\*\]}]}]]
+}
+puts "flat_timing: $mode mode, lane data budget $data_budget_ns ns of a $period_ns ns period"
+
 # Mean clock arrival at the registers of one lane instance
 proc mean_clock_arrival_of {prefix} {
     set total 0.0
@@ -111,22 +137,33 @@ proc worst_arrival {pins} {
 
 set failures 0
 set report [open $out/lane_budgets.txt w]
-puts $report [format "%-10s %-6s %10s %10s %8s" instance side used_ns limit_ns verdict]
+puts $report [format "%-10s %-6s %-18s %10s %10s %8s" instance side pins used_ns limit_ns verdict]
 foreach lane $lanes {
-    set lane_mean    [mean_clock_arrival_of $lane/]
-    set input_used   [expr {[worst_arrival [get_pins "$lane/bc_* $lane/hyp_* $lane/cfg_*"]] - $lane_mean}]
-    set output_used  [expr {[worst_arrival [get_pins $lane/res_*]] - $lane_mean}]
-    foreach {side used limit} [list input $input_used $budget_ns output $output_used [expr {$period_ns - $budget_ns}]] {
+    set lane_mean [mean_clock_arrival_of $lane/]
+    foreach {side patterns limit} $groups {
+        set pins {}
+        foreach pattern $patterns { lappend pins {*}[get_pins -quiet $lane/$pattern] }
+        if {![llength $pins]} {
+            error "flat_timing: no pins $patterns on $lane"
+        }
+        set worst [worst_arrival $pins]
+        # A pin group held constant in this mode has no arrival
+        if {$worst == -1e9} {
+            puts $report [format "%-10s %-6s %-18s %10s %10.3f %8s" $lane $side [join $patterns ,] - $limit constant]
+            continue
+        }
+        set used [expr {$worst - $lane_mean}]
         set verdict [expr {$used <= $limit ? "pass" : "FAIL"}]
         if {$verdict eq "FAIL"} {
             incr failures
         }
-        puts $report [format "%-10s %-6s %10.3f %10.3f %8s" $lane $side $used $limit $verdict]
+        puts $report [format "%-10s %-6s %-18s %10.3f %10.3f %8s" $lane $side [join $patterns ,] $used $limit $verdict]
     }
 }
 close $report
 
 set summary [open $out/summary.txt w]
+puts $summary "mode          $mode"
 puts $summary "corner        $corner"
 puts $summary "setup_wns_ns  [format %.3f $setup_slack]"
 puts $summary "hold_wns_ns   [format %.3f $hold_slack]"
