@@ -81,15 +81,24 @@ set_output_delay {*}$core_edge -max 4.5 $pose_outputs
 set_output_delay {*}$core_edge -min 0.0 $pose_outputs
 
 # Scan and test pins of the core chains
-set core_test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_test_inputs [get_ports {scan_in[0] scan_in[1] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay  {*}$core_edge -max 5.0 $core_test_inputs
 set_input_delay  {*}$core_edge -min 0.0 $core_test_inputs
-# The scan enable and test_mode also reach the reg_clk registers
-set_input_delay  {*}$control_edge -max 5.0 [get_ports {scan_en test_mode}] -add_delay
-set_input_delay  {*}$control_edge -min 0.0 [get_ports {scan_en test_mode}] -add_delay
 set_output_delay {*}$core_edge -max 5.0 $core_test_outputs
 set_output_delay {*}$core_edge -min 0.0 $core_test_outputs
+
+# Scan enable, on both clocks. Shift gives it most of the 40 ns period; here
+# 2.5 ns from the mean arrival still asks for a fast tree, since the clock
+# gates are clocked up to 3.3 ns ahead of the mean. Each clock's registers
+# take it by their own clock's delay, and the delay on the other clock would
+# only add a crossing, which the bound between the clocks is not meant for.
+set_input_delay  {*}$core_edge    -max 2.5 [get_ports scan_en]
+set_input_delay  {*}$core_edge    -min 0.0 [get_ports scan_en]
+set_input_delay  {*}$control_edge -max 2.5 [get_ports scan_en] -add_delay
+set_input_delay  {*}$control_edge -min 0.0 [get_ports scan_en] -add_delay
+set_false_path -from [get_clocks clk]     -through [get_ports scan_en] -to [get_clocks reg_clk]
+set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # ----------------------------------------------------------------------------
 # Control clock interfaces
@@ -125,6 +134,9 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # Both resets assert asynchronously at any time and are released through
 # their own synchronizers, so they are bounded like a crossing.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+# test_mode is static in every mode, and only selects the reset path, so it
+# is bounded like the resets.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports test_mode]
 # In shift both resets reach every reset pin through the bypass, and their
 # removal is timed from the edge at which the tester may release them.
 set_input_delay {*}$core_edge    -min 0.0 [get_ports rst_n]

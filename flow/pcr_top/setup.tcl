@@ -26,7 +26,7 @@ lappend ::block_lefs $::build_dir/lef/pcr_lane.lef
 lappend ::block_libs $::lane_views/pcr_lane_slow.lib
 
 # Inputs bounded by set_max_delay alone
-set ::async_inputs {rst_n reg_rst_n}
+set ::async_inputs {rst_n reg_rst_n test_mode}
 
 # Floorplan, in um, with the outline and pins of release 1.3
 set ::pin_list          doc/generated/pins_pcr_top_release_1.3.csv
