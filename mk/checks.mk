@@ -50,18 +50,19 @@ flat-timing:
 	@$(MAKE) --no-print-directory -k -j $(FLAT_JOBS) $(foreach run,$(FLAT_RUNS),flat-$(subst /,-,$(run)))
 	@for run in $(FLAT_RUNS); do cat $(CHECKS_OUT)/flat/$$run/lane_budgets.txt | grep -c FAIL | grep -qx 0 || exit 1; done
 
-# Setup and hold of the matcher inputs at both corners in both modes
+# Setup and hold of the matcher inputs at both corners in every mode
 MATCHER_OUT = $(CHECKS_OUT)/matcher
 
 matcher-paths:
 	@mkdir -p $(MATCHER_OUT)
-	@for mode in func shift; do for corner in slow fast; do \
+	@for mode in func shift capture; do for corner in slow fast; do \
 	    MATCH_CORNER=$$corner MATCH_MODE=$$mode MATCH_BUILD=$(BUILD) MATCH_VIEWS=$(BUILD)/views \
 	        MATCH_OUT=$(MATCHER_OUT)/$$mode-$$corner $(PNR_RUN) scripts/matcher_paths.tcl \
 	        > $(MATCHER_OUT)/$$mode-$$corner.log 2>&1 || { echo "FAIL  matcher-paths ($(MATCHER_OUT)/$$mode-$$corner.log)"; exit 1; }; \
 	done; done
 	@head -n 1 $(MATCHER_OUT)/func-slow/summary.txt
-	@for run in func-slow func-fast shift-slow shift-fast; do tail -n +2 $(MATCHER_OUT)/$$run/summary.txt; done
+	@for run in func-slow func-fast shift-slow shift-fast capture-slow capture-fast; do \
+	    tail -n +2 $(MATCHER_OUT)/$$run/summary.txt; done
 
 # Scan shift through every chain of the routed top and its lanes, against
 # the lengths that the flow's chain reports give

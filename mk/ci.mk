@@ -37,13 +37,15 @@ ci:
 	scripts/run_steps.sh $(CI_STEPS)
 
 # Both levels of the grade from their sources to GDS, then the sign-off
-# command on each level, lane first, and the project's own checks: both
+# command on each level at both operating points, lanes first, and the
+# project's own checks: both
 # final netlists proved equal to the RTL and the check seen to fail on a
 # changed gate of each, the top's synthesized netlist proved equal to release
 # 1.3's RTL, the regression with the latency bench, the four-state reset run
 # on the placed netlist, floorplan and scan targets, clock arrivals at the
-# macros and lanes, flat timing of the top with its lanes at both corners,
-# the scan shift through every chain, the matcher input paths, the pins,
+# macros and lanes, flat timing of the top with its lanes in every mode at
+# both corners and both operating points, the scan shift through every chain,
+# the scan capture test of each level's routed netlist, the matcher input paths, the pins,
 # outline and macro places against release 1.3, and the hand-off views
 # gathered and read back. The run first checks that the disk has room.
 .PHONY: signoff signoff-lane signoff-top
@@ -55,6 +57,21 @@ signoff-lane: gds-lane views-lane
 # repeated here.
 signoff-top: gds-top
 	$(SIGNOFF) run signoff/pcr_top_100mhz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pcr_top_100mhz
+
+# The 83.33 MHz operating point, on the same layout
+.PHONY: signoff-lane-83mhz signoff-top-83mhz signoff-lanes signoff-tops
+signoff-lane-83mhz: gds-lane views-lane
+	$(SIGNOFF) run signoff/pcr_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pcr_lane
+
+signoff-top-83mhz: gds-top
+	$(SIGNOFF) run signoff/pcr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pcr_top
+
+# Both operating points of a level side by side, each on half the cores
+signoff-lanes:
+	$(MAKE) --no-print-directory -j2 signoff-lane signoff-lane-83mhz SIGNOFF_JOBS=7
+
+signoff-tops:
+	$(MAKE) --no-print-directory -j2 signoff-top signoff-top-83mhz SIGNOFF_JOBS=7
 
 # A sign-off run writes some tens of GB under the build folder and the
 # temporary folder; it stops at once where less than this is free.
@@ -69,6 +86,6 @@ disk-space:
 	done
 
 signoff: disk-space
-	scripts/run_steps.sh signoff-lane signoff-top equiv-lane equiv-top equiv-fault-lane equiv-fault-top equiv-fold \
-	    test xprop-netlist check-floorplan clock-check-top flat-timing scan-shift matcher-paths pin-check pin-check-bad \
-	    macro-check macro-check-bad spare-reach spare-reach-bad handoff-check
+	scripts/run_steps.sh signoff-lanes signoff-tops equiv-lane equiv-top equiv-fault-lane equiv-fault-top equiv-fold \
+	    test xprop-netlist check-floorplan clock-check-top flat-timing scan-shift scan-capture scan-capture-bad \
+	    matcher-paths pin-check pin-check-bad macro-check macro-check-bad spare-reach spare-reach-bad handoff-check
