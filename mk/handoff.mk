@@ -5,8 +5,12 @@
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_TIMING  := $(BUILD)/handoff_timing
 HANDOFF_DESIGNS := pcr_top pcr_lane
-HANDOFF_MODES   := func shift
+HANDOFF_MODES   := func shift capture
 HANDOFF_CORNERS := slow typical fast
+# Constraint sets, each a level at an operating point: the grade's keep the
+# level's name, and those at 83.33 MHz add _83mhz
+HANDOFF_SETS    := pcr_top:100mhz pcr_top:83mhz pcr_lane:100mhz pcr_lane:83mhz
+handoff_set      = $(1)$(if $(filter 83mhz,$(2)),_83mhz)
 
 HANDOFF_TOP_DIR ?= $(TOP_DIR)
 HANDOFF_TOP_RTL  = $$(ls rtl/*.v)
@@ -20,20 +24,24 @@ handoff_dir      = $(if $(filter pcr_top,$(1)),$(HANDOFF_TOP_DIR),$(BUILD)/$(1))
 # ----------------------------------------------------------------------------
 
 # Each session also leaves the clock arrivals at the registers (.clocks) and
-# the port slacks under the working SDC (.slack) beside its SDC.
+# the port slacks under the working SDC (.slack) beside its SDC. Arguments:
+# level, operating point, mode, corner.
 define handoff_sdc_rule
-$(HANDOFF_TIMING)/$(1).$(2).$(3).sdc: $(call handoff_dir,$(1))/final.odb $(call handoff_dir,$(1))/views/$(1).lef \
-        constraints/$(1).$(2).sdc scripts/handoff_sdc.tcl
+$(HANDOFF_TIMING)/$(call handoff_set,$(1),$(2)).$(3).$(4).sdc: $(call handoff_dir,$(1))/final.odb \
+        $(call handoff_dir,$(1))/views/$(1).lef $(call flat_sdc,$(1),$(2),$(3)) scripts/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_TIMING)
-	$$(FLOW_ENV) FLOW_DESIGN=$(1) FLOW_BUILD=$(call handoff_dir,$(1)) FLOW_CORNER=$(3) HANDOFF_MODE=$(2) \
+	$$(FLOW_ENV) FLOW_DESIGN=$(1) FLOW_BUILD=$(call handoff_dir,$(1)) FLOW_CORNER=$(4) HANDOFF_MODE=$(3) \
+	    HANDOFF_SET=$(call handoff_set,$(1),$(2)) HANDOFF_SDC_FILE=$(call flat_sdc,$(1),$(2),$(3)) \
 	    HANDOFF_OUT=$(HANDOFF_TIMING) $$(PNR_RUN) scripts/handoff_sdc.tcl \
-	    > $(HANDOFF_TIMING)/$(1).$(2).$(3).log 2>&1 || { tail -n 20 $(HANDOFF_TIMING)/$(1).$(2).$(3).log; exit 1; }
+	    > $(HANDOFF_TIMING)/$(call handoff_set,$(1),$(2)).$(3).$(4).log 2>&1 || \
+	    { tail -n 20 $(HANDOFF_TIMING)/$(call handoff_set,$(1),$(2)).$(3).$(4).log; exit 1; }
 endef
 
 HANDOFF_SDC :=
-$(foreach design,$(HANDOFF_DESIGNS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-    $(eval $(call handoff_sdc_rule,$(design),$(mode),$(corner))) \
-    $(eval HANDOFF_SDC += $(HANDOFF_TIMING)/$(design).$(mode).$(corner).sdc))))
+$(foreach pair,$(HANDOFF_SETS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(eval level := $(word 1,$(subst :, ,$(pair)))) $(eval point := $(word 2,$(subst :, ,$(pair)))) \
+    $(eval $(call handoff_sdc_rule,$(level),$(point),$(mode),$(corner))) \
+    $(eval HANDOFF_SDC += $(HANDOFF_TIMING)/$(call handoff_set,$(level),$(point)).$(mode).$(corner).sdc))))
 
 handoff-sdc: $(HANDOFF_SDC)
 
@@ -41,18 +49,17 @@ handoff-sdc: $(HANDOFF_SDC)
 # Flat timing of the top with its lanes
 # ----------------------------------------------------------------------------
 
-FLAT_INPUTS := $(TOP_DIR)/final.odb $(LANE_DIR)/final.odb scripts/flat_timing.tcl constraints/pcr_top.func.sdc
+FLAT_INPUTS := $(TOP_DIR)/final.odb $(LANE_DIR)/final.odb scripts/flat_timing.tcl $(wildcard constraints/*.sdc)
 
 $(CHECKS_OUT)/flat/%/lane_budgets.txt: $(FLAT_INPUTS)
-	$(call flat_run,$*)
+	@$(MAKE) --no-print-directory flat-$(subst /,-,$*)
 
 # ----------------------------------------------------------------------------
 # Gathering
 # ----------------------------------------------------------------------------
 
 HANDOFF_INPUTS := $(HANDOFF_TOP_DIR)/views/pcr_top.lef $(LANE_VIEW_LEF) $(HANDOFF_TOP_DIR)/final.gds \
-                  $(LANE_DIR)/final.gds $(HANDOFF_SDC) \
-                  $(HANDOFF_FLAT)/slow/lane_budgets.txt $(HANDOFF_FLAT)/fast/lane_budgets.txt
+                  $(LANE_DIR)/final.gds $(HANDOFF_SDC) $(foreach run,$(FLAT_RUNS),$(HANDOFF_FLAT)/$(run)/lane_budgets.txt)
 
 # RTL of a level, paths from the repository's root
 define rtl_list
@@ -75,9 +82,9 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_INPUTS) $(TOP_RTL) $(RTL_INCLUDES)
 	    done || exit 1; \
 	done
 	cp $(HANDOFF_SDC) $(HANDOFF_DIR)/
-	for corner in slow fast; do \
-	    mkdir -p $(HANDOFF_DIR)/flat/$$corner && \
-	    cp $(HANDOFF_FLAT)/$$corner/*.rpt $(HANDOFF_FLAT)/$$corner/*.txt $(HANDOFF_DIR)/flat/$$corner/ || exit 1; \
+	for run in $(FLAT_RUNS); do \
+	    mkdir -p $(HANDOFF_DIR)/flat/$$run && \
+	    cp $(HANDOFF_FLAT)/$$run/*.rpt $(HANDOFF_FLAT)/$$run/*.txt $(HANDOFF_DIR)/flat/$$run/ || exit 1; \
 	done
 	$(call rtl_list,pcr_top,$(HANDOFF_TOP_RTL))
 	$(call rtl_list,pcr_lane,$(LANE_RTL))
@@ -100,11 +107,12 @@ handoff-check: handoff
 	(cd $(HANDOFF_CHECK_DIR) && sha256sum --quiet -c MANIFEST) > $(HANDOFF_CHECK_OUT)/manifest.log 2>&1 || \
 	    { echo "readback  manifest  FAIL files differ from MANIFEST" >> $(HANDOFF_CHECK_OUT)/readback.txt; \
 	      head -n 5 $(HANDOFF_CHECK_OUT)/manifest.log; failed=1; }; \
-	for design in $(HANDOFF_DESIGNS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	    log=$(HANDOFF_CHECK_OUT)/$$design.$$mode.$$corner.log; \
+	for pair in $(HANDOFF_SETS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    design=$${pair%%:*}; set=$$design$$([ $${pair#*:} = 83mhz ] && echo _83mhz); \
+	    log=$(HANDOFF_CHECK_OUT)/$$set.$$mode.$$corner.log; \
 	    $(FLOW_ENV) HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_TIMING=$(HANDOFF_TIMING) HANDOFF_DESIGN=$$design \
-	        HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(PNR_RUN) scripts/handoff_check.tcl > $$log 2>&1 || \
-	        { failed=1; grep -q '^readback.*FAIL' $$log || echo "readback  $$design $$mode $$corner  FAIL session ended: $$(grep -m1 -E 'ERROR|Error' $$log)" >> $$log; }; \
+	        HANDOFF_SET=$$set HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(PNR_RUN) scripts/handoff_check.tcl > $$log 2>&1 || \
+	        { failed=1; grep -q '^readback.*FAIL' $$log || echo "readback  $$set $$mode $$corner  FAIL session ended: $$(grep -m1 -E 'ERROR|Error' $$log)" >> $$log; }; \
 	    grep -h '^readback' $$log >> $(HANDOFF_CHECK_OUT)/readback.txt; \
 	done; done; done; \
 	klayout -zz -r scripts/handoff_gds.py -rd dir=$(HANDOFF_CHECK_DIR) -rd "designs=$(HANDOFF_DESIGNS)" \
@@ -166,6 +174,5 @@ $(DENSITY_REPORT): $(TOP_DIR)/final.gds scripts/metal_density.py
 	klayout -zz -r scripts/metal_density.py -rd gds=$< -rd out=$@ -rd threads=$(FLOW_THREADS) \
 	    > $(@D)/pcr_top.log 2>&1 || { tail -n 20 $(@D)/pcr_top.log; exit 1; }
 
-integration-tables: $(HANDOFF_SDC) $(DENSITY_REPORT) $(CHECKS_OUT)/flat/slow/lane_budgets.txt \
-                    $(CHECKS_OUT)/flat/fast/lane_budgets.txt
+integration-tables: $(HANDOFF_SDC) $(DENSITY_REPORT) $(foreach run,$(FLAT_RUNS),$(CHECKS_OUT)/flat/$(run)/lane_budgets.txt)
 	$(PYTHON) scripts/integration_tables.py $(BUILD) doc/generated

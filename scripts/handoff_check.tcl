@@ -4,10 +4,11 @@
 
 set dir      $::env(HANDOFF_CHECK_DIR)
 set design   $::env(HANDOFF_DESIGN)
+set set_name $::env(HANDOFF_SET)
 set mode     $::env(HANDOFF_MODE)
 set corner   $::env(HANDOFF_CORNER)
 set timing   $::env(HANDOFF_TIMING)
-set tag      "$design $mode $corner"
+set tag      "$set_name $mode $corner"
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set pdk_ref  $::env(PDK_ROOT)/sky130A/libs.ref
 set srams    {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
@@ -98,7 +99,7 @@ if {$ports != $lef_pins - $supply_pins} {
 }
 
 read_spef [handoff_file $design.$corner.spef]
-read_sdc [handoff_file $design.$mode.$corner.sdc]
+read_sdc [handoff_file $set_name.$mode.$corner.sdc]
 
 # Unused adder outputs have no net and tie cells drive constants, so only a
 # driver of a timed load without parasitics counts.
@@ -140,7 +141,7 @@ report_checks -path_delay min -format end -group_path_count 3
 # or a parent budgeting from the file is promised time the block lacks.
 set tolerance 0.02
 set working {}
-set channel [open $timing/$design.$mode.$corner.slack]
+set channel [open $timing/$set_name.$mode.$corner.slack]
 foreach line [split [read $channel] \n] {
     if {[llength $line] == 2} { dict set working {*}$line }
 }

@@ -7,8 +7,8 @@ source flow/$::env(FLOW_DESIGN)/setup.tcl
 
 set mode    $::env(HANDOFF_MODE)
 set out_dir $::env(HANDOFF_OUT)
-set working constraints/$::design.$mode.sdc
-set stem    $out_dir/$::design.$mode.$::corner
+set working $::env(HANDOFF_SDC_FILE)
+set stem    $out_dir/$::env(HANDOFF_SET).$mode.$::corner
 file mkdir $out_dir
 
 read_views
