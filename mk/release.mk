@@ -19,6 +19,7 @@ RELEASE_FLAGS  ?= SIGNOFF_FLAGS=--release FLOW_THREADS=$(FLOW_THREADS) SIGNOFF_J
 $(BUILD)/release/%/Makefile:
 	@rm -rf $(BUILD)/release/$* && mkdir -p $(BUILD)/release/$*
 	git archive --format=tar $* | tar -x -C $(BUILD)/release/$*
+	@mkdir -p $(BUILD)/release/$*/build
 
 release-source: $(RELEASE_DIR)/Makefile
 
