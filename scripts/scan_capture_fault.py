@@ -1,0 +1,53 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# scan_capture_fault.py   faulty copies for the scan capture check
+# ----------------------------------------------------------------------------
+"""Usage: scan_capture_fault.py swap CHAINS OUT
+          scan_capture_fault.py tie CHAINS NETLIST OUT
+
+swap copies the chain report with the two entries in the middle of its
+first chain exchanged. tie copies the routed netlist with the data input of
+the register in the middle of the first chain tied to 0. The capture check
+is shown to fail on each."""
+
+import re
+import sys
+
+
+def middle_of_first_chain(lines):
+    first = lines[0].split()[0]
+    indices = [index for index, line in enumerate(lines) if line.split()[0] == first]
+    return indices[len(indices) // 2]
+
+
+def main():
+    if len(sys.argv) < 4 or sys.argv[1] not in ('swap', 'tie'):
+        sys.exit(__doc__)
+    lines = [line for line in open(sys.argv[2]).read().splitlines() if line.strip()]
+    middle = middle_of_first_chain(lines)
+
+    if sys.argv[1] == 'swap':
+        target = sys.argv[3]
+        lines[middle], lines[middle + 1] = lines[middle + 1], lines[middle]
+        open(target, 'w').write('\n'.join(lines) + '\n')
+        print(f'scan_capture_fault.py: {lines[middle + 1].split()[1]} and {lines[middle].split()[1]} '
+              f'exchanged in {target}')
+        return
+
+    netlist, target = sys.argv[3:5]
+    name = lines[middle].split()[1].replace('\\', '')
+    text = open(netlist).read()
+    instance = re.search(r'^\s*\w+\s+\\?' + re.escape(name) + r'\s*\((.*?)\);', text, flags=re.M | re.S)
+    if not instance:
+        sys.exit(f'scan_capture_fault.py: no instance {name} in {netlist}')
+    pins = instance.group(1)
+    tied, count = re.subn(r'\.D\(\s*[^()]*?\s*\)', ".D(1'b0)", pins, count=1)
+    if count != 1:
+        sys.exit(f'scan_capture_fault.py: {name} has no data input')
+    text = text[:instance.start(1)] + tied + text[instance.end(1):]
+    open(target, 'w').write(text)
+    print(f'scan_capture_fault.py: data input of {name} tied to 0 in {target}')
+
+
+if __name__ == '__main__':
+    main()
