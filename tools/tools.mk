@@ -7,6 +7,10 @@ SIM          := poppy
 SIM_RUN       = $(SIM) sim --timescale 1ns/1ps
 SIM_SEED     ?= 1
 
+# Thread cap of a simulation, which otherwise takes every core
+SIM_THREADS      ?= 4
+SIM_THREAD_FLAGS  = --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
 # Synthesis, place and route, equivalence
 SYNTH        := gatesyn
 PNR          := laypnr
