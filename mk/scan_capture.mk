@@ -31,7 +31,7 @@ define scan_capture_run
 	@start=$$(date +%s); log=$(SCAN_CAPTURE_OUT)/$(1).log; \
 	$(SCAN_CAPTURE_BENCH) --design $(2) --routed $(3) --reference $(4) --chains $(5) $(6) \
 	    --out $(SCAN_CAPTURE_OUT)/$(1) > $$log 2>&1 && \
-	$(SIM_RUN) $(SIM_GATE_FLAGS) $(SIM_CELL_MODELS) $(7) $(wildcard tb/models/sky130_sram_*.v) \
+	$(SIM_RUN) $(SIM_THREAD_FLAGS) $(SIM_GATE_FLAGS) $(SIM_CELL_MODELS) $(7) $(wildcard tb/models/sky130_sram_*.v) \
 	    $(SCAN_CAPTURE_OUT)/$(1)/reference.v $(SCAN_CAPTURE_OUT)/$(1)/reference_cells.v \
 	    +incdir+$(SCAN_CAPTURE_OUT)/$(1) tests/scan/pcr_scan_capture_tb.sv --top pcr_scan_capture_tb \
 	    +patterns=$(8) >> $$log 2>&1; \
