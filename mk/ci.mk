@@ -31,7 +31,7 @@ early-top: $(BUILD)/pcr_top/place.odb
 
 # Steps of one landing
 CI_STEPS ?= test signoff-function-top signoff-function-lane place-top check-floorplan-top \
-            xprop-netlist early-lane early-top
+            xprop-netlist scan-capture-short early-lane early-top
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -43,9 +43,11 @@ ci:
 # 1.3's RTL, the regression with the latency bench, the four-state reset run
 # on the placed netlist, floorplan and scan targets, clock arrivals at the
 # macros and lanes, flat timing of the top with its lanes at both corners,
-# the scan shift through every chain, the matcher input paths, the pins,
-# outline and macro places against release 1.3, and the hand-off views
-# gathered and read back. The run first checks that the disk has room.
+# the scan shift through every chain, the scan capture of both levels
+# against their synthesized netlists and on its faulty copies, the matcher
+# input paths, the pins, outline and macro places against release 1.3, and
+# the hand-off views gathered and read back. The run first checks that the
+# disk has room.
 .PHONY: signoff signoff-lane signoff-top
 signoff-lane: gds-lane views-lane
 	$(SIGNOFF) run signoff/pcr_lane_100mhz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pcr_lane_100mhz
@@ -70,5 +72,5 @@ disk-space:
 
 signoff: disk-space
 	scripts/run_steps.sh signoff-lane signoff-top equiv-lane equiv-top equiv-fault-lane equiv-fault-top equiv-fold \
-	    test xprop-netlist check-floorplan clock-check-top flat-timing scan-shift matcher-paths pin-check pin-check-bad \
-	    macro-check macro-check-bad spare-reach spare-reach-bad handoff-check
+	    test xprop-netlist check-floorplan clock-check-top flat-timing scan-shift scan-capture scan-capture-bad \
+	    matcher-paths pin-check pin-check-bad macro-check macro-check-bad spare-reach spare-reach-bad handoff-check
