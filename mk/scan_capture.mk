@@ -35,7 +35,7 @@ define scan_capture_run
 	    $(SCAN_CAPTURE_OUT)/$(1)/reference.v $(SCAN_CAPTURE_OUT)/$(1)/reference_cells.v \
 	    +incdir+$(SCAN_CAPTURE_OUT)/$(1) tests/scan/pcr_scan_capture_tb.sv --top pcr_scan_capture_tb \
 	    +patterns=$(8) >> $$log 2>&1; \
-	grep -E '^(scan_capture_bench|ERROR|patterns|loads|chain|state|output|mismatches|registers)' $$log; \
+	grep -E '^(scan_capture_bench|ERROR|patterns|loads|chain|output|mismatches|registers)' $$log; \
 	grep -E 'UNEXPLAINED' $$log; \
 	echo "$(1): $$(( $$(date +%s) - start )) s, log $$log"; \
 	if [ "$$(grep -E '^SCAN CAPTURE' $$log | tail -n 1)" = "SCAN CAPTURE PASS" ]; then \

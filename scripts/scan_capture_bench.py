@@ -6,23 +6,12 @@
           --chains TXT [--lane-routed V --lane-reference V --lane-chains TXT
           --lane INSTANCE ...] --liberty LIB --flops TXT --out DIR
 
-Writes into DIR:
-
-  reference.v          the synthesized netlist, and at the top the lane's,
-                       with modules renamed <name>_reference and every cell
-                       on the models of reference_cells.v
-  reference_cells.v    cell models made from the Liberty functions, whose
-                       registers hold their state in a reg named state
-  scan_capture_map.svh ports, both instances, the chain order and the tasks
-                       that load, read and copy state by name
-  flops.txt            registers in no chain, chain entries with no
-                       reference register and routed registers in no chain,
-                       each with its reason from the flop list or none
-
-Chains follow the chain report's scan_in index. At the top, each --lane
-adds one chain after them, in the given order, through that lane instance
-with the lane's own chain order. Exits 2 when an input can't be read or a
-cell has no model."""
+The reference netlist is written with its modules renamed and every cell on
+models made from the Liberty functions, so that it shares no cell model with
+the routed side. Each register model holds its value in a reg named state,
+which the bench writes and reads by the names of the chain report. At the
+top, each --lane adds one chain after the report's, through that instance.
+Exits 2 when an input can't be read."""
 
 import argparse
 import fnmatch

@@ -41,7 +41,7 @@ module pcr_scan_capture_tb;
     int     unload_kind;
     longint chain_bits = 0;
     longint chain_unknown = 0;
-    longint changed_bits = 0;
+    longint changed_bits [CHAINS];
     longint output_bits = 0;
     longint output_unknown = 0;
     int     loads = 0;
@@ -145,7 +145,7 @@ module pcr_scan_capture_tb;
         read_reference(next_bits);
         for (int chain = 0; chain < CHAINS; chain++) begin
             for (int position = 0; position < LENGTH[chain]; position++) begin
-                changed_bits += (next_bits[chain][position] !== load_bits[chain][position]);
+                changed_bits[chain] += (next_bits[chain][position] !== load_bits[chain][position]);
             end
         end
         unload_pattern = pattern;
@@ -192,11 +192,11 @@ module pcr_scan_capture_tb;
         $display("patterns: %0d, %0d of them captured on reg_clk", patterns, reg_clk_patterns);
         $display("loads: %0d, each of %0d shift cycles", loads, LONGEST);
         $display("chain bits compared: %0d, %0d unknown on both sides", chain_bits, chain_unknown);
-        $display("state bits that the captures changed in the reference: %0d", changed_bits);
         $display("output bits compared: %0d, %0d unknown on both sides", output_bits, output_unknown);
         for (int chain = 0; chain < CHAINS; chain++) begin
-            $display("chain %0d: %0d flops, mismatches %0d stuck-at, %0d launch-off-capture", chain, LENGTH[chain],
-                     chain_mismatches[chain][STUCK_AT], chain_mismatches[chain][LAUNCH_CAPTURE]);
+            $display("chain %0d: %0d flops, %0d bits changed by the captures, mismatches %0d stuck-at, %0d launch-off-capture",
+                     chain, LENGTH[chain], changed_bits[chain], chain_mismatches[chain][STUCK_AT],
+                     chain_mismatches[chain][LAUNCH_CAPTURE]);
         end
         for (int kind = 0; kind < KINDS; kind++) begin
             $display("mismatches %s: %0d", kind_name[kind], kind_mismatches[kind]);
