@@ -203,11 +203,11 @@ check. Only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the project's regression, the sign-off function checks of both levels, the lane flow through placement with its checks and equivalence, and the early sign-off of both levels |
+| `make ci` | The test command: the project's regression, the sign-off function checks of both levels, the lane flow through placement with its checks and equivalence, the short scan capture check of the routed lane, and the early sign-off of both levels |
 | `make test` | The project's own regression: unit testbenches against the model, the top testbench at LANE_MULTS 9, 5 and 3, and the latency testbench |
 | `make bench-kit-sram` | The top testbench on the PDK's own SRAM models, read from `$PDK_ROOT`, after the SRAM model unit testbench on them |
 | `make place-lane place-top` | Synthesis, floorplan and placement of each level |
-| `make signoff` | A check of the free disk space, both levels of the 100 MHz grade from a clean checkout to GDS, then the sign-off command on `pcr_lane_100mhz` and `pcr_top_100mhz` and the project's own checks (equivalence of both final netlists with their RTL with a changed gate of each, the top netlist against release 1.3's RTL, regression with the latency bench, four-state reset, floorplan, spare and scan targets, clock arrivals, flat timing, scan shift, matcher paths, pins, outline and macro places against release 1.3, spare reach, hand-off read-back) |
+| `make signoff` | A check of the free disk space, both levels of the 100 MHz grade from a clean checkout to GDS, then the sign-off command on `pcr_lane_100mhz` and `pcr_top_100mhz` and the project's own checks (equivalence of both final netlists with their RTL with a changed gate of each, the top netlist against release 1.3's RTL, regression with the latency bench, four-state reset, floorplan, spare and scan targets, clock arrivals, flat timing, scan shift, scan capture, matcher paths, pins, outline and macro places against release 1.3, spare reach, hand-off read-back) |
 | `make release-signoff RELEASE_COMMIT=910b4c3` | Release 1.3 with ECO 1 and ECO 2 rebuilt and signed off from its commit in `build/release/910b4c3`, with that commit's testbench, limits and flow |
 | `make equiv-fold` | The equivalence checker on the grade's synthesized top netlist against release 1.3's RTL with both ECO patches, unpacked from its commit; the lane's RTL compared as text |
 | `make pin-check pin-check-bad macro-check macro-check-bad` | The grade's abstracts against release 1.3's committed pin lists (edge, order, position, layer, outline) and its top's SRAMs and lanes against release 1.3's places, and each once on a moved pin or lane, which must fail (`make pin-lists-release macro-list-release` remake the lists from release 1.3's rebuild) |
@@ -222,6 +222,7 @@ check. Only its verdict SIGNOFF PASS counts as signed off.
 | `make power-breakdown` | Sign-off's power by class, SRAM port, unit and register bank (`POWER_SIGNOFF` names the sign-off folder) |
 | `make sram-port-check sram-port-check-bad` | The workload with a checker of the SRAM port clocks at every macro, and once on RTL whose gate is always enabled, which must fail |
 | `make handoff-check-bad-sdc` | The hand-off read-back on an SDC made optimistic by 0.05 ns, which must fail |
+| `make scan-capture scan-capture-bad` | Random loads through every chain of the routed lane and top, each captured once (stuck-at) and once as a launch and a capture at the functional period, on clk or on reg_clk, with the outputs and the unloaded chains compared against the synthesized netlist given the same state (lane 3 s, top 60 s), then once on two exchanged chain entries and once on a tied data input at each level, which must fail (67 s); `make scan-capture-short` is the lane with 16 patterns, as CI runs it |
 | `make matcher-paths` | Setup, hold and hold-cell delay of the matcher inputs at both corners in both modes |
 | `make handoff` | Hand-off views of the grade's top and lane in `build/handoff` (14 s on a built layout): GDS, LEF, Liberty and SPEF for each corner, routed netlists, stand-alone SDC by mode and corner, flat timing reports, RTL file lists |
 | `make handoff-check` | Reads every hand-off view back into timing and the layout viewer, and fails on any read that fails (18 s) |
