@@ -17,7 +17,8 @@ SCAN_TOP_ROUTED     ?= $(TOP_DIR)/final.v
 SCAN_TOP_REFERENCE  ?= $(TOP_DIR)/synth/netlist.v
 SCAN_TOP_CHAINS     ?= $(TOP_CHAINS)
 
-SCAN_CAPTURE_BENCH = $(PYTHON) scripts/scan_capture_bench.py --flops tests/scan/scan_capture_flops.txt \
+SCAN_CAPTURE_FLOPS ?= tests/scan/scan_capture_flops.txt
+SCAN_CAPTURE_BENCH  = $(PYTHON) scripts/scan_capture_bench.py --flops $(SCAN_CAPTURE_FLOPS) \
                      --liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 # Chains 3 to 6 of the top run through lanes 0 to 3
@@ -43,19 +44,20 @@ define scan_capture_run
 endef
 
 scan-capture-lane:
-	$(call scan_capture_run,$(or $(SCAN_CAPTURE_RUN),lane),pcr_lane,$(SCAN_LANE_ROUTED),$(SCAN_LANE_REFERENCE),$(SCAN_LANE_CHAINS),,\
-	    $(SCAN_LANE_ROUTED),$(SCAN_CAPTURE_PATTERNS))
+	$(call scan_capture_run,$(or $(SCAN_CAPTURE_RUN),lane),pcr_lane,\
+	    $(SCAN_LANE_ROUTED),$(SCAN_LANE_REFERENCE),$(SCAN_LANE_CHAINS),,$(SCAN_LANE_ROUTED),$(SCAN_CAPTURE_PATTERNS))
 
 scan-capture-top:
-	$(call scan_capture_run,$(or $(SCAN_CAPTURE_RUN),top),pcr_top,$(SCAN_TOP_ROUTED),$(SCAN_TOP_REFERENCE),$(SCAN_TOP_CHAINS),\
-	    $(SCAN_LANE_BENCH),$(SCAN_TOP_ROUTED) $(SCAN_LANE_ROUTED),$(SCAN_CAPTURE_PATTERNS))
+	$(call scan_capture_run,$(or $(SCAN_CAPTURE_RUN),top),pcr_top,\
+	    $(SCAN_TOP_ROUTED),$(SCAN_TOP_REFERENCE),$(SCAN_TOP_CHAINS),$(SCAN_LANE_BENCH),\
+	    $(SCAN_TOP_ROUTED) $(SCAN_LANE_ROUTED),$(SCAN_CAPTURE_PATTERNS))
 
 scan-capture: scan-capture-lane scan-capture-top
 
 # The lane alone with fewer patterns, since CI routes the lane but not the top
 scan-capture-short:
-	$(call scan_capture_run,short,pcr_lane,$(SCAN_LANE_ROUTED),$(SCAN_LANE_REFERENCE),$(SCAN_LANE_CHAINS),,\
-	    $(SCAN_LANE_ROUTED),$(SCAN_CAPTURE_SHORT))
+	$(call scan_capture_run,short,pcr_lane,\
+	    $(SCAN_LANE_ROUTED),$(SCAN_LANE_REFERENCE),$(SCAN_LANE_CHAINS),,$(SCAN_LANE_ROUTED),$(SCAN_CAPTURE_SHORT))
 
 # ----------------------------------------------------------------------------
 # Faults
@@ -63,7 +65,8 @@ scan-capture-short:
 
 # Passes only where the check fails with mismatches on each faulty copy: two
 # neighbouring chain entries exchanged, and one register's data input tied
-# to 0, at each level.
+# to 0, at each level. The lane must also fail on a flop list without
+# reasons.
 SCAN_BAD_OUT = $(SCAN_CAPTURE_OUT)/faults
 
 define scan_capture_expect_fail
@@ -83,6 +86,14 @@ scan-capture-bad:
 	@$(PYTHON) scripts/scan_capture_fault.py tie $(SCAN_LANE_CHAINS) $(SCAN_LANE_ROUTED) $(SCAN_BAD_OUT)/lane_tie.v
 	@$(PYTHON) scripts/scan_capture_fault.py swap $(SCAN_TOP_CHAINS) $(SCAN_BAD_OUT)/top_chains_swap.txt
 	@$(PYTHON) scripts/scan_capture_fault.py tie $(SCAN_TOP_CHAINS) $(SCAN_TOP_ROUTED) $(SCAN_BAD_OUT)/top_tie.v
+	@grep '^#' $(SCAN_CAPTURE_FLOPS) > $(SCAN_BAD_OUT)/flops_without_reasons.txt
+	@if $(MAKE) --no-print-directory scan-capture-lane SCAN_CAPTURE_RUN=lane-reasons SCAN_CAPTURE_PATTERNS=1 \
+	    SCAN_CAPTURE_FLOPS=$(SCAN_BAD_OUT)/flops_without_reasons.txt > $(SCAN_BAD_OUT)/lane-reasons.make.log 2>&1; then \
+	    echo "scan-capture-bad: FAIL, lane-reasons passed"; exit 1; fi; \
+	if grep -qE '^registers outside .*: [0-9]+, [1-9][0-9]* unexplained' $(SCAN_CAPTURE_OUT)/lane-reasons.log; then \
+	    echo "scan-capture-bad: lane-reasons failed as it must"; \
+	    grep -E '^registers outside' $(SCAN_CAPTURE_OUT)/lane-reasons.log | sed 's/^/    /'; \
+	else echo "scan-capture-bad: FAIL, lane-reasons ended without an unexplained register"; exit 1; fi
 	$(call scan_capture_expect_fail,scan-capture-lane SCAN_CAPTURE_PATTERNS=$(SCAN_CAPTURE_BAD) \
 	    SCAN_CAPTURE_RUN=lane-swap SCAN_LANE_CHAINS=$(SCAN_BAD_OUT)/lane_chains_swap.txt,lane-swap)
 	$(call scan_capture_expect_fail,scan-capture-lane SCAN_CAPTURE_PATTERNS=$(SCAN_CAPTURE_BAD) \
