@@ -31,7 +31,7 @@ early-top: $(BUILD)/pcr_top/place.odb
 
 # Steps of one landing
 CI_STEPS ?= test signoff-function-top signoff-function-lane place-top check-floorplan-top \
-            xprop-netlist early-lane early-top
+            xprop-netlist scan-capture-short early-lane early-top
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -45,9 +45,10 @@ ci:
 # on the placed netlist, floorplan and scan targets, clock arrivals at the
 # macros and lanes, flat timing of the top with its lanes in every mode at
 # both corners and both operating points, the scan shift through every chain,
-# the scan capture test of each level's routed netlist, the matcher input paths, the pins,
-# outline and macro places against release 1.3, and the hand-off views
-# gathered and read back. The run first checks that the disk has room.
+# the scan capture of both levels against their synthesized netlists and on
+# its faulty copies, the matcher input paths, the pins, outline and macro
+# places against release 1.3, and the hand-off views gathered and read back.
+# The run first checks that the disk has room.
 .PHONY: signoff signoff-lane signoff-top
 signoff-lane: gds-lane views-lane
 	$(SIGNOFF) run signoff/pcr_lane_100mhz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pcr_lane_100mhz
