@@ -85,7 +85,8 @@ scan-capture-bad:
 	@$(PYTHON) scripts/scan_capture_fault.py swap $(SCAN_LANE_CHAINS) $(SCAN_BAD_OUT)/lane_chains_swap.txt
 	@$(PYTHON) scripts/scan_capture_fault.py tie $(SCAN_LANE_CHAINS) $(SCAN_LANE_ROUTED) $(SCAN_BAD_OUT)/lane_tie.v
 	@$(PYTHON) scripts/scan_capture_fault.py swap $(SCAN_TOP_CHAINS) $(SCAN_BAD_OUT)/top_chains_swap.txt
-	@$(PYTHON) scripts/scan_capture_fault.py tie $(SCAN_TOP_CHAINS) $(SCAN_TOP_ROUTED) $(SCAN_BAD_OUT)/top_tie.v
+	@$(PYTHON) scripts/scan_capture_fault.py tie $(SCAN_TOP_CHAINS) $(SCAN_TOP_ROUTED) $(SCAN_BAD_OUT)/top_tie.v \
+	    '^u_match_in\.in_data'
 	@grep '^#' $(SCAN_CAPTURE_FLOPS) > $(SCAN_BAD_OUT)/flops_without_reasons.txt
 	@if $(MAKE) --no-print-directory scan-capture-lane SCAN_CAPTURE_RUN=lane-reasons SCAN_CAPTURE_PATTERNS=1 \
 	    SCAN_CAPTURE_FLOPS=$(SCAN_BAD_OUT)/flops_without_reasons.txt > $(SCAN_BAD_OUT)/lane-reasons.make.log 2>&1; then \

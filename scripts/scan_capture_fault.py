@@ -3,11 +3,12 @@
 # scan_capture_fault.py   faulty copies for the scan capture check
 # ----------------------------------------------------------------------------
 """Usage: scan_capture_fault.py swap CHAINS OUT
-          scan_capture_fault.py tie CHAINS NETLIST OUT
+          scan_capture_fault.py tie CHAINS NETLIST OUT [PATTERN]
 
 swap copies the chain report with the two entries in the middle of its
 first chain exchanged. tie copies the routed netlist with the data input of
-the register in the middle of the first chain tied to 0. The capture check
+the register in the middle of the first chain, or of the first register whose
+name matches PATTERN, tied to 0. The capture check
 is shown to fail on each."""
 
 import re
@@ -34,7 +35,16 @@ def main():
               f'exchanged in {target}')
         return
 
+    # A register behind a clock gate that random states seldom open, or one
+    # whose next state is nearly always 0, hides the tie. A pattern can name
+    # registers that load every cycle from the block's inputs instead; the
+    # tie then goes on the first of them in the chain report.
     netlist, target = sys.argv[3:5]
+    if len(sys.argv) > 5:
+        chosen = [index for index, line in enumerate(lines) if re.search(sys.argv[5], line.split()[1])]
+        if not chosen:
+            sys.exit(f'scan_capture_fault.py: no register matches {sys.argv[5]}')
+        middle = chosen[0]
     name = lines[middle].split()[1].replace('\\', '')
     text = open(netlist).read()
     instance = re.search(r'^\s*\w+\s+\\?' + re.escape(name) + r'\s*\((.*?)\);', text, flags=re.M | re.S)
