@@ -25,6 +25,9 @@ register file. The scoring partition ``pcr_lane`` is hardened once and placed
 four times as ``u_lane0`` to ``u_lane3``. Ports, registers and data formats are
 given in the Atemoya-PCR Interface Description.
 
+Release 1.5 constrains the scan test in three modes (section 7.6) and
+operates the grade's layout at 83.33 MHz as well (section 8.8).
+
 Frame operation
 ===============
 
@@ -218,7 +221,8 @@ read address still reaches the lane input registers in 4 cycles and a lane
 is still reloaded in 3, against the limits of 5 and 7.
 
 While ``scan_en`` is high every gate is open, so in scan shift each port is
-clocked in every cycle as before. An asserted reset clears the registers
+clocked in every cycle as before, and the SRAM contents are lost in a scan
+session (section 7.6). An asserted reset clears the registers
 that drive the enables, so every port is idle from the next clock edge. A
 reset that asserts while ``clk`` is high leaves that cycle's pulse to end at
 the falling edge, and an access registered at that rising edge completes
@@ -337,7 +341,7 @@ Pose ports                    4.5 ns          5.14 ns, to and from flops beside 
 Register port                 10.0 ns         9.64 ns of the 20.0 ns control period
 Scan pins on ``clk``          5.0 ns          4.64 ns at each level
 Scan chain 2, on ``reg_clk``  5.0 ns          14.64 ns of the 20.0 ns control period
-``scan_en``, ``test_mode``    --              None, held at 0 by case analysis
+``scan_en``, ``test_mode``    5.0 ns          None, held at 0 by case analysis
 ``rst_n``, ``reg_rst_n``      --              Maximum delay of 10.0 ns from the pin
 Lane inputs                   6.5 ns          3.14 ns inside the lane, pin to flop
 Lane outputs                  6.5 ns          3.14 ns inside the lane, flop to pin
@@ -348,16 +352,19 @@ first flop of its chain, and each scan output leaves from the last flop. Both
 are timed at each level. For chains 3 to 6 the top's timing runs from its pin
 through the lane's timing view to the lane's first flop, and from the lane's
 last flop to the top's pin, so the top checks the whole path and the lane's
-own 4.64 ns lies inside it. ``scan_en`` and ``test_mode`` are constants in
-both modes' constraints (section 7.5), so the scan enable tree to the scan
-flops and clock gates and the reset bypass of ``test_mode`` are timed in no
-mode.
+own 4.64 ns lies inside it. ``scan_en`` and ``test_mode`` are held by case
+analysis in functional mode and in capture, so their 5.0 ns times no path
+there. The scan enable tree and the resets through the bypass of
+``test_mode`` are timed in shift (section 7.5). Capture keeps the budgets of
+this table at the functional periods, because the parent's own scan
+registers launch and capture at speed.
 
 In scan shift every port of the top has 10.0 ns and every port of the lane
-12.0 ns of the 40.0 ns period. Between a top pin and a lane pin the top
-therefore keeps 2.0 ns, on chains 3 to 6 and, with ``test_mode`` high, on
-``rst_n`` to the four lanes. The top's shift timing runs through the lane's
-timing view as in functional mode.
+20.0 ns of the 40.0 ns period. Between a top pin and a lane pin the top
+therefore keeps 10.0 ns, on ``scan_en``, on chains 3 to 6 and, with
+``test_mode`` high, on ``rst_n`` to the four lanes. Section 7.6 derives both
+figures from the test protocol. The top's shift timing runs through the
+lane's timing view as in functional mode.
 
 The matcher's capture registers are clocked 0.25 ns ahead of the rest of the
 tree. The inputs' minimum delay of 0.0 ns is timed against the mean arrival
@@ -411,8 +418,11 @@ The two clocks are asynchronous. The only paths between them are the register
 bridge's request and acknowledge, each through a two-flop synchronizer, and
 the held address, data and read-data registers that are sampled only after a
 synchronized edge. Every path between the two clocks is bounded to one
-functional core period, 10.0 ns, in both modes, and so is every path from an
-asynchronous reset input in functional mode.
+functional core period, 10.0 ns, in functional mode and in capture, and so
+is every path from an asynchronous reset input in functional mode. Capture
+runs each clock at its functional period. In scan shift the tester pulses
+both clocks on one edge, so the paths between them are timed for setup at
+the shift period (section 7.5).
 
 Clock gating
 ------------
@@ -522,28 +532,195 @@ effect of each reset alone are given in the following table.
 Both resets together return the whole block to its reset state. The minimum
 lengths cover the two synchronizer stages of each domain and the four-phase
 handshake between them.
+In scan test ``test_mode`` takes both resets past their synchronizers
+(section 7.6).
 
 Modes
 -----
 
-=========  ===========  =============  ==========================================
-Mode       ``scan_en``  ``test_mode``  Use
-=========  ===========  =============  ==========================================
-func       0            0              Normal operation
-shift      1            1              Scan shift at 25 MHz on both clocks
-=========  ===========  =============  ==========================================
+The block is constrained in the three modes of the following table, at
+every corner of section 8.1. The constant values in the table are held by
+case analysis.
+
+=======  ================  ===============  ======================  =================  ==========================
+Mode     ``scan_en``       ``test_mode``    ``rst_n``,              Clocks             Use
+                                            ``reg_rst_n``
+=======  ================  ===============  ======================  =================  ==========================
+func     0                 0                Asynchronous, each      Functional         Normal operation
+                                            through its own
+                                            synchronizer
+shift    Timed from the    1                Timed from the pin      40.0 ns, one       Scan load and unload
+         pin                                through the bypass      tester edge
+capture  0                 1                1                       Functional         Launch and capture, one
+                                                                                       clock at a time
+=======  ================  ===============  ======================  =================  ==========================
 
 Clock gates of the type ``sky130_fd_sc_hd__sdlclkp`` switch off lanes, idle
 units, SRAM ports and register banks that hold most of the time, and open
 while ``scan_en`` is high.
 
-The constraints of each mode hold ``scan_en`` and ``test_mode`` at the
-mode's values by case analysis. Shift is timed at 40.0 ns on both clocks.
-No path from either pin is timed in any mode, so the scan enable tree to the
-scan flops and clock gates and the reset bypass of ``test_mode`` carry no
-timing check, and no capture mode is constrained. The tester must let both
-pins settle before the next clock edge after it changes them. This is a
-known weakness of the grade, as of release 1.3.
+In func the scan flops take their data inputs, the clock gates follow their
+enables and each reset reaches its domain through its own two-flop reset
+synchronizer. Both resets are bounded by a maximum delay of one core period
+from the pin, with no hold check, and the ports have the budgets of section
+6.2.
+
+In shift ``test_mode`` is a static pin, high for the whole scan session.
+``scan_en`` is not held. It is timed from its pin through its buffer tree to
+the scan enable (``SCE``) of every scan flop and the test enable (``SCE``) of
+every ``sky130_fd_sc_hd__sdlclkp``, for setup and hold at every corner, with
+an input delay on each clock. Both clocks shift on one tester edge, so the
+paths between them are timed for setup at the shift period. Hold between the
+clocks is not checked. Every register takes its scan input in shift, no chain
+changes clock, and capture pulses one clock at a time, so no register takes
+data that the other clock launched on a shared edge. ``rst_n`` and
+``reg_rst_n`` reach every reset pin straight through the bypass of
+``test_mode``, and are timed there for recovery and removal. The ports have
+the shift budgets of section 6.2.
+
+In capture ``scan_en`` is held at 0 and ``test_mode`` at 1, and both resets
+are held inactive, because the test protocol keeps them high from the first
+shift edge to the last unload (section 7.6). ``clk`` and ``reg_clk`` run at
+their functional periods with the functional uncertainty, the crossings are
+bounded as in func, and the ports keep the budgets of func. The lane's
+capture mode keeps its ``rst_n`` timed as in func.
+
+The lane has the same three modes, with the test pins held as at the top.
+
+The layout flow closes one merged constraint set on each level in place of
+the three modes. It runs the functional clocks with ``scan_en`` and
+``test_mode`` free at the scan pin budget of func, on both clocks at the
+top. Both resets are bounded by one core period and given a minimum input
+delay of 0, so that removal is repaired. Every path of the three modes is
+therefore timed in the flow at the functional period, which is at least as
+strict as each sign-off mode. The lane's timing views are written from this
+set, so they carry the arcs of its scan enable and scan input.
+
+Scan test
+---------
+
+The block is tested by full scan, with the tester driving both clocks, the
+test pins and both resets. A scan session runs in the following steps. Times
+at the pins count from the mean clock arrival at the block's registers, as
+the port budgets of section 6.2 do.
+
+1. Set-up. With both resets low, ``test_mode`` rises. Both resets then rise
+   and stay high for the whole session, and so does ``test_mode``. Both
+   inputs of each reset's bypass are low while ``test_mode`` changes, so
+   every reset pin stays asserted and ``test_mode`` needs no timing.
+2. Load. ``scan_en`` is high, and ``clk`` and ``reg_clk`` pulse together at
+   25 MHz (40.0 ns). Each input changes within 10.0 ns after a shift edge,
+   which is the shift port budget, and each output is valid 10.0 ns before
+   the next edge. The longest chain sets the number of shift cycles.
+3. ``scan_en`` falls within 10.0 ns after the last shift edge. At least one
+   whole shift period passes between the last shift edge and the launch
+   edge.
+4. Capture, on ``clk`` or on ``reg_clk`` while the other clock stays idle
+   with no edge. A pattern has either one capture pulse (stuck-at) or a
+   launch pulse and a capture pulse one functional period apart
+   (launch-off-capture). That period is 10.0 ns on ``clk`` in the grade,
+   12.0 ns at the 83.33 MHz operating point, and 20.0 ns on ``reg_clk``.
+   The functional inputs hold the pattern's values from before the launch
+   edge to after the capture edge, within the budgets of func.
+5. ``scan_en`` rises no earlier than the capture edge and within 10.0 ns
+   after it, and at least one shift period passes before the first unload
+   edge. The unload of one pattern is the load of the next.
+
+The session ends as it began. Both resets fall before ``test_mode`` falls,
+and the block then leaves reset through its synchronizers as at power-up.
+
+Each pattern captures on one clock only. The paths between ``clk`` and
+``reg_clk`` are asynchronous in operation and only bounded by a maximum
+delay, so a capture on both clocks at once would not be repeatable.
+
+The test pins act in each mode as the following table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 16 16 16
+
+   * - Pin
+     - Function
+     - func
+     - shift
+     - capture
+   * - ``scan_en``
+     - Selects the scan input of every scan flop and opens every clock gate
+     - 0
+     - 1, falling and rising as steps 3 and 5 give
+     - 0
+   * - ``test_mode``
+     - Takes both resets past their synchronizers, ``rst_out_n =
+       test_mode ? pin : synchronized``, and does nothing else. The lane's
+       ``test_mode`` pin is read by no cell and is kept for the common pin
+       plan
+     - 0
+     - 1
+     - 1
+   * - ``rst_n``
+     - Reset of the core and the lanes
+     - Asserted asynchronously, released through its synchronizer on ``clk``
+     - 1, straight from the pin to every reset pin
+     - 1
+   * - ``reg_rst_n``
+     - Reset of the register bridge's control side
+     - Asserted asynchronously, released through its synchronizer on
+       ``reg_clk``
+     - 1, straight from the pin to every reset pin
+     - 1
+   * - Test enable of each clock gate (``SCE``)
+     - Driven by ``scan_en``
+     - Gate follows its enable
+     - Gate open
+     - Gate follows its enable
+
+``scan_en`` also opens the gates of the SRAM ports, so the SRAMs are clocked
+in every shift cycle and read and write at the addresses that the shifted
+state gives. Their contents are not kept through a scan session, and neither
+are the registers. After the session the configuration is written again and
+a frame starts from the load phase.
+
+The block has seven scan chains: chains 0 and 1 on ``clk``, chain 2 on
+``reg_clk``, and chains 3 to 6 on ``clk`` through lanes 0 to 3, one chain in
+each lane. Their lengths and order come from the chain reports of the
+layout, which the integration notes give. On release 1.4's layout the
+longest chain at the top held 3,832 flops, and chains 3 to 6 held the
+lanes' 1,087 flops each.
+
+The time that ``scan_en`` has from its pin to every scan enable and test
+enable follows from step 3, as the following table gives. Step 5 gives the
+same time to the first unload edge.
+
+=================================================  ========
+Step                                               Time
+=================================================  ========
+Last shift edge to launch edge, at least           40.00 ns
+Less 10.0 ns for the change of ``scan_en``         30.00 ns
+Less the setup uncertainty of 0.36 ns              29.64 ns
+=================================================  ========
+
+The 29.64 ns runs from the pin to every scan enable and test enable, less
+the setup time of the pin that it reaches. On the hold side ``scan_en``
+changes no earlier than the clock edge (minimum input delay 0.0 ns), and
+every scan flop and clock gate must hold against that change at every
+corner.
+
+The top spends up to 10.0 ns of the 29.64 ns bringing ``scan_en`` from its
+south pin to the farthest lane. Each lane port therefore has 20.0 ns of the
+40.0 ns period in shift, which is the top's quarter period at its own pins
+and up to another quarter across the top. The lane keeps 40.0 - 20.0 - 0.36 =
+19.64 ns inside for its scan enable tree, its chain and its other ports.
+
+With ``test_mode`` high each reset pin drives its domain's reset pins
+through the bypass of its reset synchronizer. Shift times both resets from
+their pins for recovery and removal at every reset pin, and capture holds
+them inactive. The lane's ``rst_n`` comes from the top's bypass in shift and
+capture, and the lane times it in each of its modes.
+
+ATPG patterns and fault coverage are not part of this release. The checks
+of section 8.7 shift every chain at its full length (``make scan-shift``)
+and apply random patterns in capture to each routed netlist
+(``make scan-capture``).
 
 Speed grades
 ============
@@ -557,8 +734,9 @@ Grade      Releases      ``clk`` period  Implementation
 =========  ============  ==============  ===============================================
 83.33 MHz  1.0 to 1.3    12.0 ns         Release 1.3 is ECO 2 on ECO 1 on the base
                                          layout of release 1.2 (section 9)
-100 MHz    1.4           10.0 ns         A new full-layer implementation of release
-                                         1.3's function
+100 MHz    1.4 and 1.5   10.0 ns         A new full-layer implementation of release
+                                         1.3's function. Release 1.5 also operates
+                                         it at 12.0 ns (section 8.8)
 =========  ============  ==============  ===============================================
 
 Release 1.3 met setup with +0.538 ns in the lane and +0.672 ns at the top at
@@ -682,50 +860,58 @@ Port budgets
 ------------
 
 The port budgets of the functional mode are scaled with the period, at the
-share of the period that the 83.33 MHz grade gave each interface, except
-the lane's, which is derived again below. They are given in the following
+share of the period that release 1.3 gave each interface, except the
+lane's, which is derived again below. They are given in the following
 table. Each counts from the mean clock arrival at the registers of its
 level, and the time left inside is after the 0.36 ns setup uncertainty.
+Capture keeps the functional budgets, and section 8.8 gives those of the
+83.33 MHz operating point.
 
-================================  =========  =========  =========  ================
-Ports                             83.33 MHz  100 MHz    Share      Left inside at
-                                                                   100 MHz
-================================  =========  =========  =========  ================
-Matcher inputs, ``match_ready``   7.8 ns     6.5 ns     65%        3.14 ns
-Pose ports                        5.4 ns     4.5 ns     45%        5.14 ns
-Register port, on ``reg_clk``     10.0 ns    10.0 ns    50%        9.64 ns
-Scan pins on ``clk``, top         6.0 ns     5.0 ns     50%        4.64 ns
-Scan chain 2, on ``reg_clk``      6.0 ns     5.0 ns     30%, 25%   14.64 ns
-Lane inputs and outputs           8.0 ns     6.5 ns     67%, 65%   3.14 ns
-Scan pins, lane                   6.0 ns     5.0 ns     50%        4.64 ns
-Every top port, scan shift        10.0 ns    10.0 ns    25%        29.64 ns
-Every lane port, scan shift       12.0 ns    12.0 ns    30%        27.64 ns
-================================  =========  =========  =========  ================
+================================  ===========  =========  =========  ================
+Ports                             Release 1.3  100 MHz    Share      Left inside at
+                                                                     100 MHz
+================================  ===========  =========  =========  ================
+Matcher inputs, ``match_ready``   7.8 ns       6.5 ns     65%        3.14 ns
+Pose ports                        5.4 ns       4.5 ns     45%        5.14 ns
+Register port, on ``reg_clk``     10.0 ns      10.0 ns    50%        9.64 ns
+Scan pins on ``clk``, top         6.0 ns       5.0 ns     50%        4.64 ns
+Scan chain 2, on ``reg_clk``      6.0 ns       5.0 ns     30%, 25%   14.64 ns
+Lane inputs and outputs           8.0 ns       6.5 ns     67%, 65%   3.14 ns
+Scan pins, lane                   6.0 ns       5.0 ns     50%        4.64 ns
+Every top port, scan shift        10.0 ns      10.0 ns    25%        29.64 ns
+Every lane port, scan shift       12.0 ns      20.0 ns    50%        19.64 ns
+================================  ===========  =========  =========  ================
 
 The shares of the scan pins are of the core period. The specification's
 limits give every scan pin of the top one figure of 5.0 ns in functional
 mode, so scan chain 2 takes 5.0 ns of its 20.0 ns ``reg_clk`` period
-although that clock is unchanged. Release 1.3 gave it 6.0 ns.
+although that clock is unchanged. Release 1.3 gave it 6.0 ns. The lane's
+shift budget rises from release 1.3's 12.0 ns to 20.0 ns because
+``scan_en`` is timed in shift and needs up to a quarter of the period
+across the top to reach the farthest lane (section 7.6).
 
-The resets and the test pins take no port budget in functional mode, as the
-following table gives. The specification's limits match ``reg_rst_n`` by
-the pattern of the register port, but the constraints give it no input
-delay. They bound both resets as asynchronous inputs, and sign-off's check of
-the constraints passes.
+The resets and the test pins are constrained in each mode as the following
+table gives, and take no port budget in functional mode. The
+specification's limits match ``reg_rst_n`` by the pattern of the register
+port, but the constraints give it no input delay in functional mode. They
+bound both resets as asynchronous inputs, and sign-off's check of the
+constraints passes.
 
-==========================  ======================================  ==========================
-Ports                       Functional mode                         Scan shift
-==========================  ======================================  ==========================
-``rst_n``, ``reg_rst_n``    Maximum delay of 10.0 ns from the pin,  Input delay of 10.0 ns
-                            no hold check
-``scan_en``, ``test_mode``  Held at 0, no path timed                Held at 1, no path timed
-==========================  ======================================  ==========================
+=========================  ===========================  ================================  ===========
+Ports                      Functional mode              Scan shift                        Capture
+=========================  ===========================  ================================  ===========
+``rst_n``, ``reg_rst_n``   Maximum delay of 10.0 ns     Input delay of 10.0 ns, recovery  Held at 1
+                           from the pin, no hold check  and removal through the bypass
+``scan_en``                Held at 0                    Input delay of 10.0 ns on each    Held at 0
+                                                        clock, setup and hold at every
+                                                        scan enable and test enable
+``test_mode``              Held at 0                    Held at 1                         Held at 1
+=========================  ===========================  ================================  ===========
 
-For chains 3 to 6 and, in shift, for ``rst_n`` to the lanes, the top's
-timing runs from its pin through the lane's timing view to the lane's own
-flops, so the top checks the whole path and not only its own share (section
-6.2). In shift the top keeps 2.0 ns between its 10.0 ns and the lane's
-12.0 ns.
+For chains 3 to 6 and, in shift, for ``scan_en`` and ``rst_n`` to the
+lanes, the top's timing runs from its pin through the lane's timing view to
+the lane's own flops, so the top checks the whole path and not only its own
+share (section 6.2).
 
 The matcher's path from its pins through the handshake to the write ports of
 the match macros has 10.0 - 6.5 = 3.5 ns inside the block before the
@@ -747,18 +933,32 @@ which is 65% of the period where 8.0 ns was 66.7% of 12.0 ns, the lane keeps
 pin. The top keeps 6.5 ns for the buses, 2.42 ns above the 4.08 ns that
 release 1.3 used.
 
-``make flat-timing`` times the top with its four lanes flat, setup at ss and
-hold at ff over the whole design. At each instance it also holds each input
-to at most 6.5 ns and each output to at most 3.5 ns (10.0 - 6.5) after the
-mean clock arrival at that instance's registers. The output rule carries no
-uncertainty, so it leaves the 0.36 ns to the top's side, 6.14 ns, while the
-lane's own sign-off holds its outputs to 3.14 ns. Release 1.3's outputs at
-1.83 ns lie 1.31 ns inside the lane's figure. Flat setup and hold time the
-whole path with the uncertainty in either case. Flat timing does not check
-the scan and test pins or the shift mode, which rest on each level's
-sign-off and the lane's timing view at the top. On the layout of run
-grade-timing-1 it gave setup +0.187 ns at ss and hold +0.073 ns at ff, and
-release-7 gives the final figures.
+``make flat-timing`` times the top with its four lanes flat in func, shift
+and capture at both operating points, setup at ss and hold at ff over the
+whole design, in 12 runs. At each instance it also holds the lane's pins,
+by group, to the lane's budgets after the mean clock arrival at that
+instance's registers, as the following table gives for the grade.
+
+==============================  ==============================  ===========================
+Pins                            func and capture                shift
+==============================  ==============================  ===========================
+``bc_*``, ``hyp_*``, ``cfg_*``  Input within 6.5 ns             Input within 20.0 ns
+``scan_in``, ``scan_en``        Not judged, no timed path       Input within 20.0 ns
+``res_*``                       Output within 3.5 ns            Output within 20.0 ns
+                                (10.0 - 6.5)                    (40.0 - 20.0)
+``scan_out``                    Output within 5.0 ns            Output within 20.0 ns
+                                (10.0 - 5.0)
+==============================  ==============================  ===========================
+
+At 83.33 MHz the same rules take the lane's budgets of section 8.8. The
+lane's ``rst_n`` is in no group, and its path from the top is held by the
+top's sign-off through the lane's timing view. The output rule carries no
+uncertainty, so it leaves the 0.36 ns to the top's side, 6.14 ns in func,
+while the lane's own sign-off holds its outputs to 3.14 ns. Release 1.3's
+outputs at 1.83 ns lie 1.31 ns inside the lane's figure. Flat setup and
+hold time the whole path with the uncertainty in either case. On the layout
+of run grade-timing-1 flat timing in func gave setup +0.187 ns at ss and
+hold +0.073 ns at ff, and release-7 gives release 1.4's figures.
 
 Function and cycles
 -------------------
@@ -827,22 +1027,27 @@ Checks
 ------
 
 The grade's figures are measured on its layout by the checks of the
-following table. ``make signoff`` runs every one of them, and fails if any
-fails.
+following table. ``make signoff`` runs the sign-off command on all four
+configurations, ``pcr_lane_100mhz`` and ``pcr_top_100mhz`` for the grade and
+``pcr_lane`` and ``pcr_top`` for the 83.33 MHz operating point (section
+8.8), and every other check of the table, and fails if any fails.
 
 ==============================  ===========================================================
 Check                           Figures
 ==============================  ===========================================================
-Sign-off timing                 Setup and hold of both levels in each mode at each corner,
-                                port budgets, crossings, clock slew, port registers and
-                                clock-gating checks
-Sign-off power and IR drop      Power on the workload, static IR drop per rail
+Sign-off timing                 Setup and hold of both levels in func, shift and capture
+                                at each corner and at both operating points, port
+                                budgets, crossings, recovery and removal, clock slew,
+                                port registers and clock-gating checks
+Sign-off power and IR drop      Power on the workload, static IR drop per rail, at each
+                                operating point
 Sign-off size and outline       Synthesized cells, outline goals of both levels
 ``make equiv-fold``             The grade's top netlist against release 1.3's
                                 twice-patched RTL in functional mode (section 8.1)
 ``make flat-timing``            Flat setup at ss and hold at ff of the top with its four
-                                lanes, and the lane budgets at every instance (section
-                                8.3)
+                                lanes in the three modes at both operating points (12
+                                runs), and the lane budgets by pin group at every
+                                instance (section 8.3)
 ``make matcher-paths``          Setup and hold of the matcher inputs at both corners
 ``make pin-check``              Pins of both levels against a committed pin list of
                                 release 1.3
@@ -852,8 +1057,59 @@ Sign-off size and outline       Synthesized cells, outline goals of both levels
                                 (section 9.2)
 ``make scan-shift``             Shift through every chain at the length of the layout's
                                 chain reports
-Top testbench                   Function and cycle figures at 10 ns
+``make scan-capture``           At least 64 random patterns on each level's routed
+                                netlist, stuck-at and launch-off-capture, compared bit by
+                                bit and at every output against the synthesized netlist
+                                before scan insertion
+Top testbench                   Function and cycle figures at 10 ns, and at 12 ns in the
+                                83.33 MHz configuration
 ==============================  ===========================================================
+
+Operating point of 83.33 MHz
+----------------------------
+
+A parent that keeps release 1.3's core clock of 83.33 MHz can clock the
+grade's layout at 12.0 ns. The sign-off configurations
+``signoff/pcr_lane.toml`` and ``signoff/pcr_top.toml`` take the same DEF and
+GDS as ``pcr_lane_100mhz`` and ``pcr_top_100mhz`` and sign them off at
+12.0 ns, with the design files ``designs/pcr_lane_83mhz.json`` and
+``designs/pcr_top_83mhz.json``, whose clock target is 12.0 ns. The budgets
+are release 1.3's in func and capture and the grade's in shift, as the
+following table gives.
+
+===========================================  ==========  ===========
+Figure                                       83.33 MHz   As in
+===========================================  ==========  ===========
+``clk`` period, func and capture             12.0 ns     Release 1.3
+``reg_clk`` period, func and capture         20.0 ns     Both
+Both clocks, scan shift                      40.0 ns     Both
+Matcher inputs, ``match_ready``              7.8 ns      Release 1.3
+Pose ports                                   5.4 ns      Release 1.3
+Register port                                10.0 ns     Both
+Top scan and test pins, func and capture     6.0 ns      Release 1.3
+Crossings and resets, maximum delay          12.0 ns     Release 1.3
+Lane inputs and outputs                      8.0 ns      Release 1.3
+Lane scan and test pins, func and capture    6.0 ns      Release 1.3
+Every top port, scan shift                   10.0 ns     The grade
+Every lane port, scan shift                  20.0 ns     The grade
+Each SRAM macro in power and IR drop         6.0 mW      Release 1.3
+Power on the workload at tt, goal            145 mW      Release 1.3
+Locked top testbench, clock period           12.0 ns     Release 1.3
+===========================================  ==========  ===========
+
+The period grows by 2.0 ns and no external delay by more than 1.5 ns (the
+lane's), so in func and capture the block keeps at least the grade's time
+inside at every port. The stage time is that of the 83.33 MHz column of
+section 8.2, so the grade's setup repair serves the longer period. Hold does
+not depend on the period, and the shift constraints are the grade's. Release 1.4 drew
+164.4 mW on the workload at 100 MHz (run release-7), which scales to about
+137 mW at 83.33 MHz with each SRAM at 6.0 mW, an estimate against the goal
+of 145 mW. Section 9.7 names the run that measures the operating point.
+
+The lane's timing views are the same at both points, because they are
+written from the flow's merged constraint set (section 7.5). The integration
+notes give the constraint files that a parent takes at each point. ``ID``
+does not tell the points apart, any more than the grades.
 
 Revisions and ECOs
 ==================
@@ -1169,5 +1425,57 @@ layout is built from that RTL in full, with spare islands of the same mix
 and the revision's tie cells, in release 1.3's outline with its macro places
 and pin plan. Its scan chains are stitched anew. The revision constant stays
 0x03, so ``ID`` reads 0x50435203 as in release 1.3, and the two are told
-apart only by their release commits, which is a known weakness. The layout
-of release 1.4 is the base of any later ECO of the grade.
+apart only by their release commits, which is a known weakness.
+
+Release 1.5
+-----------
+
+Release 1.5 keeps the RTL, function, outline, macro places and pin plan of
+release 1.4. Both levels are laid out again with the flow's merged
+constraint set of section 7.5, so that the scan enable tree and the resets
+through the bypass are repaired with the functional paths. The release
+constrains the scan test in func, shift and capture (sections 7.5 and 7.6),
+and signs off the one layout both at 100 MHz and at the 83.33 MHz operating
+point of section 8.8. The scan chains are stitched anew on the new
+placement, so release 1.4's chain lengths and order do not apply. ``ID``
+still reads 0x50435203. The layout of release 1.5 is the base of any later
+ECO of the grade.
+
+The release's figures are given in the following table, from the sign-off
+run of the release commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 100 MHz
+     - 83.33 MHz
+   * - Setup slack at ss_100C_1v60, lane and top, worst of func and capture
+     - [[run release-8: setup slack, lane and top, 100 MHz]]
+     - [[run release-8: setup slack, lane and top, 83.33 MHz]]
+   * - Hold slack at the worst corner, lane and top, worst of the three modes
+     - [[run release-8: hold slack, lane and top, 100 MHz]]
+     - [[run release-8: hold slack, lane and top, 83.33 MHz]]
+   * - Setup and hold slack in shift, lane and top, ``scan_en`` and resets
+       included
+     - [[run release-8: shift slacks, lane and top]]
+     - The same configuration of shift
+   * - Flat timing, setup at ss and hold at ff, worst of the three modes
+     - [[run release-8: flat timing slacks, 100 MHz]]
+     - [[run release-8: flat timing slacks, 83.33 MHz]]
+   * - Power on the workload at tt
+     - [[run release-8: power, 100 MHz]] (goal 174 mW)
+     - [[run release-8: power, 83.33 MHz]] (goal 145 mW)
+   * - Static IR drop, top and lane
+     - [[run release-8: IR drop, top and lane, 100 MHz]]
+     - [[run release-8: IR drop, top and lane, 83.33 MHz]]
+   * - Cells after synthesis and placed cells, lane and top
+     - [[run release-8: cell counts, lane and top]]
+     - The same layout
+   * - Longest chain at the top, and the lane's chain
+     - [[run release-8: chain lengths from the chain reports]]
+     - The same layout
+   * - Scan capture, patterns and mismatches on each level
+     - [[run release-8: make scan-capture result]]
+     - The same netlists
