@@ -14,7 +14,7 @@ the rising edge of the clock named in the table.
 ================  ===  =========  ========  ===================================================
 Port              Dir  Width      Clock     Function
 ================  ===  =========  ========  ===================================================
-``clk``           in   1          --        Core clock, 100 MHz
+``clk``           in   1          --        Core clock, 100 MHz, or 83.33 MHz
 ``rst_n``         in   1          --        Core reset, active low, asynchronous assert
 ``reg_clk``       in   1          --        Control clock, 50 MHz, asynchronous to ``clk``
 ``reg_rst_n``     in   1          --        Control reset, active low, asynchronous assert
@@ -32,8 +32,8 @@ Port              Dir  Width      Clock     Function
 ``reg_addr``      in   8          reg_clk   Byte address; bits 1:0 are ignored
 ``reg_wdata``     in   32         reg_clk   Write data
 ``reg_rdata``     out  32         reg_clk   Read data, valid while ``reg_ack`` is high
-``scan_en``       in   1          --        Scan shift enable
-``test_mode``     in   1          --        Scan test mode
+``scan_en``       in   1          --        Scan enable, section 1.5
+``test_mode``     in   1          --        Scan test mode, section 1.5
 ``scan_in``       in   7          --        Scan chain inputs, section 1.5
 ``scan_out``      out  7          --        Scan chain outputs, section 1.5
 ================  ===  =========  ========  ===================================================
@@ -128,12 +128,33 @@ other domain samples them.
 acknowledged while the core reset is asserted; it stays pending and is served
 after the core reset ends.
 
-Scan chains
------------
+Scan test
+---------
+
+The block has full scan. Both test pins are low in operation, and the test
+pins act as follows:
+
+* ``scan_en`` selects the scan input of every scan flop and opens every
+  clock gate, those of the SRAM ports included. The SRAMs are then clocked
+  in every cycle at the addresses that the shifted state gives, so neither
+  their contents nor the register values are kept through a scan session.
+* ``test_mode`` takes both resets past their synchronizers, straight from
+  the ``rst_n`` and ``reg_rst_n`` pins, and has no other effect.
+
+A scan session follows the protocol of the Atemoya-PCR Specification,
+section 7.6 (Scan test), which gives its timing. ``test_mode`` rises while
+both resets are low, and both resets then stay high until the session ends.
+The chains are loaded and unloaded with ``scan_en`` high and both clocks
+pulsing together at the shift period. ``scan_en`` falls after the last
+shift edge, and each pattern then captures on one clock only, with either
+one capture pulse or a launch pulse and a capture pulse one functional
+period apart. ``scan_en`` rises again after the capture edge, and the
+unload of one pattern is the load of the next. The session ends with both
+resets low before ``test_mode`` falls. After it the configuration registers
+must be written again.
 
 The scan chains are given in the following table. Each chain shifts on the
-rising edge of its clock while ``scan_en`` is high. ``test_mode`` takes the
-resets straight from the ``rst_n`` and ``reg_rst_n`` pins.
+rising edge of its clock while ``scan_en`` is high.
 
 ==========  ==========  ==========================================
 Chain       Clock       Contents
@@ -145,10 +166,9 @@ Chain       Clock       Contents
 ==========  ==========  ==========================================
 
 The chains are stitched by placement, so their lengths and the order of
-their flops belong to one layout. Those of release 1.4 differ from release
-1.3's and are given by the chain reports of its hand-off and the scan chain
-table of the Atemoya-PCR Integration Notes. Test patterns of one release do
-not apply to another.
+their flops belong to one layout. Each release's are given by the chain
+reports of its hand-off and the scan chain table of the Atemoya-PCR
+Integration Notes. Test patterns of one release do not apply to another.
 
 Registers
 =========
