@@ -17,15 +17,17 @@ scoring lane ``pcr_lane``. Ports, registers and data formats are given in the
 Atemoya-PCR Interface Description, and behaviour in the Atemoya-PCR
 Specification.
 
-The hand-off is the 100 MHz speed grade, release 1.4, with a core clock of
+The hand-off is the 100 MHz speed grade, release 1.5, with a core clock of
 10.0 ns. It is a new layout of release 1.3's function, and its pins, outline
 and macro places are those of release 1.3, so it takes release 1.3's slot
-in the parent. What changes for the parent is given in Table 1.
+in the parent. Release 1.5 constrains the scan test in three modes, and the
+same layout can also be clocked at 83.33 MHz with release 1.3's port delays
+(section 5.1). What changes for the parent at 100 MHz is given in Table 1.
 
-**Table 1.** Release 1.4 against release 1.3
+**Table 1.** Release 1.5 against release 1.3
 
 =================================  ======================  ==========================================
-Figure                             Release 1.3             Release 1.4
+Figure                             Release 1.3             Release 1.5 at 100 MHz
 =================================  ======================  ==========================================
 ``clk`` period, functional         12.0 ns (83.33 MHz)     10.0 ns (100 MHz)
 ``reg_clk`` period, functional     20.0 ns                 20.0 ns
@@ -38,13 +40,15 @@ Crossings and resets, max delay    12.0 ns                 10.0 ns
 Each SRAM in power and IR drop     6 mW                    7.2 mW
 Spare islands                      48 at the top, 7 in     Placed by reach, 176 at the top and
                                    each lane               10 in each lane
-Scan chains                        Release 1.3's           Stitched anew, lengths in Table 10
+Scan test modes                    func and shift,         func, shift and capture, ``scan_en``
+                                   ``scan_en`` untimed     timed in shift (section 8)
+Scan chains                        Release 1.3's           Stitched anew, lengths in Table 11
 ``ID``                             0x50435203              0x50435203
 Pins, outline, macro places        Release 1.3's           The same, held by ``make pin-check`` and
                                                            ``make macro-check``
 =================================  ======================  ==========================================
 
-The figures of the layout in Tables 3 to 10 are written by
+The figures of the layout in Tables 3 to 5 and 7 to 11 are written by
 ``make integration-tables`` from the routed layouts, their sign-off reports
 and the hand-off timing sessions, and the spare tables of section 10 by
 ``make spare-tables``. Each table names the layout that made it by the first
@@ -124,11 +128,11 @@ Clocks
 Insertion delay
 ---------------
 
-``clk`` (100 MHz) and ``reg_clk`` (50 MHz) are asynchronous and enter on
-the south edge. In scan shift both run at 25 MHz. The port budgets count from
-the mean clock arrival at the block's registers, so a parent register that
-talks to the block must be clocked with that insertion delay, or the parent
-must move its own budget by the difference. The arrivals are given in
+``clk`` (100 MHz, or 83.33 MHz) and ``reg_clk`` (50 MHz) are asynchronous
+and enter on the south edge. In scan shift both run at 25 MHz. The port
+budgets count from the mean clock arrival at the block's registers, so a
+parent register that talks to the block must be clocked with that insertion
+delay, or the parent must move its own budget by the difference. The arrivals are given in
 Table 4, midway between early and late arrival with the specification's 5%
 derates. The port registers are those that take a data port or drive one.
 The skew is the spread of arrival over every register of the clock, which is
@@ -157,8 +161,9 @@ The parent must meet the following for the clocks:
   corner, or tighten the block's port budgets by the difference.
 * Treat the two clocks as asynchronous. The block's SDC bounds every
   crossing between them, and every path from ``rst_n`` and ``reg_rst_n``,
-  to 10.0 ns.
-* Drive both clocks at 25 MHz in scan shift.
+  to one core period, 10.0 ns at 100 MHz and 12.0 ns at 83.33 MHz.
+* Drive both clocks at 25 MHz on one tester edge in scan shift, and pulse
+  one clock at a time in capture (section 8.2).
 
 Timing constraints
 ==================
@@ -202,33 +207,65 @@ such figure is given for the grade, where ``make handoff-check`` holds only
 that the hand-off SDC never promises more than the working SDC. The
 parent's own tree derates belong to the parent's analysis.
 
+The layout, abstracts, netlists, SPEF and timing views are the same at both
+operating points. The lane's timing views are written from the flow's
+merged constraint set, which leaves ``scan_en`` and ``test_mode`` free, so
+they carry the lane's scan enable and scan input arcs in every mode. A
+parent that clocks ``clk`` at 100 MHz takes the grade's constraints, and
+one at 83.33 MHz takes the 83.33 MHz files for func and capture and the
+same shift file, as Table 6 gives. The lane is signed off at each point
+with the files of the same names.
+
+**Table 6.** Working constraints of the top by operating point
+
+=======  ====================================  ========================================
+Mode     100 MHz (``pcr_top_100mhz``)          83.33 MHz (``pcr_top``)
+=======  ====================================  ========================================
+func     ``constraints/pcr_top.func.sdc``      ``constraints/pcr_top_83mhz.func.sdc``
+shift    ``constraints/pcr_top.shift.sdc``     ``constraints/pcr_top.shift.sdc``
+capture  ``constraints/pcr_top.capture.sdc``   ``constraints/pcr_top_83mhz.capture.sdc``
+=======  ====================================  ========================================
+
+``make handoff`` resolves the func and shift files of the 100 MHz point into
+the stand-alone SDC of Table 2. The capture files and the 83.33 MHz files
+are not among them, and they call the sign-off command's procedures.
+
 Budgets of the lane
 -------------------
 
-The lane is closed with 6.5 ns of input and output delay, counted from the
-mean clock arrival at its own registers, on the broadcast, hypothesis,
-configuration, reset and result ports, and 5.0 ns on its scan pins. Its
-``scan_en`` and ``test_mode`` are held by case analysis, as at the top. In
-scan shift every port has 12.0 ns of the 40.0 ns period. The
-``pcr_lane.*.sdc`` files of the hand-off state these budgets with the arrival
-of the lane's reference register resolved in the same way.
+The lane is closed with 6.5 ns of input and output delay in func and
+capture, counted from the mean clock arrival at its own registers, on the
+broadcast, hypothesis, configuration, reset and result ports, and 5.0 ns on
+its scan and test pins. At 83.33 MHz these are 8.0 ns and 6.0 ns, as in
+release 1.3. Its ``scan_en`` and ``test_mode`` are held by case analysis in
+func and capture, as at the top.
+
+In scan shift every lane port has 20.0 ns of the 40.0 ns period at both
+operating points. The top has a quarter of the period at its own pins and
+spends up to another quarter bringing ``scan_en`` to the farthest lane, so
+the lane keeps 40.0 - 20.0 - 0.36 = 19.64 ns for its scan enable tree, its
+chain and its other ports. The ``pcr_lane.*.sdc`` files of the hand-off
+state these budgets with the arrival of the lane's reference register
+resolved in the same way.
 
 Flat timing
 -----------
 
 The top with its four lanes is timed flat at ss and ff by
-``make flat-timing``, with both routed netlists, the top's SPEF and the
-lane's SPEF read at each instance. The lane budgets that each instance uses
-are given in Table 6. An input's figure is the latest arrival at the
-instance's pins less the mean clock arrival at that instance's registers,
-against the lane's input budget. An output's is the latest arrival at its
-output pins less the same mean, against the period less that budget, with no
-uncertainty. The same run times setup at ss and hold at ff over the whole
-flat design, and its worst slacks stand under Table 6. Flat timing does not
-check the scan and test pins or the shift mode. There the top's own
-sign-off times each path through the lane's timing view.
+``make flat-timing``, in func, shift and capture at both operating points,
+with both routed netlists, the top's SPEF and the lane's SPEF read at each
+instance. The lane budgets that each instance uses are given in Table 7. An
+input's figure is the latest arrival at a group of the instance's pins less
+the mean clock arrival at that instance's registers, against the lane's
+input budget. An output's is the latest arrival at a group of its output
+pins less the same mean, against the period less that group's budget, with
+no uncertainty. In shift the groups take in ``scan_in`` and ``scan_en``,
+which are not timed in func and capture. The lane's ``rst_n`` is in no
+group, and the top's sign-off times it through the lane's timing view. The
+same runs time setup at ss and hold at ff over the whole flat design, and
+their worst slacks stand under Table 7.
 
-**Table 6.** Lane port budgets in flat timing
+**Table 7.** Lane port budgets in flat timing
 
 .. include:: generated/budgets.rst
 
@@ -241,9 +278,9 @@ Supply feeds
 The block has one supply pair, VPWR and VGND at 1.8 V, on met5 straps that
 run across the whole width and carry the block's supply pins. The parent must
 feed every strap from its ring at both ends. The feed points at which
-sign-off held each supply ideal are given in Table 7.
+sign-off held each supply ideal are given in Table 8.
 
-**Table 7.** Supply feed points of ``pcr_top``
+**Table 8.** Supply feed points of ``pcr_top``
 
 .. include:: generated/supply.rst
 
@@ -252,13 +289,13 @@ IR drop
 
 The static IR-drop limit of 3% per rail is shared as 2% for the top level
 and 1% for each lane, because the drops of the two levels add. The drops
-measured by sign-off are given in Table 8. Each SRAM macro is counted at
+measured by sign-off are given in Table 9. Each SRAM macro is counted at
 7.2 mW, the 83.33 MHz grade's 6 mW scaled with the clock, and the SRAMs
 carry most of the top's power, so the figures are estimates. The drop from the
 parent's supply to the feed points comes on top of these figures and is not
 part of the block's 3%.
 
-**Table 8.** Static IR drop by level and rail
+**Table 9.** Static IR drop by level and rail
 
 .. include:: generated/ir.rst
 
@@ -272,19 +309,19 @@ The KLayout density deck bounds the whole area at 60% on li1 and met1 to
 met4, and at 76% on met5. The kit's tiled density check takes 700 um windows
 stepped by 70 um and asks for 35% to 60% on li1 and met1 to met4 and 45% to
 76% on met5. Windows at the north and east edges are clipped to the outline.
-The results are given in Table 9.
+The results are given in Table 10.
 
-**Table 9.** Metal density of ``pcr_top``
+**Table 10.** Metal density of ``pcr_top``
 
 .. include:: generated/density.rst
 
-Table 9 gives the windows below the tiled minimum and above the maximum on
+Table 10 gives the windows below the tiled minimum and above the maximum on
 each layer. The KLayout deck leaves the minimum rules uncoded, so sign-off's
 DRC does not see them. Before tape-out, fill must be added over the block's
 area on li1 and met1 to met5 until the tiled minimum is met, keeping the
 kit's spacing to the block's own shapes. The block's timing views do not
 include the coupling of that fill. The margin for it is the flat setup slack
-at ss and hold slack at ff given under Table 6.
+at ss and hold slack at ff given under Table 7.
 
 Test
 ====
@@ -294,47 +331,81 @@ Scan chains
 
 Full scan uses two chains on the core clock and one on the control clock in
 the top, and one chain in each lane on ports of its own. The chains are
-stitched anew on the grade's placement, so their lengths and order differ
-from release 1.3's, and release 1.3's test patterns do not apply. The
-chains are given in Table 10, from the chain reports of the hand-off's
-layouts.
+stitched anew on each layout's placement, so their lengths and order differ
+between releases, and test patterns of one release do not apply to another.
+The chains are given in Table 11, from the chain reports of the hand-off's
+layouts. The longest chain sets the number of shift cycles of a load.
 
-**Table 10.** Scan chains
+**Table 11.** Scan chains
 
 .. include:: generated/scan.rst
 
 Test pins
 ---------
 
-The parent drives the test pins as given in Table 11. ``scan_en`` opens every
-clock gate and selects each flop's scan input. ``test_mode`` takes both
-resets straight from the ``rst_n`` and ``reg_rst_n`` pins, so the tester
-controls them during the whole scan session. Both pins are held by case
-analysis in each mode, so no path from them is timed, and no capture mode is
-constrained.
+``scan_en`` selects the scan input of every scan flop and opens every clock
+gate, those of the SRAM ports included, so the SRAMs are clocked in every
+shift cycle and their contents are lost in a scan session. ``test_mode``
+takes both resets straight from the ``rst_n`` and ``reg_rst_n`` pins, so the
+tester controls them during the whole scan session, and has no other
+effect. The lane has a ``test_mode`` pin that it does not read, kept for the
+common pin plan. In operation both pins must be held low. The block is
+constrained in the three modes of Table 12.
 
-**Table 11.** Test pins by mode
+**Table 12.** Test pins by mode
 
-=========  ===========  =============  ============  ====================================
-Mode       ``scan_en``  ``test_mode``  Clocks        Port timing
-=========  ===========  =============  ============  ====================================
-func       0            0              10 and 20 ns  Scan pins at 5.0 ns of their clock
-shift      1            1              40 ns         Every port at 10.0 ns of 40.0 ns
-=========  ===========  =============  ============  ====================================
+=======  ============  =============  ==============  ======================  =================================
+Mode     ``scan_en``   ``test_mode``  Resets          Clocks                  Port timing
+=======  ============  =============  ==============  ======================  =================================
+func     0             0              Asynchronous    Functional              Budgets of func, scan pins at
+                                                                              5.0 ns of their clock
+shift    1, timed      1              1, timed from   40.0 ns, one edge       Every port at 10.0 ns of 40.0 ns
+                                      the pin
+capture  0             1              1               Functional, one clock   Budgets of func
+                                                      per pattern
+=======  ============  =============  ==============  ======================  =================================
 
-In operation both pins must be held low. Each scan input is sampled on the
-rising edge of the chain's clock, and each scan output changes after it.
-Only shift has been simulated (``make scan-shift``, every chain at its full
-length). No capture cycle or ATPG pattern has been run.
+The parent's test program drives a scan session in the following steps,
+with each time counted from the mean clock arrival of Table 4:
+
+1. With both resets low, raise ``test_mode``. Then raise both resets and
+   hold them and ``test_mode`` high for the whole session.
+2. Load with ``scan_en`` high, pulsing ``clk`` and ``reg_clk`` together at
+   40.0 ns. Change each input within 10.0 ns after a shift edge, and take
+   each output no earlier than 10.0 ns before the next edge.
+3. Lower ``scan_en`` within 10.0 ns after the last shift edge, and let at
+   least one shift period pass before the launch edge.
+4. Capture on ``clk`` or on ``reg_clk`` while the other clock stays idle,
+   with one capture pulse (stuck-at) or with a launch pulse and a capture
+   pulse one functional period apart (launch-off-capture). That period is
+   10.0 ns on ``clk``, 12.0 ns on ``clk`` at 83.33 MHz and 20.0 ns on
+   ``reg_clk``. Hold the functional inputs at the pattern's values from before the launch edge to
+   after the capture edge, within the budgets of func.
+5. Raise ``scan_en`` no earlier than the capture edge and within 10.0 ns
+   after it, and let at least one shift period pass before the first unload
+   edge. The unload of one pattern is the load of the next.
+6. At the end, lower both resets before ``test_mode``, and write the
+   configuration again after the resets rise.
+
+A pattern captures on one clock only, because the paths between ``clk`` and
+``reg_clk`` are asynchronous in operation and only bounded by a maximum
+delay. ``scan_en`` has 29.64 ns from its pin to every scan enable and clock
+gate, of which the top spends up to 10.0 ns reaching the lanes (section
+5.2). The Atemoya-PCR Specification, section 7.6, derives these figures.
+
+``make scan-shift`` simulates every chain at its full length, and
+``make scan-capture`` applies random stuck-at and launch-off-capture
+patterns to each level's routed netlist. ATPG patterns and fault coverage
+are not part of this release.
 
 Resets
 ======
 
 Each reset is asserted asynchronously and released through a two-flop reset
 synchronizer in its own domain, so its clock must run for the release. The
-requirements are given in Table 12.
+requirements are given in Table 13.
 
-**Table 12.** Reset requirements
+**Table 13.** Reset requirements
 
 =============  ====================  ==================================================
 Reset          Minimum low time      Behaviour at the ports
@@ -348,8 +419,10 @@ Reset          Minimum low time      Behaviour at the ports
 Both resets together return the whole block to its reset state. What each
 reset alone does to a transfer in flight is given in the Atemoya-PCR
 Specification, section Clocks, resets and modes. In functional mode both
-resets are bounded by a maximum delay of 10.0 ns from their pins, as
-asynchronous inputs, and take no input delay.
+resets are bounded by a maximum delay of one core period from their pins,
+as asynchronous inputs, and take no input delay. In shift they reach every
+reset pin through the bypass of ``test_mode`` and are timed for recovery and
+removal, and in capture they are held high.
 
 Spare cells and revision
 ========================
@@ -381,9 +454,13 @@ The following weaknesses are known:
   Fill must be added before tape-out.
 * Timing through the SRAMs rests on their typical-only views with a 10%
   derate, so those paths and the IR and power figures are estimates.
-* ``scan_en`` and ``test_mode`` are timed in no mode, and no capture mode is
-  constrained. The scan check shifts only. No capture cycle or ATPG was run.
-* Flat timing does not check the scan and test pins or the shift mode.
+* ATPG patterns and fault coverage are not part of this release. The scan
+  checks shift every chain and apply random patterns in capture.
+* Flat timing holds the lane's ``rst_n`` to no budget of its own, and rests
+  on the top's sign-off through the lane's timing view for it.
+* ``make handoff`` writes stand-alone SDC for func and shift at 100 MHz
+  only. The capture and 83.33 MHz constraints of Table 6 call the sign-off
+  command's procedures.
 * The hand-off SDC carries no clock reconvergence credit on its outputs, so
   their slacks lie below sign-off's (section 5.1).
 * The core clock's insertion delay of Table 4 must be matched by the
