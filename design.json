@@ -68,7 +68,7 @@
   "flow": {
     "config": "flow/pcr_top/setup.tcl",
     "sdc": [
-      "constraints/pcr_top.func.sdc"
+      "constraints/pcr_top.flow.sdc"
     ]
   },
   "goal": {

@@ -24,8 +24,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # their enables, while test_mode keeps both resets on their pins.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
-# The test protocol holds both resets inactive from the first shift edge to
-# the last, so no reset pin changes between launch and capture.
+# The test protocol holds both resets inactive for the whole scan session,
+# so no reset pin changes between launch and capture.
 set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
 
 # ----------------------------------------------------------------------------

@@ -75,7 +75,7 @@
   "flow": {
     "config": "flow/pcr_lane/setup.tcl",
     "sdc": [
-      "constraints/pcr_lane_83mhz.func.sdc"
+      "constraints/pcr_lane.flow.sdc"
     ]
   },
   "goal": {

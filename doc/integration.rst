@@ -226,9 +226,11 @@ shift    ``constraints/pcr_top.shift.sdc``     ``constraints/pcr_top.shift.sdc``
 capture  ``constraints/pcr_top.capture.sdc``   ``constraints/pcr_top_83mhz.capture.sdc``
 =======  ====================================  ========================================
 
-``make handoff`` resolves the func and shift files of the 100 MHz point into
-the stand-alone SDC of Table 2. The capture files and the 83.33 MHz files
-are not among them, and they call the sign-off command's procedures.
+``make handoff`` resolves every file of Table 6 into a stand-alone SDC for
+each corner, named by level, operating point, mode and corner
+(``pcr_top.capture.slow.sdc``, ``pcr_top_83mhz.func.fast.sdc``). The shift
+files of the 83.33 MHz point are made from the same working file as the
+grade's.
 
 Budgets of the lane
 -------------------
@@ -260,9 +262,8 @@ the mean clock arrival at that instance's registers, against the lane's
 input budget. An output's is the latest arrival at a group of its output
 pins less the same mean, against the period less that group's budget, with
 no uncertainty. In shift the groups take in ``scan_in`` and ``scan_en``,
-which are not timed in func and capture. The lane's ``rst_n`` is in no
-group, and the top's sign-off times it through the lane's timing view. The
-same runs time setup at ss and hold at ff over the whole flat design, and
+which are not timed in func and capture. The lane's ``rst_n`` is judged
+with the broadcast inputs, and is a constant in capture. The same runs time setup at ss and hold at ff over the whole flat design, and
 their worst slacks stand under Table 7.
 
 **Table 7.** Lane port budgets in flat timing
@@ -456,11 +457,6 @@ The following weaknesses are known:
   derate, so those paths and the IR and power figures are estimates.
 * ATPG patterns and fault coverage are not part of this release. The scan
   checks shift every chain and apply random patterns in capture.
-* Flat timing holds the lane's ``rst_n`` to no budget of its own, and rests
-  on the top's sign-off through the lane's timing view for it.
-* ``make handoff`` writes stand-alone SDC for func and shift at 100 MHz
-  only. The capture and 83.33 MHz constraints of Table 6 call the sign-off
-  command's procedures.
 * The hand-off SDC carries no clock reconvergence credit on its outputs, so
   their slacks lie below sign-off's (section 5.1).
 * The core clock's insertion delay of Table 4 must be matched by the

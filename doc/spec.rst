@@ -942,7 +942,8 @@ instance's registers, as the following table gives for the grade.
 ==============================  ==============================  ===========================
 Pins                            func and capture                shift
 ==============================  ==============================  ===========================
-``bc_*``, ``hyp_*``, ``cfg_*``  Input within 6.5 ns             Input within 20.0 ns
+``bc_*``, ``hyp_*``, ``cfg_*``,  Input within 6.5 ns             Input within 20.0 ns
+``rst_n``
 ``scan_in``, ``scan_en``        Not judged, no timed path       Input within 20.0 ns
 ``res_*``                       Output within 3.5 ns            Output within 20.0 ns
                                 (10.0 - 6.5)                    (40.0 - 20.0)
@@ -950,9 +951,9 @@ Pins                            func and capture                shift
                                 (10.0 - 5.0)
 ==============================  ==============================  ===========================
 
-At 83.33 MHz the same rules take the lane's budgets of section 8.8. The
-lane's ``rst_n`` is in no group, and its path from the top is held by the
-top's sign-off through the lane's timing view. The output rule carries no
+At 83.33 MHz the same rules take the lane's budgets of section 8.8. In
+capture the lane's ``rst_n`` is a constant, since the top holds both resets
+inactive. The output rule carries no
 uncertainty, so it leaves the 0.36 ns to the top's side, 6.14 ns in func,
 while the lane's own sign-off holds its outputs to 3.14 ns. Release 1.3's
 outputs at 1.83 ns lie 1.31 ns inside the lane's figure. Flat setup and

@@ -87,7 +87,7 @@ set data_budget_ns [sdc_budget $lane_sdc_text {\$lane_inputs}]
 if {$mode eq "shift"} {
     set output_limit_ns [expr {$period_ns - [sdc_budget $lane_sdc_text {\$lane_outputs}]}]
     set groups [list \
-        input  {bc_* hyp_* cfg_*} $data_budget_ns \
+        input  {bc_* hyp_* cfg_* rst_n} $data_budget_ns \
         input  {scan_in*} $data_budget_ns \
         input  {scan_en} $data_budget_ns \
         output {res_*} $output_limit_ns \
@@ -96,7 +96,7 @@ if {$mode eq "shift"} {
     # scan_en is low here, so scan_in and scan_en reach no timed path inside
     # the lane, and only scan_out, a register's output, is judged.
     set groups [list \
-        input  {bc_* hyp_* cfg_*} $data_budget_ns \
+        input  {bc_* hyp_* cfg_* rst_n} $data_budget_ns \
         output {res_*} [expr {$period_ns - [sdc_budget $lane_sdc_text {\$lane_outputs}]}] \
         output {scan_out*} [expr {$period_ns - [sdc_budget $lane_sdc_text {\[get_ports scan_out\*\]}]}]]
 }
