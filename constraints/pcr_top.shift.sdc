@@ -95,8 +95,9 @@ set_input_delay  {*}$control_edge -min 0.0  [get_ports scan_en] -add_delay
 # ----------------------------------------------------------------------------
 
 # The tester shifts both clocks on one edge, so paths between them are timed
-# for setup at the shift period. Every register takes its scan input in
-# shift, no chain changes clock, and capture pulses one clock at a time, so
-# no register ever holds data launched by the other clock on a shared edge.
+# for setup at the shift period. In shift every register takes its scan
+# input and every clock gate is open, no chain changes clock and no SRAM pin
+# takes data from the other clock, and capture pulses one clock at a time,
+# so nothing ever holds data launched by the other clock on a shared edge.
 set_false_path -hold -from [get_clocks clk]     -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
