@@ -112,10 +112,11 @@ set_input_delay  {*}$control_edge -min 0.0  $register_inputs
 set_output_delay {*}$control_edge -max 10.0 $register_outputs
 set_output_delay {*}$control_edge -min 0.0  $register_outputs
 
-# Scan chain 2
-set_input_delay  {*}$control_edge -max 5.0 [get_ports {scan_in[2]}]
+# Scan chain 2, at the 83.33 MHz point's 6.0 ns, since reg_clk keeps its
+# 20 ns period there and that point leaves the chain less time
+set_input_delay  {*}$control_edge -max 6.0 [get_ports {scan_in[2]}]
 set_input_delay  {*}$control_edge -min 0.0 [get_ports {scan_in[2]}]
-set_output_delay {*}$control_edge -max 5.0 [get_ports {scan_out[2]}]
+set_output_delay {*}$control_edge -max 6.0 [get_ports {scan_out[2]}]
 set_output_delay {*}$control_edge -min 0.0 [get_ports {scan_out[2]}]
 
 # ----------------------------------------------------------------------------

@@ -83,11 +83,12 @@ set ::spare_margin      25.0
 set ::spare_gap         150.0
 set ::spare_channel_clearance 60.0
 
-# Clock tree. The matcher's capture registers are asked 0.25 ns ahead of
+# Clock tree. The matcher's capture registers are asked 0.20 ns ahead of
 # the tree, which keeps them within the 0.5 ns that port registers may stand
 # from the mean at ss. At 0.35 ns the 10 ns top's tree put 26 of them up to
-# 0.503 ns ahead at sign-off.
-set ::matcher_clock_advance -0.25
+# 0.503 ns ahead at sign-off, and at 0.25 ns the tree of the layout that
+# closes all three modes put two of them 0.514 ns ahead.
+set ::matcher_clock_advance -0.20
 
 # Clock tree and repair, both corners in one session
 set ::repair_corners {slow fast}
