@@ -87,16 +87,18 @@ set data_budget_ns [sdc_budget $lane_sdc_text {\$lane_inputs}]
 if {$mode eq "shift"} {
     set output_limit_ns [expr {$period_ns - [sdc_budget $lane_sdc_text {\$lane_outputs}]}]
     set groups [list \
-        input  {bc_* hyp_* cfg_* rst_n} $data_budget_ns \
+        input  {bc_* hyp_* cfg_*} $data_budget_ns \
         input  {scan_in*} $data_budget_ns \
         input  {scan_en} $data_budget_ns \
+        input  {rst_n} $data_budget_ns \
         output {res_*} $output_limit_ns \
         output {scan_out*} $output_limit_ns]
 } else {
     # scan_en is low here, so scan_in and scan_en reach no timed path inside
     # the lane, and only scan_out, a register's output, is judged.
     set groups [list \
-        input  {bc_* hyp_* cfg_* rst_n} $data_budget_ns \
+        input  {bc_* hyp_* cfg_*} $data_budget_ns \
+        input  {rst_n} report \
         output {res_*} [expr {$period_ns - [sdc_budget $lane_sdc_text {\$lane_outputs}]}] \
         output {scan_out*} [expr {$period_ns - [sdc_budget $lane_sdc_text {\[get_ports scan_out\*\]}]}]]
 }
@@ -149,10 +151,15 @@ foreach lane $lanes {
         set worst [worst_arrival $pins]
         # A pin group held constant in this mode has no arrival
         if {$worst == -1e9} {
-            puts $report [format "%-10s %-6s %-18s %10s %10.3f %8s" $lane $side [join $patterns ,] - $limit constant]
+            puts $report [format "%-10s %-6s %-18s %10s %10s %8s" $lane $side [join $patterns ,] - $limit constant]
             continue
         }
         set used [expr {$worst - $lane_mean}]
+        # The reset's arrival is given, and left to the flat paths
+        if {$limit eq "report"} {
+            puts $report [format "%-10s %-6s %-18s %10.3f %10s %8s" $lane $side [join $patterns ,] $used - report]
+            continue
+        }
         set verdict [expr {$used <= $limit ? "pass" : "FAIL"}]
         if {$verdict eq "FAIL"} {
             incr failures
