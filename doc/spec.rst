@@ -347,24 +347,34 @@ Lane inputs                   6.5 ns          3.14 ns inside the lane, pin to fl
 Lane outputs                  6.5 ns          3.14 ns inside the lane, flop to pin
 ============================  ==============  ==========================================
 
-In functional mode each scan input pin feeds only the scan data input of the
-first flop of its chain, and each scan output leaves from the last flop. Both
-are timed at each level. For chains 3 to 6 the top's timing runs from its pin
-through the lane's timing view to the lane's first flop, and from the lane's
-last flop to the top's pin, so the top checks the whole path and the lane's
-own 4.64 ns lies inside it. ``scan_en`` and ``test_mode`` are held by case
-analysis in functional mode and in capture, so their 5.0 ns times no path
-there. The scan enable tree and the resets through the bypass of
-``test_mode`` are timed in shift (section 7.5). Capture keeps the budgets of
-this table at the functional periods, because the parent's own scan
-registers launch and capture at speed.
+Each scan input pin feeds only the scan data input of the first flop of its
+chain, and each scan output leaves from the last flop. In functional mode
+and in capture ``scan_en`` is low at every flop, so a scan input reaches no
+timed path in the level that holds the first flop of its chain, and the
+5.0 ns on it is a formal budget there. For chains 3 to 6 the top's own
+sign-off times the path from its pin through the lane's timing view to the
+lane's first flop. The view is written from the flow's merged constraint set
+(section 7.5), which puts no condition on ``scan_en``, so it keeps the scan
+input's setup arc and the top's timing of that path is pessimistic in func
+and capture. The scan outputs are timed at both levels in these modes. For
+chains 3 to 6 both levels count their 5.0 ns from the same mean clock
+arrival, so the lane's 4.64 ns is not a share of the top's path, and the
+top's timing from the lane's last flop through the view to its own pin
+checks the whole path. The tester loads and unloads the chains only in
+shift. ``scan_en`` and ``test_mode`` are held by case analysis in functional
+mode and in capture, so their 5.0 ns times no path there. The scan enable
+tree and the resets through the bypass of ``test_mode`` are timed in shift
+(section 7.5). Capture keeps the budgets of this table at the functional
+periods, because the parent's own scan registers launch and capture at
+speed.
 
-In scan shift every port of the top has 10.0 ns and every port of the lane
-20.0 ns of the 40.0 ns period. Between a top pin and a lane pin the top
-therefore keeps 10.0 ns, on ``scan_en``, on chains 3 to 6 and, with
-``test_mode`` high, on ``rst_n`` to the four lanes. Section 7.6 derives both
-figures from the test protocol. The top's shift timing runs through the
-lane's timing view as in functional mode.
+In scan shift, where the scan paths are real, every port of the top has
+10.0 ns and every port of the lane 20.0 ns of the 40.0 ns period, and the
+two levels add up. Between a top pin and a lane pin the top keeps 10.0 ns,
+on ``scan_en``, on chains 3 to 6 and, with ``test_mode`` high, on ``rst_n``
+to the four lanes. Section 7.6 derives both figures from the test protocol.
+The top's shift timing runs through the lane's timing view as in functional
+mode.
 
 The matcher's capture registers are clocked 0.25 ns ahead of the rest of the
 tree. The inputs' minimum delay of 0.0 ns is timed against the mean arrival
@@ -571,16 +581,31 @@ the scan enable (``SCE``) of every scan flop and the test enable (``SCE``) of
 every ``sky130_fd_sc_hd__sdlclkp``, for setup and hold at every corner, with
 an input delay on each clock. Both clocks shift on one tester edge, so the
 paths between them are timed for setup at the shift period. Hold between the
-clocks is not checked. Every register takes its scan input in shift, no chain
-changes clock, and capture pulses one clock at a time, so no register takes
-data that the other clock launched on a shared edge. ``rst_n`` and
-``reg_rst_n`` reach every reset pin straight through the bypass of
-``test_mode``, and are timed there for recovery and removal. The ports have
-the shift budgets of section 6.2.
+clocks is not checked. In shift every register takes its scan input, no
+chain changes clock, every clock gate is open, so that no gate's enable is
+used, and no SRAM pin takes data from the other clock. Capture pulses one
+clock at a time. Nothing therefore holds data that the other clock launched
+on a shared edge. ``rst_n`` and ``reg_rst_n`` reach every reset pin straight
+through the bypass of ``test_mode``, and are timed there for recovery and
+removal. The ports have the shift budgets of section 6.2.
+
+The endpoints of the hold paths between the clocks were queried on release
+1.4's routed top (run release-7) at ff, under the shift constraints without
+the hold exception between the clocks. Every such path ends at a register's
+data or scan enable pin or at a clock gate's enable, and none at an SRAM pin,
+as the following table gives. The paths to scan enable pins are those of
+``scan_en``'s input delay on the other clock.
+
+=======================  ==================  ==================  =========
+Launch to capture clock  Register data pins  Clock gate enables  SRAM pins
+=======================  ==================  ==================  =========
+``reg_clk`` to ``clk``   271                 1                   0
+``clk`` to ``reg_clk``   34                  0                   0
+=======================  ==================  ==================  =========
 
 In capture ``scan_en`` is held at 0 and ``test_mode`` at 1, and both resets
-are held inactive, because the test protocol keeps them high from the first
-shift edge to the last unload (section 7.6). ``clk`` and ``reg_clk`` run at
+are held inactive, because the test protocol keeps them high for the whole
+session (section 7.6). ``clk`` and ``reg_clk`` run at
 their functional periods with the functional uncertainty, the crossings are
 bounded as in func, and the ports keep the budgets of func. The lane's
 capture mode keeps its ``rst_n`` timed as in func.
@@ -589,12 +614,20 @@ The lane has the same three modes, with the test pins held as at the top.
 
 The layout flow closes one merged constraint set on each level in place of
 the three modes. It runs the functional clocks with ``scan_en`` and
-``test_mode`` free at the scan pin budget of func, on both clocks at the
-top. Both resets are bounded by one core period and given a minimum input
-delay of 0, so that removal is repaired. Every path of the three modes is
-therefore timed in the flow at the functional period, which is at least as
-strict as each sign-off mode. The lane's timing views are written from this
-set, so they carry the arcs of its scan enable and scan input.
+``test_mode`` free. At the top ``scan_en`` has 2.5 ns from the mean clock
+arrival on each clock, less than the 5.0 ns of the scan pins because the
+clock gates are clocked up to 3.3 ns ahead of the mean. Each clock's
+registers and gates take it by their own clock's delay, and the paths
+through it between the clocks are false. ``test_mode`` has no input delay
+and is bounded like the resets by a maximum delay of 10.0 ns from the pin.
+Both resets are bounded by one core period and given a minimum input delay
+of 0, so that removal is repaired. Scan chain 2 has 6.0 ns, the figure of
+the 83.33 MHz operating point, at which ``reg_clk`` keeps its period
+(section 8.8). The lane's flow set gives ``scan_en`` the 5.0 ns of its scan
+pins. Every path of the three modes is therefore timed in the flow at the
+functional period, which is at least as strict as each sign-off mode at
+both operating points. The lane's timing views are written from this set,
+so they carry the arcs of its scan enable and scan input.
 
 Scan test
 ---------
@@ -607,14 +640,21 @@ the port budgets of section 6.2 do.
 1. Set-up. With both resets low, ``test_mode`` rises. Both resets then rise
    and stay high for the whole session, and so does ``test_mode``. Both
    inputs of each reset's bypass are low while ``test_mode`` changes, so
-   every reset pin stays asserted and ``test_mode`` needs no timing.
+   every reset pin stays asserted and ``test_mode`` needs no timing. The
+   resets rise within 10.0 ns after a shift edge, as every input does in
+   shift, with the clocks running at the shift period. A tester that holds
+   the clocks instead lets at least one shift period pass between the rise
+   and the first shift edge, which is equivalent.
 2. Load. ``scan_en`` is high, and ``clk`` and ``reg_clk`` pulse together at
-   25 MHz (40.0 ns). Each input changes within 10.0 ns after a shift edge,
-   which is the shift port budget, and each output is valid 10.0 ns before
-   the next edge. The longest chain sets the number of shift cycles.
+   25 MHz (40.0 ns) on one common tester edge, so their rising edges
+   coincide at the pins within the clock uncertainty. ``scan_en`` and every
+   other input are referenced to that edge. Each input changes within
+   10.0 ns after a shift edge, which is the shift port budget, and each
+   output is valid 10.0 ns before the next edge. The longest chain sets the
+   number of shift cycles.
 3. ``scan_en`` falls within 10.0 ns after the last shift edge. At least one
-   whole shift period passes between the last shift edge and the launch
-   edge.
+   whole shift period passes between the last shift edge and the first
+   capture pulse.
 4. Capture, on ``clk`` or on ``reg_clk`` while the other clock stays idle
    with no edge. A pattern has either one capture pulse (stuck-at) or a
    launch pulse and a capture pulse one functional period apart
@@ -628,6 +668,13 @@ the port budgets of section 6.2 do.
 
 The session ends as it began. Both resets fall before ``test_mode`` falls,
 and the block then leaves reset through its synchronizers as at power-up.
+
+Every clock pulse is high for half its period. A shift pulse is high for
+20.0 ns, and a launch or capture pulse for half the functional period,
+5.0 ns on ``clk`` in the grade, 6.0 ns at 83.33 MHz and 10.0 ns on
+``reg_clk``. The constraints' clock waveforms assume this duty of 50%, and a
+wider pulse would take time from the paths that start at the falling edge,
+because the SRAMs give read data after it (section 8.2).
 
 Each pattern captures on one clock only. The paths between ``clk`` and
 ``reg_clk`` are asynchronous in operation and only bounded by a maximum
@@ -694,28 +741,37 @@ same time to the first unload edge.
 =================================================  ========
 Step                                               Time
 =================================================  ========
-Last shift edge to launch edge, at least           40.00 ns
+Last shift edge to first capture pulse, at least   40.00 ns
 Less 10.0 ns for the change of ``scan_en``         30.00 ns
 Less the setup uncertainty of 0.36 ns              29.64 ns
 =================================================  ========
 
 The 29.64 ns runs from the pin to every scan enable and test enable, less
-the setup time of the pin that it reaches. On the hold side ``scan_en``
-changes no earlier than the clock edge (minimum input delay 0.0 ns), and
-every scan flop and clock gate must hold against that change at every
-corner.
+the setup time of the pin that it reaches, and counts from the mean clock
+arrival. A clock gate's test enable is timed against the gate's own clock
+pin, and at the top the gates are clocked up to 3.3 ns ahead of the mean at
+ss, so a gate there has about 3.3 ns less (about 26.3 ns). The shift
+constraints include this advance, because they time each gate's enable at
+the gate's clock pin. On the hold side ``scan_en`` changes no earlier than
+the clock edge (minimum input delay 0.0 ns), and every scan flop and clock
+gate must hold against that change at every corner. The shift constraints
+time ``scan_en`` against each clock at that clock's own registers and gates,
+for setup and for hold.
 
 The top spends up to 10.0 ns of the 29.64 ns bringing ``scan_en`` from its
 south pin to the farthest lane. Each lane port therefore has 20.0 ns of the
 40.0 ns period in shift, which is the top's quarter period at its own pins
 and up to another quarter across the top. The lane keeps 40.0 - 20.0 - 0.36 =
-19.64 ns inside for its scan enable tree, its chain and its other ports.
+19.64 ns inside for its scan enable tree, its chain and its other ports,
+counted from the lane's mean clock arrival, and a lane gate has that less
+the advance of its clock (section 6.2).
 
 With ``test_mode`` high each reset pin drives its domain's reset pins
 through the bypass of its reset synchronizer. Shift times both resets from
-their pins for recovery and removal at every reset pin, and capture holds
-them inactive. The lane's ``rst_n`` comes from the top's bypass in shift and
-capture, and the lane times it in each of its modes.
+their pins for recovery and removal at every reset pin, which covers their
+rise in step 1, and capture holds them inactive. The lane's ``rst_n`` comes
+from the top's bypass in shift and capture, and the lane times it in each of
+its modes.
 
 ATPG patterns and fault coverage are not part of this release. The checks
 of section 8.7 shift every chain at its full length (``make scan-shift``)
@@ -893,9 +949,9 @@ across the top to reach the farthest lane (section 7.6).
 The resets and the test pins are constrained in each mode as the following
 table gives, and take no port budget in functional mode. The
 specification's limits match ``reg_rst_n`` by the pattern of the register
-port, but the constraints give it no input delay in functional mode. They
-bound both resets as asynchronous inputs, and sign-off's check of the
-constraints passes.
+port in func and capture, but the constraints give it no input delay in
+either. In func they bound both resets as asynchronous inputs, and in
+capture they hold both at 1. Sign-off's check of the constraints passes.
 
 =========================  ===========================  ================================  ===========
 Ports                      Functional mode              Scan shift                        Capture
@@ -911,7 +967,10 @@ Ports                      Functional mode              Scan shift              
 For chains 3 to 6 and, in shift, for ``scan_en`` and ``rst_n`` to the
 lanes, the top's timing runs from its pin through the lane's timing view to
 the lane's own flops, so the top checks the whole path and not only its own
-share (section 6.2).
+share (section 6.2). The lane's ``rst_n`` has the 6.5 ns of the broadcast
+inputs in func and capture. It reaches the reset pins of the lane's flops
+and is timed there for recovery and removal, as sign-off's slack check
+reports.
 
 The matcher's path from its pins through the handshake to the write ports of
 the match macros has 10.0 - 6.5 = 3.5 ns inside the block before the
@@ -939,27 +998,34 @@ whole design, in 12 runs. At each instance it also holds the lane's pins,
 by group, to the lane's budgets after the mean clock arrival at that
 instance's registers, as the following table gives for the grade.
 
-==============================  ==============================  ===========================
-Pins                            func and capture                shift
-==============================  ==============================  ===========================
-``bc_*``, ``hyp_*``, ``cfg_*``,  Input within 6.5 ns             Input within 20.0 ns
-``rst_n``
-``scan_in``, ``scan_en``        Not judged, no timed path       Input within 20.0 ns
-``res_*``                       Output within 3.5 ns            Output within 20.0 ns
-                                (10.0 - 6.5)                    (40.0 - 20.0)
-``scan_out``                    Output within 5.0 ns            Output within 20.0 ns
-                                (10.0 - 5.0)
-==============================  ==============================  ===========================
+===========================================  =========================  ======================
+Pins                                         func and capture           shift
+===========================================  =========================  ======================
+``bc_*``, ``hyp_*``, ``cfg_*``, ``rst_n``    Input within 6.5 ns        Input within 20.0 ns
+``scan_in``, ``scan_en``                     Not judged, no timed path  Input within 20.0 ns
+``res_*``                                    Output within 3.5 ns       Output within 20.0 ns
+                                             (10.0 - 6.5)               (40.0 - 20.0)
+``scan_out``                                 Output within 5.0 ns       Output within 20.0 ns
+                                             (10.0 - 5.0)
+===========================================  =========================  ======================
 
-At 83.33 MHz the same rules take the lane's budgets of section 8.8. In
-capture the lane's ``rst_n`` is a constant, since the top holds both resets
-inactive. The output rule carries no
-uncertainty, so it leaves the 0.36 ns to the top's side, 6.14 ns in func,
-while the lane's own sign-off holds its outputs to 3.14 ns. Release 1.3's
-outputs at 1.83 ns lie 1.31 ns inside the lane's figure. Flat setup and
-hold time the whole path with the uncertainty in either case. On the layout
-of run grade-timing-1 flat timing in func gave setup +0.187 ns at ss and
-hold +0.073 ns at ff, and release-7 gives release 1.4's figures.
+At 83.33 MHz the same rules take the lane's budgets of section 8.8. In func
+and capture ``scan_in`` reaches no timed path inside the lane, and the
+lane's 5.0 ns (6.0 ns at 83.33 MHz) on it is formal (section 6.2), so only
+shift, where the path is real, judges ``scan_in`` and ``scan_en`` at each
+lane pin. ``scan_out`` leaves from the lane's last flop and is judged in
+func and capture against the lane's own budget, which is not a share of the
+top's path (section 6.2). In capture the lane's ``rst_n`` is a constant,
+since the top holds both resets inactive. The rules hold only the latest
+arrival at the lane pins. Hold at those pins is left to flat hold at ff over
+the whole path, and to the top's sign-off through the lane's timing view.
+The output rule carries no uncertainty, so it leaves the 0.36 ns to the
+top's side, 6.14 ns in func, while the lane's own sign-off holds its outputs
+to 3.14 ns. Release 1.3's outputs at 1.83 ns lie 1.31 ns inside the lane's
+figure. Flat setup and hold time the whole path with the uncertainty in
+either case. On the layout of run grade-timing-1 flat timing in func gave
+setup +0.187 ns at ss and hold +0.073 ns at ff, and release-7 gives release
+1.4's figures.
 
 Function and cycles
 -------------------
@@ -1098,14 +1164,20 @@ Power on the workload at tt, goal            145 mW      Release 1.3
 Locked top testbench, clock period           12.0 ns     Release 1.3
 ===========================================  ==========  ===========
 
-The period grows by 2.0 ns and no external delay by more than 1.5 ns (the
-lane's), so in func and capture the block keeps at least the grade's time
-inside at every port. The stage time is that of the 83.33 MHz column of
-section 8.2, so the grade's setup repair serves the longer period. Hold does
-not depend on the period, and the shift constraints are the grade's. Release 1.4 drew
-164.4 mW on the workload at 100 MHz (run release-7), which scales to about
-137 mW at 83.33 MHz with each SRAM at 6.0 mW, an estimate against the goal
-of 145 mW. Section 9.7 names the run that measures the operating point.
+The core period grows by 2.0 ns and no external delay by more than 1.5 ns
+(the lane's), so in func and capture the block keeps at least the grade's
+time inside at every port but those of scan chain 2. That chain is timed on
+``reg_clk``, which keeps 20.0 ns, while its delay grows from 5.0 to 6.0 ns,
+so it has 20.0 - 6.0 - 0.36 = 13.64 ns inside at 83.33 MHz against 14.64 ns
+in the grade. The flow's merged constraint set gives ``scan_in[2]`` and
+``scan_out[2]`` the 6.0 ns, the stricter of the two points, so the layout is
+closed for chain 2 at both (section 7.5). The stage time is that of the
+83.33 MHz column of section 8.2, so the grade's setup repair serves the
+longer period. Hold does not depend on the period, and the shift constraints
+are the grade's. Release 1.4 drew 164.4 mW on the workload at 100 MHz (run
+release-7), which scales to about 137 mW at 83.33 MHz with each SRAM at
+6.0 mW, an estimate against the goal of 145 mW. Section 9.7 names the run
+that measures the operating point.
 
 The lane's timing views are the same at both points, because they are
 written from the flow's merged constraint set (section 7.5). The integration
