@@ -162,8 +162,10 @@ The parent must meet the following for the clocks:
 * Treat the two clocks as asynchronous. The block's SDC bounds every
   crossing between them, and every path from ``rst_n`` and ``reg_rst_n``,
   to one core period, 10.0 ns at 100 MHz and 12.0 ns at 83.33 MHz.
-* Drive both clocks at 25 MHz on one tester edge in scan shift, and pulse
-  one clock at a time in capture (section 8.2).
+* Drive both clocks at 25 MHz on one common tester edge in scan shift, with
+  their rising edges together at the pins within the clock uncertainty, and
+  pulse one clock at a time in capture. Every pulse is high for half its
+  period (section 8.2).
 
 Timing constraints
 ==================
@@ -240,7 +242,11 @@ capture, counted from the mean clock arrival at its own registers, on the
 broadcast, hypothesis, configuration, reset and result ports, and 5.0 ns on
 its scan and test pins. At 83.33 MHz these are 8.0 ns and 6.0 ns, as in
 release 1.3. Its ``scan_en`` and ``test_mode`` are held by case analysis in
-func and capture, as at the top.
+func and capture, as at the top, so its scan input reaches no timed path
+there and the 5.0 ns on it is formal. The top's own timing of chains 3 to 6
+runs through the lane's timing view, which keeps the scan input's arc in
+every mode and is pessimistic in func and capture. In shift, where the
+scan paths are real, the two levels' budgets add up.
 
 In scan shift every lane port has 20.0 ns of the 40.0 ns period at both
 operating points. The top has a quarter of the period at its own pins and
@@ -262,8 +268,11 @@ the mean clock arrival at that instance's registers, against the lane's
 input budget. An output's is the latest arrival at a group of its output
 pins less the same mean, against the period less that group's budget, with
 no uncertainty. In shift the groups take in ``scan_in`` and ``scan_en``,
-which are not timed in func and capture. The lane's ``rst_n`` is judged
-with the broadcast inputs, and is a constant in capture. The same runs time setup at ss and hold at ff over the whole flat design, and
+which reach no timed path in the lane in func and capture. The lane's
+``rst_n`` is judged with the broadcast inputs, and is a constant in
+capture. The groups hold only the latest arrival at the lane pins, and hold
+at those pins is left to the flat hold check at ff over the whole path. The
+same runs time setup at ss and hold at ff over the whole flat design, and
 their worst slacks stand under Table 7.
 
 **Table 7.** Lane port budgets in flat timing
@@ -370,18 +379,23 @@ The parent's test program drives a scan session in the following steps,
 with each time counted from the mean clock arrival of Table 4:
 
 1. With both resets low, raise ``test_mode``. Then raise both resets and
-   hold them and ``test_mode`` high for the whole session.
-2. Load with ``scan_en`` high, pulsing ``clk`` and ``reg_clk`` together at
-   40.0 ns. Change each input within 10.0 ns after a shift edge, and take
-   each output no earlier than 10.0 ns before the next edge.
+   hold them and ``test_mode`` high for the whole session. Raise the resets
+   within 10.0 ns after a shift edge with the clocks running at 40.0 ns, or
+   at least one shift period before the first shift edge.
+2. Load with ``scan_en`` high, pulsing ``clk`` and ``reg_clk`` on one common
+   tester edge at 40.0 ns, each pulse high for 20.0 ns. Refer ``scan_en``
+   and every other input to that edge. Change each input within 10.0 ns
+   after a shift edge, and take each output no earlier than 10.0 ns before
+   the next edge.
 3. Lower ``scan_en`` within 10.0 ns after the last shift edge, and let at
-   least one shift period pass before the launch edge.
+   least one shift period pass before the first capture pulse.
 4. Capture on ``clk`` or on ``reg_clk`` while the other clock stays idle,
    with one capture pulse (stuck-at) or with a launch pulse and a capture
    pulse one functional period apart (launch-off-capture). That period is
    10.0 ns on ``clk``, 12.0 ns on ``clk`` at 83.33 MHz and 20.0 ns on
-   ``reg_clk``. Hold the functional inputs at the pattern's values from before the launch edge to
-   after the capture edge, within the budgets of func.
+   ``reg_clk``, and each pulse is high for half of it. Hold the functional
+   inputs at the pattern's values from before the launch edge to after the
+   capture edge, within the budgets of func.
 5. Raise ``scan_en`` no earlier than the capture edge and within 10.0 ns
    after it, and let at least one shift period pass before the first unload
    edge. The unload of one pattern is the load of the next.
@@ -390,9 +404,11 @@ with each time counted from the mean clock arrival of Table 4:
 
 A pattern captures on one clock only, because the paths between ``clk`` and
 ``reg_clk`` are asynchronous in operation and only bounded by a maximum
-delay. ``scan_en`` has 29.64 ns from its pin to every scan enable and clock
-gate, of which the top spends up to 10.0 ns reaching the lanes (section
-5.2). The Atemoya-PCR Specification, section 7.6, derives these figures.
+delay. ``scan_en`` has 29.64 ns from its pin to every scan enable, counted
+from the mean clock arrival, of which the top spends up to 10.0 ns reaching
+the lanes (section 5.2). A clock gate has that less the advance of its own
+clock, up to about 3.3 ns at the top. The Atemoya-PCR Specification, section
+7.6, derives these figures.
 
 ``make scan-shift`` simulates every chain at its full length, and
 ``make scan-capture`` applies random stuck-at and launch-off-capture

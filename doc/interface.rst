@@ -145,13 +145,13 @@ A scan session follows the protocol of the Atemoya-PCR Specification,
 section 7.6 (Scan test), which gives its timing. ``test_mode`` rises while
 both resets are low, and both resets then stay high until the session ends.
 The chains are loaded and unloaded with ``scan_en`` high and both clocks
-pulsing together at the shift period. ``scan_en`` falls after the last
-shift edge, and each pattern then captures on one clock only, with either
-one capture pulse or a launch pulse and a capture pulse one functional
-period apart. ``scan_en`` rises again after the capture edge, and the
-unload of one pattern is the load of the next. The session ends with both
-resets low before ``test_mode`` falls. After it the configuration registers
-must be written again.
+pulsing on one common tester edge at the shift period. ``scan_en`` falls
+after the last shift edge, and each pattern then captures on one clock only,
+with either one capture pulse or a launch pulse and a capture pulse one
+functional period apart. ``scan_en`` rises again after the capture edge, and
+the unload of one pattern is the load of the next. The session ends with
+both resets low before ``test_mode`` falls. After it the configuration
+registers must be written again.
 
 The scan chains are given in the following table. Each chain shifts on the
 rising edge of its clock while ``scan_en`` is high.
