@@ -786,12 +786,240 @@ Every finding changed the documents. G1, G2, G5, G10, G11, G12, G15 and G16
 changed the Specification's figures or rules to match the constraints,
 checks and records, G3 and G4 the account of what is timed in each mode, G6
 and G7 the spare reaches, G8, G9 and G14 the estimates and measured figures,
-and G13 the weaknesses. Open are release 1.3's test patterns and any capture
-cycle (G2), the timing of ``scan_en``, ``test_mode`` and a capture mode
-(G4), the flat timing of the scan pins and of the shift mode (G3, G5), the
-pins of a level in the spare check (G6), the SRAMs' read time at ss and
-their minimum period and pulse widths (G8), the gate-enable slack by group
-(G9), delays in the lane's netlist runs (G12) and the shared ``ID`` (G13).
-The figures of release-7 (proof counts, flat slack, the spread of the
-advance, power and IR drop) are cited here by run and are not yet
-recorded.
+and G13 the weaknesses. Release 1.5 closes the capture cycle of G2, the
+timing of ``scan_en``, ``test_mode`` and a capture mode of G4, and the flat
+timing of the scan pins and of the shift mode of G3 and G5. It constrains
+func, shift and capture at both levels and both operating points (sections
+7.5 and 7.6), runs ``make flat-timing`` in the three modes and adds
+``make scan-capture`` (findings H2 and H5). Open are ATPG and fault
+coverage, since release 1.3's test patterns do not apply to the new chains
+(G2), the pins of a level in the spare check (G6), the SRAMs' read time at
+ss and their minimum period and pulse widths (G8), the gate-enable slack by
+group (G9), delays in the lane's netlist runs (G12) and the shared ``ID``
+(G13). The figures of release-7 (proof counts, flat slack, the spread of the
+advance, power and IR drop) are given in that run's record.
+
+Release 1.5 test modes
+======================
+
+The test modes, the scan protocol and the 83.33 MHz operating point of
+release 1.5 were reviewed in the same way. The review read the requirements,
+the Specification's sections 7.5, 7.6 and 8.8 with the budgets of sections
+6.2 and 8.3, the constraints of both levels in func, shift, capture and the
+flow at both operating points, and the port, mode and crossing entries of
+the sign-off configurations with the specification's limits. Where the
+Specification did not say what a pin does, it read the RTL of the reset
+synchronizer and the clock gate. No other RTL, layout, report or run record
+was read and no tool was run. The cases worked were the scan enable's path
+from the tester edge to the last flop and a clock gate of the farthest lane
+at setup and hold, a capture pulse on one clock beside the other clock
+idle, the reset bypass of ``test_mode`` in each mode and at the entry and
+exit of a session, and the 83.33 MHz budgets against the grade's layout.
+Findings H1 to H3 are open items of release 1.4 that the release takes up,
+and H4 to H14 come from the cases worked. The findings are given in the
+following table with the change made and the check that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Release 1.3 is rebuilt and signed off from its own commit by
+       ``make release-signoff RELEASE_COMMIT=910b4c3``, and section 8
+       derives the grade's figures from release 1.3, but that rebuild was
+       not run in release 1.4's work (run release-7), so nothing showed
+       that release 1.3 still builds from its own files.
+     - Moderate
+     - The rebuild was run alongside the release's work.
+     - Run rebuild-1.3-1: [[run rebuild-1.3-1: verdicts and figures]]
+   * - H2
+     - ``scan_en`` and ``test_mode`` were held by case analysis in every
+       mode and no capture mode was constrained (G2, G4), so the scan
+       enable tree, the reset bypass and the launch and capture at speed
+       were timed in no mode, and flat timing left out the scan pins and
+       shift (G3, G5).
+     - Moderate
+     - The shift and capture modes of sections 7.5 and 7.6 at both levels
+       and both operating points, with ``scan_en`` timed from its pin to
+       every scan enable and test enable in shift and the resets through
+       the bypass. ``make flat-timing`` runs the three modes, and
+       ``make scan-capture`` applies random patterns to each routed netlist.
+     - Sign-off in shift and capture:
+       [[run release-8: sign-off verdicts in shift and capture, both levels and points]];
+       ``make flat-timing``:
+       [[run release-8: make flat-timing verdict, 12 runs]];
+       ``make scan-capture``:
+       [[run release-8: make scan-capture result]]
+   * - H3
+     - The specification's limits of the 83.33 MHz grade had been signed
+       off only on release 1.3's layout at commit 910b4c3, so a parent that
+       keeps 83.33 MHz had no sign-off of the new layout at its clock.
+     - Moderate
+     - Section 8.8. ``signoff/pcr_lane.toml`` and ``signoff/pcr_top.toml``
+       sign off the grade's layout at 12.0 ns with release 1.3's budgets in
+       func and capture and the grade's in shift.
+     - Sign-off of ``pcr_lane`` and ``pcr_top``:
+       [[run release-8: sign-off verdicts at 83.33 MHz]]
+   * - H4
+     - Scan chain 2 is timed on ``reg_clk``, whose 20.0 ns does not change
+       with the operating point. Its 6.0 ns at 83.33 MHz leaves
+       20.0 - 6.0 - 0.36 = 13.64 ns inside, against 14.64 ns in the grade, so
+       section 8.8's "at least the grade's time inside at every port" fails for
+       ``scan_in[2]`` and ``scan_out[2]``, and the flow set, at 5.0 ns, did
+       not close these paths for 83.33 MHz.
+     - Moderate
+     - The flow constraints give ``scan_in[2]`` and ``scan_out[2]`` 6.0 ns,
+       the stricter of the two points, so the layout is closed for chain 2
+       at both. Section 8.8 names the exception with its 13.64 ns.
+     - Sign-off of ``pcr_top`` at 83.33 MHz in func and capture:
+       [[run release-8: pcr_top at 83.33 MHz, func and capture, chain 2 slack]]
+   * - H5
+     - In func the top gives ``scan_in[3]`` to ``scan_in[6]`` 5.0 ns at its
+       pins and the lane 5.0 ns at its own, from the same mean arrival,
+       which leaves the top nothing for about 1.2 mm of route. The flat
+       rule passes a lane ``scan_out`` at 5.0 ns, which fails the top's
+       4.64 ns. Section 6.2 gave the lane's 4.64 ns as a share of the top's
+       path, while section 8.3 gave ``scan_in`` no timed path.
+     - Moderate
+     - In func and capture ``scan_en`` is low at every flop, so a lane's
+       ``scan_in`` reaches no timed path inside the lane and its 5.0 ns
+       (6.0 ns at 83.33 MHz) is formal, and flat timing does not judge
+       ``scan_in`` and ``scan_en`` at the lane pins there. The top's
+       sign-off times chains 3 to 6 through the lane's view, which keeps
+       the scan input's setup arc, so it is pessimistic there. In shift,
+       where the path is real, the lane's 20.0 ns and the top's 10.0 ns add
+       up. Sections 6.2 and 8.3 say so.
+     - ``make flat-timing``, whose shift runs judge ``scan_in`` and
+       ``scan_en`` at each lane pin, and sign-off of the top:
+       [[run release-8: make flat-timing verdict, 12 runs]]
+   * - H6
+     - The constraints' clocks are high for half the period, and SRAM read
+       data comes after the falling edge, which leaves the capture register
+       beside the macros about 3.2 ns at 10 ns. The protocol gave only the
+       edge spacing, so a launch pulse 1.0 ns wider than half the period
+       takes 1.0 ns of that, and a pattern through an SRAM read could fail
+       on the tester while sign-off passes.
+     - Moderate
+     - Section 7.6 and the integration notes: every pulse is high for half
+       its period, 20.0 ns in shift, and in capture 5.0 ns on ``clk`` in
+       the grade, 6.0 ns at 83.33 MHz and 10.0 ns on ``reg_clk``, as the
+       constraints' waveforms assume.
+     - Text; sign-off timing on those waveforms
+   * - H7
+     - Shift times ``scan_en`` from each clock's own mean arrival, but the
+       protocol gave one reference. With ``reg_clk``'s arrival earlier than
+       ``clk``'s, a tester that times ``scan_en`` from ``reg_clk`` may
+       change it before the ``clk`` reference, which no hold check at
+       ``clk``'s registers sees.
+     - Moderate
+     - Section 7.6: ``clk`` and ``reg_clk`` shift on one common tester
+       edge, their rising edges together at the pins within the clock
+       uncertainty, and ``scan_en`` and every other input are referenced to
+       that edge. The shift constraints time ``scan_en`` against each clock
+       at its own registers and gates, setup and hold.
+     - Sign-off in shift, setup at ss and hold at ff:
+       [[run release-8: shift slacks, lane and top]]
+   * - H8
+     - Shift's false hold between the clocks was argued for registers
+       only. ``scan_en`` also opens the SRAM port gates, so the exception
+       would hide hold at any macro pin or gate enable that the other clock
+       drives.
+     - Moderate
+     - The shift constraints' comment and section 7.5 state that every
+       gate is open in shift, so its enable is not used, and that no SRAM
+       pin takes data from the other clock.
+     - Timing query on release 1.4's routed top (run release-7) at ff
+       without the exception: the endpoints of section 7.5, none at an
+       SRAM pin
+   * - H9
+     - Shift times both resets as inputs that change within 10.0 ns after
+       a shift edge, with 29.64 ns of recovery at every reset pin, but step
+       1 placed their rise against no edge and did not say whether the
+       clocks run.
+     - Moderate
+     - Step 1 of section 7.6: both resets rise within 10.0 ns after a shift
+       edge with the clocks running at the shift period, or at least one
+       shift period before the first shift edge, which is what shift times.
+     - Sign-off recovery and removal in shift:
+       [[run release-8: shift slacks, lane and top]]
+   * - H10
+     - The 29.64 ns and 19.64 ns were given to every test enable less only
+       its setup time. A gate's enable is timed against the gate's own
+       clock, up to 3.3 ns ahead of the mean at the top, so a gate there has
+       about 26.3 ns.
+     - Minor
+     - Section 7.6 says that both figures count from the mean clock
+       arrival and that a gate has the advance of its clock less, which the
+       shift constraints include.
+     - Text; sign-off's clock-gating checks in shift
+   * - H11
+     - Section 7.5 gave the flow set ``scan_en`` and ``test_mode`` at the
+       scan pin budget of func on both clocks. The top's flow set gives
+       ``scan_en`` 2.5 ns on each clock and ``test_mode`` only a maximum
+       delay of 10.0 ns, and chain 2 broke the claim that the flow is as
+       strict as every sign-off mode (H4).
+     - Minor
+     - Section 7.5 gives the flow set's figures: ``scan_en`` 2.5 ns from the
+       mean on both clocks at the top because the gates are clocked up to
+       3.3 ns early, ``test_mode`` bounded like the resets, chain 2 at
+       6.0 ns and the lane's ``scan_en`` at 5.0 ns.
+     - Text
+   * - H12
+     - Step 3 asked for a shift period before "the launch edge", which a
+       stuck-at pattern does not have, and section 7.5 kept the resets high
+       "from the first shift edge to the last unload", while step 1 raises
+       them before the first shift edge.
+     - Minor
+     - Step 3 reads "the first capture pulse", and section 7.5 "for the
+       whole session", as the capture constraints' comments do.
+     - Text
+   * - H13
+     - The lane constraints name ``rst_n`` under the heading of the data
+       inputs, though it reaches reset pins. Section 8.3 explained the
+       missing input delay of ``reg_rst_n`` for func only, while the
+       limit's ``reg_*`` pattern names func and capture.
+     - Minor
+     - The heading is kept, because the pin goes to the reset pins of flops
+       and is timed there for recovery and removal. Section 8.3 extends the
+       ``reg_rst_n`` sentence to capture, where it is held at 1 with no
+       input delay.
+     - Sign-off's slack check and its check of the constraints
+   * - H14
+     - Every lane set closes hold on a minimum of 0.0 ns after the lane's
+       own mean arrival, but the flat rules hold only the maximum at the
+       lane pins, so a hold shortfall of ``scan_en``, ``scan_in`` or
+       ``rst_n`` in shift would show only at the top.
+     - Minor
+     - Section 8.3 and the integration notes say that hold at the lane
+       pins is left to flat hold at ff over the whole path and to the top's
+       sign-off through the lane's view.
+     - ``make flat-timing``, hold at ff:
+       [[run release-8: make flat-timing verdict, 12 runs]]
+
+The review found the following correct. The scan enable's setup from the
+tester to the last flop of the farthest lane closes as 10.0 ns at the top
+pin, up to 10.0 ns across the top, 19.64 ns in the lane and 0.36 ns of
+uncertainty, 40.0 ns in all, and its hold is checked from 0.0 ns at both
+levels. The rise of ``scan_en`` before the unload has the same 29.64 ns.
+The launch edge of a launch-off-capture pattern is the last shift edge,
+timed by shift at 40.0 ns, and the launch and capture pair is timed by
+capture at 10.0 ns (12.0 ns at 83.33 MHz) on ``clk`` and 20.0 ns on
+``reg_clk``. A capture on one clock crosses no path to the idle clock, so
+the register bridge's synchronizers sample stable data. The reset bypass
+holds every reset pin constant in capture, gives 29.64 ns of recovery in
+shift, of which the lanes keep 19.64 ns, and keeps every flop cleared while
+``test_mode`` changes with both resets low. Apart from chain 2 (H4), the
+83.33 MHz sets leave every port at least the grade's time (matcher 3.84
+against 3.14 ns, pose 6.24 against 5.14 ns, lane ports 3.64 against
+3.14 ns, scan pins 5.64 against 4.64 ns), agree with the specification's
+limits, and give a set for every mode that a limit names. The budget
+arithmetic of sections 6.2, 7.6, 8.3 and 8.8 and the reason of every
+exception were found correct, and no multicycle path or false path inside
+one clock was found. The review did not check the corners at which each
+mode runs, whether the shift set lists every port of the top, or whether
+the library's scan data check depends on the scan enable.

@@ -394,7 +394,7 @@ with each time counted from the mean clock arrival of Table 4:
    pulse one functional period apart (launch-off-capture). That period is
    10.0 ns on ``clk``, 12.0 ns on ``clk`` at 83.33 MHz and 20.0 ns on
    ``reg_clk``, and each pulse is high for half of it. Hold the functional
-   inputs at the pattern's values from before the launch edge to after the
+   inputs at the pattern's values from before the first pulse to after the
    capture edge, within the budgets of func.
 5. Raise ``scan_en`` no earlier than the capture edge and within 10.0 ns
    after it, and let at least one shift period pass before the first unload

@@ -660,8 +660,8 @@ the port budgets of section 6.2 do.
    launch pulse and a capture pulse one functional period apart
    (launch-off-capture). That period is 10.0 ns on ``clk`` in the grade,
    12.0 ns at the 83.33 MHz operating point, and 20.0 ns on ``reg_clk``.
-   The functional inputs hold the pattern's values from before the launch
-   edge to after the capture edge, within the budgets of func.
+   The functional inputs hold the pattern's values from before the first
+   pulse to after the capture edge, within the budgets of func.
 5. ``scan_en`` rises no earlier than the capture edge and within 10.0 ns
    after it, and at least one shift period passes before the first unload
    edge. The unload of one pattern is the load of the next.
