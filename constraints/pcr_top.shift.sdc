@@ -83,8 +83,8 @@ set_output_delay {*}$control_edge -min 0.0  $control_outputs
 
 # Scan enable, into the registers and clock gates of both clocks. It changes
 # within a quarter period of a shift edge, and a whole shift period passes
-# between the last shift edge and the launch edge, so its tree has the rest
-# of that period.
+# between the last shift edge and the first capture pulse, so its tree has
+# the rest of that period.
 set_input_delay  {*}$core_edge    -max 10.0 [get_ports scan_en]
 set_input_delay  {*}$core_edge    -min 0.0  [get_ports scan_en]
 set_input_delay  {*}$control_edge -max 10.0 [get_ports scan_en] -add_delay
