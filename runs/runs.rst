@@ -441,3 +441,23 @@ the core. A dash means the stage does not give the figure.
      - 0
      - SIGNOFF PASS on pcr_lane_100mhz and pcr_top_100mhz
      - records/release-7.rst
+   * - test-modes-1
+     - lane and top
+     - three modes at two operating points; layout from merged flow constraints in five attempts at the top
+     - +0.176 lane, +0.099 top (flow, final); +0.400 lane (sign-off); flat +0.099
+     - 0
+     - +0.095 lane, +0.108 top (flow, ff); +0.078 lane (sign-off); flat +0.084
+     - 0
+     - 0
+     - 97,679 lane; sign-off timing passes in func, shift and capture at both points
+     - records/test-modes-1.rst
+   * - rebuild-1.3-1
+     - lane, top, ECO 1, ECO 2
+     - make release-signoff RELEASE_COMMIT=910b4c3, release 1.3 from its commit
+     - +0.538 lane, +0.672 ECO 2 (sign-off)
+     - 0
+     - +0.094 lane, +0.095 ECO 2 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS on all four, DEFs equal to release-6
+     - records/rebuild-1.3-1.rst
