@@ -449,7 +449,7 @@ the core. A dash means the stage does not give the figure.
      - +0.095 lane, +0.108 top (flow, ff); +0.078 lane (sign-off); flat +0.084
      - 0
      - 0
-     - 97,679 lane; sign-off timing passes in func, shift and capture at both points
+     - 95,625 lane; sign-off timing passes in func, shift and capture at both points
      - records/test-modes-1.rst
    * - rebuild-1.3-1
      - lane, top, ECO 1, ECO 2
