@@ -164,8 +164,8 @@ body += source_note(f"{layout_name('pcr_top')} and {layout_name('pcr_lane')}, ro
 write("clocks", body, "build/handoff_timing/*.func.*.clocks")
 
 rows = []
-for design in ("pcr_top", "pcr_lane"):
-    for mode in ("func", "shift"):
+for design in ("pcr_top", "pcr_top_83mhz", "pcr_lane", "pcr_lane_83mhz"):
+    for mode in ("func", "shift", "capture"):
         for corner, library in CORNERS:
             figures = clocks_file(design, mode, corner)
             for clock in sorted({clock for clock, _ in figures}):
@@ -362,15 +362,22 @@ write("scan", body, "build/*/reports/scan_chains.txt")
 
 rows = []
 summaries = []
-for corner, library in (("slow", "ss_100C_1v60"), ("fast", "ff_n40C_1v95")):
-    flat = os.path.join(BUILD, "checks", "flat", corner)
-    summary = dict(line.split(None, 1) for line in read(os.path.join(flat, "summary.txt")).splitlines())
-    summaries.append(f"{library} setup {summary['setup_wns_ns'].strip()} ns and hold "
-                     f"{summary['hold_wns_ns'].strip()} ns")
-    for line in read(os.path.join(flat, "lane_budgets.txt")).splitlines()[1:]:
-        instance, side, used, limit, verdict = line.split()
-        rows.append([f"``{instance}``", library, side, used, limit, verdict])
-body = table(["Instance", "Corner", "Side", "Used (ns)", "Budget (ns)", "Verdict"], rows)
+for point, point_name in (("100mhz", "100 MHz"), ("83mhz", "83.33 MHz")):
+    for mode in ("func", "shift", "capture"):
+        for corner, library in (("slow", "ss_100C_1v60"), ("fast", "ff_n40C_1v95")):
+            flat = os.path.join(BUILD, "checks", "flat", point, mode, corner)
+            summary = dict(line.split(None, 1) for line in read(os.path.join(flat, "summary.txt")).splitlines())
+            summaries.append(f"{point_name} {mode} {library} setup {summary['setup_wns_ns'].strip()} ns and "
+                             f"hold {summary['hold_wns_ns'].strip()} ns")
+            # Arrivals bind at the slow corner, where the budgets are given
+            if corner != "slow":
+                continue
+            for line in read(os.path.join(flat, "lane_budgets.txt")).splitlines()[1:]:
+                instance, side, pins, used, limit, verdict = line.split()
+                rows.append([point_name, mode, f"``{instance}``", side, pins.replace(",", ", "), used, limit,
+                             verdict])
+body = table(["Point", "Mode", "Instance", "Side", "Pins", "Used (ns)", "Budget (ns)", "Verdict"], rows)
 body += source_note(f"flat timing of {layout_name('pcr_top')} with four copies of "
-                    f"{layout_name('pcr_lane')} (make flat-timing), worst slack {'; '.join(summaries)}")
+                    f"{layout_name('pcr_lane')} (make flat-timing, 12 runs), lane pins at ss_100C_1v60; "
+                    f"worst slack {'; '.join(summaries)}")
 write("budgets", body, "build/checks/flat/*/lane_budgets.txt")
