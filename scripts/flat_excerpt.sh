@@ -1,14 +1,14 @@
 #!/bin/bash
 # ----------------------------------------------------------------------------
-# flat_excerpt.sh   short excerpt of one corner's flat timing reports
+# flat_excerpt.sh   short excerpt of one flat timing run's reports
 # ----------------------------------------------------------------------------
-# flat_excerpt.sh CORNER TITLE > runs/reports/flat/CORNER.txt, after
-# make flat-timing; the excerpt's first line says what it is and that this
-# script wrote it.
+# flat_excerpt.sh POINT/MODE/CORNER TITLE > runs/reports/flat/POINT-MODE-CORNER.txt,
+# after make flat-timing; the excerpt's first line says what it is and that
+# this script wrote it.
 set -euo pipefail
-corner="$1"
+run="$1"
 title="$2"
-dir="${CHECKS_DIR:-build/checks}/flat/$corner"
+dir="${CHECKS_DIR:-build/checks}/flat/$run"
 
 # The first N paths of a report: start, end and slack
 first() {
