@@ -1,50 +1,52 @@
 name,figure,value
-pcr_lane,bench_cycles,37530
+pcr_lane,bench_cycles,37166
 pcr_lane,bench_score_cycles,520
 pcr_lane,bench_solver_cycles,40
-pcr_lane,cell_area_um2,92421.1
+pcr_lane,cell_area_um2,95625.5
 pcr_lane,core_area_um2,162719
 pcr_lane,die_area_um2,171772
 pcr_lane,excepted_endpoints,0
-pcr_lane,exceptions,4
-pcr_lane,hold_slack_ns,0.094449
+pcr_lane,exceptions,5
+pcr_lane,hold_slack_ns,0.077589
 pcr_lane,period_ns,12
-pcr_lane,power_mw,8.24226
-pcr_lane,setup_slack_ns,0.537602
-pcr_lane,synth_cells,7598
-pcr_lane,timed_endpoints,4460
-pcr_lane,wire_length_um,338706
+pcr_lane,power_mw,8.38056
+pcr_lane,setup_slack_ns,1.17083
+pcr_lane,synth_cells,8123
+pcr_lane,timed_endpoints,7780
+pcr_lane,wire_length_um,339109
 pcr_lane_100mhz,bench_cycles,37366
 pcr_lane_100mhz,bench_score_cycles,520
 pcr_lane_100mhz,bench_solver_cycles,40
-pcr_lane_100mhz,cell_area_um2,94988.6
+pcr_lane_100mhz,cell_area_um2,95625.5
 pcr_lane_100mhz,core_area_um2,162719
 pcr_lane_100mhz,die_area_um2,171772
 pcr_lane_100mhz,excepted_endpoints,0
-pcr_lane_100mhz,exceptions,4
-pcr_lane_100mhz,hold_slack_ns,0.097885
+pcr_lane_100mhz,exceptions,5
+pcr_lane_100mhz,hold_slack_ns,0.077589
 pcr_lane_100mhz,period_ns,10
-pcr_lane_100mhz,power_mw,10.0194
-pcr_lane_100mhz,setup_slack_ns,0.2811
+pcr_lane_100mhz,power_mw,10.0059
+pcr_lane_100mhz,setup_slack_ns,0.400297
 pcr_lane_100mhz,synth_cells,8123
-pcr_lane_100mhz,timed_endpoints,4460
-pcr_lane_100mhz,wire_length_um,346806
-pcr_top,bench_cycles,37530
+pcr_lane_100mhz,timed_endpoints,7780
+pcr_lane_100mhz,wire_length_um,339109
+pcr_top,bench_cycles,37166
+pcr_top,bench_reload_busy_cycles,3
 pcr_top,bench_score_cycles,520
 pcr_top,bench_solver_cycles,40
-pcr_top,cell_area_um2,588906
+pcr_top,bench_stop_drain_cycles,3
+pcr_top,cell_area_um2,649050
 pcr_top,core_area_um2,5.89593e+06
 pcr_top,die_area_um2,5.95067e+06
-pcr_top,excepted_endpoints,1236
-pcr_top,exceptions,14
-pcr_top,hold_slack_ns,0.095319
+pcr_top,excepted_endpoints,9347
+pcr_top,exceptions,18
+pcr_top,hold_slack_ns,0.09737
 pcr_top,max_delays_ns,12
 pcr_top,period_ns,12
-pcr_top,power_mw,132.379
-pcr_top,setup_slack_ns,0.829592
-pcr_top,synth_cells,42601
-pcr_top,timed_endpoints,40722
-pcr_top,wire_length_um,4.11182e+06
+pcr_top,power_mw,139.725
+pcr_top,setup_slack_ns,1.32897
+pcr_top,synth_cells,46740
+pcr_top,timed_endpoints,66021
+pcr_top,wire_length_um,4.532e+06
 pcr_top-eco1,bench_cycles,37166
 pcr_top-eco1,bench_reload_busy_cycles,3
 pcr_top-eco1,bench_score_cycles,520
@@ -85,16 +87,16 @@ pcr_top_100mhz,bench_reload_busy_cycles,3
 pcr_top_100mhz,bench_score_cycles,520
 pcr_top_100mhz,bench_solver_cycles,40
 pcr_top_100mhz,bench_stop_drain_cycles,3
-pcr_top_100mhz,cell_area_um2,640638
+pcr_top_100mhz,cell_area_um2,649050
 pcr_top_100mhz,core_area_um2,5.89593e+06
 pcr_top_100mhz,die_area_um2,5.95067e+06
-pcr_top_100mhz,excepted_endpoints,1236
-pcr_top_100mhz,exceptions,14
-pcr_top_100mhz,hold_slack_ns,0.080288
+pcr_top_100mhz,excepted_endpoints,9347
+pcr_top_100mhz,exceptions,18
+pcr_top_100mhz,hold_slack_ns,0.09737
 pcr_top_100mhz,max_delays_ns,10
 pcr_top_100mhz,period_ns,10
-pcr_top_100mhz,power_mw,164.412
-pcr_top_100mhz,setup_slack_ns,0.444091
-pcr_top_100mhz,synth_cells,46978
-pcr_top_100mhz,timed_endpoints,40764
-pcr_top_100mhz,wire_length_um,4.51608e+06
+pcr_top_100mhz,power_mw,167.014
+pcr_top_100mhz,setup_slack_ns,0.296984
+pcr_top_100mhz,synth_cells,46740
+pcr_top_100mhz,timed_endpoints,66021
+pcr_top_100mhz,wire_length_um,4.532e+06
