@@ -1174,10 +1174,9 @@ in the grade. The flow's merged constraint set gives ``scan_in[2]`` and
 closed for chain 2 at both (section 7.5). The stage time is that of the
 83.33 MHz column of section 8.2, so the grade's setup repair serves the
 longer period. Hold does not depend on the period, and the shift constraints
-are the grade's. Release 1.4 drew 164.4 mW on the workload at 100 MHz (run
-release-7), which scales to about 137 mW at 83.33 MHz with each SRAM at
-6.0 mW, an estimate against the goal of 145 mW. Section 9.7 names the run
-that measures the operating point.
+are the grade's. Release 1.5 draws 139.7 mW on the workload at 83.33 MHz
+with each SRAM at 6.0 mW, against the goal of 145 mW, and 167.0 mW at
+100 MHz (run release-8, section 9.7).
 
 The lane's timing views are the same at both points, because they are
 written from the flow's merged constraint set (section 7.5). The integration
@@ -1525,30 +1524,30 @@ run of the release commit.
      - 100 MHz
      - 83.33 MHz
    * - Setup slack at ss_100C_1v60, lane and top, worst of func and capture
-     - [[run release-8: setup slack, lane and top, 100 MHz]]
-     - [[run release-8: setup slack, lane and top, 83.33 MHz]]
+     - +0.400 ns and +0.297 ns
+     - +1.171 ns and +1.329 ns
    * - Hold slack at the worst corner, lane and top, worst of the three modes
-     - [[run release-8: hold slack, lane and top, 100 MHz]]
-     - [[run release-8: hold slack, lane and top, 83.33 MHz]]
+     - +0.078 ns and +0.097 ns, at ff
+     - +0.078 ns and +0.097 ns, at ff
    * - Setup and hold slack in shift, lane and top, ``scan_en`` and resets
        included
-     - [[run release-8: shift slacks, lane and top]]
+     - Setup +16.484 ns and +16.833 ns at ss, hold +0.078 ns and +0.097 ns at ff
      - The same configuration of shift
    * - Flat timing, setup at ss and hold at ff, worst of the three modes
-     - [[run release-8: flat timing slacks, 100 MHz]]
-     - [[run release-8: flat timing slacks, 83.33 MHz]]
+     - Setup +0.099 ns (func and capture; +16.800 ns in shift), hold +0.084 ns
+     - Setup +1.292 ns (func and capture), hold +0.084 ns
    * - Power on the workload at tt
-     - [[run release-8: power, 100 MHz]] (goal 174 mW)
-     - [[run release-8: power, 83.33 MHz]] (goal 145 mW)
+     - 167.0 mW, lane 10.01 mW (goal 174 mW)
+     - 139.7 mW, lane 8.38 mW (goal 145 mW)
    * - Static IR drop, top and lane
-     - [[run release-8: IR drop, top and lane, 100 MHz]]
-     - [[run release-8: IR drop, top and lane, 83.33 MHz]]
+     - 0.507% and 0.007%
+     - 0.425% and 0.006%
    * - Cells after synthesis and placed cells, lane and top
-     - [[run release-8: cell counts, lane and top]]
+     - 8,123 and 46,740 after synthesis, 9,564 and 71,258 placed (sign-off's counts)
      - The same layout
    * - Longest chain at the top, and the lane's chain
-     - [[run release-8: chain lengths from the chain reports]]
+     - 3,832 flops (chain 1), and 1,087 in each lane
      - The same layout
    * - Scan capture, patterns and mismatches on each level
-     - [[run release-8: make scan-capture result]]
+     - 64 patterns on each level (16 of the top's on ``reg_clk``), 1,548,032 and 139,136 chain bits compared, no mismatch
      - The same netlists
