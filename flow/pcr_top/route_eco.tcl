@@ -104,3 +104,140 @@ dict for {name master} $leaf_drivers {
 }
 
 puts "eco: $port_buffers input buffers, [dict size $ranges] nets given layers, $leaves_sized clock leaves sized up"
+
+# ----------------------------------------------------------------------------
+# Spare islands beyond the reach
+# ----------------------------------------------------------------------------
+
+# The islands are planned at placement, and the tree and every later repair
+# place buffers without regard to them. A logic cell that now stands beyond
+# the reach of an island gets an island of its own beside it, built as at
+# placement: one tie cell holds every input low and each flop takes the
+# clock net of the nearest register of its region. The centre of an island
+# is taken for each of its spares, so the reach here keeps a margin for the
+# island's spread and its legalization.
+set island_reach [ord::microns_to_dbu [expr {$::spare_reach - 15.0}]]
+set island_serve [ord::microns_to_dbu [expr {$::spare_reach - $::spare_margin}]]
+
+proc box_centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set island_cells [dict create]
+set islands_of_region [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(spare_(.+)_([0-9]+))_[a-z0-9]+_[0-9]+$} [$inst getName] -> stem region index]
+            || [regexp {^(spare_(.+)_([0-9]+))_tie$} [$inst getName] -> stem region index]} {
+        dict lappend island_cells $stem [box_centre $inst]
+        dict set islands_of_region $region [expr {max($index,
+            [expr {[dict exists $islands_of_region $region] ? [dict get $islands_of_region $region] : 0}])}]
+    }
+}
+set island_centres {}
+dict for {stem centres} $island_cells {
+    set xs [lmap point $centres { lindex $point 0 }]
+    set ys [lmap point $centres { lindex $point 1 }]
+    lappend island_centres [list [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}] \
+        [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]]
+}
+
+proc within {centres x y reach} {
+    foreach centre $centres {
+        lassign $centre u v
+        if {abs($u - $x) + abs($v - $y) <= $reach} { return 1 }
+    }
+    return 0
+}
+
+set beyond {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
+    if {[regexp {tapvpwrvgnd|diode|decap|fill|conb} $master]} continue
+    lassign [box_centre $inst] x y
+    if {![within $island_centres $x $y $island_reach]} { lappend beyond [list $inst $x $y] }
+}
+
+# Registers of each region, for the spare flops' clocks
+set region_flops [dict create]
+foreach inst [$block getInsts] {
+    set region [spare_region $inst]
+    if {$region eq "" || [string match spare_* [$inst getName]] || [$inst findITerm Q] eq "NULL"} continue
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL"} continue
+    dict lappend region_flops $region [list {*}[box_centre $inst] $clock]
+}
+
+set db [ord::get_db]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set island_layout [list [list tie [$db findMaster $::spare_tie]]]
+foreach {kind master_name count} $::spare_mix {
+    for {set number 1} {$number <= $count} {incr number} {
+        lappend island_layout [list ${kind}_$number [$db findMaster $master_name]]
+    }
+}
+
+set eco_islands 0
+while {[llength $beyond]} {
+    lassign [lindex $beyond 0] first x y
+
+    # The island takes the region and clock of the nearest register
+    set best ""
+    set best_distance 0
+    dict for {region flops} $region_flops {
+        foreach flop $flops {
+            lassign $flop u v clock
+            set distance [expr {abs($u - $x) + abs($v - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best [list $region $clock]
+                set best_distance $distance
+            }
+        }
+    }
+    lassign $best region clock_net
+    set index [expr {[dict exists $islands_of_region $region] ? [dict get $islands_of_region $region] + 1 : 1}]
+    dict set islands_of_region $region $index
+    set stem spare_${region}_$index
+
+    set x [expr {min(max($x, [$core xMin] + 20 * $row_height), [$core xMax] - 20 * $row_height)}]
+    set y [expr {min(max($y, [$core yMin] + 2 * $row_height), [$core yMax] - 2 * $row_height)}]
+    set low [odb::dbNet_create $block ${stem}_lo]
+    set offset 0
+    set row 0
+    foreach cell $island_layout {
+        lassign $cell suffix master
+        set inst [odb::dbInst_create $block $master ${stem}_$suffix]
+        $inst setLocation [expr {$x + $offset}] [expr {$y + ($row - 2) * $row_height}]
+        $inst setPlacementStatus PLACED
+        set row [expr {($row + 1) % 4}]
+        if {$row == 0} { set offset [expr {$offset + [$master getWidth]}] }
+        if {$suffix eq "tie"} {
+            [$inst findITerm LO] connect $low
+            $inst setDoNotTouch 1
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND}} continue
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+                $iterm connect $clock_net
+            } else {
+                $iterm connect $low
+            }
+        }
+        if {![string match *_dfrtp_* [$inst getName]]} { $inst setDoNotTouch 1 }
+    }
+    $low setDoNotTouch 1
+    incr eco_islands
+    puts "eco: spare island $stem at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) for [[lindex [lindex $beyond 0] 0] getName]"
+
+    lappend island_centres [list $x $y]
+    set beyond [lmap cell $beyond {
+        lassign $cell inst u v
+        if {abs($u - $x) + abs($v - $y) <= $island_serve} continue
+        set cell
+    }]
+}
+global_connect
+puts "eco: $eco_islands spare islands added beyond the reach"

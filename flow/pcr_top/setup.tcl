@@ -77,7 +77,11 @@ set ::padded_sites      2
 # 232 um from them in the empty north-east corner, and a gap of 60 um still
 # left one buffer of the clock tree stage 0.6 um beyond. At 100 um a reg_clk
 # tree buffer in the empty corner east of the lanes stood 170 um from the
-# nearest island.
+# nearest island. The layout that closes all three modes put a repair buffer
+# in the same corner 161.6 um from the nearest island, and at a gap of
+# 200 um the changed placement left 30 buffers above the lanes beyond the
+# reach, so cells that later stages put beyond it get an island of their
+# own in the routed ECO stage.
 set ::spare_reach       150.0
 set ::spare_margin      25.0
 set ::spare_gap         150.0
