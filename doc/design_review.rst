@@ -850,11 +850,11 @@ following table with the change made and the check that covers each.
        the bypass. ``make flat-timing`` runs the three modes, and
        ``make scan-capture`` applies random patterns to each routed netlist.
      - Sign-off in shift and capture:
-       SIGNOFF PASS on all four configurations, run release-8;
+       SIGNOFF PASS on all four configurations, run release-9;
        ``make flat-timing``:
-       pass in all 12 runs, run release-8;
+       pass in all 12 runs, run release-9;
        ``make scan-capture``:
-       64 patterns on each level, no mismatch, run release-8
+       64 patterns on each level, no mismatch, run release-9
    * - H3
      - The specification's limits of the 83.33 MHz grade had been signed
        off only on release 1.3's layout at commit 910b4c3, so a parent that
@@ -864,7 +864,7 @@ following table with the change made and the check that covers each.
        sign off the grade's layout at 12.0 ns with release 1.3's budgets in
        func and capture and the grade's in shift.
      - Sign-off of ``pcr_lane`` and ``pcr_top``:
-       SIGNOFF PASS on ``pcr_lane`` and ``pcr_top``, run release-8
+       SIGNOFF PASS on ``pcr_lane`` and ``pcr_top``, run release-9
    * - H4
      - Scan chain 2 is timed on ``reg_clk``, whose 20.0 ns does not change
        with the operating point. Its 6.0 ns at 83.33 MHz leaves
@@ -877,7 +877,7 @@ following table with the change made and the check that covers each.
        the stricter of the two points, so the layout is closed for chain 2
        at both. Section 8.8 names the exception with its 13.64 ns.
      - Sign-off of ``pcr_top`` at 83.33 MHz in func and capture:
-       SIGNOFF PASS, run release-8; setup +11.21 ns from ``scan_in[2]`` and +11.29 ns to ``scan_out[2]`` at ss in func (run test-modes-1)
+       SIGNOFF PASS, run release-9; setup +11.21 ns from ``scan_in[2]`` and +11.29 ns to ``scan_out[2]`` at ss in func (run test-modes-1)
    * - H5
      - In func the top gives ``scan_in[3]`` to ``scan_in[6]`` 5.0 ns at its
        pins and the lane 5.0 ns at its own, from the same mean arrival,
@@ -896,7 +896,7 @@ following table with the change made and the check that covers each.
        up. Sections 6.2 and 8.3 say so.
      - ``make flat-timing``, whose shift runs judge ``scan_in`` and
        ``scan_en`` at each lane pin, and sign-off of the top:
-       pass in all 12 runs, run release-8
+       pass in all 12 runs, run release-9
    * - H6
      - The constraints' clocks are high for half the period, and SRAM read
        data comes after the falling edge, which leaves the capture register
@@ -923,7 +923,7 @@ following table with the change made and the check that covers each.
        that edge. The shift constraints time ``scan_en`` against each clock
        at its own registers and gates, setup and hold.
      - Sign-off in shift, setup at ss and hold at ff:
-       setup +16.484 ns and +16.833 ns at ss, hold +0.078 ns and +0.097 ns at ff, run release-8
+       setup +16.484 ns and +16.833 ns at ss, hold +0.078 ns and +0.097 ns at ff, run release-9
    * - H8
      - Shift's false hold between the clocks was argued for registers
        only. ``scan_en`` also opens the SRAM port gates, so the exception
@@ -946,7 +946,7 @@ following table with the change made and the check that covers each.
        edge with the clocks running at the shift period, or at least one
        shift period before the first shift edge, which is what shift times.
      - Sign-off recovery and removal in shift:
-       setup +16.484 ns and +16.833 ns at ss, hold +0.078 ns and +0.097 ns at ff, run release-8
+       setup +16.484 ns and +16.833 ns at ss, hold +0.078 ns and +0.097 ns at ff, run release-9
    * - H10
      - The 29.64 ns and 19.64 ns were given to every test enable less only
        its setup time. A gate's enable is timed against the gate's own
@@ -999,7 +999,7 @@ following table with the change made and the check that covers each.
        pins is left to flat hold at ff over the whole path and to the top's
        sign-off through the lane's view.
      - ``make flat-timing``, hold at ff:
-       pass in all 12 runs, run release-8
+       pass in all 12 runs, run release-9
 
 The review found the following correct. The scan enable's setup from the
 tester to the last flop of the farthest lane closes as 10.0 ns at the top

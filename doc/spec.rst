@@ -1176,7 +1176,7 @@ closed for chain 2 at both (section 7.5). The stage time is that of the
 longer period. Hold does not depend on the period, and the shift constraints
 are the grade's. Release 1.5 draws 139.7 mW on the workload at 83.33 MHz
 with each SRAM at 6.0 mW, against the goal of 145 mW, and 167.0 mW at
-100 MHz (run release-8, section 9.7).
+100 MHz (run release-9, section 9.7).
 
 The lane's timing views are the same at both points, because they are
 written from the flow's merged constraint set (section 7.5). The integration
@@ -1262,8 +1262,12 @@ on the legalized placement at 125 um: every placed cell, every signal pin of
 the level and of its macros, and every free site within 100 um of a placed
 cell must lie within 125 um of an island. The 25 um left is for the
 island's own size, its legalization and the clock and repair buffers of
-later stages, so the 150 um is met only as measured on the final layout and
-not by construction. Sites are taken from a diamond lattice first and a
+later stages. At the top the routed ECO stage then adds an island beside any
+logic cell whose nearest island centre lies more than 135 um away, built as
+above and serving every such cell within 125 um of it, since the tree and
+the later repairs place buffers where no cell stood at placement. The
+150 um is therefore met as measured on the final layout and not by
+construction. Sites are taken from a diamond lattice first and a
 greedy cover for the rest, and an island that others make redundant is
 dropped. An island may stand in a channel that a soft blockage keeps clear,
 but not within 60 um of the open band, where it crowds the channel's mouth.
@@ -1279,6 +1283,8 @@ Reach                        Measured                            Held by
 Island plan, 125 um          From a placed cell, a signal pin    The placement script
                              or a free site to an island, on
                              the legalized placement
+Island top-up, 135 um        From a logic cell of the routed     The top's routed ECO
+                             top to an island's centre           stage
 Spare cover, 150 um          From the centre of every logic      ``make spare-reach`` on
                              cell to the centre of a spare of    the final layout of each
                              each type                           level
@@ -1514,7 +1520,11 @@ still reads 0x50435203. The layout of release 1.5 is the base of any later
 ECO of the grade.
 
 The release's figures are given in the following table, from the sign-off
-run of the release commit.
+run of the release commit (run release-9). The routed ECO stage of the top
+adds a spare island beside any logic cell that the tree and the later
+repairs put beyond the 150 um reach (section 9.2). On this layout it added
+one, east of the lanes, after run release-8 found a repair buffer there
+161.6 um from the nearest island.
 
 .. list-table::
    :header-rows: 1
