@@ -9,39 +9,45 @@ pose with its inlier count to the pose-fusion block. It is built in the sky130
 PDK (sky130_fd_sc_hd) as one top level (`pcr_top`) with eight SRAM macros and
 four copies of one hardened scoring partition (`pcr_lane`). The present
 design is the 100 MHz speed grade, for a depth sensor with a 50 MHz pixel
-clock; release 1.3 is the 83.33 MHz grade.
+clock, and its layout is also signed off at the 83.33 MHz operating point of
+release 1.3.
 
 ![Routed top level of the 100 MHz grade](runs/images/pcr_top_route.png)
 
 ## Status
 
-**Release 1.4** is the 100 MHz speed grade: a new full-layer implementation
-of release 1.3's function in release 1.3's outline, macro places and pin
-plan, so that it drops into the parent's slot unchanged. Both ECO patches of
-release 1.3 are folded into the RTL, testbench, model and tests (run
-fold-1), and the RTL differs from release 1.3's only in the pose output,
-which finds the largest quaternion term by six compares side by side. The
-equivalence checker proves the grade's top netlist equal to release 1.3's
-twice-patched RTL from its commit (`make equiv-fold`), so `ID` reads
-0x50435203 as before. Both levels were synthesized and laid out again for
-10.0 ns (run grade-timing-1), with the spare islands placed by logic density
-so that every logic cell has a spare of each type within 150 um (run
-spares-2). The sign-off configurations `signoff/pcr_lane_100mhz.toml` and
-`signoff/pcr_top_100mhz.toml` include the locked limits of the same names,
-and both give SIGNOFF PASS with the release bars in one run from a clean
-checkout (record `runs/records/release-7.rst`, excerpts
-`runs/reports/*/signoff-release-7.txt`). `make handoff` gives the grade's
-views, and the integration notes are made from the grade's layout.
+**Release 1.5** completes the test modes of the 100 MHz grade's layout and
+signs off the same layout at the 83.33 MHz operating point, so that one die
+serves both clocks. The RTL, function, outline, macro places and pin plan
+are release 1.4's. The constraints now name three modes at each level:
+`func`, `shift`, in which `scan_en` is timed from its pin through its buffer
+tree to every scan flop and clock gate and both resets reach every reset pin
+through the `test_mode` bypass, and `capture`, which times launch and
+capture at the functional periods (specification, sections 7.5 and 7.6).
+The flow closes one merged constraint set with `scan_en` and `test_mode`
+free, so the scan enable tree and the bypass are repaired with the
+functional paths, and both levels were laid out again from it (run
+test-modes-1). The routed ECO stage of the top now adds a spare island
+beside any cell that the tree and later repairs put beyond the 150 um reach;
+the first release run (release-8) failed that check on one repair buffer,
+and the layout of the release has one such island. Four sign-off configurations judge the one layout:
+`signoff/pcr_lane_100mhz.toml` and `signoff/pcr_top_100mhz.toml` at 10 ns,
+and `signoff/pcr_lane.toml` and `signoff/pcr_top.toml` at 12 ns with the
+83.33 MHz budgets, each including the locked limits of its name. `make
+signoff` from a clean checkout gives SIGNOFF PASS with the release bars on
+all four and passes every project check in one run (record
+`runs/records/release-9.rst`, excerpts `runs/reports/*/signoff-release-9*.txt`).
+A scan capture test applies random patterns to each level's routed netlist
+(`make scan-capture`). Release 1.3's rebuild from its commit was run and
+passes with DEFs equal to its release run (run rebuild-1.3-1).
 
 The releases are given in the following table. No release is tagged in the
 repository; each is named by its commit, from which make rebuilds it.
 Releases up to 1.3 were signed off with the testbench of their commit.
 Release 1.3 and its ECOs are rebuilt and signed off from their commit by
-`make release-signoff RELEASE_COMMIT=910b4c3`, in `build/release/910b4c3`;
-that rebuild was not run in this release's work. The `.ci/run` of 0212c4d
-does not install `patch`, which its ECO copy needs; 668e295 added it. CI
-(`.ci/run`) of commit ba0bcb6, which records release 1.4, passed on a fresh
-clone with an empty HOME in 610 s.
+`make release-signoff RELEASE_COMMIT=910b4c3`, in `build/release/910b4c3`
+(run rebuild-1.3-1). The `.ci/run` of 0212c4d does not install `patch`,
+which its ECO copy needs; 668e295 added it.
 
 | Release | Commit | Grade | Sign-off run | Power on the workload |
 |---|---|---|---|---|
@@ -50,138 +56,139 @@ clone with an empty HOME in 610 s.
 | 1.2 | 0212c4d | 83.33 MHz | release-5 | 132.6 mW (ECO 1; base 132.4) |
 | 1.3 | 910b4c3 | 83.33 MHz | release-6 | 132.6 mW (ECO 2) |
 | 1.4 | effb096 | 100 MHz | release-7 | 164.4 mW |
+| 1.5 | RELEASE_COMMIT | 100 MHz, also signed off at 83.33 MHz | release-9 | 167.0 mW at 100 MHz, 139.7 mW at 83.33 MHz |
 
-The grade is set against release 1.3 in the following table (sign-off
-figures at ss_100C_1v60 for setup and the worst corner for hold; release
-1.3 from run release-6, the grade from run release-7).
+What each mode times is given in the following table (both levels; the
+lane's own budgets are in the specification, section 6.2).
 
-| Figure | Release 1.3 (83.33 MHz) | Release 1.4 (100 MHz) |
+| Mode | Clocks | `scan_en` | `test_mode` | Resets | Ports | Between `clk` and `reg_clk` |
+|---|---|---|---|---|---|---|
+| `func` | 10.0 and 20.0 ns (12.0 and 20.0 ns at 83.33 MHz) | 0 by case analysis | 0 by case analysis | Asynchronous, through their synchronizers, bounded by one core period | Matcher, pose, register port, scan pins at the specification's budgets | Bounded by one core period, no hold |
+| `shift` | Both 40.0 ns, one tester edge | Timed from its pin to every scan flop and clock gate, setup and hold, on both clocks, 10.0 ns at the pin | 1 by case analysis (static) | Through the bypass to every reset pin, recovery and removal | Every port 10.0 ns at the top, 20.0 ns at the lane | Setup at the shift period, no hold |
+| `capture` | As `func` | 0 by case analysis | 1 by case analysis | Held inactive by case analysis, as the test protocol keeps them | As `func` | As `func` |
+
+The targets of the specification against the measured results are given in
+the following table; each figure names the run that made it. Release-8 is
+the sign-off run of the release commit from a clean checkout.
+
+| Target | Limit | 100 MHz | 83.33 MHz | Run |
+|---|---|---|---|---|
+| Setup at ss_100C_1v60, func and capture | slack >= 0 | lane +0.400 ns, top +0.297 ns | lane +1.171 ns, top +1.329 ns | release-9 |
+| Setup at ss_100C_1v60, shift | slack >= 0 | lane +16.484 ns, top +16.833 ns | the same | release-9 |
+| Hold, every corner and mode | slack >= 0 | lane +0.078 ns, top +0.097 ns | the same | release-9 |
+| Flat timing of the top with its lanes, 12 runs | slack >= 0, lane budgets | setup +0.099 ns (func, capture), +16.800 ns (shift); hold +0.084 ns; budgets pass | setup +1.292 ns; hold +0.084 ns; budgets pass | release-9 (`make flat-timing`) |
+| `scan_en` from its pin, shift | slack >= 0 | setup +23.00 ns at ss, hold +0.20 ns at ff, 821 buffers in 14 levels | the same | test-modes-1 |
+| Port registers from the mean clock arrival | 0.5 ns | 0.316 ns at ss | the same | release-9 |
+| Clock-pin slew at tt | 150 ps | top 108.3 ps, lane 103.1 ps | the same | release-9 |
+| Power on the workload at tt | goal 174 mW / 145 mW | 167.0 mW (lane 10.01 mW), SRAMs at 7.2 mW | 139.7 mW (lane 8.38 mW), SRAMs at 6 mW | release-9 |
+| Static IR drop, top / lane | 2% / 1% per rail | 0.507% / 0.007% | 0.425% / 0.006% | release-9 |
+| Scoring, four hypotheses against 512 matches | <= 544 cycles | 520 cycles | 520 cycles | release-9 (bench) |
+| Solver rate | <= 40 cycles per hypothesis | 40 cycles | 40 cycles | release-9 (bench) |
+| Scan capture of the routed netlists | no mismatch | lane and top, 64 patterns each, 0 mismatches | the same netlists | release-9 (`make scan-capture`) |
+| Function of release 1.3 | proof | top netlist equal to release 1.3's RTL | the same | release-9 (`make equiv-fold`) |
+| Outline, macro places, pins of release 1.3 | equal | equal | the same | release-9 (`make pin-check macro-check`) |
+| Spares of each type within reach of every logic cell | 150 um | top 140.6 um with 171 islands, lane 130.1 um with 10 | the same | release-9 (`make spare-reach`) |
+| Lane size after synthesis | 32,000 | 8,123 cells | the same | release-9 |
+| Top's own size after synthesis | 34,000 | 46,740 cells | the same | release-9 |
+| Outline, top / lane | 5,951,000 / 176,000 um2 | 5,950,672 / 171,772 um2 | the same | release-9 |
+
+Release 1.5 is set against release 1.4 in the following table (sign-off
+figures; release 1.4 from run release-7, release 1.5 from run release-9;
+release 1.4 was not judged in capture, and its shift held `scan_en`).
+
+| Figure | Release 1.4 | Release 1.5 |
 |---|---|---|
-| Core clock period | 12.0 ns | 10.0 ns |
-| Setup slack, lane / top | +0.538 / +0.672 ns | +0.281 / +0.444 ns |
-| Hold slack, lane / top | +0.094 / +0.095 ns | +0.098 / +0.080 ns |
-| Flat timing with the four lanes, setup ss / hold ff | +0.247 / +0.088 ns | +0.166 / +0.092 ns |
-| Cells after synthesis, lane / top (sign-off count) | 7,598 / 42,726 | 8,121 / 46,572 |
-| Placed cells, lane / top, final | 11,150 / 101,599 | 11,959 / 110,527 |
-| Standard-cell area and utilization, lane / top | 95,111 um2, 58% / 3,134,173 um2, 53% | 97,679 um2, 60% / 3,185,905 um2, 54% |
-| Outline, top / lane | 5,950,672 / 171,772 um2 | the same (pin and macro checks pass) |
-| Power on the workload at tt, SRAMs at 6 / 7.2 mW | 132.6 mW (goal 145) | 164.4 mW (goal 174) |
-| Power of one lane | | 10.02 mW |
-| Static IR drop, top / lane | 0.408% / 0.006% | 0.502% / 0.007% |
-| Clock-pin slew at tt, top / lane | 142.5 / 92.1 ps | 129.1 / 94.9 ps |
-| Matcher port registers from the mean arrival, ss | 0.375 ns (0.35 ns advance) | 0.324 ns (0.25 ns advance) |
-| Spare islands, top / lane | 48 / 7, 1% of placed cells | 176 / 10, 3.55% / 1.44% |
-| Farthest logic cell from a spare, top / lane | 852 / 175 um | 134.3 / 131.9 um |
+| Setup slack at ss, func, lane / top | +0.281 / +0.444 ns | +0.400 / +0.297 ns |
+| Setup slack at ss, shift, lane / top | +25.213 / +2.308 ns | +16.484 / +16.833 ns |
+| Setup slack at ss, capture, lane / top | not judged | +0.400 / +0.297 ns |
+| Hold slack at ff, every mode judged, lane / top | +0.098 / +0.080 ns | +0.078 / +0.097 ns |
+| Flat timing, setup ss / hold ff | +0.166 / +0.092 ns (func) | +0.099 / +0.084 ns (all modes) |
+| Cells after synthesis, lane / top (sign-off count) | 8,123 / 46,978 | 8,123 / 46,740 |
+| Placed cells, lane / top (sign-off count) | 9,809 / 69,754 | 9,564 / 71,258 |
+| Standard-cell area, lane / top | 94,989 / 640,638 um2 | 95,625 / 649,050 um2 |
+| Power on the workload at tt | 164.4 mW | 167.0 mW |
+| Static IR drop, top | 0.502% | 0.507% |
+| `scan_en` tree of the top | 844 buffers, 37 levels, setup +11.99 ns and hold +0.08 ns under the shift constraints of 1.5 | 821 buffers, 14 levels, setup +23.00 ns and hold +0.20 ns |
+| Matcher register advance, port register spread at ss | 0.25 ns, 0.324 ns | 0.20 ns, 0.316 ns |
+| Spare islands, top / lane | 176 / 10 | 171 (one added by the routed ECO stage) / 10 |
 
 Closed for this release:
 
-- The fold: ECO 1 and ECO 2 are in the mainline, the lock passes with the
-  locked testbench, and the top netlist is proved equal to release 1.3's
-  twice-patched RTL (`make equiv-fold`, 2,180 of 2,180 points).
-- Timing at 10 ns on both levels, in three attempts of run grade-timing-1:
-  synthesis for 10 ns closed the lane as it was; the top needed two sites of
-  padding in the solver datapath and parallel compares in the pose output
-  (its worst path after routing in the second attempt); high-effort
-  synthesis, release 1.3's outline and pins, and routing reserves followed.
-  No setup repair by the routed ECO stage was needed.
-- Outline, macro places and pin plan: both floorplans take release 1.3's
-  outline and signal pins from committed pin lists generated from release
-  1.3's abstracts, and `make pin-check` and `make macro-check` compare the
-  grade's abstracts and top DEF with them (each seen to fail on a moved pin
-  or lane). No pin had to move.
-- Spares within the 150 um reach over every logic cell (`make spare-reach`,
-  seen to fail with one island removed), with the same island mix and the
-  revision tie cells reading 0x03.
-- The fresh review of the grade's specification and constraints (findings
-  G1 to G16 in `doc/design_review.rst`), answered in the documents.
-- Mutants on the grade (run mutants-grade-1): the survivors are release
-  1.3's; lane 97 and top 105 proved, top 108 caught by `make
-  test-bound-computing`.
-
-The targets of the specification against the measured results of the
-grade are given in the following table; each figure names the run that made
-it.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at ss_100C_1v60 | 10.0 ns, slack >= 0 | lane +0.281 ns, top +0.444 ns (sign-off); flat top with lanes +0.166 ns | release-7 |
-| Hold, all corners and modes | slack >= 0 | lane +0.098 ns, top +0.080 ns (sign-off); flat top with lanes +0.092 ns | release-7 |
-| Lane port budgets at all four instances | 6.5 ns in, 3.5 ns out | inputs 3.75 to 4.38 ns, outputs 1.73 to 1.85 ns | release-7 (flat timing) |
-| Matcher inputs to their capture registers, ss | slack >= 0 | +0.63 to +0.70 ns | release-7 (`make matcher-paths`) |
-| Port registers from the mean clock arrival | 0.5 ns | 0.324 ns at ss | release-7 |
-| Clock-pin slew at tt | 150 ps | top 129.1 ps, lane 94.9 ps | release-7 |
-| Power on the workload at tt, SRAMs at 7.2 mW | goal 174 mW | 164.4 mW (estimate: SRAM power from the limit's figure) | release-7 |
-| Static IR drop, top | 2% per rail | 0.502% | release-7 |
-| Static IR drop, lane | 1% per rail | 0.007% | release-7 |
-| Scoring, four hypotheses against 512 matches | <= 544 cycles | 520 cycles | bench run `throughput` |
-| Solver rate | <= 40 cycles per hypothesis | 40 cycles | bench run `solver` |
-| SRAM read address to lane input register | <= 5 cycles | 4 cycles | `make latency` |
-| Lane reject flag to next hypothesis, no contention | <= 7 cycles | 3 cycles | `make latency` |
-| The same, behind a busy bound unit | <= 7 cycles | 3 cycles | bench run `reload_busy` |
-| Drain after a stop with steps owed | <= 3 cycles | 3 cycles | bench run `reload_busy`, pass `owed_steps` |
-| Function of release 1.3 | proof | top netlist equal to release 1.3's RTL, 2,180 of 2,180 points | release-7 (`make equiv-fold`) |
-| Outline, macro places, pins of release 1.3 | equal | outline and 320 + 375 pins, 12 macros equal | release-7 (`make pin-check macro-check`) |
-| Spares of each type within reach of every logic cell | 150 um | top 134.3 um, lane 131.9 um | release-7 (`make spare-reach`) |
-| Lane size | limit 32,000 (sign-off allows 48,000 after synthesis) | 8,121 cells after synthesis | release-7 |
-| Top's own size | limit 34,000 (sign-off allows 51,000 after synthesis) | 46,572 cells after synthesis | release-7 |
-| Outline, top | goal 5,951,000 um2 | 5,950,672 um2 | release-7 |
-| Outline, lane | goal 176,000 um2 | 171,772 um2, 60% utilization routed | release-7 |
-| Mutants caught, lane | 85% of 30, 70% of 20 | 96.7% and 80% by the top testbench | mutants-grade-1 |
-| Mutants caught, top | 85% of 30, 70% of 20 | 86.7% and 85% by the top testbench | mutants-grade-1 |
-| RTL coverage of the top, lines and branches | 90% | 99.2% and 97.9% | release-7 |
-| Equivalence of the final netlists with the RTL | proof | lane and top proved, no point left; each check fails on a changed gate | release-7 |
-| Scan shift through every chain | all 7 chains | pass | release-7 |
-| No unknown control output after reset | four-state run | pass on RTL and the placed netlist | release-7 |
-
-The worst setup paths at 10 ns are in `runs/reports/pcr_top/worst-paths-release-7.txt`
-and `runs/reports/pcr_lane/worst-paths-release-7.txt`.
+- Test modes (review findings G2 to G5 and H2): shift times `scan_en` and
+  the reset bypass, capture times launch and capture at speed, both levels
+  and both operating points sign off in all three modes, flat timing runs
+  in all three modes at both points (`make flat-timing`, 12 runs), and the
+  lane's shift budget is derived from the top's (20.0 ns).
+- Scan capture test of each routed netlist (`make scan-capture`): at least
+  64 random patterns, stuck-at and launch-off-capture, compared bit by bit
+  and at every output against the synthesized netlist before scan
+  insertion; seen to fail on two exchanged chain entries and on a tied data
+  input at each level (`make scan-capture-bad`). A short form runs in CI.
+- The 83.33 MHz operating point on the grade's layout (H3), with the
+  hand-off SDC of both points and all modes (`make handoff`).
+- Release 1.3's rebuild from its commit (H1, run rebuild-1.3-1).
+- The fresh review of the test section and constraints (findings H4 to H14
+  in `doc/design_review.rst`), answered in the constraints and documents.
+- Mutants were not run again, since the RTL did not change.
 
 What is proven and what is simulated: sign-off's `rtl` check proves most
 compare points of each level's synthesized netlist against the RTL and
-leaves the rest to random runs (350 of 25,264 at the top); its `equiv` check
-proves the final netlist against the synthesized one. The equivalence
-checker of the project's flow proves both final netlists against their RTL,
-and the top's synthesized netlist against release 1.3's RTL, with the SRAMs
-and lanes compared at their pins, scan held off and registers free. Not
-proven: scan and test mode, glitches and the crossings between `clk` and
-`reg_clk`, and the inside of the SRAMs.
+leaves the rest to random runs; its `equiv` check proves the final netlist
+against the synthesized one. The equivalence checker of the project's flow
+proves both final netlists against their RTL, and the top's synthesized
+netlist against release 1.3's RTL, with the SRAMs and lanes compared at
+their pins, scan held off and registers free. The scan capture test
+simulates scan and capture on the routed netlists against the synthesized
+ones from random states; it proves nothing. Not proven: scan and test
+mode, glitches and the crossings between `clk` and `reg_clk`, and the
+inside of the SRAMs.
 
 Known weaknesses and open items, each written in its run record or the
 review:
 
-- The spares are 3.55% of the top's placed cells (176 islands), where the
-  specification's earlier share was 1%; a reach of 250 um would have needed
-  about 63 islands (run spares-2). The reach is met as measured on the final
-  layout, not by construction, and the metal-only ECO rule (spare origin to
-  every pin it joins) is a separate per-ECO rule that the check does not
-  bound.
-- `ID` is 0x50435203 in both grades, so software cannot tell them apart;
-  only the release commit does.
-- The scan enable tree and the `test_mode` bypass are timed in no mode, and
-  no capture cycle or ATPG was run; the scan chains are new, so release
-  1.3's chain reports and patterns do not apply.
-- The lane's locked unit testbenches run at their own 12 ns period; the top
-  testbench runs at 10 ns.
-- The run `reload_busy` is left out of the bench at 3 lane multipliers: its
-  frame orders its first results by the schedule at 9 and 5, and at 3 the
-  first result is a reject (run fold-1).
-- Mutants: lane 104 and top 3 and 106 stay undecided at 600 s (2,400 s in
-  release 1.3); top 9 is different only under a control reset of one tick,
-  shorter than the specification's 4. Top 108 survives the sign-off draw and
-  is caught by the project's bound unit test. The top's draw is one mutant
-  above its bar by its own bench.
+- ATPG patterns and fault coverage are not part of this release. The scan
+  capture test uses random states, which leave some registers unexercised:
+  a data input tied to 0 on a bound-unit register behind a clock gate, and
+  on a plain register of the edge check, passed 8 and 64 patterns, so the
+  test's fault case uses a matcher input register. At the top 1.1% of the
+  compared chain bits are unknown on both sides (SRAM read data after an
+  edge without a read), and the `reg_clk` chain changes in few bits.
+- In func the top delivers the lane's `rst_n` to lane 0 8.24 ns after that
+  lane's mean clock arrival, beyond the lane's 6.5 ns input budget; only
+  the whole path is held, by flat timing and the top's sign-off through the
+  lane's view (run test-modes-1).
+- The lane's scan pins in func and capture: the lane's and the top's 5.0 ns
+  budgets at their pins do not add up for `scan_out`, and the top times
+  `scan_in` through the lane's view with an arc that `scan_en` low disables
+  in the lane (review H5).
+- The spares are about 3.4% of the top's placed cells (171 islands) for
+  the 150 um reach. Islands are planned at placement and topped up in the
+  routed ECO stage, so the reach is met on the final layout and not by
+  construction, and the metal-only ECO rule (spare origin to every pin it
+  joins) is not bounded by the check.
+- `ID` is 0x50435203 in both grades and at both operating points, so
+  software cannot tell them apart; only the release commit does.
+- The lane's locked unit testbenches run at their own 12 ns period. Sign-off
+  runs the top testbench at its 12 ns default in both configurations and its
+  workload bench at each operating point's period; the project's bench runs
+  at 10 ns.
+- The run `reload_busy` is left out of the bench at 3 lane multipliers (run
+  fold-1).
+- Mutants: lane 104 and top 3 and 106 stay undecided; top 9 is different
+  only under a one-tick control reset; top 108 survives the sign-off draw
+  and is caught by the project's bound unit test; the top's draw is one
+  mutant above its bar by its own bench (run mutants-grade-1, RTL unchanged
+  since).
 - Review finding D11 stays open for a run that ends at the triple limit; the
-  worst drain tail after any stop is 164 cycles, as in release 1.3.
+  worst drain tail after any stop is 164 cycles.
 - Timing, power and IR through the SRAMs rest on their typical-only views
   with a 10% derate; the SRAM capture time at 10 ns (about 3.2 ns) is an
   estimate from those views.
 - Metal density is below the kit's tiled minimum in every window; fill must
   be added over the block before tape-out (integration notes).
 - The hand-off SDC's output slacks lie below sign-off's for want of
-  reconvergence credit, as in earlier releases.
+  reconvergence credit.
 - `solver_cycles` is exactly at its limit of 40.
-- Release 1.3's rebuild from its commit (`make release-signoff`) was not run
-  in this release's work.
 
 ## Documents
 
@@ -207,7 +214,7 @@ check. Only its verdict SIGNOFF PASS counts as signed off.
 | `make test` | The project's own regression: unit testbenches against the model, the top testbench at LANE_MULTS 9, 5 and 3, and the latency testbench |
 | `make bench-kit-sram` | The top testbench on the PDK's own SRAM models, read from `$PDK_ROOT`, after the SRAM model unit testbench on them |
 | `make place-lane place-top` | Synthesis, floorplan and placement of each level |
-| `make signoff` | A check of the free disk space, both levels of the 100 MHz grade from a clean checkout to GDS, then the sign-off command on `pcr_lane_100mhz` and `pcr_top_100mhz` and the project's own checks (equivalence of both final netlists with their RTL with a changed gate of each, the top netlist against release 1.3's RTL, regression with the latency bench, four-state reset, floorplan, spare and scan targets, clock arrivals, flat timing, scan shift, scan capture, matcher paths, pins, outline and macro places against release 1.3, spare reach, hand-off read-back) |
+| `make signoff` | A check of the free disk space, both levels of the 100 MHz grade from a clean checkout to GDS, then the sign-off command on `pcr_lane_100mhz` and `pcr_lane` side by side, then on `pcr_top_100mhz` and `pcr_top`, and the project's own checks (equivalence of both final netlists with their RTL with a changed gate of each, the top netlist against release 1.3's RTL, regression with the latency bench, four-state reset, floorplan, spare and scan targets, clock arrivals, flat timing in three modes at both operating points, scan shift, scan capture and its faults, matcher paths, pins, outline and macro places against release 1.3, spare reach, hand-off read-back) |
 | `make release-signoff RELEASE_COMMIT=910b4c3` | Release 1.3 with ECO 1 and ECO 2 rebuilt and signed off from its commit in `build/release/910b4c3`, with that commit's testbench, limits and flow |
 | `make equiv-fold` | The equivalence checker on the grade's synthesized top netlist against release 1.3's RTL with both ECO patches, unpacked from its commit; the lane's RTL compared as text |
 | `make pin-check pin-check-bad macro-check macro-check-bad` | The grade's abstracts against release 1.3's committed pin lists (edge, order, position, layer, outline) and its top's SRAMs and lanes against release 1.3's places, and each once on a moved pin or lane, which must fail (`make pin-lists-release macro-list-release` remake the lists from release 1.3's rebuild) |
@@ -223,13 +230,14 @@ check. Only its verdict SIGNOFF PASS counts as signed off.
 | `make sram-port-check sram-port-check-bad` | The workload with a checker of the SRAM port clocks at every macro, and once on RTL whose gate is always enabled, which must fail |
 | `make handoff-check-bad-sdc` | The hand-off read-back on an SDC made optimistic by 0.05 ns, which must fail |
 | `make scan-capture scan-capture-bad` | Random loads through every chain of the routed lane and top, each captured once (stuck-at) and once as a launch and a capture at the functional period, on clk or on reg_clk, with the outputs and the unloaded chains compared against the synthesized netlist given the same state (lane 2 to 3 s, top 60 to 82 s with four simulator threads), then once on two exchanged chain entries and once on a tied data input at each level, and on the lane with a flop list that gives no reasons, each of which must fail (60 to 67 s); `make scan-capture-short` is the lane with 16 patterns, as CI runs it |
-| `make matcher-paths` | Setup, hold and hold-cell delay of the matcher inputs at both corners in both modes |
-| `make handoff` | Hand-off views of the grade's top and lane in `build/handoff` (14 s on a built layout): GDS, LEF, Liberty and SPEF for each corner, routed netlists, stand-alone SDC by mode and corner, flat timing reports, RTL file lists |
+| `make matcher-paths` | Setup, hold and hold-cell delay of the matcher inputs at both corners in every mode |
+| `make flat-timing` | The routed top with its four routed lanes timed flat in func, shift and capture at both corners and both operating points (12 runs, under a minute), with the lane pins held to the lane's budgets |
+| `make handoff` | Hand-off views of the top and lane in `build/handoff`: GDS, LEF, Liberty and SPEF for each corner, routed netlists, stand-alone SDC of both operating points by mode and corner, flat timing reports, RTL file lists |
 | `make handoff-check` | Reads every hand-off view back into timing and the layout viewer, and fails on any read that fails (18 s) |
 | `make integration-tables` | The figure tables of the integration notes in `doc/generated`, from the layouts and their sign-off reports (1 minute) |
 
 Build results go to `build/`, which can be a link to a scratch disk. `make
-signoff SIGNOFF_FLAGS=--release` from a clean checkout (run release-7)
+signoff SIGNOFF_FLAGS=--release` from a clean checkout (run release-9)
 rebuilds both levels and passes every step in one go; it stops at its start
 unless 60 GB are free under the build folder and the temporary folder
 (`SIGNOFF_MIN_FREE_GB`). `SIGNOFF_FLAGS=--record` renews the recorded
