@@ -461,3 +461,23 @@ the core. A dash means the stage does not give the figure.
      - 0
      - SIGNOFF PASS on all four, DEFs equal to release-6
      - records/rebuild-1.3-1.rst
+   * - release-8
+     - lane and top
+     - make signoff --release from a clean checkout of 57e411d, in one go
+     - +0.400 lane, +0.297 top at 100 MHz (sign-off)
+     - 0
+     - +0.078 lane, +0.097 top (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS on all four configurations; spare-reach failed on one repair buffer (161.6 um)
+     - records/release-8.rst
+   * - release-9
+     - lane and top
+     - make signoff --release from a clean checkout of ca008b0, in one go
+     - +0.400 lane, +0.297 top at 100 MHz; +1.171 lane, +1.329 top at 83.33 MHz (sign-off); flat +0.099
+     - 0
+     - +0.078 lane, +0.097 top (sign-off); flat +0.084
+     - 0
+     - 0
+     - SIGNOFF PASS on all four configurations, every project step passed
+     - records/release-9.rst

@@ -36,7 +36,9 @@ and `signoff/pcr_lane.toml` and `signoff/pcr_top.toml` at 12 ns with the
 83.33 MHz budgets, each including the locked limits of its name. `make
 signoff` from a clean checkout gives SIGNOFF PASS with the release bars on
 all four and passes every project check in one run (record
-`runs/records/release-9.rst`, excerpts `runs/reports/*/signoff-release-9*.txt`).
+`runs/records/release-9.rst`, excerpts `runs/reports/*/signoff-release-9*.txt`,
+worst paths of every mode `runs/reports/*/worst-paths-release-9*.txt`, flat
+timing `runs/reports/flat/release-9-*.txt`).
 A scan capture test applies random patterns to each level's routed netlist
 (`make scan-capture`). Release 1.3's rebuild from its commit was run and
 passes with DEFs equal to its release run (run rebuild-1.3-1).
@@ -47,7 +49,8 @@ Releases up to 1.3 were signed off with the testbench of their commit.
 Release 1.3 and its ECOs are rebuilt and signed off from their commit by
 `make release-signoff RELEASE_COMMIT=910b4c3`, in `build/release/910b4c3`
 (run rebuild-1.3-1). The `.ci/run` of 0212c4d does not install `patch`,
-which its ECO copy needs; 668e295 added it.
+which its ECO copy needs; 668e295 added it. CI (`.ci/run`) of commit
+ca008b0, release 1.5, passed on a fresh clone with an empty HOME in 701 s.
 
 | Release | Commit | Grade | Sign-off run | Power on the workload |
 |---|---|---|---|---|
@@ -56,7 +59,7 @@ which its ECO copy needs; 668e295 added it.
 | 1.2 | 0212c4d | 83.33 MHz | release-5 | 132.6 mW (ECO 1; base 132.4) |
 | 1.3 | 910b4c3 | 83.33 MHz | release-6 | 132.6 mW (ECO 2) |
 | 1.4 | effb096 | 100 MHz | release-7 | 164.4 mW |
-| 1.5 | RELEASE_COMMIT | 100 MHz, also signed off at 83.33 MHz | release-9 | 167.0 mW at 100 MHz, 139.7 mW at 83.33 MHz |
+| 1.5 | ca008b0 | 100 MHz, also signed off at 83.33 MHz | release-9 | 167.0 mW at 100 MHz, 139.7 mW at 83.33 MHz |
 
 What each mode times is given in the following table (both levels; the
 lane's own budgets are in the specification, section 6.2).
