@@ -9,6 +9,27 @@ load_stage fill $::repair_corners
 set ::clock_tree_built 1
 read_sdc $::sdc_file
 
+# A net that bears a port's name but is not on that port is renamed as the
+# netlist writer names it (net_ and the name with its brackets as _). The
+# scan stitching moves a port to the end of a chain's top segment and leaves
+# the lane's scan output on the port's old net, and a reader of the DEF that
+# joins a port to the net of its name would give that net two drivers.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || $net eq "" || [$bterm getNet] eq $net} continue
+    set base "net_[regsub -all {[^A-Za-z0-9_]} $name _]"
+    set new $base
+    set index 1
+    while {[$block findNet $new] ne "NULL" && [$block findNet $new] ne ""} {
+        set new ${base}_$index
+        incr index
+    }
+    if {![$net rename $new]} { error "final: net $name could not be renamed to $new" }
+    puts "final: net $name, which is not on port $name, renamed $new"
+}
+
 # The database is saved before extraction, which drops the router's patches.
 save_stage final
 
