@@ -154,3 +154,28 @@ unit-slack-lane:
 
 unit-slack-top:
 	$(call unit_slack_run,pcr_top,$(TOP_DIR))
+
+# ----------------------------------------------------------------------------
+# No net of a final DEF bears a port's name unless it is that port's net
+# ----------------------------------------------------------------------------
+
+.PHONY: def-port-nets def-port-nets-lane def-port-nets-top def-port-nets-bad
+
+def-port-nets: def-port-nets-lane def-port-nets-top
+
+def-port-nets-lane: $(BUILD)/pcr_lane/final.odb
+	$(PYTHON) scripts/def_port_nets.py $(BUILD)/pcr_lane/final.def
+
+def-port-nets-top: $(BUILD)/pcr_top/final.odb
+	$(PYTHON) scripts/def_port_nets.py $(BUILD)/pcr_top/final.def
+
+# Passes only where the check fails on a copy of the lane's DEF with one port
+# moved off the net of its name
+def-port-nets-bad: $(BUILD)/pcr_lane/final.odb
+	@mkdir -p $(CHECKS_OUT)
+	$(PYTHON) scripts/def_port_nets.py --bad $(BUILD)/pcr_lane/final.def $(CHECKS_OUT)/def-port-nets-bad.def
+	@if $(PYTHON) scripts/def_port_nets.py $(CHECKS_OUT)/def-port-nets-bad.def; then \
+	    echo "def-port-nets-bad: FAIL, the check passed a DEF with a port moved off its net"; exit 1; \
+	else echo "def-port-nets-bad: the moved port was found"; fi
+
+TESTS += def-port-nets-lane def-port-nets-bad
