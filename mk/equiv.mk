@@ -53,3 +53,18 @@ equiv-fault-top: $(BUILD)/pcr_top/final.odb
 	if [ $$status -eq 1 ]; then echo "equiv-fault-top: the changed gate was found"; \
 	else echo "equiv-fault-top: FAIL, the check gave $$status on a changed netlist"; exit 1; fi
 
+
+# ----------------------------------------------------------------------------
+# Gate copies: the merge ahead of the proofs refuses a copy with another enable
+# ----------------------------------------------------------------------------
+
+.PHONY: merge-gate-copies-bad
+
+merge-gate-copies-bad: $(BUILD)/pcr_lane/final.odb
+	@mkdir -p $(BUILD)/checks
+	$(PYTHON) scripts/merge_gate_copies.py --bad $(LANE_DIR)/final.v $(BUILD)/checks/merge-bad.v
+	@if $(PYTHON) scripts/merge_gate_copies.py $(BUILD)/checks/merge-bad.v $(BUILD)/checks/merge-bad.merged.v; then \
+	    echo "merge-gate-copies-bad: FAIL, a copy with another enable was merged"; exit 1; \
+	else echo "merge-gate-copies-bad: the copy with another enable was refused"; fi
+
+TESTS += merge-gate-copies-bad
