@@ -82,6 +82,18 @@ if re.search(r'\bscan_out\b', body.replace('.scan_out(', '')):
 open(sys.argv[2], 'w').write(header + body)
 PY
 
+# The checker pairs no copies of a clock gate with their gate. Copies whose
+# clock, enable and test enable trace to their gate's are merged into it;
+# any other copy stops the check without an answer.
+python3 scripts/merge_gate_copies.py "$work/in/netlist.v" "$work/in/netlist.merged.v" > "$work/merge.log" 2>&1
+merge_status=$?
+cat "$work/merge.log"
+if [[ $merge_status -ne 0 || ! -f "$work/in/netlist.merged.v" ]]; then
+    echo "equiv.sh: the gate copies of $netlist could not be merged" >&2
+    exit 2
+fi
+mv "$work/in/netlist.merged.v" "$work/in/netlist.v"
+
 # ----------------------------------------------------------------------------
 # Hints
 # ----------------------------------------------------------------------------
@@ -114,6 +126,7 @@ echo "equiv.sh: checker exit $status after $(( $(date +%s) - start )) s"
 python3 tools/equiv_summary.py "$design" "$netlist" "$work/in/netlist.v" "$work/in/ref.v" "$work/report.json" \
     > "$work/summary.txt"
 summary_status=$?
+grep -h '^merge_gate_copies:' "$work/merge.log" | sed 's/^merge_gate_copies: /gate copies  /' >> "$work/summary.txt"
 cat "$work/summary.txt"
 
 # A difference exits 1. Anything else without a proof exits 2, an exhausted
