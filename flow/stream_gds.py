@@ -93,6 +93,8 @@ for layer in METALS.values():
 
 save_options = pya.SaveLayoutOptions()
 save_options.format = "GDS2"
+# No timestamps, so that the same layout streams to the same bytes
+save_options.gds2_write_timestamps = False
 save_options.write_context_info = False
 top.write(gds, save_options)
 print(f"stream_gds: wrote {gds}, top cell {top.name}, {len(list(top.each_child_cell()))} cell masters")

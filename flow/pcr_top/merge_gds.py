@@ -24,6 +24,8 @@ if len(layout.top_cells()) != 1:
 
 save_options = pya.SaveLayoutOptions()
 save_options.format = "GDS2"
+# No timestamps, so that the same layout streams to the same bytes
+save_options.gds2_write_timestamps = False
 save_options.write_context_info = False
 top.write(gds, save_options)
 print(f"merge_gds: wrote {gds}, top cell {top.name}")
