@@ -845,7 +845,12 @@ its pin through the lane's own chain (lanes 0 to 3 in turn), then through a
 segment of the top's registers placed next to that lane to its scan output.
 The segments are stitched by the layout flow. The RTL joins the lane's scan
 output to the pin, and the flow moves that inserted output to the
-segment's end, so every lane pin keeps the connection of the RTL. A segment
+segment's end, so every lane pin keeps the connection of the RTL. The net
+that joins the lane's scan output to the segment keeps the port's name from
+synthesis, so the final stage renames it (``net_scan_out_3_`` for chain 3):
+no net of a final DEF bears a port's name unless it is that port's net, since
+a reader that joins a port to the net of its name would give the net a
+second driver (``make def-port-nets``). A segment
 ahead of the lane would drive the lane's scan input from a register, which
 differs from the RTL at a partition pin, and sign-off accepts inserted
 connections at the top's own ports only. They balance the six chains on ``clk`` by the
