@@ -115,10 +115,44 @@ foreach pin [all_registers -clock_pins] {
     if {$driver eq "NULL"} continue
     dict set leaf_drivers [[$driver getInst] getName] [[[$driver getInst] getMaster] getName]
 }
+# A gate copy of the largest size has no larger cell: it drives its group
+# through a clock buffer placed at the centre of the group's clock pins. The
+# group's registers come later by that buffer's delay, which the repairs
+# below answer. Sign-off found 750 register clock pins behind 49 such copies
+# at up to 198 ps of slew at tt without it.
+set leaf_gate_buffer sky130_fd_sc_hd__clkbuf_8
+set leaves_buffered 0
 set leaves_sized 0
 dict for {name master} $leaf_drivers {
     if {![dict exists $clock_buffer_steps $master]} {
-        puts "eco: clock leaf driver $name ($master) has no larger clock buffer"
+        set inst [$block findInst $name]
+        set gclk [$inst findITerm GCLK]
+        if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} {
+            puts "eco: clock leaf driver $name ($master) has no larger clock buffer"
+            continue
+        }
+        set net [$gclk getNet]
+        set count 0
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            incr count
+            incr sum_x $x
+            incr sum_y $y
+        }
+        if {$count == 0} continue
+        set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        set buffer [$block findInst [get_name [insert_buffer -buffer_cell $leaf_gate_buffer -net [$net getName] \
+            -location $location -buffer_name ${name}_leaf -net_name ${name}_leaf]]]
+        $inst setDoNotTouch $kept
+        [[$buffer findITerm X] getNet] setSigType CLOCK
+        $buffer setDoNotTouch 1
+        puts "eco: clock gate $name ($master) drives its $count clock pins through [$buffer getName]"
+        incr leaves_buffered
         continue
     }
     # The designed tree's cells are kept from repairs, and lifted here only
@@ -131,7 +165,7 @@ dict for {name master} $leaf_drivers {
     incr leaves_sized
 }
 
-puts "eco: $port_buffers input buffers, [dict size $ranges] nets given layers, $leaves_sized clock leaves sized up"
+puts "eco: $port_buffers input buffers, [dict size $ranges] nets given layers, $leaves_sized clock leaves sized up, $leaves_buffered gate copies buffered"
 
 # ----------------------------------------------------------------------------
 # Timing after the clock edits
