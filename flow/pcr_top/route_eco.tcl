@@ -146,8 +146,11 @@ dict for {name master} $leaf_drivers {
         set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
         set kept [$inst isDoNotTouch]
         $inst setDoNotTouch 0
+        # The new names keep letters, digits, dots and underscores only, since
+        # a bus index in them reached the parasitics escaped beyond reading.
+        set plain [regsub -all {[^A-Za-z0-9_.]} [string map {\\ ""} $name] _]
         set buffer [$block findInst [get_name [insert_buffer -buffer_cell $leaf_gate_buffer -net [$net getName] \
-            -location $location -buffer_name ${name}_leaf -net_name ${name}_leaf]]]
+            -location $location -buffer_name ${plain}_leaf -net_name ${plain}_leaf]]]
         $inst setDoNotTouch $kept
         [[$buffer findITerm X] getNet] setSigType CLOCK
         $buffer setDoNotTouch 1
