@@ -40,12 +40,21 @@ def sections(path):
                 elif re.match(r"^\s*- ", line):
                     raise SystemExit(f"def_port_nets: unread pin line: {line.strip()}")
             elif section == "nets":
+                # A net's connections stand ahead of its first '+' (its use
+                # and wiring), which is not kept.
                 match = re.match(r"^\s*- (\S+)(.*)", line)
                 if match:
                     current = match.group(1)
-                    nets[current] = match.group(2)
+                    text = match.group(2)
+                    connections = text.split("+", 1)[0]
+                    nets[current] = connections
+                    if "+" in text:
+                        current = None
                 elif current is not None:
-                    nets[current] += " " + line.strip()
+                    text = line.strip()
+                    nets[current] += " " + text.split("+", 1)[0]
+                    if "+" in text:
+                        current = None
     if not pins or not nets:
         raise SystemExit(f"def_port_nets: {path} has no PINS or no NETS section")
     return pins, nets
