@@ -182,6 +182,34 @@ pnr_repair_setup $::eco_setup_margin
 repair_timing -hold -hold_margin $::eco_hold_margin
 
 # ----------------------------------------------------------------------------
+# Hold at the output pins
+# ----------------------------------------------------------------------------
+
+# Flat timing, with one corner loaded and the lanes in the netlist, reads an
+# output's hold against the register nearest the mean arrival, and read the
+# pose outputs up to 0.16 ns worse than this session does (run
+# signoff-trees-1: -0.014 ns at ff against +0.145 ns here), since the buffered
+# gate copies moved that register behind a path with less in common with
+# the launch. An output below 0.25 ns of hold slack here gets a delay cell
+# ahead of its pin-side buffer; these outputs have over 4 ns of setup slack.
+set output_delays 0
+foreach port [get_ports -filter "direction==output"] {
+    set slack [get_property $port slack_min]
+    if {$slack eq "" || $slack >= 0.25} continue
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} continue
+    set plain [regsub -all {[^A-Za-z0-9_]} [get_full_name $port] _]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 \
+        -load_pins [list [get_pins [[$driver getInst] getName]/A]] \
+        -buffer_name ${plain}_hold -net_name ${plain}_hold
+    incr output_delays
+}
+puts "eco: $output_delays output pins given a delay cell for hold"
+
+# ----------------------------------------------------------------------------
 # Spare islands beyond the reach
 # ----------------------------------------------------------------------------
 
