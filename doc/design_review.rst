@@ -1111,11 +1111,14 @@ check that covers each.
        ``sdlclkp_4`` than 0.20 ns at ss, and the balance step keeps the
        largest size without a message where no size meets the limit.
      - Moderate
-     - Not changed. The routed ECO stage sizes up a leaf whose registers see
-       more than 0.22 ns at ss, and a gate of the largest size is reported
-       there. The group limit by load stays open.
-     - Sign-off's clock slew check at tt of the lane, run clock-trees-1;
-       open at the top
+     - The routed ECO stage sizes up a leaf whose registers see more than
+       0.22 ns at ss, and a gate copy of the largest size now drives its
+       group through a clock buffer at the group's centre: the top's first
+       sign-off on the designed tree found 750 register clock pins behind
+       such copies at up to 198 ps at tt, and the stage buffered 147
+       copies. The group limit by load stays open.
+     - Sign-off's clock slew check at tt of both levels, record
+       signoff-trees-1
    * - J7
      - Gates driven by an outer gate were not among the leaf drivers, so
        they kept their synthesized size and were not balanced before the
@@ -1213,21 +1216,64 @@ check that covers each.
        its top overflowed at global route, so it was not adopted.
      - Record clock-trees-1
    * - J19
-     - The project's equivalence check gives no answer on the cloned
-       netlists of either level within its budget, so the function of the
-       layouts with split gates rests on sign-off's equiv check alone.
+     - The project's equivalence check gave no answer on the cloned
+       netlists of either level within its budget, since the checker pairs
+       no copies of a clock gate with their gate, so the function of the
+       layouts with split gates rested on sign-off's equiv check alone.
      - Serious
-     - Open. Sign-off's equiv check passes on the lane.
-     - Record clock-trees-1
+     - Ahead of each proof the copies of every split gate are merged into
+       their gate where their clock, enable and test enable trace through
+       buffers, inverter pairs and merged copies to the gate's own; any
+       other copy stops the check without an answer
+       (``scripts/merge_gate_copies.py``). The lane's final netlist (151
+       copies of 3 gates) is proved in 8 s and the top's (1,629 copies of
+       49 gates) in 67 s.
+     - ``make equiv-lane equiv-top``, ``make equiv-fault-lane`` and
+       ``make merge-gate-copies-bad``, record signoff-trees-1; the top's
+       fault case is given there
    * - J20
-     - The workload on the top's final netlist with the designed tree fails
-       in sign-off's gate-level run: ``FLAGS`` reads 0x10 and no frame
-       finds its pose. The scan capture test passes on the same netlist.
+     - The workload on the top's final netlist with the designed tree failed
+       in sign-off's gate-level run: ``FLAGS`` read 0x10 and most frames
+       found no pose, while the project's simulator passed the same test on
+       the flow's netlist cycle for cycle with the RTL. The cause: the scan
+       stitching moves ports ``scan_out[3]`` to ``[6]`` from each lane's
+       scan output to the end of its top segment, and the lane's net kept
+       the port's name. The DEF was correct (the port names its new net),
+       but sign-off's flattened netlist joined the port to the net of its
+       name, so each lane's scan output and its segment's last register
+       drove one net, and the edge check read the lane's tied-low scan
+       output in place of ``triple[175]``.
      - Serious
-     - Open; the cause was not found. The designed tree is not released
-       until it is.
-     - Record clock-trees-1
+     - The final stage renames any net that bears a port's name but is not
+       on that port (specification, section 7.6), and an own check fails on
+       a DEF with such a net (``make def-port-nets``, seen to fail on the
+       routed top's DEF before the rename and on a bad copy). The
+       workload and gatesim then pass in sign-off on the final netlist.
+     - ``make def-port-nets def-port-nets-bad``, sign-off's power and
+       gatesim checks of the top, record signoff-trees-1
+   * - J21
+     - With the gate copies buffered, flat timing read the pose outputs
+       14 ps short of hold at ff in every mode, since the register nearest
+       the mean arrival, to which the outputs are timed, now sits behind a
+       buffered copy with less path in common with the launch; the top's own
+       session read the same outputs at +0.145 ns.
+     - Moderate
+     - The routed ECO stage gives an output pin below 0.25 ns of hold slack
+       in its session a delay cell ahead of the pin-side buffer (64 pins).
+     - ``make flat-timing``, record signoff-trees-1
 
-Findings J1 to J3 and J18 to J20 stay open in part, as the covering runs
+   * - J22
+     - The top's power on the workload at tt is 185.29 mW at 100 MHz and
+       154.97 mW at 83.33 MHz, over the goals of 174 and 145 mW, with clock
+       power at 29.13 mW against release 1.5's 17.4 mW: 1,684 gate copies
+       and their latches toggle every cycle where 49 gates did.
+     - Serious
+     - Open. The gate split needs a rule that weighs clock power against
+       insertion, with fewer copies, which changes the gate stage and the
+       layout.
+     - Sign-off's goals check of both top configurations, record
+       signoff-trees-1
+
+Findings J1, J6, J18, J19 and J22 stay open in part, as the covering runs
 say. The review table of the second reading was written from the reading
 alone, and its fixes were checked only where a run is named.

@@ -605,9 +605,15 @@ placement, so the routed ECO stage balances the leaf drivers again on the
 extracted routes by size alone, since a delay cell in front would change
 the driver's input net, and then repairs setup and hold with 0.05 ns of
 margin each. A leaf whose registers then see more than 0.22 ns of slew at
-ss (about 135 ps at tt) takes the next larger size. The clock slew at a
+ss (about 135 ps at tt) takes the next larger size; a gate copy that is
+already of the largest size (``sdlclkp_4``) drives its group through a
+``clkbuf_8`` placed at the centre of the group's clock pins, and the
+group's registers come later by that buffer's delay. The clock slew at a
 register pin must stay within the specification's 150 ps at tt, which
-sign-off's clock check measures.
+sign-off's clock check measures. The same stage gives an output pin with
+less than 0.25 ns of hold slack in its session a delay cell ahead of its
+pin-side buffer, since flat timing reads those outputs up to 0.16 ns worse
+(record signoff-trees-1).
 
 **Matcher registers.** Release 1.5 asked the matcher's capture registers
 0.20 ns ahead of the tree, because the inputs' minimum delay of 0.0 ns from
@@ -620,8 +626,8 @@ ss, about 0.5 to 0.6 ns of the 3.14 ns inside the block. That fits, and it
 keeps the matcher registers at the mean for the parent, where an advance
 would count against the 0.5 ns by which a port register may stand from it.
 ``make matcher-paths`` reports the hold cells on the matcher inputs and the
-setup and hold slack of those paths. It has not yet been run on a layout of
-the designed tree (section 9.8).
+setup and hold slack of those paths (section 9.8 gives them for the designed
+tree).
 
 Resets
 ------
@@ -1727,10 +1733,11 @@ Release 1.6
 Release 1.6 keeps the RTL, function, outline, macro places and pin plan of
 release 1.5, and changes the clock trees of both levels (section 7.3), the
 lane budgets (sections 6.2 and 8.3) and the order of chains 3 to 6 (section
-7.6). It has not been signed off, and release 1.5 stays the grade's signed
-off layout. The designed trees of the present flow give the figures of the
-following table at ss_100C_1v60 (run clock-trees-1), against release 1.5
-(run release-9).
+7.6). It has not been released, and release 1.5 stays the grade's signed
+off layout. The designed trees give the figures of the following table at
+ss_100C_1v60 (lane from run clock-trees-1, top from run signoff-trees-1,
+after the routed ECO stage buffers the gate copies of the largest size),
+against release 1.5 (run release-9).
 
 .. list-table::
    :header-rows: 1
@@ -1741,24 +1748,34 @@ following table at ss_100C_1v60 (run clock-trees-1), against release 1.5
      - Designed trees
    * - Top, register mean and spread at ss
      - 5.858 ns, 0.551 ns
-     - 4.844 ns, 0.819 ns
-   * - Top, register mean at ff
-     - 2.123 ns
-     - 1.715 ns
+     - 4.877 ns, 0.979 ns
+   * - Top, register mean at tt and ff
+     - --, 2.123 ns
+     - 2.635 ns, 1.726 ns
    * - Top, clock gates ahead of the register mean at ss
      - up to 3.3 ns
-     - up to 0.950 ns
+     - up to 0.983 ns
    * - Lane, register mean and spread at ss
      - 2.393 ns, 0.102 ns
      - 2.005 ns, 0.326 ns
    * - Lane, clock gates ahead of the register mean at ss
      - --
      - up to 0.580 ns
+   * - Top, power and clock power on the workload at tt, 100 MHz
+     - 167.0 mW, 17.4 mW
+     - 185.29 mW, 29.13 mW
    * - Lane power on the workload at tt
      - 10.01 mW
      - 11.36 mW
+   * - Matcher inputs, setup at ss and hold at ff
+     - +0.59 ns, +0.14 ns
+     - +0.375 ns, +0.176 ns
 
 The gate advance meets its target of 1.5 ns at both levels. The means and
 spreads miss their targets of section 7.3, and the lane's spread and the
-top's spread are wider than release 1.5's. The record of run clock-trees-1
-gives the attempts and what limits each figure.
+top's spread are wider than release 1.5's. The top's power exceeds the
+specification's goals of 174 mW at 100 MHz and 145 mW at 83.33 MHz
+(154.97 mW there), as the 1,684 gate copies raise the clock power, so the
+top does not sign off; every other sign-off check passes at both points.
+The records of runs clock-trees-1 and signoff-trees-1 give the attempts and
+what limits each figure.

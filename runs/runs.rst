@@ -511,3 +511,13 @@ the core. A dash means the stage does not give the figure.
      - 0
      - top insertion 4.844 ns, spread 0.819 ns at ss; lane 2.005 ns, 0.326 ns; lane SIGNOFF PASS at both points after --record
      - records/clock-trees-1.rst
+   * - signoff-trees-1
+     - both
+     - top ECO, fill, final and GDS again; sign-off of both levels at both points with --record
+     - +0.284 top (sign-off, 100 MHz); flat +0.041
+     - 0
+     - +0.106 top (sign-off, ff); flat +0.099
+     - 0
+     - 0
+     - lanes SIGNOFF PASS; top SIGNOFF FAIL on the power goal only (185.29 mW against 174 at 100 MHz); J19, J20 fixed
+     - records/signoff-trees-1.rst

@@ -21,36 +21,62 @@ signed-off layout). The flow now builds both clock trees by script from the
 placement (specification, section 7.3): clock gates are split into copies
 by their registers' places, every register sits one leaf driver below
 levels of 16x clock buffers with matched repeaters, and the top's routed
-ECO stage balances the leaf drivers again. Every lane pin has a budget in
-every mode whose shares add up to the period, with a reset branch that
-brings `rst_n` to lane 0 at 2.45 ns in place of 7.46 ns (run budgets-1).
-Chains 3 to 6 pass their lane and then 915 top registers, so the longest
-chain holds 2,002 flops and a load takes 80.08 us at 25 MHz in place of
-153.28 us (run chains-1). The designed trees' figures at ss, against
-release 1.5 (run clock-trees-1):
+ECO stage balances the leaf drivers again, gives a gate copy of the largest
+size a clock buffer in front of its group, and gives outputs short of hold
+margin a delay cell. Every lane pin has a budget in every mode whose shares
+add up to the period, with a reset branch that brings `rst_n` to lane 0 at
+2.45 ns in place of 7.46 ns (run budgets-1). Chains 3 to 6 pass their lane
+and then 915 top registers, so the longest chain holds 2,002 flops and a
+load takes 80.08 us at 25 MHz in place of 153.28 us (run chains-1). The
+designed trees' figures, against release 1.5 (lane from run clock-trees-1,
+top from run signoff-trees-1, flow's clock report):
 
 | Figure | Release 1.5 | Designed trees | Target |
 |---|---|---|---|
-| Top register mean insertion, ss / ff | 5.858 / 2.123 ns | 4.844 / 1.715 ns | 4.0 ns at ss |
-| Top register spread at ss | 0.551 ns | 0.819 ns | 0.40 ns |
+| Top register mean insertion, ss / tt / ff | 5.858 ns at ss, 2.123 ns at ff | 4.877 / 2.635 / 1.726 ns | 4.0 ns at ss |
+| Top register spread, ss / tt / ff | 0.551 ns at ss | 0.979 / 0.457 / 0.282 ns | 0.40 ns at ss |
 | Lane register mean insertion, ss / tt / ff | 2.393 ns at ss | 2.005 / 1.087 / 0.722 ns | 1.5 ns at ss |
 | Lane register spread at ss | 0.102 ns | 0.326 ns | 0.10 ns |
-| Clock gates ahead of the mean, top / lane, ss | up to 3.3 ns / -- | 0.950 / 0.580 ns | 1.5 ns |
-| Lane power on the workload at tt | 10.01 mW | 11.36 mW | below release 1.5's clock power |
-| Top flow slack after the last stage, setup ss / hold ff | -- | +0.121 / +0.104 ns | >= 0 |
+| Clock gates ahead of the mean, top ss / tt / ff | up to 3.3 ns | 0.983 / 0.506 / 0.330 ns | 1.5 ns |
+| Clock gates ahead of the mean, lane ss / tt / ff | -- | 0.580 / 0.301 / 0.194 ns | 1.5 ns |
+| Port registers from the mean, top ss / tt / ff | 0.316 ns at ss | 0.392 / 0.185 / 0.114 ns | 0.5 ns |
+| Clock-pin slew at tt, top / lane | 108.3 / 103.1 ps | 131.5 / 147.3 ps | 150 ps |
+| Power on the workload at tt, top at 100 MHz / lane | 167.0 / 10.01 mW | 185.29 / 11.36 mW | below release 1.5's |
+| Top clock power at tt, 100 MHz | 17.4 mW | 29.13 mW | below 17.4 mW |
+| Top sign-off slack, setup ss / hold ff, 100 MHz | +0.297 / +0.097 ns | +0.284 / +0.106 ns | >= 0 |
+| Flat timing, setup ss at 100 / 83.33 MHz, hold ff | +0.099 / +1.292 / +0.084 ns | +0.041 / +0.741 / +0.099 ns | >= 0, budgets |
 
-On the designed tree's layout flat timing passes in all 12 runs with every
-lane budget met (setup +0.094 ns, hold +0.105 ns), and scan shift and the
-scan capture test pass at both levels (run clock-trees-1). Open for
-release 1.6: the workload on the top's final netlist fails in sign-off's
-gate-level run (review J20, cause not found), so the top's sign-off and
-power are open; the insertion and spread targets are missed at both levels
-(limits in the record); the project's equivalence check gives no answer on
-netlists with split gates (review J19); the matcher paths on the designed
-tree were not run. The lane signs off
-on the designed tree at both operating points, with its figures recorded
-anew, since cell area (+2.5%) and power (+13%) moved. The review of release 1.6 is in
-`doc/design_review.rst` (findings J1 to J20).
+The workload on the top's final netlist failed in sign-off's gate-level run
+because the scan stitching left each lane's scan output on a net named
+after the port that moved to the end of its top segment, and sign-off's
+reader joined port and net by that name; the final stage now renames such
+nets and an own check fails on them (`make def-port-nets`, review J20). The
+project's equivalence check now merges the copies of split gates into their
+gates, after tracing their inputs to the gate's, and proves both final
+netlists (lane 8 s, top 37 s; review J19). The top's first sign-off then
+failed clock slew at tt on 750 register pins behind gate copies of the
+largest size; the routed ECO stage buffers those copies (review J6), and
+puts a delay cell ahead of 64 outputs that flat timing read 14 ps short of
+hold (review J21). Both lanes then give SIGNOFF PASS at both operating points, and
+the top passes every check but one at both points: its power on the
+workload, 185.29 mW at 100 MHz and 154.97 mW at 83.33 MHz, is over the
+goals of 174 and 145 mW, since the 1,684 gate copies raise the clock power
+from 17.4 to 29.13 mW (review J22), so the top is SIGNOFF FAIL (run
+signoff-trees-1, figures recorded with `--record`). On that layout flat timing passes in
+all 12 runs with every lane budget met, scan shift and the scan capture
+test pass at both levels, and the matcher inputs have setup +0.375 ns at ss
+and hold +0.176 ns at ff (record `runs/records/signoff-trees-1.rst`,
+excerpts `runs/reports/*/signoff-signoff-trees-1-*.txt`).
+
+Open for release 1.6: the top's power goal at both points (J22), which
+needs a gate split with fewer copies and so a new layout; the release run
+from a clean checkout, `make handoff` and the integration notes were not
+run; the insertion and spread
+targets are missed at both levels, and the top's spread is wider than
+release 1.5's (limits in records clock-trees-1 and signoff-trees-1); the
+top's equivalence fault case gives no answer (`make equiv-fault-top`
+fails, a listed miss). The review of release 1.6 is in
+`doc/design_review.rst` (findings J1 to J22).
 
 **Release 1.5** completes the test modes of the 100 MHz grade's layout and
 signs off the same layout at the 83.33 MHz operating point, so that one die
@@ -87,7 +113,9 @@ Release 1.3 and its ECOs are rebuilt and signed off from their commit by
 (run rebuild-1.3-1). The `.ci/run` of 0212c4d does not install `patch`,
 which its ECO copy needs; 668e295 added it. CI (`.ci/run`) of commit
 ca008b0, release 1.5, passed on a fresh clone with an empty HOME in 701 s,
-and that of commit 680d533, with the designed trees, in 1,343 s.
+that of commit 680d533, with the designed trees, in 1,343 s, and that of
+commit 37c8ce5, with the gate-copy merge and the DEF port-net check, in
+1,410 s.
 
 | Release | Commit | Grade | Sign-off run | Power on the workload |
 |---|---|---|---|---|
