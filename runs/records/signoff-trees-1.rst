@@ -204,7 +204,7 @@ equiv-fault-lane                  the changed gate found
 equiv-fault-top                   FAIL: no answer (listed miss, above)
 merge-gate-copies-bad             the copy with another enable refused
 CI (``.ci/run``) of 37c8ce5       passed on a fresh clone, empty HOME,
-                                  1,410 s
+                                  1,410 s; of 243b057, 1,261 s
 ================================  ===========================================
 
 The top's spread at ss widened from 0.819 ns (run clock-trees-1) to
