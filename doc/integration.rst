@@ -450,7 +450,10 @@ Reset          Minimum low time      Behaviour at the ports
 =============  ====================  ==================================================
 ``rst_n``      4 ``clk`` cycles      ``match_ready`` and ``pose_valid`` low during reset;
                                      ``match_ready`` rises no earlier than 3 cycles
-                                     after release; a register request waits
+                                     after release; a register request waits; a
+                                     request still high after its ``reg_ack`` may be
+                                     served again after release, so a write may take
+                                     effect over the reset value
 ``reg_rst_n``  4 ``reg_clk`` cycles  ``reg_ack`` low; the core keeps its state
 =============  ====================  ==================================================
 

@@ -128,6 +128,9 @@ other domain samples them.
 acknowledged while the core reset is asserted; it stays pending and is served
 after the core reset ends.
 
+``reg_clk`` may stop while ``reg_req`` and ``reg_ack`` are both low; the core
+is not affected, and the next access is served once the clock runs again.
+
 Scan test
 ---------
 
@@ -184,9 +187,9 @@ takes effect from the next frame. The access types are RO (read only), RW
 bits 7:0 for each layout is given in the Atemoya-PCR Specification, section
 Revisions and ECOs.
 
-=======  ===============  ====  ==========  ===============================================
+=======  ===============  ====  ==========  =========================================================
 Offset   Name             Type  Reset       Function
-=======  ===============  ====  ==========  ===============================================
+=======  ===============  ====  ==========  =========================================================
 0x00     ID               RO    0x50435203  Block identifier, bits 7:0 the revision
 0x04     CONTROL          RW    0x00000001  Bit 0 ENABLE: frames are accepted while 1
 0x08     STATUS           RO    0x00000000  Bits 1:0 PHASE, bits 4:2 STOP, bit 5 BEST_VALID
@@ -214,9 +217,9 @@ Offset   Name             Type  Reset       Function
 0x64     TRIPLE_COUNT     RO    0x00000000  Triple attempts in the current frame
 0x68     EDGE_FAILS       RO    0x00000000  Failed edge checks in the current frame
 0x6C     SOLVED_COUNT     RO    0x00000000  Hypotheses written to the queue in the frame
-0x70     RUN_CYCLES       RO    0x00000000  Core cycles of the run phase of the frame
-0x74     FRAME_COUNT      RO    0x00000000  Frames whose pose has been transferred
-=======  ===============  ====  ==========  ===============================================
+0x70     RUN_CYCLES       RO    0x00000000  Core cycles of the frame's run phase; 1 for N below 3
+0x74     FRAME_COUNT      RO    0x00000000  Poses transferred since the core reset, wrapping
+=======  ===============  ====  ==========  =========================================================
 
 The fields of STATUS are given in the following table.
 
@@ -230,9 +233,9 @@ STOP        4:2     Stop taken by the last run: 0 none yet, 1 bound k_max
 BEST_VALID  5       1 once a hypothesis has completed scoring in the frame
 ==========  ======  ========================================================
 
-The counters and the best hypothesis registers are cleared when a run phase
-starts and hold their values until the next run phase starts. MATCH_COUNT is
-cleared when a frame starts loading.
+The counters other than FRAME_COUNT and the best hypothesis registers are
+cleared when a run phase starts and hold their values until the next run
+phase starts. MATCH_COUNT is cleared when a frame starts loading.
 
 Concurrent requests
 ===================
@@ -253,10 +256,14 @@ A lane reload and a queue write in one cycle      Both proceed; the queue reads 
 Two lanes idle while the queue holds one entry    The lower lane index is loaded first
 Register write during a run                       Takes effect at the start of the next run phase;
                                                   CONTROL takes effect at once
+Configuration write served in the cycle of the    The run takes the value from before the write; the
+copy at the start of a run                        write acts from the next frame
 Register write to a RO register                   Ignored, acknowledged as usual
 W1C write and a flag set in one cycle             The flag is set
 Register request during the core reset            Not acknowledged until the core reset ends; then
                                                   served with the registers at their reset values
+Request still high after its reg_ack when the     May be served again after the core reset ends, so a
+core reset asserts                                write may take effect over the reset value
 Register request during the control reset         Not taken; reg_ack stays low until reg_rst_n has been
                                                   high for 2 reg_clk cycles and the core side is idle
 Write in flight when either reset asserts         May or may not take effect; no other register

@@ -49,8 +49,8 @@ A frame runs in four phases, reported in ``STATUS.PHASE``.
    offered on the pose port. After the transfer the block returns to the load
    phase.
 
-A frame with N below 3 skips the run and drain phases and leaves with the
-identity pose.
+A frame with N below 3 spends one cycle in PHASE 1 (``RUN_CYCLES`` reads 1),
+skips the drain phase and leaves with the identity pose.
 
 Stopping
 --------
@@ -331,10 +331,12 @@ The budgets of the ports in functional mode are given in the following
 table. Each counts from the mean clock arrival at the block's registers, so
 the clock insertion delay belongs to the parent.
 
-============================  ==============  ==========================================
+============================  ==============  ====================================================
 Interface                     External delay  Left inside the block (after uncertainty)
-============================  ==============  ==========================================
-Matcher inputs                6.5 ns          3.14 ns, pin to the first flop only
+============================  ==============  ====================================================
+Matcher inputs                6.5 ns          3.14 ns, pin to the first flop only;
+                                              ``match_valid`` and ``match_last`` also
+                                              pass one gate to the ``match_ready`` flop
 match_ready                   6.5 ns          3.14 ns, from a flop beside the pins
 Pose ports                    4.5 ns          5.14 ns, to and from flops beside the pins
 Register port                 10.0 ns         9.64 ns of the 20.0 ns control period
@@ -345,7 +347,7 @@ Scan chain 2, on ``reg_clk``  5.0 ns          14.64 ns of the 20.0 ns control pe
 Lane inputs, ``scan_in``      6.5 ns          3.14 ns inside the lane, pin to flop
 Lane outputs                  6.5 ns          3.14 ns inside the lane, flop to pin
 Lane ``scan_out``             7.5 ns          2.14 ns inside the lane, flop to pin
-============================  ==============  ==========================================
+============================  ==============  ====================================================
 
 Each scan input pin feeds only the scan data input of the first flop of its
 chain, and each scan output leaves from the last flop. The scan flops keep
@@ -648,7 +650,9 @@ effect of each reset alone are given in the following table.
      - Core and lanes return to their reset state. A frame in any phase is
        abandoned, ``match_ready`` and ``pose_valid`` go low, and configuration
        registers return to their reset values. A register request in flight
-       stays pending and is served after the reset ends. ``match_ready`` rises
+       stays pending and is served after the reset ends. A request still held
+       high after its ``reg_ack`` may be served again after the reset ends, so
+       a write may take effect over the reset value. ``match_ready`` rises
        no earlier than 3 cycles after ``rst_n`` rises.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
@@ -1141,9 +1145,10 @@ clock arrival on release 1.5's layout, and the branch brings it there at
 The matcher's path from its pins through the handshake to the write ports of
 the match macros has 10.0 - 6.5 = 3.5 ns inside the block before the
 uncertainty, against 12.0 - 7.8 = 4.2 ns in release 1.3. Every matcher input
-goes straight into a flop beside the west pins and the macros are written a
-cycle later (section 4.1), so the 3.5 ns serves only the paths from pin to
-flop, less the hold delay at the inputs (section 6.2).
+goes into a flop beside the west pins, ``match_valid`` and ``match_last``
+through one AND gate into the ``match_ready`` flop as well, and the macros
+are written a cycle later (section 4.1), so the 3.5 ns serves only the paths
+from pin to flop, less the hold delay at the inputs (section 6.2).
 
 The lane budgets are derived again for 10 ns from release 1.3's flat timing at
 ss (run release-6), not scaled. There the top brought the lane inputs to
@@ -1203,19 +1208,22 @@ at the grade's 10 ns period. The lane's locked unit testbench runs at its
 own 12 ns period, because what it checks is the lane's cycle schedule
 against the model's vectors, which does not depend on the period. The lane's
 timing at 10 ns is sign-off timing's. A time in seconds, such as the length
-of a frame, falls to 10/12 of its value at 83.33 MHz.
+of a frame, falls to 10/12 of its value at 83.33 MHz. The scoring limit
+depends on the lane's step STEP = ceil(9 / ``LANE_MULTS``) of section 4.3,
+and the layout is built at ``LANE_MULTS`` 9.
 
-=============================================  ============  ===========  ===============================
-Figure                                         Limit         Release 1.3  Measured by
-=============================================  ============  ===========  ===============================
-Scoring, four hypotheses against 512 matches   544 cycles    520 cycles   Testbench run ``throughput``
-Solver, per hypothesis                         40 cycles     40 cycles    Testbench run ``solver``
-SRAM read address to lane input register       5 cycles      4 cycles     ``make latency``
-Lane reject to next hypothesis, no contention  7 cycles      3 cycles     ``make latency``
-The same, behind a busy bound unit             7 cycles      3 cycles     Testbench run ``reload_busy``
-Drain tail after a stop with steps owed        3 cycles      3 cycles     Testbench run ``reload_busy``,
-                                                                          pass ``owed_steps``
-=============================================  ============  ===========  ===============================
+=============================================  ========================  ===========  ===============================
+Figure                                         Limit                     Release 1.3  Measured by
+=============================================  ========================  ===========  ===============================
+Scoring, four hypotheses against 512 matches   512 x STEP + 32 cycles    520 cycles   Testbench run ``throughput``
+                                               (544 at LANE_MULTS 9)
+Solver, per hypothesis                         40 cycles                 40 cycles    Testbench run ``solver``
+SRAM read address to lane input register       5 cycles                  4 cycles     ``make latency``
+Lane reject to next hypothesis, no contention  7 cycles                  3 cycles     ``make latency``
+The same, behind a busy bound unit             7 cycles                  3 cycles     Testbench run ``reload_busy``
+Drain tail after a stop with steps owed        3 cycles                  3 cycles     Testbench run ``reload_busy``,
+                                                                                      pass ``owed_steps``
+=============================================  ========================  ===========  ===============================
 
 Power and IR drop
 -----------------

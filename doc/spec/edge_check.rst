@@ -69,8 +69,10 @@ evaluate the equal test
     (65536 - s) * abs(u)^2 * abs(v)^2 - 65536 * (u . v)^2 >= 0
 
 which needs 20 products of 18 by 18 bits for each cloud. With ``AREA_MIN`` at
-least 1, collinear points and a zero-length edge fail. With ``AREA_MIN`` at 0
-every triple passes.
+least 1, collinear points fail, and so does a zero-length edge between points
+2 and 3. A triple whose point 2 or point 3 equals point 1 gives 0 on both
+sides and passes; an ``EDGE_MIN`` of 1 or more rejects it at the edge test.
+With ``AREA_MIN`` at 0 every triple passes.
 
 Each unit takes one product per step and adds it into an 87-bit accumulator
 two steps later, in the order given in the following table. Halves are of 17

@@ -2,11 +2,13 @@ pcr_match_in
 ------------
 
 The match input terminates the matcher port at the west pins. Every
-matcher-side input goes straight into a flip-flop and ``match_ready`` is driven
-from a flip-flop, so the only paths inside the 3.5 ns left by the matcher's
-6.5 ns input delay run from pin to flip-flop. A transfer is decoded one cycle
-after it happens, from the registered copies of ``match_valid`` and
-``match_ready``. A two-entry skid buffer (the input register and one skid
+matcher-side input goes into a flip-flop of the input register, and
+``match_valid`` and ``match_last`` also pass one AND gate, with the
+``match_ready`` output, into the flip-flop that drives ``match_ready``. The
+only paths inside the 3.5 ns left by the matcher's 6.5 ns input delay
+therefore run from pin to flip-flop, those two through one gate. A transfer
+is decoded one cycle after it happens, from the registered copies of
+``match_valid`` and ``match_ready``. A two-entry skid buffer (the input register and one skid
 register) absorbs the transfer that the registered ready cannot prevent, and a
 write stage one cycle later drives port 0 of the match store and counts the
 frame. The skid data and the write stage's address and data are clocked
@@ -18,16 +20,18 @@ Ports
 
 The ports are given in the following table.
 
-===============  ===  =====  =======================================================
+===============  ===  =====  ===============================================================
 Port             Dir  Width  Function
-===============  ===  =====  =======================================================
+===============  ===  =====  ===============================================================
 ``clk``          in   1      Core clock
 ``rst_n``        in   1      Core reset, active low, asynchronous assert
 ``load_enable``  in   1      Load phase, level, from the controller
-``match_valid``  in   1      Matcher port, taken into a flip-flop
+``match_valid``  in   1      Matcher port, taken into a flip-flop, and through one gate into
+                             the ``match_ready`` flip-flop
 ``match_ready``  out  1      Matcher port, driven from a flip-flop
 ``match_data``   in   96     Matcher port, taken into a flip-flop
-``match_last``   in   1      Matcher port, taken into a flip-flop
+``match_last``   in   1      Matcher port, taken into a flip-flop, and through one gate into
+                             the ``match_ready`` flip-flop
 ``wr_enable``    out  1      Store write, one match
 ``wr_addr``      out  9      Store address, valid with ``wr_enable``
 ``wr_data``      out  96     Store data, valid with ``wr_enable``
@@ -35,7 +39,7 @@ Port             Dir  Width  Function
 ``load_done``    out  1      One-cycle pulse when the frame's last match is taken
 ``match_count``  out  10     N, valid from ``load_done`` until the next frame starts
 ``overflow``     out  1      One-cycle pulse with the first dropped match of a frame
-===============  ===  =====  =======================================================
+===============  ===  =====  ===============================================================
 
 Operation
 ~~~~~~~~~
@@ -68,16 +72,16 @@ Input register holds the match                              t + 1
 Match store macros sample the write                         t + 3
 ==========================================================  =====
 
-``match_ready`` is registered as ``load_enable`` and not (frame ended), which
-is exactly the permission to load in the next cycle. It therefore rises one
+``match_ready`` is registered as ``load_enable`` and not (frame ended) and
+not (the match flagged last transferred at the pins in this cycle), which is
+exactly the permission to load in the next cycle. It therefore rises one
 cycle after ``load_enable`` rises and falls one cycle after it falls. While
 loading is allowed it stays high and one match is taken in every cycle. A
 match transferred in the last cycle before loading stops lands in the skid
 register, which is emptied first as soon as loading resumes, so no third entry
-is ever needed. After the match flagged last, ``match_ready`` stays high for
-one more cycle, so at most one match of the next frame is transferred early.
-It waits in the skid register until the next load phase and is then written
-first, with ``load_start``.
+is ever needed. ``match_ready`` falls at the edge after the match flagged
+last is transferred, so no match of the next frame is taken before its load
+phase.
 
 ``match_count`` counts up during a frame and holds N from the ``load_done``
 cycle until the first match of the next frame is taken. ``run`` of the match

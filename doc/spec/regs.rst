@@ -121,7 +121,7 @@ Register          Width  Behaviour
 ``EDGE_FAILS``    20     Failed edge checks, held at 2^20 - 1
 ``SOLVED_COUNT``  16     Hypotheses taken by the queue
 ``RUN_CYCLES``    32     Cycles in which ``STATUS.PHASE`` is 1
-``FRAME_COUNT``   32     Poses transferred, wrapping
+``FRAME_COUNT``   32     Poses transferred since the core reset, wrapping
 ================  =====  ==========================================================
 
 The configuration registers are copied into the ``cfg_*`` outputs by

@@ -107,12 +107,12 @@ State             PHASE  Action and exit
 ``OUTPUT``        3      ``pose_done`` counts the frame and returns to ``LOAD``.
 ================  =====  ========================================================
 
-At ``load_done`` the configuration copy is taken, and the counters, the best
-count, the best word, ``BEST_VALID``, STOP and the sums of the rejected results
-are cleared. ``MATCH_COUNT`` is cleared by ``load_start`` and set by
-``load_done``. ``stream_enable`` is high in ``RUN`` and in both drain states,
-so that a lane still scoring after a stop sees the stream until it reports.
-``run_start`` is high in the last cycle of ``SETUP``, one cycle before
+At ``load_done`` the configuration copy is taken, and the counters other
+than ``FRAME_COUNT``, the best count, the best word, ``BEST_VALID``, STOP and
+the sums of the rejected results are cleared. ``MATCH_COUNT`` is cleared by
+``load_start`` and set by ``load_done``. ``stream_enable`` is high in
+``RUN`` and in both drain states, so that a lane still scoring after a stop
+sees the stream until it reports. ``run_start`` is high in the last cycle of ``SETUP``, one cycle before
 ``draw_enable`` can rise.
 
 ``draw_enable`` is high in ``RUN`` while no stop has been taken and

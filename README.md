@@ -150,7 +150,7 @@ the sign-off run of the release commit from a clean checkout.
 | Clock-pin slew at tt | 150 ps | top 108.3 ps, lane 103.1 ps | the same | release-9 |
 | Power on the workload at tt | goal 174 mW / 145 mW | 167.0 mW (lane 10.01 mW), SRAMs at 7.2 mW | 139.7 mW (lane 8.38 mW), SRAMs at 6 mW | release-9 |
 | Static IR drop, top / lane | 2% / 1% per rail | 0.507% / 0.007% | 0.425% / 0.006% | release-9 |
-| Scoring, four hypotheses against 512 matches | <= 544 cycles | 520 cycles | 520 cycles | release-9 (bench) |
+| Scoring, four hypotheses against 512 matches | <= 512 x ceil(9 / LANE_MULTS) + 32 cycles (544 at LANE_MULTS 9, as built) | 520 cycles | 520 cycles | release-9 (bench) |
 | Solver rate | <= 40 cycles per hypothesis | 40 cycles | 40 cycles | release-9 (bench) |
 | Scan capture of the routed netlists | no mismatch | lane and top, 64 patterns each, 0 mismatches | the same netlists | release-9 (`make scan-capture`) |
 | Function of release 1.3 | proof | top netlist equal to release 1.3's RTL | the same | release-9 (`make equiv-fold`) |
