@@ -115,7 +115,8 @@ which its ECO copy needs; 668e295 added it. CI (`.ci/run`) of commit
 ca008b0, release 1.5, passed on a fresh clone with an empty HOME in 701 s,
 that of commit 680d533, with the designed trees, in 1,343 s, and that of
 commit 37c8ce5, with the gate-copy merge and the DEF port-net check, in
-1,410 s, and that of commit 243b057, run signoff-trees-1, in 1,261 s.
+1,410 s, that of commit 243b057, run signoff-trees-1, in 1,261 s, and that
+of commit 5158604, which changes documents only, in 1,315 s.
 
 | Release | Commit | Grade | Sign-off run | Power on the workload |
 |---|---|---|---|---|
