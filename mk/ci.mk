@@ -30,7 +30,7 @@ early-top: $(BUILD)/pcr_top/place.odb
 	    --out $(SIGNOFF_OUT)/ci-top-early
 
 # Steps of one landing
-CI_STEPS ?= test signoff-function-top signoff-function-lane place-top check-floorplan-top \
+CI_STEPS ?= disk-space-test test signoff-function-top signoff-function-lane place-top check-floorplan-top \
             xprop-netlist scan-capture-short early-lane early-top
 
 ci:
@@ -78,13 +78,22 @@ signoff-tops:
 # temporary folder; it stops at once where less than this is free.
 SIGNOFF_MIN_FREE_GB ?= 60
 
-.PHONY: disk-space
+.PHONY: disk-space disk-space-test
 disk-space:
-	@for dir in $$(readlink -f $(BUILD)) $${TMPDIR:-/tmp}; do \
-	    free=$$(df -Pk $$dir | awk 'NR == 2 {print int($$4 / 1048576)}'); \
-	    echo "disk-space: $$free GB free under $$dir, $(SIGNOFF_MIN_FREE_GB) GB needed"; \
-	    [ $$free -ge $(SIGNOFF_MIN_FREE_GB) ] || { echo "disk-space: FAIL, too little free space for sign-off"; exit 1; }; \
-	done
+	scripts/disk_space.sh $(SIGNOFF_MIN_FREE_GB) $(BUILD) $${TMPDIR:-/tmp}
+
+# The check in a scratch folder: it passes on a build folder that does not
+# exist yet and on a link to a missing folder, making each, and fails on a
+# bar above any disk and on a missing temporary folder
+disk-space-test:
+	@scratch=$$(mktemp -d) && trap 'rm -rf "$$scratch"' EXIT && \
+	ln -s "$$scratch/target/build" "$$scratch/link" && \
+	scripts/disk_space.sh 1 "$$scratch/new/build" "$$scratch" && [ -d "$$scratch/new/build" ] && \
+	scripts/disk_space.sh 1 "$$scratch/link" "$$scratch" && [ -d "$$scratch/target/build" ] && \
+	! scripts/disk_space.sh 1000000 "$$scratch/new/build" "$$scratch" && \
+	! scripts/disk_space.sh 1 "$$scratch/new/build" "$$scratch/missing" && \
+	echo "disk-space-test: pass, made both folders, failed on the bar of 1,000,000 GB and on the missing folder" || \
+	{ echo "disk-space-test: FAIL"; exit 1; }
 
 signoff: disk-space
 	scripts/run_steps.sh signoff-lanes signoff-tops equiv-lane equiv-top equiv-fault-lane equiv-fault-top equiv-fold \

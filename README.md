@@ -279,11 +279,11 @@ check. Only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the project's regression, the sign-off function checks of both levels, the lane flow through placement with its checks and equivalence, the short scan capture check of the routed lane, and the early sign-off of both levels |
+| `make ci` | The test command: the free-space check in a scratch folder, the project's regression, the sign-off function checks of both levels, the lane flow through placement with its checks and equivalence, the short scan capture check of the routed lane, and the early sign-off of both levels |
 | `make test` | The project's own regression: unit testbenches against the model, the top testbench at LANE_MULTS 9, 5 and 3, and the latency testbench |
 | `make bench-kit-sram` | The top testbench on the PDK's own SRAM models, read from `$PDK_ROOT`, after the SRAM model unit testbench on them |
 | `make place-lane place-top` | Synthesis, floorplan and placement of each level |
-| `make signoff` | A check of the free disk space, both levels of the 100 MHz grade from a clean checkout to GDS, then the sign-off command on `pcr_lane_100mhz` and `pcr_lane` side by side, then on `pcr_top_100mhz` and `pcr_top`, and the project's own checks (equivalence of both final netlists with their RTL with a changed gate of each, the top netlist against release 1.3's RTL, regression with the latency bench, four-state reset, floorplan, spare and scan targets, clock arrivals, flat timing in three modes at both operating points, scan shift, scan capture and its faults, matcher paths, pins, outline and macro places against release 1.3, spare reach, hand-off read-back) |
+| `make signoff` | A check of the free disk space under the build folder, made first where it does not exist, and the temporary folder, both levels of the 100 MHz grade from a clean checkout to GDS, then the sign-off command on `pcr_lane_100mhz` and `pcr_lane` side by side, then on `pcr_top_100mhz` and `pcr_top`, and the project's own checks (equivalence of both final netlists with their RTL with a changed gate of each, the top netlist against release 1.3's RTL, regression with the latency bench, four-state reset, floorplan, spare and scan targets, clock arrivals, flat timing in three modes at both operating points, scan shift, scan capture and its faults, matcher paths, pins, outline and macro places against release 1.3, spare reach, hand-off read-back) |
 | `make release-signoff RELEASE_COMMIT=910b4c3` | Release 1.3 with ECO 1 and ECO 2 rebuilt and signed off from its commit in `build/release/910b4c3`, with that commit's testbench, limits and flow |
 | `make equiv-fold` | The equivalence checker on the grade's synthesized top netlist against release 1.3's RTL with both ECO patches, unpacked from its commit; the lane's RTL compared as text |
 | `make pin-check pin-check-bad macro-check macro-check-bad` | The grade's abstracts against release 1.3's committed pin lists (edge, order, position, layer, outline) and its top's SRAMs and lanes against release 1.3's places, and each once on a moved pin or lane, which must fail (`make pin-lists-release macro-list-release` remake the lists from release 1.3's rebuild) |
@@ -297,6 +297,7 @@ check. Only its verdict SIGNOFF PASS counts as signed off.
 | `make activity` | The workload on the RTL with a probe that counts how often each unit, register bank and SRAM port is in use |
 | `make power-breakdown` | Sign-off's power by class, SRAM port, unit and register bank (`POWER_SIGNOFF` names the sign-off folder) |
 | `make sram-port-check sram-port-check-bad` | The workload with a checker of the SRAM port clocks at every macro, and once on RTL whose gate is always enabled, which must fail |
+| `make disk-space disk-space-test` | The free space under the build folder (made where it does not exist, a link followed to its target) and the temporary folder against `SIGNOFF_MIN_FREE_GB`; the test runs it in a scratch folder on a build folder that does not exist and on a link to a missing folder, which must pass, and on a bar of 1,000,000 GB and a missing temporary folder, which must fail |
 | `make handoff-check-bad-sdc` | The hand-off read-back on an SDC made optimistic by 0.05 ns, which must fail |
 | `make scan-capture scan-capture-bad` | Random loads through every chain of the routed lane and top, each captured once (stuck-at) and once as a launch and a capture at the functional period, on clk or on reg_clk, with the outputs and the unloaded chains compared against the synthesized netlist given the same state (lane 1 to 3 s, top 25 to 82 s with four simulator threads), then once on two exchanged chain entries and once on a tied data input at each level, once at the top on the last two registers ahead of lane 0 exchanged, and on the lane with a flop list that gives no reasons, each of which must fail (35 to 67 s); `make scan-capture-short` is the lane with 16 patterns, as CI runs it |
 | `make clock-report-top clock-check-top clock-report-lane` | Clock arrivals at the registers (mean, range), clock gates ahead of the mean against 1.5 ns, macro and lane clock pins and port registers against the register mean; `CLOCK_STAGE` picks the stage and `CLOCK_CORNER=typical` one corner from the views' extraction |
@@ -310,7 +311,8 @@ Build results go to `build/`, which can be a link to a scratch disk. `make
 signoff SIGNOFF_FLAGS=--release` from a clean checkout (run release-9)
 rebuilds both levels and passes every step in one go; it stops at its start
 unless 60 GB are free under the build folder and the temporary folder
-(`SIGNOFF_MIN_FREE_GB`). `SIGNOFF_FLAGS=--record` renews the recorded
+(`SIGNOFF_MIN_FREE_GB`), and makes the build folder first where a clean
+checkout has none. `SIGNOFF_FLAGS=--record` renews the recorded
 figures in `runs/signoff.csv` after a change that moves them; run the lane
 before the top, whose levels and power checks read the lane's report.
 Releases 1.0 to 1.3 stay buildable from their commits fa56766, f22c934,
