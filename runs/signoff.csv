@@ -47,41 +47,6 @@ pcr_top,setup_slack_ns,1.13024
 pcr_top,synth_cells,47286
 pcr_top,timed_endpoints,72538
 pcr_top,wire_length_um,4.62541e+06
-pcr_top-eco1,bench_cycles,37166
-pcr_top-eco1,bench_reload_busy_cycles,3
-pcr_top-eco1,bench_score_cycles,520
-pcr_top-eco1,bench_solver_cycles,40
-pcr_top-eco1,cell_area_um2,590276
-pcr_top-eco1,core_area_um2,5.89593e+06
-pcr_top-eco1,die_area_um2,5.95067e+06
-pcr_top-eco1,excepted_endpoints,1236
-pcr_top-eco1,exceptions,14
-pcr_top-eco1,hold_slack_ns,0.095319
-pcr_top-eco1,max_delays_ns,12
-pcr_top-eco1,period_ns,12
-pcr_top-eco1,power_mw,132.621
-pcr_top-eco1,setup_slack_ns,0.671884
-pcr_top-eco1,synth_cells,42312
-pcr_top-eco1,timed_endpoints,40764
-pcr_top-eco1,wire_length_um,4.12364e+06
-pcr_top-eco2,bench_cycles,37166
-pcr_top-eco2,bench_reload_busy_cycles,3
-pcr_top-eco2,bench_score_cycles,520
-pcr_top-eco2,bench_solver_cycles,40
-pcr_top-eco2,bench_stop_drain_cycles,3
-pcr_top-eco2,cell_area_um2,590276
-pcr_top-eco2,core_area_um2,5.89593e+06
-pcr_top-eco2,die_area_um2,5.95067e+06
-pcr_top-eco2,excepted_endpoints,1236
-pcr_top-eco2,exceptions,14
-pcr_top-eco2,hold_slack_ns,0.095319
-pcr_top-eco2,max_delays_ns,12
-pcr_top-eco2,period_ns,12
-pcr_top-eco2,power_mw,132.621
-pcr_top-eco2,setup_slack_ns,0.671834
-pcr_top-eco2,synth_cells,42726
-pcr_top-eco2,timed_endpoints,40764
-pcr_top-eco2,wire_length_um,4.12404e+06
 pcr_top_100mhz,bench_cycles,37366
 pcr_top_100mhz,bench_reload_busy_cycles,3
 pcr_top_100mhz,bench_score_cycles,520
