@@ -521,3 +521,13 @@ the core. A dash means the stage does not give the figure.
      - 0
      - lanes SIGNOFF PASS; top SIGNOFF FAIL on the power goal only (185.29 mW against 174 at 100 MHz); J19, J20 fixed
      - records/signoff-trees-1.rst
+   * - clean-checkout-1
+     - both
+     - ``make signoff`` from a clean clone of 9761680 with no build folder, synthesis to hand-off read-back in one go
+     - +0.284 top (sign-off, 100 MHz); flat +0.041
+     - 0
+     - +0.106 top (sign-off, ff); flat +0.099
+     - 0
+     - 0
+     - lanes SIGNOFF PASS; tops SIGNOFF OPEN on the power goal in signoff/pending; 22 of 23 steps, equiv-fault-top no answer
+     - records/clean-checkout-1.rst

@@ -61,17 +61,27 @@ hold (review J21). Both lanes then give SIGNOFF PASS at both operating points, a
 the top passes every check but one at both points: its power on the
 workload, 185.29 mW at 100 MHz and 154.97 mW at 83.33 MHz, is over the
 goals of 174 and 145 mW, since the 1,684 gate copies raise the clock power
-from 17.4 to 29.13 mW (review J22), so the top is SIGNOFF FAIL (run
-signoff-trees-1, figures recorded with `--record`). On that layout flat timing passes in
+from 17.4 to 29.13 mW (review J22), so the top is not signed off: the goal
+stands in `signoff/pending` with its figures, and the top's verdict is
+SIGNOFF OPEN at both points (run signoff-trees-1, figures recorded with
+`--record`; run clean-checkout-1). On that layout flat timing passes in
 all 12 runs with every lane budget met, scan shift and the scan capture
 test pass at both levels, and the matcher inputs have setup +0.375 ns at ss
 and hold +0.176 ns at ff (record `runs/records/signoff-trees-1.rst`,
 excerpts `runs/reports/*/signoff-signoff-trees-1-*.txt`).
 
+`make signoff` from a clean checkout of commit 9761680, with no build
+folder, rebuilt both levels and ran all 23 steps in one go in 5,699 s (run
+clean-checkout-1, record `runs/records/clean-checkout-1.rst`, excerpts
+`runs/reports/*/signoff-clean-checkout-1-*.txt`): both lanes SIGNOFF PASS,
+both tops SIGNOFF OPEN on the power goal alone, with the figures of run
+signoff-trees-1, and 22 steps pass; `equiv-fault-top` fails (no answer), so
+`make signoff` exits with 2.
+
 Open for release 1.6: the top's power goal at both points (J22), which
 needs a gate split with fewer copies and so a new layout; the release run
-from a clean checkout, `make handoff` and the integration notes were not
-run; the insertion and spread
+(`SIGNOFF_FLAGS=--release`), `make handoff` and the integration notes were
+not run; the insertion and spread
 targets are missed at both levels, and the top's spread is wider than
 release 1.5's (limits in records clock-trees-1 and signoff-trees-1); the
 top's equivalence fault case gives no answer (`make equiv-fault-top`
@@ -115,8 +125,9 @@ which its ECO copy needs; 668e295 added it. CI (`.ci/run`) of commit
 ca008b0, release 1.5, passed on a fresh clone with an empty HOME in 701 s,
 that of commit 680d533, with the designed trees, in 1,343 s, and that of
 commit 37c8ce5, with the gate-copy merge and the DEF port-net check, in
-1,410 s, that of commit 243b057, run signoff-trees-1, in 1,261 s, and that
-of commit 5158604, which changes documents only, in 1,315 s.
+1,410 s, that of commit 243b057, run signoff-trees-1, in 1,261 s, that
+of commit 5158604, which changes documents only, in 1,315 s, and that of
+commit 9761680, run clean-checkout-1, in 970 s (10 of 10 steps).
 
 | Release | Commit | Grade | Sign-off run | Power on the workload |
 |---|---|---|---|---|
@@ -308,8 +319,10 @@ check. Only its verdict SIGNOFF PASS counts as signed off.
 | `make integration-tables` | The figure tables of the integration notes in `doc/generated`, from the layouts and their sign-off reports (1 minute) |
 
 Build results go to `build/`, which can be a link to a scratch disk. `make
-signoff SIGNOFF_FLAGS=--release` from a clean checkout (run release-9)
-rebuilds both levels and passes every step in one go; it stops at its start
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of release 1.5 (run
+release-9) rebuilds both levels and passes every step in one go; on the
+present main line, `make signoff` does the same with one step failing (run
+clean-checkout-1, above); it stops at its start
 unless 60 GB are free under the build folder and the temporary folder
 (`SIGNOFF_MIN_FREE_GB`), and makes the build folder first where a clean
 checkout has none. `SIGNOFF_FLAGS=--record` renews the recorded
