@@ -127,7 +127,8 @@ that of commit 680d533, with the designed trees, in 1,343 s, and that of
 commit 37c8ce5, with the gate-copy merge and the DEF port-net check, in
 1,410 s, that of commit 243b057, run signoff-trees-1, in 1,261 s, that
 of commit 5158604, which changes documents only, in 1,315 s, and that of
-commit 9761680, run clean-checkout-1, in 970 s (10 of 10 steps).
+commit 9761680, run clean-checkout-1, in 970 s (10 of 10 steps), and that
+of commit 7ccd01b, its record, in 857 s (10 of 10 steps).
 
 | Release | Commit | Grade | Sign-off run | Power on the workload |
 |---|---|---|---|---|
