@@ -75,8 +75,9 @@ folder, rebuilt both levels and ran all 23 steps in one go in 5,699 s (run
 clean-checkout-1, record `runs/records/clean-checkout-1.rst`, excerpts
 `runs/reports/*/signoff-clean-checkout-1-*.txt`): both lanes SIGNOFF PASS,
 both tops SIGNOFF OPEN on the power goal alone, with the figures of run
-signoff-trees-1, and 22 steps pass; `equiv-fault-top` fails (no answer), so
-`make signoff` exits with 2.
+signoff-trees-1, and 22 steps pass; `equiv-fault-top` fails (no answer in
+88 s), so `make signoff` exits with 2, and that miss stands in
+`signoff/pending` under the key `equiv-fault-top` with its figure.
 
 Open for release 1.6: the top's power goal at both points (J22), which
 needs a gate split with fewer copies and so a new layout; the release run
@@ -85,7 +86,7 @@ not run; the insertion and spread
 targets are missed at both levels, and the top's spread is wider than
 release 1.5's (limits in records clock-trees-1 and signoff-trees-1); the
 top's equivalence fault case gives no answer (`make equiv-fault-top`
-fails, a listed miss). The review of release 1.6 is in
+fails; row `equiv-fault-top` in `signoff/pending`). The review of release 1.6 is in
 `doc/design_review.rst` (findings J1 to J22).
 
 **Release 1.5** completes the test modes of the 100 MHz grade's layout and
