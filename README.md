@@ -129,7 +129,9 @@ commit 37c8ce5, with the gate-copy merge and the DEF port-net check, in
 1,410 s, that of commit 243b057, run signoff-trees-1, in 1,261 s, that
 of commit 5158604, which changes documents only, in 1,315 s, and that of
 commit 9761680, run clean-checkout-1, in 970 s (10 of 10 steps), and that
-of commit 7ccd01b, its record, in 857 s (10 of 10 steps).
+of commit 7ccd01b, its record, in 857 s (10 of 10 steps), and that of
+commit d9c7150, which lists `equiv-fault-top` in `signoff/pending`, with
+10 of 10 steps taking 805 s.
 
 | Release | Commit | Grade | Sign-off run | Power on the workload |
 |---|---|---|---|---|
